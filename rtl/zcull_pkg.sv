@@ -45,4 +45,52 @@ package zcull_pkg;
   localparam int OUT_FUNC_LSB = 91;
   localparam int OUT_TAG_LSB = 94;
 
+  // slice width and queue sizes
+  localparam int SLICE_LANES = 64;
+  localparam int QUEUE_ENTRIES = 128;
+  localparam int IN_WIDTH = 128;
+  localparam int OUT_WIDTH = 112;
+
+  // a - b with a parallel-prefix carry, because synthesis builds plain subtraction as a ripple chain
+  function automatic logic [16:0] difference(logic [16:0] a, logic [16:0] b);
+    logic [16:0] inverted;
+    logic [16:0] half_sum;
+    logic [16:0] carry_generate;
+    logic [16:0] carry_propagate;
+    logic [16:0] result;
+    inverted = ~b;
+    half_sum = a ^ inverted;
+    carry_generate = a & inverted;
+    carry_propagate = half_sum;
+    carry_generate[0] = a[0] | inverted[0];
+    for (int distance = 1; distance < 17; distance = distance * 2) begin
+      for (int i = 16; i >= distance; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-distance]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i-distance];
+      end
+    end
+    result = half_sum ^ {carry_generate[15:0], 1'b1};
+    return result;
+  endfunction
+
+  // Width of the range [lo, hi] joined with [low, high], as a signed 17-bit number. The four
+  // differences are formed beside the compares that choose one, to keep the path short.
+  function automatic logic [16:0] joined_width(logic [15:0] lo, logic [15:0] hi, logic [15:0] low, logic [15:0] high);
+    logic        below;
+    logic        above;
+    logic [16:0] width;
+    below = low < lo;
+    above = high > hi;
+    case ({above, below})
+      2'b00: width = difference({1'b0, hi}, {1'b0, lo});
+      2'b01: width = difference({1'b0, hi}, {1'b0, low});
+      2'b10: width = difference({1'b0, high}, {1'b0, lo});
+      default: width = difference({1'b0, high}, {1'b0, low});
+    endcase
+    return width;
+  endfunction
+
+  // register file
+  localparam logic [31:0] REGISTER_ID = 32'h5A43_0001;
+
 endpackage
