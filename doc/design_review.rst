@@ -1,0 +1,212 @@
+===========================
+filbert-zcull design review
+===========================
+
+The plan was reviewed before any design work by working concrete cases through
+it, and each finding below was shown with a failing case. The plan was fixed
+before the specification was written. Tests are named by the testbench run
+that covers them (``+test=NAME``), and checks of the layout by the flow's check
+or sign-off.
+
+
+The plan's review
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A switch to the bin already held kept its state although a clear was
+       asked for. A frame that ends on bin 7 and a next frame that opens bin 7
+       with a clear then killed primitives behind the old geometry. A repeated
+       bin under a new base and bin 0 after a reset failed the same way.
+     - high
+     - The held bin keeps an identity (valid, base, bin). Only a fill of that
+       same identity keeps the state, a clear always clears, and a core reset
+       clears the identity.
+     - ``+test=review``: clear of the held bin after traffic, the same bin
+       under a new base, bin 0 with a clear right after reset, each against
+       the reference model.
+   * - 2
+     - All reads of the next bin went out ahead of the spill writes. A far
+       side that stops after 8 outstanding reads then waited for a read beat
+       to be taken, which waited for its tile's spill, which waited behind the
+       ninth read.
+     - high
+     - A read is issued only after the spill beats of its 16 tiles have been
+       accepted, so each returning beat is written at once.
+     - ``+test=bin_switch``: memory with at most 8 reads outstanding and
+       random gaps in ready and valid, ``bin_switch_cycles`` at most 1,099.
+   * - 3
+     - The distributor judged the slices idle from outputs that arrive two
+       cycles late. A tile packet followed at once by a bin packet was still
+       in its slice when the clear or spill began.
+     - high
+     - Each request gives one response, the distributor counts requests in
+       flight, and a bin packet waits until none is in flight.
+     - ``+test=review``: one packet on local tile 0 of each slice followed at
+       once by a clear bin packet, then by a spill bin packet, with all tiles
+       and the memory image compared with the model.
+   * - 4
+     - The spill of the held bin used the base latched for the next bin, so a
+       change of base between passes wrote the old bin into the new window.
+     - high
+     - The spill always goes to the held identity. A new configuration
+       applies to the next bin only.
+     - ``+test=review``: base change between bins. ``+test=resets``: AXI reset
+       in mid-traffic. Each ``mem_req_addr`` is checked against the model.
+   * - 5
+     - Depth writes were assumed always on. Of two particles drawn with depth
+       writes off on a cleared tile, the second was killed although it
+       passes.
+     - high
+     - A tile kind without a certain depth write (``TILE_NOWRITE``) handles
+       surely passing samples as ambiguous. The rasterizer's duty to send it
+       is stated.
+     - ``+test=review``: the two particles, the second mask unchanged.
+   * - 6
+     - An AXI reset alone returned the registers to reset values, and the
+       next switch then spilled and filled at base 0 or cleared with the wrong
+       depth.
+     - medium
+     - The core keeps a working configuration that only a commit changes, and
+       an AXI reset leaves it. After a core reset culling is off and switches
+       make no memory traffic until a commit.
+     - ``+test=resets``: AXI reset in mid-traffic and in mid-switch, then
+       switches with spill, fill and clear. The memory model flags any access
+       outside the programmed window.
+   * - 7
+     - Responses had no backpressure. With ``shd_ready`` low for 300 cycles
+       the packets already past the distributor were lost.
+     - medium
+     - The distributor sends only while the output queue has room for all
+       packets in flight, so slices never stall. The merge holds entries for
+       each slice.
+     - ``+test=backpressure``: full-rate input with ``shd_ready`` low for 300
+       cycles, then 50% random, with a scoreboard for lost and duplicated
+       packets. ``+test=workload``: ``packets_per_kcycle`` at 1,000.
+   * - 8
+     - A cleared plane of one value is not conservative when the clear value
+       is not exact in 16 bits. A clear to 0.5 killed LESS or GREATER
+       primitives one step from it.
+     - medium
+     - The clear depth is a range ``[clear_lo, clear_hi]``, loaded as plane 0.
+     - ``+test=functions``: a clear range around 0.5 with LESS and GREATER
+       primitives one step either side.
+   * - 9
+     - The spine between slice rows (21 um) was shorter than the queue macros
+       (33.6 um), and turned macros would have had their M4 pins on a
+       horizontal edge with no access.
+     - high
+     - The spine runs south to north between the slice columns, about 36 um
+       wide, with the four queue macros upright in it.
+     - Floorplan check that the top's macros lie inside the spine without
+       overlap, then the top's global route without overflow.
+   * - 10
+     - Macro pairs 5 um apart put two facing pin edges (420 nets) into a gap
+       of at most 243 tracks, and one pin edge faced the slice's edge.
+     - medium
+     - Every macro's pin edge faces its own channel of logic at least 14 um
+       wide that opens toward the ports.
+     - Slice global-route congestion report over the macro channels, with
+       the layout picture.
+   * - 11
+     - With the slice's width a multiple of the M5 pitch, a mirrored copy put
+       its M5 pins 0.024 um off the top's tracks.
+     - medium
+     - Ports on M4 and the clock pin on M5, height 0.27 um x (8k + 4) and
+       width 0.432 um x j + 0.216 um, so that mirrors keep pins on track.
+     - Script that reports each placed slice pin's offset from the top's
+       tracks (zero), then the top's detailed-route DRC.
+   * - 12
+     - ``packets_per_kcycle`` counted from first input to last output gave
+       998.9 with no bubble, and about 930 with a bin switch in the window.
+     - medium
+     - It is defined over a window of at least 8,000 cycles inside one bin,
+       from the first transfer, with ``ras_valid`` and ``shd_ready`` high.
+     - ``+test=workload`` prints it. A run with one forced distributor stall
+       must print 999.
+   * - 13
+     - Port budgets worked from a capture edge with no clock latency seemed
+       115 ps short on the memory outputs and to need large input hold
+       delays.
+     - none
+     - No fault. Budgets count from the mean clock arrival at the level's
+       registers, and each port register lies within 30 ps of it.
+     - Sign-off port-budget and clock checks at both levels, and the latency
+       report of each branch.
+   * - 14
+     - The macro's 50 ps hold exceeds a flip-flop's 35 ps clock-to-output at
+       FF, so about 576 macro inputs a level need hold delay.
+     - medium
+     - Budgeted against the 10% hold-buffer limit, held at each level and for
+       the whole design.
+     - Hold-buffer area report of each level after routing.
+
+
+A second review of the plan
+===========================
+
+A second review of the plan found six more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 26 30
+
+   * - #
+     - Case
+     - Outcome
+     - Test or run
+   * - 1
+     - A shadow-volume draw (LESS, stencil incremented on depth failure) was
+       sent as a tile without a certain depth write, which still kills. With
+       a plane ``[100, 200]`` and a primitive ``[500, 510]`` the samples were
+       dropped, the stencil stayed 0 and the shadow was missing.
+     - Fixed in the specification. Kind 3 is ``TILE_KEEP``, which never
+       kills, and the rasterizer sends it for such draws.
+     - ``+test=review2``: that case, mask and plane checked.
+       ``+test=functions``: ``TILE_KEEP`` with all eight functions.
+   * - 2
+     - The memory stream did not define the order of a read after a write to
+       the same address, so a fabric with separate read and write channels
+       could return old tile state to a fill.
+     - Rule for the far side. A read returns the data of every write accepted
+       earlier on the request channel to that address.
+     - ``+test=review2``: a bin spilled and filled again in the next switch,
+       against a memory that follows the rule.
+   * - 3
+     - An asynchronous reset assertion reached synchronous-reset flip-flops
+       that feed a running domain, so a commit copy could take a partly reset
+       configuration.
+     - Fixed in the design. Assertion and release both pass through two
+       clocked stages, and the ``test_mode`` bypass is kept.
+     - ``+test=resets``: each reset alone asserted in mid-traffic and during a
+       commit. Four-state simulation and the sign-off crossing check.
+   * - 4
+     - With 32 lanes, two merge entries per slice overflowed for packets to
+       slice 0 in cycles 0 to 8, to slice 1 in cycles 9 and 10, then to slices
+       3 and 2 in turn, and the next bin switch hung.
+     - Fixed in the design. The merge holds four entries per slice at 32
+       lanes.
+     - ``+test=review2``: that sequence, run with 32 lanes.
+   * - 5
+     - A COMMIT written while the core was in reset was accepted and lost.
+     - Fixed in the design. The request is held in the AXI domain until the
+       core acknowledges it, and a core reset does not clear it.
+     - ``+test=resets``: COMMIT during a core reset and in the first cycle
+       after it.
+   * - 6
+     - Bins drawn with culling off kept their old saved bounds, which later
+       killed visible samples.
+     - Fixed in the specification, with a rule for software. Tile state is
+       updated while cull enable is 0, and after a core reset each saved bin
+       is opened with a clear at its first use after the commit.
+     - ``+test=review2``: a bin drawn with culling off, spilled and filled
+       again with culling on. ``+test=resets``: the software rule after a core
+       reset.

@@ -1,0 +1,607 @@
+=======================
+filbert-zcull interface
+=======================
+
+This document gives what is seen at the ports of ``zcull`` and ``zcull_slice``
+and at the registers. Packet layouts, the cull rule and the bin switch are
+defined in the specification, sections Packets, Cull rule and Bin switch, and
+port timing in its section Timing targets and port budgets.
+
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 7 10 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.125 GHz.
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asynchronous at the pin.
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, 562.5 MHz, synchronous to ``clk``.
+   * - ``axi_rst_n``
+     - in
+     - 1
+     -
+     - AXI reset, active low, asynchronous at the pin.
+   * - ``ras_valid``
+     - in
+     - 1
+     - clk
+     - Rasterizer packet valid.
+   * - ``ras_ready``
+     - out
+     - 1
+     - clk
+     - The unit accepts a packet.
+   * - ``ras_data``
+     - in
+     - 128
+     - clk
+     - Input packet.
+   * - ``shd_valid``
+     - out
+     - 1
+     - clk
+     - Output packet valid.
+   * - ``shd_ready``
+     - in
+     - 1
+     - clk
+     - Shader launch accepts a packet.
+   * - ``shd_data``
+     - out
+     - 112
+     - clk
+     - Output packet.
+   * - ``mem_req_valid``
+     - out
+     - 1
+     - clk
+     - Memory request valid.
+   * - ``mem_req_ready``
+     - in
+     - 1
+     - clk
+     - The far side accepts a request.
+   * - ``mem_req_write``
+     - out
+     - 1
+     - clk
+     - 1 for a write beat, 0 for a read request.
+   * - ``mem_req_addr``
+     - out
+     - 32
+     - clk
+     - Byte address, a multiple of 32.
+   * - ``mem_req_len``
+     - out
+     - 4
+     - clk
+     - Beats minus one. 0 for a write, 15 for a read.
+   * - ``mem_req_data``
+     - out
+     - 256
+     - clk
+     - Write beat. Not defined for a read.
+   * - ``mem_rsp_valid``
+     - in
+     - 1
+     - clk
+     - Read beat valid.
+   * - ``mem_rsp_ready``
+     - out
+     - 1
+     - clk
+     - The unit accepts a read beat.
+   * - ``mem_rsp_data``
+     - in
+     - 256
+     - clk
+     - Read beat.
+   * - ``axi_awvalid``, ``axi_awready``
+     - in, out
+     - 1, 1
+     - axi_clk
+     - Write address handshake.
+   * - ``axi_awaddr``
+     - in
+     - 12
+     - axi_clk
+     - Write address.
+   * - ``axi_wvalid``, ``axi_wready``
+     - in, out
+     - 1, 1
+     - axi_clk
+     - Write data handshake.
+   * - ``axi_wdata``
+     - in
+     - 32
+     - axi_clk
+     - Write data.
+   * - ``axi_wstrb``
+     - in
+     - 4
+     - axi_clk
+     - Byte enables of the write data.
+   * - ``axi_bvalid``, ``axi_bready``
+     - out, in
+     - 1, 1
+     - axi_clk
+     - Write response handshake.
+   * - ``axi_bresp``
+     - out
+     - 2
+     - axi_clk
+     - OKAY (0) or SLVERR (2).
+   * - ``axi_arvalid``, ``axi_arready``
+     - in, out
+     - 1, 1
+     - axi_clk
+     - Read address handshake.
+   * - ``axi_araddr``
+     - in
+     - 12
+     - axi_clk
+     - Read address.
+   * - ``axi_rvalid``, ``axi_rready``
+     - out, in
+     - 1, 1
+     - axi_clk
+     - Read data handshake.
+   * - ``axi_rdata``
+     - out
+     - 32
+     - axi_clk
+     - Read data.
+   * - ``axi_rresp``
+     - out
+     - 2
+     - axi_clk
+     - OKAY (0) or SLVERR (2).
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Shift enable, 0 in functional mode.
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in functional mode.
+   * - ``scan_in``
+     - in
+     - 20
+     -
+     - Scan chain inputs, [4s+3:4s] for slice *s* and [19:16] for the top.
+   * - ``scan_out``
+     - out
+     - 20
+     -
+     - Scan chain outputs, numbered as ``scan_in``.
+
+Outputs are driven from flip-flops, and inputs are registered at the port,
+except where a valid/ready handshake needs otherwise.
+
+
+Links
+=====
+
+The valid/ready links follow the usual rule. A transfer takes place at a
+rising edge of the link's clock at which valid and ready are both high. Once
+valid is high, it stays high and the payload holds until the transfer. Valid
+never depends on ready in the same cycle. Ready may fall and rise at any time.
+
+Rasterizer
+----------
+
+``ras_ready`` is low while the core is in reset, while any slice is clearing
+its tiles (after a core reset and during a switch with a clear), and while the
+input queue is nearly full. Each packet accepted on ``ras`` gives one
+output packet, unless it is a tile packet whose trimmed mask is empty or a core
+reset comes first.
+
+Shader launch
+-------------
+
+``shd_ready`` may stay low for any number of cycles. No packet is lost or
+duplicated, and the unit holds further input back with ``ras_ready``.
+
+Memory stream
+-------------
+
+The unit issues requests only during a bin switch. A write request carries one
+256-bit beat (``mem_req_write`` = 1, ``mem_req_len`` = 0). A read request asks
+for 16 beats (``mem_req_write`` = 0, ``mem_req_len`` = 15), which the far side
+returns on ``mem_rsp`` in request order. The far side returns no beat that was
+not requested. ``mem_rsp_ready`` is high from the first read request of a fill
+until its last beat. The addresses and their order are given in the
+specification, section Bin switch.
+
+AXI4-Lite
+---------
+
+The slave acts on one write and one read at a time. Write address and write
+data may arrive in either order or together. A write is performed, and its
+response raised, in the cycle after both have arrived and any earlier write
+response has been taken. A read's data is raised in the cycle after its
+address has arrived and any earlier read data has been taken. Address bits
+[1:0] are ignored.
+
+A write takes effect at the edge at which ``axi_bvalid`` rises, and a read
+returns the value held just before the edge at which ``axi_rvalid`` rises.
+With no response pending, both edges come one cycle after the last channel of
+the request is accepted, so a read accepted in the same cycle as a write
+returns the old value and a read accepted in a later cycle returns the new
+one.
+
+
+Registers
+=========
+
+All registers are 32 bits wide on ``axi_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 14 11 48 18
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ``ID``
+     - RO
+     - [31:0] identification
+     - 0x5A430001
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - [0] cull_enable. Other bits read 0.
+     - 0
+   * - 0x008
+     - ``BASE``
+     - RW
+     - [31:5] base address of bin 0 in the memory image. [4:0] read 0.
+     - 0
+   * - 0x00C
+     - ``CLEAR``
+     - RW
+     - [15:0] clear_lo, [31:16] clear_hi
+     - 0xFFFFFFFF
+   * - 0x010
+     - ``COMMIT``
+     - W, R
+     - Writing 1 to [0] with ``axi_wstrb[0]`` = 1 requests a commit. Writing 0
+       does nothing. A read returns commit pending in [0] and 0 elsewhere.
+     - 0
+   * - 0x014
+     - ``STATUS``
+     - RO
+     - Bits below.
+     - 0, except [0]
+   * - 0x018
+     - ``TILE_COUNT``
+     - RO
+     - [31:0] tile packets accepted on ``ras`` since the core reset, wrapping.
+     - 0
+   * - 0x01C
+     - ``CULL_COUNT``
+     - RO
+     - [31:0] tile packets dropped with an empty mask since the core reset,
+       wrapping.
+     - 0
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 12 25 63
+
+   * - Bits
+     - Name
+     - Meaning
+   * - [0]
+     - commit pending
+     - 1 from the COMMIT write until the core has taken all requested
+       commit. Reads the same as ``COMMIT[0]``.
+   * - [1]
+     - configuration valid
+     - The working configuration is valid.
+   * - [2]
+     - core ready
+     - The core is out of reset and the slices have finished the clear that
+       follows it. The clear of a bin switch does not lower it.
+   * - [3]
+     - switch busy
+     - A bin switch is running.
+   * - [4]
+     - held valid
+     - The held identity is valid.
+   * - [27:16]
+     - held bin
+     - Bin number of the held identity, meaningful only while [4] is 1.
+   * - other
+     -
+     - Read 0.
+
+Mapped offsets answer OKAY. A read of any other offset returns 0 with
+SLVERR, and a write to it is ignored and answered with SLVERR. A write to a
+read-only register is ignored and answered with OKAY. In a read-write register
+only the bytes whose ``axi_wstrb`` bit is 1 are written.
+
+The counters are kept in the core domain and are cleared by a core reset. A
+read made while packets are in flight may lag the ports by a few cycles. Once
+all accepted packets have left or been dropped, ``TILE_COUNT`` minus
+``CULL_COUNT`` equals the tile responses sent on ``shd``.
+
+A commit copies ``CONFIG``, ``BASE`` and ``CLEAR`` into the core's working
+configuration as they stand when the core takes it, and the working
+configuration applies from the next bin switch that starts after that. The
+handshake behind ``COMMIT`` is described in the specification, section Clocks,
+resets and modes.
+
+
+Slice ports
+===========
+
+``zcull_slice`` has the parameter ``LANES`` (64 by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 7 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, registered at the top and again at the
+       slice's port.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - As at the top.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - The slice's chains. ``scan_out`` is tied low in the RTL.
+   * - ``req_valid``
+     - in
+     - 1
+     - Request push, at most one a cycle.
+   * - ``req_ready``
+     - out
+     - 1
+     - Registered permission to send.
+   * - ``req_kind``
+     - in
+     - 2
+     - Tile kind, 0, 1 or 3.
+   * - ``req_tile``
+     - in
+     - 7
+     - Local tile index. The global tile is ``{req_tile, slice}``.
+   * - ``req_coverage``
+     - in
+     - 64
+     - Coverage.
+   * - ``req_zmin``, ``req_zmax``
+     - in
+     - 16, 16
+     - Primitive range.
+   * - ``req_func``
+     - in
+     - 3
+     - Depth function.
+   * - ``req_tag``
+     - in
+     - 18
+     - Tag.
+   * - ``rsp_valid``
+     - out
+     - 1
+     - Response push, with no ready.
+   * - ``rsp_kind``, ``rsp_tile``
+     - out
+     - 2, 7
+     - Kind and local tile of the request.
+   * - ``rsp_mask``
+     - out
+     - 64
+     - Trimmed mask, which may be zero.
+   * - ``rsp_zmin``, ``rsp_func``, ``rsp_tag``
+     - out
+     - 16, 3, 18
+     - Passed from the request.
+   * - ``spill_valid``
+     - in
+     - 1
+     - Read one state word.
+   * - ``spill_addr``
+     - in
+     - 9
+     - ``{local tile[6:0], word[1:0]}``.
+   * - ``spill_data_valid``
+     - out
+     - 1
+     - A state word is returned.
+   * - ``spill_data``
+     - out
+     - 64
+     - The state word.
+   * - ``fill_valid``
+     - in
+     - 1
+     - Write one state word.
+   * - ``fill_addr``
+     - in
+     - 9
+     - ``{local tile[6:0], word[1:0]}``.
+   * - ``fill_data``
+     - in
+     - 64
+     - The state word.
+   * - ``bin_clear``
+     - in
+     - 1
+     - One-cycle pulse that clears all 128 local tiles.
+   * - ``bin_clear_lo``, ``bin_clear_hi``
+     - in
+     - 16, 16
+     - Clear range, held from the pulse until ``bin_busy`` falls.
+   * - ``bin_cull_enable``
+     - in
+     - 1
+     - Cull enable of the bin in force, constant between switches.
+   * - ``bin_busy``
+     - out
+     - 1
+     - The slice is clearing its tiles.
+
+The slice accepts each request pushed to it. Its ``req_ready`` is a registered
+permission, and the top sends only while its registered copy is high, so
+the slice's skid buffer of four entries takes the requests sent before a
+lowered ready is seen. ``req_ready`` is low while ``bin_busy`` is high.
+
+Each request gives exactly one response, and the responses for one local tile
+leave in request order. With an empty skid buffer, ``rsp_valid`` and the
+response are presented in the cycle that starts four edges after the edge at
+which the slice sampled the request, so the top samples them at the fifth edge
+(the sixth with 32 lanes).
+
+Each ``spill_valid`` returns one word on ``spill_data`` with
+``spill_data_valid``, in request order and a fixed number of cycles later.
+Each ``fill_valid`` writes one word. The top uses the spill and fill ports only
+while no request is in flight in the slice.
+
+``bin_busy`` rises no later than two cycles after the slice samples
+``bin_clear`` at its port, and falls when the 128 tiles are cleared. The top
+ignores it for four cycles after a pulse. After its reset the slice clears its
+tiles to ``[0x0000, 0xFFFF]``, with ``bin_busy`` high, and then raises
+``req_ready``.
+
+
+Resets at the ports
+===================
+
+A domain is in reset from the edge at which its synchronized reset takes effect
+to the edge at which it ends, the second edge after the pin falls or rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Ports
+     - During and after a core reset
+     - During and after an AXI reset
+   * - ``ras``
+     - ``ras_ready`` is low during the reset and until all slices have cleared
+       its tiles.
+     - Not affected.
+   * - ``shd``
+     - ``shd_valid`` is low. Packets in flight at the reset are lost.
+     - Not affected.
+   * - ``mem``
+     - ``mem_req_valid`` and ``mem_rsp_ready`` are low. A switch in progress
+       is abandoned, and no response outstanding at the reset may arrive
+       after it.
+     - Not affected.
+   * - AXI4-Lite
+     - Not affected. ``STATUS[27:1]`` and the counters read 0 while the core
+       is in reset, and ``STATUS[0]`` keeps a pending commit.
+     - The readies and valids driven by the unit are low. A transaction in
+       progress is lost.
+   * - Slice ports
+     - The slice's reset follows the top's by two cycles. ``req_ready`` is low
+       until the slice has cleared its tiles.
+     - Not affected.
+
+A transfer presented in the first cycle after a reset ends completes normally
+once the ready of its link is high.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two tile packets on one tile.
+     - Processed in input order. The second sees the first's update, and the
+       responses leave in input order.
+   * - Tile packets on different tiles.
+     - The order of their responses is free. Each tile's result does not
+       depend on that order.
+   * - A bin packet behind tile packets.
+     - The switch waits until all earlier requests have responded and the
+       merge is empty. The marker leaves after all earlier responses.
+   * - Tile packets behind a bin packet.
+     - They wait until the switch ends, are processed on the new bin, and
+       leave after the marker.
+   * - Two bin packets in a row.
+     - The switches run one after the other, and their markers leave in order.
+   * - An AXI write and read to the same register accepted in the same cycle,
+       with no response pending.
+     - The read returns the value from before the write.
+   * - An AXI read accepted in a later cycle than a write to the same
+       register, with no response pending.
+     - The read returns the new value.
+   * - An AXI write and read to different registers at once.
+     - Both are served, each as if alone.
+   * - A COMMIT write while a handshake runs.
+     - It is remembered, one deep, and a commit is taken after the running
+       one. Further COMMIT writes before then merge with it.
+   * - A write to ``CONFIG``, ``BASE`` or ``CLEAR`` while a commit is pending.
+     - The commit may or may not include it. Software writes them only while
+       ``STATUS[0]`` is 0.
+   * - A COMMIT write while the core is in reset.
+     - Answered OKAY and kept pending. The core takes it in the first cycle
+       after its reset ends.
+   * - A COMMIT write during a bin switch.
+     - The commit is taken without waiting. The running switch keeps the
+       configuration that it started with, and the new one applies from the
+       next switch.
+   * - An AXI reset while a commit is pending.
+     - The request is cleared. A copy that the core has already taken stands.
+   * - A core reset during a bin switch.
+     - The switch is abandoned, its marker is lost, and the held identity is
+       cleared.
+   * - A memory read after a write to the same address.
+     - The far side must return the data of every write accepted earlier on
+       the request channel to that address. The unit relies on this when it
+       fills a bin that an earlier switch spilled.
+   * - A fill whose window overlaps the held bin's under another identity.
+     - A read returns only the writes accepted before it, and spill beats of
+       later tiles are not seen. Software keeps bins' windows apart.
+   * - An AXI access to an unmapped offset.
+     - A read returns 0 with SLVERR. A write is ignored with SLVERR.
+   * - A write with some ``axi_wstrb`` bits low.
+     - Only the enabled bytes of a read-write register change. ``COMMIT``
+       needs ``axi_wstrb[0]``.
+   * - Spill or fill port use while requests are in flight in a slice.
+     - Never done. The distributor holds requests during a switch.

@@ -1,0 +1,801 @@
+===========================
+filbert-zcull specification
+===========================
+
+filbert-zcull is the early depth-cull unit of one GPU raster pipe. It takes one
+4x4-pixel tile packet at 4x MSAA per cycle from the rasterizer, tests the 64
+covered samples against conservative depth bounds kept for each tile of the
+current 512-tile screen bin, and sends the trimmed coverage mask on to shader
+launch. Samples that would surely fail the late depth test are removed from the
+mask. The unit is built in ASAP7 for a 1.125 GHz core clock.
+
+The design has two levels. The top level, ``zcull``, holds the queues, the
+distributor, the output merge, the bin engine and the register file, and four
+instances of one hardened partition, ``zcull_slice``. Slice *s* owns the 128
+tiles whose number has ``tile[1:0] = s`` and keeps their state in four macros.
+The ports and registers are specified in the interface description, and the
+duties of the blocks around the unit in the integration notes.
+
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Level
+     - Unit
+     - Function
+   * - zcull
+     - input queue
+     - 128 entries of 128 bits in two macros, written and read every cycle,
+       with a bypass register that is used when the queue is empty.
+   * - zcull
+     - distributor
+     - Sends each tile packet to slice ``tile[1:0]`` with the local index
+       ``tile[8:2]``, counts each slice's requests in flight, and holds a bin
+       packet until no request is in flight.
+   * - zcull
+     - output merge
+     - Takes responses from the four slices round-robin, drops those with an
+       empty mask and places the bin marker behind every earlier response.
+   * - zcull
+     - output queue
+     - 128 entries of 112 bits in two macros, with a bypass register.
+   * - zcull
+     - bin engine
+     - Spills the held bin's tile state to memory and fills or clears the next
+       bin's, over the memory stream.
+   * - zcull
+     - registers
+     - AXI4-Lite slave and register file on ``axi_clk``.
+   * - zcull_slice
+     - request stage
+     - Port registers, tile match against packets in flight, state read
+       address.
+   * - zcull_slice
+     - tile store
+     - Four 128x64 macros with masked writes. The read port serves the
+       pipeline and spill, the write port serves write-back, fill and clear.
+   * - zcull_slice
+     - plane test and update
+     - Range compare per plane, sample verdicts per lane, plane allocation,
+       merge and widening, forwarding and the trimmed mask.
+   * - zcull_slice
+     - response stage
+     - Response registers toward the output merge.
+
+All 20 macros are ``fakeregfile_128x64`` (8.36 x 33.6 um, pins on M4 along the
+west edge in R0, obstructions on M1 to M4). Its inputs have 50 ps of setup and
+hold, and read data is valid 218 ps after the read clock. The macro has only a
+typical, abstract timing view, so a timing figure that rests on it is an
+estimate. A read and a write to the same address at the same edge return the
+old data. Each macro sits behind the wrapper ``zcull_sram_128x64``, whose
+behavioural model is written by the project because the kit's model has other ports.
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``zcull_clock_gate``, and reset
+synchronizers sit behind ``zcull_reset_sync``.
+
+The parameter ``LANES`` sets the sample lanes per slice. It is 64 or 32 and
+must divide 64. A slice takes one tile every 64/``LANES`` cycles. The plan is
+64 lanes, with about 22,000 cells in each slice and 10,000 in the top. The top
+instantiates the slices without overriding the parameter.
+
+
+Packets
+=======
+
+A packet is one transfer on its link. Bit 0 is the least significant bit.
+
+Input packet
+------------
+
+``ras_data[127:0]`` carries a tile packet or a bin packet.
+
+=========== ============ ====================================================
+Bits        Field        Meaning
+=========== ============ ====================================================
+[1:0]       kind         0 ``TILE_WRITE``, 1 ``TILE_NOWRITE``, 2 ``BIN``,
+                         3 ``TILE_KEEP``
+[10:2]      tile         Tile number 0 to 511 in the bin. The slice is
+                         ``tile[1:0]`` and the local index ``tile[8:2]``.
+[74:11]     coverage     Bit *s* covers sample *s*, where *s* is 4 x pixel
+                         plus the sample in the pixel.
+[90:75]     zmin         Least depth of the primitive over the tile.
+[106:91]    zmax         Greatest depth of the primitive over the tile.
+[109:107]   function     Depth function, coded as in the section Cull rule.
+[127:110]   tag          Passed to the output unchanged.
+=========== ============ ====================================================
+
+The unit treats the sample order as a naming only, so the rasterizer may number
+samples in any fixed way.
+
+Bin packet
+----------
+
+A packet of kind 2 starts a bin switch. All bits not listed are ignored.
+
+=========== ============ ====================================================
+Bits        Field        Meaning
+=========== ============ ====================================================
+[1:0]       kind         2
+[22:11]     bin          Number of the next bin.
+[23]        spill        Write the held bin back to memory.
+[24]        fill         Load the next bin from memory. When 0 it is cleared.
+[127:110]   tag          Returned on the bin marker.
+=========== ============ ====================================================
+
+Output packet
+-------------
+
+``shd_data[111:0]`` carries a tile response or a bin marker. A tile response
+whose trimmed mask is zero is dropped and counted, and never appears on the
+link. A bin marker is never dropped.
+
+=========== ============ ====================== =============================
+Bits        Field        Tile response          Bin marker
+=========== ============ ====================== =============================
+[1:0]       kind         input kind (0, 1, 3)   2
+[10:2]      tile         input tile             0
+[74:11]     mask         trimmed mask           [22:11] bin, [23] spill,
+                                                [24] fill as received, other
+                                                bits 0
+[90:75]     zmin         input zmin             0
+[93:91]     function     input function         0
+[111:94]    tag          input tag              input tag
+=========== ============ ====================== =============================
+
+
+Tile state
+==========
+
+Each tile keeps 256 bits: four depth planes, each a 16-bit range ``[lo, hi]``,
+and a 2-bit plane index for each of the 64 samples. The state is split into four
+64-bit words stored at the tile's local index in the four macros of its slice.
+
+====== ======= ======================================================
+Word   Macro   Contents
+====== ======= ======================================================
+0      0       plane 0 lo [15:0], hi [31:16], plane 1 lo [47:32],
+               hi [63:48]
+1      1       plane 2 lo [15:0], hi [31:16], plane 3 lo [47:32],
+               hi [63:48]
+2      2       index of sample *s* at [2s+1:2s], for *s* = 0 to 31
+3      3       index of sample *s* at [2(s-32)+1:2(s-32)], for *s* = 32 to 63
+====== ======= ======================================================
+
+A cleared tile has plane 0 set to the clear range ``[clear_lo, clear_hi]``,
+planes 1 to 3 set to ``[0, 0]`` and all indices set to 0. The clear depth is a
+range because a 24-bit or floating-point clear value may fall between two 16-bit
+codes. After its reset a slice clears its tiles with the range
+``[0x0000, 0xFFFF]``.
+
+Memory image
+------------
+
+In memory, tile *t* of bin *b* is one 256-bit beat at byte address
+``base + b * 16384 + t * 32``, computed modulo 2\ :sup:`32`. A bin therefore
+takes 16 KiB. Word *w* of the tile lies in beat bits ``[64w+63:64w]``. The
+memory image holds the state exactly as stored, including the ranges of planes
+that no sample references.
+
+
+Cull rule
+=========
+
+Depth functions
+---------------
+
+A smaller depth is nearer. A sample passes the late test when its depth and the
+stored depth satisfy the function.
+
+==== ==========
+Code Function
+==== ==========
+0    NEVER
+1    LESS
+2    EQUAL
+3    LEQUAL
+4    GREATER
+5    NOTEQUAL
+6    GEQUAL
+7    ALWAYS
+==== ==========
+
+Verdicts
+--------
+
+For one plane ``[lo, hi]`` and the primitive range ``[zmin, zmax]`` the verdict
+is KILL (the late test surely fails), PASS (it surely passes) or AMBIG. All
+compares are unsigned on 16 bits. KILL is tested first, then PASS, and AMBIG
+remains. The rules apply as written to any field values, including
+``zmin > zmax``.
+
+============ ================================================ ===================
+Function     KILL when                                        PASS when
+============ ================================================ ===================
+NEVER        always                                           never
+LESS         zmin >= hi                                       zmax < lo
+EQUAL        zmax < lo or zmin > hi                           never
+LEQUAL       zmin > hi                                        zmax <= lo
+GREATER      zmax <= lo                                       zmin > hi
+NOTEQUAL     zmin = zmax and lo = hi and zmin = lo            zmax < lo or
+                                                              zmin > hi
+GEQUAL       zmax < lo                                        zmin >= hi
+ALWAYS       never                                            always
+============ ================================================ ===================
+
+Tile kinds
+----------
+
+The kind adjusts the verdict before it is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Kind
+     - Used for
+     - Adjustment
+   * - ``TILE_WRITE``
+     - Draws whose passing samples surely write their depth.
+     - None.
+   * - ``TILE_NOWRITE``
+     - Draws without a certain depth write (depth writes off, alpha test,
+       discard, a stencil test that may fail).
+     - PASS becomes AMBIG.
+   * - ``TILE_KEEP``
+     - Draws whose stencil operation acts on depth failure.
+     - PASS becomes AMBIG, and KILL becomes KEEP. A KEEP sample passes and
+       leaves its plane unchanged, because the late test fails it and writes
+       no depth.
+
+Update
+------
+
+A tile packet with kind *k*, coverage *c*, range ``[zmin, zmax]`` and function
+*f* updates its tile as follows, with *e* the cull enable of the bin in force.
+
+1. Compute the adjusted verdict ``V[p]`` of each plane *p* = 0 to 3.
+2. For each sample *s* let ``v = V[idx[s]]``. Mask bit *s* of the response is
+   ``c[s] and not (v = KILL and e)``.
+3. Widening. A plane *p* that some covered sample with ``idx = p`` and
+   ``v = AMBIG`` references becomes ``[min(lo, zmin), max(hi, zmax)]``, since
+   the late test may write any depth in the primitive's range.
+4. Movers. The covered samples with ``v = PASS`` are movers (only
+   ``TILE_WRITE`` can have them). If there is at least one mover, a plane is
+   referenced when some sample that is not a mover has that index, counting
+   uncovered samples. The lowest unreferenced plane is then loaded with
+   ``[zmin, zmax]``. If every plane is referenced, the plane whose union with
+   ``[zmin, zmax]`` is narrowest becomes that union. The width of a union is
+   ``max(hi, zmax) - min(lo, zmin)`` on the planes after step 3, and a tie
+   goes to the lowest index. The movers' indices are set to the chosen plane.
+5. Killed, KEEP and uncovered samples keep their index. A plane that is
+   neither widened nor chosen keeps its range.
+
+The update does not depend on *e*. Tile state is kept up to date while culling
+is off, so that a bin saved then holds correct bounds when it is used again
+with culling on.
+
+A packet with no covered sample leaves its tile unchanged and gives an empty
+mask, so its response is dropped.
+
+
+Pipeline and latency
+====================
+
+The table counts clock edges from the input transfer, which is edge 0, for an
+idle unit with ``shd_ready`` high and 64 lanes.
+
+==== =============================================== ============
+Edge Register loaded                                 Level
+==== =============================================== ============
+0    input register (the transfer on ``ras``)        zcull
+1    input queue output, bypassed when empty         zcull
+2    distributor register                            zcull
+3    slice request register, tile match              zcull_slice
+4    tile-state macro read (address sampled)         zcull_slice
+5    read register, forward select                   zcull_slice
+6    plane test and update result                    zcull_slice
+7    response register                               zcull_slice
+8    merge register                                  zcull
+9    output queue output, bypassed when empty        zcull
+10   output register (``shd_valid`` rises)           zcull
+11   output transfer on ``shd``                      port
+==== =============================================== ============
+
+The latency from input transfer to output transfer is therefore 11 cycles,
+against a limit of 14. Inside the slice a response is sampled by the top five
+edges after the slice sampled its request. With 32 lanes the slice has one more
+stage and the latency is 12 cycles.
+
+The macro output is registered before use, so the 218 ps read does not lie in
+the state loop. The state loop is the plane test and update stage alone. Its
+result register feeds back through a forward multiplexer whose select was
+computed one cycle earlier from registered tile matches. A read sees a
+write-back only when the write lands at an earlier edge than the read's address
+edge. Forwarding supplies the state of the youngest earlier packet on the same
+tile whose write-back the read could not see, so each packet works on the
+state left by all earlier packets on its tile.
+
+In the placed slice, with scan, clock gating, 5% OCV and uncertainty in the
+analysis, the state loop must take at most 70% of the period (622 ps). The
+remaining 30% is kept because the loop cannot be pipelined and routing adds to
+it after placement.
+
+
+Throughput and order
+====================
+
+The unit accepts one packet per cycle. With 64 lanes each slice can take a
+packet in each cycle, so any sequence of tiles, including a stream on one tile,
+runs at full rate. With 32 lanes a slice takes one tile every two cycles, and
+full rate needs tiles spread over the slices.
+
+Order is kept among packets on the same tile. Each response leaves after the
+responses of earlier packets on that tile and reflects their updates. Order is
+kept across bin markers. A bin marker leaves after the responses of all packets
+received before the bin packet, and packets received after it are processed on
+the new bin and leave after the marker. Between different tiles the order of
+responses is free.
+
+Slices never stall. Each slice input has a skid buffer of four entries and a
+registered ready, and a response has no ready. The distributor sends a tile
+packet to its slice only while its registered copy of that slice's
+``req_ready`` is high and the packets in the slices, the merge and the output
+queue, with the new one, fit in the output queue's 128 entries. A bin packet
+waits at the head of the distributor until no request is in flight and the
+merge is empty, and the packets behind it wait until its switch completes.
+
+The merge takes the slices round-robin. Responses arrive at no more than one
+per cycle on average, but the skid buffers can bunch them, so the merge holds
+two entries for each slice. With 32 lanes it holds four, because some sequences
+fill two (for example, packets to slice 0 in cycles 0 to 8, to slice 1 in
+cycles 9 and 10, then to slices 3 and 2 in turn).
+
+
+Bin switch
+==========
+
+Configuration and identity
+--------------------------
+
+The core keeps a working configuration and the identity of the held bin, both
+in the core domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - State
+     - Fields
+     - Changed by
+   * - working configuration *W*
+     - valid, base[31:5], clear_lo, clear_hi, cull_enable
+     - Loaded from the registers when the core takes a commit. A core reset
+       clears valid.
+   * - held identity *H*
+     - valid, base[31:5], bin
+     - Set at the end of each switch as below. A core reset clears valid.
+
+A switch uses *W* as it stands when the switch starts. A commit taken during a
+switch applies from the next switch on.
+
+Decision
+--------
+
+For a switch to bin *n* with the packet's flags *spill* and *fill*:
+
+============== =============================================================
+Quantity       Value
+============== =============================================================
+keep           fill and W.valid and H.valid and H.base = W.base and
+               H.bin = n
+do_spill       spill and H.valid and not keep
+do_fill        fill and W.valid and not keep
+do_clear       not keep and not do_fill
+clear range    [W.clear_lo, W.clear_hi] if W.valid, else [0x0000, 0xFFFF]
+cull enable    W.cull_enable if W.valid, else 0 (also when keep)
+H afterwards   unchanged if keep, {1, W.base, n} if W.valid, else invalid
+============== =============================================================
+
+A switch with fill whose target is the held identity keeps the state and makes
+no memory traffic. A clear always clears. While *W* is not valid no switch
+makes memory traffic, and a fill acts as a clear. The cull enable of a bin
+stays fixed from the end of its switch to the start of the next.
+
+Memory traffic
+--------------
+
+The memory stream has a request channel, which carries write beats of 256 bits
+and read requests of up to 16 beats, and a response channel that returns read
+beats in request order. A spill writes tiles 0 to 511 of the held bin in order,
+one write request of one beat each, at ``H.base + H.bin * 16384 + t * 32``. A
+fill reads the next bin in 32 requests of 16 beats at
+``W.base + n * 16384 + 512 * k`` for *k* = 0 to 31, and beat *j* of request *k*
+holds tile ``16k + j``.
+
+When the switch both spills and fills, read request *k* is issued only after
+the spill beats of tiles ``16k`` to ``16k + 15`` have been accepted. Each
+returning beat can then be written at once, so ``mem_rsp_ready`` stays high
+through the fill, and the switch cannot deadlock against a far side that
+limits its outstanding reads. A fill write to a tile therefore always follows
+that tile's spill. With a clear, the slices clear after the last spill read of
+their macros. The switch ends when the last fill beat is written or the clear
+is finished. The bin marker then enters the merge.
+
+Each slice moves state over a 64-bit spill port and a 64-bit fill port, one
+macro word per cycle. Consecutive tiles belong to different slices, so the four
+slices together move one beat per cycle.
+
+Switch time
+-----------
+
+A switch with spill and fill places 512 write beats and 32 read requests on the
+request channel, 544 cycles at one request per cycle. The last read is issued
+at the end of them, its data returns after the read latency *L*, and its 16
+beats and the fixed stages at both ends add about 40 cycles. The switch
+therefore takes about 544 + *L* + 40 cycles when the far side accepts enough
+reads, which at *L* = 200 is about 784 cycles and needs 13 reads outstanding.
+
+With a limit of *R* reads outstanding, read *k* cannot be issued before read
+*k* - *R* has returned its last beat, *L* + 16 cycles after it was issued. The
+testbench memory has *L* = 200 and *R* = 8. Reads 0 to 7 go out with the spill
+by cycle 136, and each later group of eight waits about 216 cycles for the one
+before, so the last read is issued at about 136 + 3 x 216 = 784 cycles and the
+switch ends at about
+
+   max(544, 136 + 3 (*L* + 16)) + *L* + 40 = 1,024 cycles
+
+against the limit of 1,099. A switch with a clear and no spill takes the 128
+cycles of the clear, which the four slices run in parallel, and a few cycles
+more. A spill followed by a clear takes about 512 + 128 cycles and the fixed
+stages.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+============= =========== ====================== ==================================
+Clock         Port        Frequency              Relationship
+============= =========== ====================== ==================================
+clk           ``clk``     1.125 GHz (888.9 ps)   Core logic at both levels.
+axi_clk       ``axi_clk`` 562.5 MHz (1,777.8 ps) Same source as clk, with rising
+                                                 edges aligned on every second clk
+                                                 rising edge.
+shift         both        100 MHz                Scan shift, both ports in phase.
+============= =========== ====================== ==================================
+
+Paths between clk and axi_clk are ordinary synchronous paths with no
+synchronizer, timed at one clk period. The AXI4-Lite ports are timed against
+``axi_clk``.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` for the core and
+``axi_rst_n`` for the AXI domain, asynchronous at the pins. The reset
+synchronizer passes both assertion and release through two flip-flops clocked
+by the domain's clock. All flip-flops of the design use synchronous reset
+from a synchronizer output or a registered copy of it, because no ASAP7 scan
+flip-flop has an asynchronous reset. A reset therefore takes effect at the
+second clock edge after its pin falls and ends at the second edge after it
+rises, and no synchronous-reset flip-flop sees an asynchronous edge. In
+``test_mode`` the synchronizer output is the raw pin, through a multiplexer
+after the last stage.
+
+The top registers the synchronized core reset once more and drives the slices'
+``rst_n`` from that register, and each slice registers it again at its port. No
+port accepts a transfer while the logic behind it is in reset.
+
+================================= ============================================
+Event                             Effect
+================================= ============================================
+core reset alone                  Clears the queues, the slices, the bin
+                                  engine, the held identity, *W*.valid, the
+                                  counters and the core's commit
+                                  acknowledgement. Packets in flight are lost.
+                                  The register file and a pending commit are
+                                  kept. After the reset each slice clears its
+                                  128 tiles to [0x0000, 0xFFFF] in 128 cycles,
+                                  and ``ras_ready`` stays low until every
+                                  slice has finished.
+AXI reset alone                   Returns the registers to their reset values
+                                  and clears a pending commit. The core keeps
+                                  running with its working configuration.
+both                              Both of the above.
+================================= ============================================
+
+A transaction in progress on a link when the logic behind it enters reset is
+lost, and the far side of that link must be reset with it.
+
+Commit handshake
+----------------
+
+The core copies the registers into *W* only when software writes the commit
+bit. The AXI domain holds a commit request from the COMMIT write until it sees
+the core's acknowledgement, then lowers it. The core copies the registers and
+sets *W*.valid in the cycle in which it first sees the request with its
+acknowledgement low, and holds the acknowledgement until the request falls. A
+COMMIT written while a handshake runs is remembered, one deep, and issued when
+that handshake ends. A core reset clears the acknowledgement but not the
+request, so a commit written while the core is in reset is taken in the first
+cycle after the core reset ends. An AXI reset clears the request and the
+remembered commit.
+
+After a core reset
+------------------
+
+From a core reset until the first switch that starts after the next commit,
+culling is off (every covered sample passes) and no switch makes memory
+traffic. The tiles are still updated. Bins drawn in that time are not spilled,
+and the bin in force at the reset loses the updates made since it was opened, so the
+images saved before the reset may not bound the depth buffer any more.
+Software must therefore open each saved bin with a clear at its first use after
+the commit, with a clear range that bounds that bin's depth buffer. This is a
+rule for software, and the unit does not check it.
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports run at
+100 MHz, ``scan_en`` is high and ``test_mode`` is high.
+
+
+Scan
+====
+
+Scan is full scan. All flip-flops are scan flip-flops, ``scan_en`` selects the
+shift path, and ``test_mode`` holds the clock gates open through its test
+enable and bypasses the reset synchronizers. Each level has its own chains, and
+no chain crosses a level.
+
+=========== ======= ================= ==================
+Level       Chains  Inputs            Outputs
+=========== ======= ================= ==================
+slice *s*   4       scan_in[4s+3:4s]  scan_out[4s+3:4s]
+top         4       scan_in[19:16]    scan_out[19:16]
+=========== ======= ================= ==================
+
+The top therefore has 20 scan inputs and 20 scan outputs. In the RTL the top's
+``scan_out[19:16]`` are tied low and the slices' outputs pass straight to
+the top's ports. The chains are stitched in the flow and balanced within each
+level.
+
+
+Floorplan
+=========
+
+The sizes below are first estimates from the planned cell counts. They are
+derived again from the first synthesis, and the outline that 56% utilization
+then gives joins the limits when the RTL is frozen.
+
+Slice
+-----
+
+A slice holds about 22,000 cells of about 0.15 um\ :sup:`2` (3,300 um\ :sup:`2`)
+and four macros of 8.36 x 33.6 um (1,124 um\ :sup:`2`). At the starting
+utilization of 56% it needs 4,424 / 0.56 = 7,900 um\ :sup:`2`. Its aspect
+follows from the die's 1.5:1 outline, two slices wide plus the 36 um spine and
+two slices high plus the 8 um channel. Solving (2w + 36) = 1.5 (2h + 8) with
+wh = 7,900 gives h = 76.7 um and w = 103.0 um.
+
+A mirrored copy must keep its pins on the top's tracks. The top's M4 tracks
+run at y = 0.012 + 0.048k and its M5 tracks at x = 0.012 + 0.048k. A copy
+mirrored about its horizontal axis puts a pin at local y on ``Y + height - y``,
+which is on a track only when the height is 0.024 um more than a multiple of
+0.048 um. The same holds for the width under a mirror about the vertical axis.
+With rows of 0.27 um and sites of 0.054 um this gives:
+
+* The height is 0.27 um x (8k + 4), such as 284 rows or 76.68 um.
+* The width is 0.432 um x j + 0.216 um, such as 238 x 0.432 + 0.216 = 103.032 um.
+
+The slice is then 103.032 x 76.68 um (7,900.5 um\ :sup:`2`, 56.0%). Each
+slice's origin must lie on a multiple of 0.048 um in x and in y. With the
+slices against the die edges this sets the spine to 36.024 um and the channel
+to 8.04 um, because 103.032 and 76.68 are each 0.024 um more than a multiple of
+0.048 um.
+
+Die
+---
+
+============== ============================ =====================================
+Item           Size (um)                    Derivation
+============== ============================ =====================================
+slice          103.032 x 76.68              above
+spine          36.024 x 161.40              queue macros upright with logic
+                                            beside them, rounded to the track
+                                            grid
+channel        8.04 between the north and   at most 10 um, no cells, rounded to
+               south slice of each column   the track grid
+die            242.088 x 161.40             2 x 103.032 + 36.024 by
+                                            2 x 76.68 + 8.04, ratio 1.4999
+============== ============================ =====================================
+
+The spine runs south to north through the middle of the die, between the slice
+columns. It holds the top's 10,000 cells (1,500 um\ :sup:`2`) and four macros
+(1,124 um\ :sup:`2`) in 5,814 um\ :sup:`2`, about 45%.
+
+Slices are placed as follows, so that the ports of all four face the spine near
+the die centre.
+
+======= ============ ============ ====================
+Slice   Position     Orientation  Origin (um)
+======= ============ ============ ====================
+0       north-west   R0           (0, 84.72)
+1       north-east   MY           (139.056, 84.72)
+2       south-west   MX           (0, 0)
+3       south-east   R180         (139.056, 0)
+======= ============ ============ ====================
+
+Slice pins and macros
+---------------------
+
+In its own R0 frame the slice has its signal ports on M4 on its east edge,
+toward the south end, and its clock pin on M5 at its centre. Its 434 signal
+ports take about 42 um of the 76.68 um edge at two M4 tracks each. The clock
+pin at the centre is on an M5 track in any orientation, since half the width
+is 0.012 um more than a multiple of 0.048 um.
+
+The slice routes on M1 to M5 only, so no horizontal layer passes above a macro's
+M4 obstruction. Each macro's pin edge must face a channel of logic at
+least 14 um wide that opens toward the ports, and no pin edge may face another
+macro or the slice's edge. The first placement stands the four macros upright
+in a row along the north edge of the slice, in orientation MY so that their
+pins face east, spaced evenly with 17.4 um of logic east of each. The logic
+region south of them reaches the ports.
+
+Top macros and pins
+-------------------
+
+In the spine the two input-queue macros stand upright, one above the other, on
+its west side just north of the centre, with their pin edges facing east (MY).
+The two output-queue macros stand upright on its east side just south of the
+centre, with their pin edges facing west (R0). The distributor and the merge sit
+at the centre, where the four slices' ports meet, and the bin engine and the
+registers sit in the southern half beside the south-edge pins.
+
+==================== ======= ===== =============================================
+Interface            Edge    Pins  Placement
+==================== ======= ===== =============================================
+rasterizer           west    130   Mouth of the west channel, on M4 and M6 (167
+                                   and 125 tracks across 8.04 um).
+shader launch        east    114   Mouth of the east channel, on M4 and M6.
+memory stream        south   553   Foot of the spine, spreading along the south
+                                   edge as needed.
+AXI4-Lite            south   106   Foot of the spine.
+clocks, resets       south   4     Centre of the spine's foot.
+test                 south   42    Foot of the spine or beside it.
+==================== ======= ===== =============================================
+
+The south edge has 705 pins, and the spine's foot offers about 650 positions at
+two tracks of M5 and M7. Pins that do not fit spread along the south edge over
+slices 2 and 3 on M7 and reach the spine on M6 and M7 above the slices. The
+rasterizer and shader-launch wires cross the channels on M4 and M6.
+
+
+Clock tree
+==========
+
+One scripted H-tree carries ``clk`` on M6 and M7. It starts at the clock port
+at the foot of the spine (121.0, 0), rises along the spine to a buffer at the
+die centre (121.0, 80.7), runs west and east through the channels for 69.5 um
+to a point above each column's centre, and then north and south for 42.4 um to
+the clock pin at the centre of each slice. The four branches are equal in
+length, and the slice's clock pin lies at the same place in any orientation.
+
+====================== ================================================
+Quantity               Limit
+====================== ================================================
+tap arrival spread     10 ps at SS and at FF
+insertion delay        595 ps from the clock port to every register
+skew                   100 ps across both levels
+====================== ================================================
+
+The top's registers are clocked from a branch of the centre buffer whose
+delay is balanced to the slices' internal latency from their timing views. Top
+and slice registers on a shared path then differ by little more than a slice's
+own skew. This matters most for hold at FF between top registers and slice port
+registers on different branches. ``axi_clk`` has a separate small tree in the spine
+from its port at the south edge, balanced to the same arrival.
+
+
+Power
+=====
+
+The slice uses M1 to M5. Its rails run on M1 and M2, and its VDD and VSS leave
+it as M5 straps that also cross its macros, whose supply pins are M4 stripes.
+The top routes signals on M1 to M7 and its grid on M8 and M9, joined to the
+slices' M5 straps and to the spine's rails by via stacks. Each rail is fed at
+points on its M9 straps under pads of 16 um on a 50 um pitch, which stand for
+the chip grid's connections.
+
+The static IR-drop limit of 3% per rail is shared between the levels because
+their drops add. The slice is allowed 1.0% and the top 2.0%. Each macro is
+counted at 2 mW, an estimate, and the cells at the activity of the sustained
+workload.
+
+
+Timing targets and port budgets
+===============================
+
+Targets
+-------
+
+Sign-off is at SS (0.63 V, 100 C) and FF, with 5% OCV. Setup uncertainty is
+25 ps and hold uncertainty 8 ps. The base threshold is LVT, with SLVT on at most
+32% of cells and RVT where slack allows. Hold buffers stay under 10% of cell
+area at each level and in the whole design. The macro's hold of 50 ps exceeds
+a flip-flop's clock-to-output of about 35 ps at FF, so each of the 576 macro
+inputs at a level needs some hold delay. That cost, about 40 um\ :sup:`2` of
+cells a level, is counted against the limit before any boundary repair.
+
+Flat timing with extracted parasitics across both levels must close. The tap
+spread, insertion, skew, utilization, channel widths, SLVT share, hold-buffer
+area and scan chains are measured by the project's scripts, since the
+sign-off command judges one level at a time.
+
+Port budgets
+------------
+
+A budget is the input or output delay that the outside of a level takes from
+the period. Budgets count from the mean clock arrival at the level's registers,
+so the tree's insertion delay is not charged to them. Each port register must
+lie within 30 ps of that mean. Minimum delays are 0, inputs are driven by
+``BUFx2_ASAP7_75t_L`` and outputs are loaded with 5 fF.
+
+============== ========================================= ========= ============ ===========
+Level          Ports                                     Clock     Budget (ps)  Share
+============== ========================================= ========= ============ ===========
+zcull          ``ras_*``                                 clk       400          45%
+zcull          ``shd_*``                                 clk       445          50%
+zcull          ``mem_*``                                 clk       485          55%
+zcull          ``axi_*``                                 axi_clk   710          40%
+zcull, slice   all ports in ``shift``                    shift     4,000        40%
+zcull_slice    ``req_*``, ``rsp_*``, ``spill_*``,        clk       400          45%
+               ``fill_*``, ``bin_*``, ``rst_n``
+============== ========================================= ========= ============ ===========
+
+Each budget applies to inputs and outputs alike. The slice's budget is derived
+from the period. A path across the boundary runs from a register at one level
+to a register at the other, and both count from nearly the same mean arrival.
+The top's logic on each side of the boundary, which includes the wire across
+the spine, is given 45% of the period, 0.45 x 888.9 = 400 ps. The slice is
+given the remaining 55% (489 ps) for the path between the pin and its port
+register, which sits at the port. These are first figures, set again from the
+top's placed distances.
+
+
+Testbench figures
+=================
+
+The testbench prints three figures, and the top's limits hold them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``packets_per_kcycle``
+     - Input transfers per 1,000 cycles, rounded down, in a window of at
+       least 8,000 cycles inside one bin that starts at the first transfer,
+       with ``ras_valid`` and ``shd_ready`` held high and tiles spread evenly
+       over the slices. One bubble in 8,000 cycles reads 999.
+     - at least 1,000
+   * - ``latency_cycles``
+     - Cycles from an input transfer to its output transfer in an idle unit
+       with ``shd_ready`` high.
+     - at most 14
+   * - ``bin_switch_cycles``
+     - Cycles from the bin packet's arrival at the distributor to the end of
+       the fill, for a switch with spill and fill against the testbench memory
+       (*L* = 200, at most 8 reads outstanding) in an otherwise idle unit. At
+       the ports it runs from two cycles after the bin packet's input transfer,
+       when the packet enters the distributor register, to the transfer of the
+       last fill beat on ``mem_rsp``.
+     - at most 1,099
