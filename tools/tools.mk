@@ -1,0 +1,12 @@
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_REFERENCE = gatesyn ref
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+SIM = poppy
+EQUIV = eqcheck --config
+
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools present"
