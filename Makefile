@@ -1,0 +1,152 @@
+include tools/tools.mk
+include flow/kit.mk
+
+THREADS ?= 4
+comma := ,
+empty :=
+space := $(empty) $(empty)
+RTL = rtl/zcull_pkg.sv $(filter-out rtl/zcull_pkg.sv,$(wildcard rtl/*.sv))
+SLICE_DIR ?= build/zcull_slice
+TOP_DIR ?= build/zcull
+
+export FLOW = flow
+export THREADS TECH_LEF CELL_LEFS RC_SCRIPT DONT_USE LAYOUT_DONT_USE SLOW_LIBS FAST_LIBS
+export TRACKS_SCRIPT = $(KIT)/openRoad/make_tracks.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE all ci clean-slice clean-top \
+  slice-synth slice-floorplan slice-power slice-scan-swap slice-place-global slice-scan-stitch slice-place \
+  slice-check slice-equiv slice-ci slice-early slice-views slice-picture \
+  top-synth top-floorplan top-power top-scan-swap top-place-global top-scan-stitch top-place top-early
+
+all: slice-place
+
+# a stage reruns when the content of its own inputs, or of an earlier stage's, changes
+define stamp
+	@mkdir -p $(@D)
+	@{ cat $(filter %.stamp,$^) /dev/null; sha256sum $(filter-out %.stamp FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# level, level folder, stage, script, earlier stage, its output
+define stage
+$(2)/$(3).stamp: $(2)/$(5).stamp $(4) flow/open.tcl flow/$(1)/settings.tcl flow/kit.mk FORCE
+	$$(stamp)
+$(2)/$(3).odb: $(2)/$(3).stamp $(2)/$(6)
+	@echo "$(1): $(3)"
+	@mkdir -p $$(@D)/logs
+	@DESIGN=$(1) SETTINGS=flow/$(1)/settings.tcl INPUT=$(2)/$(6) OUTPUT=$$@ \
+	  $$(PNR) $(4) > $$(@D)/logs/$(3).log 2>&1 || { tail -20 $$(@D)/logs/$(3).log; exit 1; }
+	@grep -h -E "^(outline|channel|scan|WNS|TNS|SLVT)" $$(@D)/logs/$(3).log || true
+endef
+
+define layout_stages
+$(eval $(call stage,$(1),$(2),1_floorplan,flow/$(1)/floorplan.tcl,synth,synth.v))
+$(eval $(call stage,$(1),$(2),2_power,flow/$(1)/power.tcl,1_floorplan,1_floorplan.odb))
+$(eval $(call stage,$(1),$(2),3_scan_swap,flow/scan_swap.tcl,2_power,2_power.odb))
+$(eval $(call stage,$(1),$(2),4_place,flow/place.tcl,3_scan_swap,3_scan_swap.odb))
+$(eval $(call stage,$(1),$(2),5_scan_stitch,flow/scan_stitch.tcl,4_place,4_place.odb))
+$(eval $(call stage,$(1),$(2),6_detail_place,flow/detail_place.tcl,5_scan_stitch,5_scan_stitch.odb))
+endef
+
+# synthesis: level, level folder, black boxes, their views
+define synthesis
+$(2)/synth.stamp: $(RTL) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) flow/kit.mk $(4) FORCE
+	$$(stamp)
+$(2)/synth.v: $(2)/synth.stamp
+	@echo "$(1): synthesis"
+	@mkdir -p $$(@D)/logs
+	@DESIGN=$(1) OUT=$$(@D) LIBS="$$(SLOW_LIBS) $$(MACRO_LIBS)" LEFS="$$(CELL_LEFS) $$(MACRO_LEFS)" \
+	  BLACKBOXES="$(3)" RTL="$$(RTL)" SDC=constraints/$(1)_func.sdc \
+	  $$(SYNTH) $$(SYNTH_SCRIPT) > $$(@D)/logs/synth.log 2>&1 || { tail -20 $$(@D)/logs/synth.log; exit 1; }
+	@grep -h "FLOW-040" $$(@D)/logs/synth.log
+endef
+
+# slice
+SLICE_ENV = SDC=constraints/zcull_slice_func.sdc MACRO_LEFS="$(MACRO_LEF)" MACRO_LIBS="$(MACRO_LIB)"
+$(SLICE_DIR)/%: export SDC = constraints/zcull_slice_func.sdc
+$(SLICE_DIR)/%: export MACRO_LEFS = $(MACRO_LEF)
+$(SLICE_DIR)/%: export MACRO_LIBS = $(MACRO_LIB)
+$(eval $(call synthesis,zcull_slice,$(SLICE_DIR),,))
+$(eval $(call layout_stages,zcull_slice,$(SLICE_DIR)))
+
+slice-synth: $(SLICE_DIR)/synth.v
+slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
+slice-power: $(SLICE_DIR)/2_power.odb
+slice-scan-swap: $(SLICE_DIR)/3_scan_swap.odb
+slice-place-global: $(SLICE_DIR)/4_place.odb
+slice-scan-stitch: $(SLICE_DIR)/5_scan_stitch.odb
+slice-place: $(SLICE_DIR)/6_detail_place.odb
+
+# checks on the globally placed and stitched slice
+slice-check: $(SLICE_DIR)/5_scan_stitch.odb
+	@DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$< LEGAL=0 $(SLICE_ENV) \
+	  $(PNR) flow/check.tcl > $(SLICE_DIR)/logs/check.log 2>&1 || { grep -E "^(FAULT|check)" $(SLICE_DIR)/logs/check.log; exit 1; }
+	@grep -h "^check" $(SLICE_DIR)/logs/check.log
+
+# the stitched netlist against the RTL, with scan held off and the scan outputs left out;
+# the checker runs in the real folder with its inputs one level below
+slice-equiv: $(SLICE_DIR)/5_scan_stitch.odb
+	@rm -rf $(SLICE_DIR)/equiv && mkdir -p $(SLICE_DIR)/equiv/in
+	@$(SYNTH_REFERENCE) --top zcull_slice $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB)) --remove-port scan_out \
+	  --findings $(SLICE_DIR)/equiv/in/ref.findings -o $(SLICE_DIR)/equiv/in/ref.v $(RTL) > $(SLICE_DIR)/logs/reference.log 2>&1
+	@sed -e '/^ *scan_out,$$/d' -e '/^ *output .*scan_out;/d' -e '/^ *assign scan_out\[/d' \
+	  $(SLICE_DIR)/5_scan_stitch.v > $(SLICE_DIR)/equiv/in/net.v
+	@cp -r $(SLICE_DIR)/stages $(SLICE_DIR)/equiv/in/stages
+	@sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIB)))|" tools/equiv_zcull_slice.yaml > $(SLICE_DIR)/equiv/job.yaml
+	@cd "$$(realpath $(SLICE_DIR)/equiv)" && $(EQUIV) job.yaml > equiv.log 2>&1 || { tail -5 equiv.log; exit 1; }
+	@grep -h "Verdict" $(SLICE_DIR)/equiv/equiv.log
+
+slice-ci: slice-check slice-equiv
+
+# abstract of the placed slice: its LEF and a timing view for each corner, from constraints without the
+# port driver, which the view would otherwise count into every arc
+SLICE_VIEWS = $(SLICE_DIR)/views
+$(SLICE_VIEWS)/views.sdc: constraints/zcull_slice_func.sdc
+	@mkdir -p $(@D)
+	@sed -e '/set_driving_cell/d' $< > $@
+$(SLICE_VIEWS)/zcull_slice_%.lib: $(SLICE_DIR)/6_detail_place.odb $(SLICE_VIEWS)/views.sdc flow/views.tcl
+	@echo "zcull_slice: $* view"
+	@DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(SLICE_VIEWS)/views.sdc \
+	  MACRO_LIBS="$(MACRO_LIB)" CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" $(if $(filter slow,$*),LEF=$(SLICE_VIEWS)/zcull_slice.lef) \
+	  $(PNR) flow/views.tcl > $(SLICE_DIR)/logs/view_$*.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/view_$*.log; exit 1; }
+$(SLICE_VIEWS)/zcull_slice.lef: $(SLICE_VIEWS)/zcull_slice_slow.lib
+CORNER_LIBS_slow = $(SLOW_LIBS)
+CORNER_LIBS_typical = $(TYPICAL_LIBS)
+CORNER_LIBS_fast = $(FAST_LIBS)
+SLICE_VIEW_FILES = $(SLICE_VIEWS)/zcull_slice.lef $(foreach corner,slow typical fast,$(SLICE_VIEWS)/zcull_slice_$(corner).lib)
+slice-views: $(SLICE_VIEW_FILES)
+
+slice-picture: $(SLICE_DIR)/6_detail_place.odb
+	@QT_QPA_PLATFORM=offscreen INPUT=$(SLICE_DIR)/6_detail_place.def OUTPUT=$(SLICE_DIR)/place.png \
+	  MACRO_LEFS="$(MACRO_LEF)" openroad -no_init -no_splash -exit flow/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
+	@echo "$(SLICE_DIR)/place.png"
+
+# top
+$(TOP_DIR)/%: export SDC = constraints/zcull_func.sdc
+$(TOP_DIR)/%: export MACRO_LEFS = $(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef
+$(TOP_DIR)/%: export MACRO_LIBS = $(MACRO_LIB) $(SLICE_VIEWS)/zcull_slice_slow.lib
+$(eval $(call synthesis,zcull,$(TOP_DIR),zcull_slice,$(SLICE_VIEW_FILES)))
+$(eval $(call layout_stages,zcull,$(TOP_DIR)))
+
+top-synth: $(TOP_DIR)/synth.v
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-power: $(TOP_DIR)/2_power.odb
+top-scan-swap: $(TOP_DIR)/3_scan_swap.odb
+top-place-global: $(TOP_DIR)/4_place.odb
+top-scan-stitch: $(TOP_DIR)/5_scan_stitch.odb
+top-place: $(TOP_DIR)/6_detail_place.odb
+
+# constraints and taps held to the limits before routing
+slice-early: $(SLICE_DIR)/5_scan_stitch.odb
+	signoff run signoff/zcull_slice.toml --early $(SLICE_DIR)/5_scan_stitch.def
+top-early: $(TOP_DIR)/synth.v
+	signoff run signoff/zcull.toml --early $(TOP_DIR)/synth.v
+
+ci: slice-ci
+
+clean-slice:
+	rm -rf $(SLICE_DIR)
+
+clean-top:
+	rm -rf $(TOP_DIR)

@@ -1,0 +1,7 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(INPUT)
+
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUTPUT)
