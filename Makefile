@@ -150,3 +150,6 @@ clean-slice:
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+-include flow/zcull/rules.mk
+include checks/checks.mk

@@ -1,7 +1,7 @@
 module zcull_slice
   import zcull_pkg::*;
 #(
-  parameter int LANES = 64
+  parameter int LANES = SLICE_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -272,6 +272,12 @@ module zcull_slice
   end
 
   // checks
+  // only the 64-lane datapath is built: a slice takes one tile a cycle
+  initial begin
+    assert (LANES == 64)
+      else $error("zcull_slice supports LANES = 64 only");
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!((spill_port_valid || fill_port_valid) && (lookup_valid || read_valid)))

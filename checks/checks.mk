@@ -1,0 +1,36 @@
+CHECKS_DIR ?= build/checks
+FLOORPLAN_LEFS = $(CELL_LEFS) $(MACRO_LEF)
+FLOORPLAN_CHECK = python3 checks/floorplan_check.py
+
+.PHONY: slice-floorplan-check floorplan-check-selftest bench-ci early-ci test
+
+# the slice's floorplan, keep-outs, pins, layers and chains
+slice-floorplan-check: $(SLICE_DIR)/1_floorplan.odb $(SLICE_DIR)/5_scan_stitch.odb
+	$(FLOORPLAN_CHECK) --level zcull_slice --stage floorplan --def $(SLICE_DIR)/1_floorplan.def \
+	  --settings flow/zcull_slice/settings.tcl --lef $(FLOORPLAN_LEFS)
+	$(FLOORPLAN_CHECK) --level zcull_slice --stage global --def $(SLICE_DIR)/5_scan_stitch.def \
+	  --settings flow/zcull_slice/settings.tcl --lef $(FLOORPLAN_LEFS)
+
+# the same check on a stitched slice with a turned macro, a port moved north and a cut chain
+floorplan-check-selftest: $(SLICE_DIR)/5_scan_stitch.odb
+	@mkdir -p $(CHECKS_DIR)
+	sed -f tests/cases/floorplan_faults.sed $(SLICE_DIR)/5_scan_stitch.def > $(CHECKS_DIR)/faulty.def
+	@if $(FLOORPLAN_CHECK) --level zcull_slice --stage global --def $(CHECKS_DIR)/faulty.def \
+	  --settings flow/zcull_slice/settings.tcl --lef $(FLOORPLAN_LEFS) > $(CHECKS_DIR)/faulty.log; then \
+	  echo "floorplan check passed a faulty slice"; exit 1; fi
+	@for fault in "pin edges of" "req_valid lies in the north" "scan_in\[2\] does not reach"; do \
+	  grep -q "$$fault" $(CHECKS_DIR)/faulty.log || { echo "floorplan check missed: $$fault"; exit 1; }; done
+	@echo "floorplan check fails on the faulty slice, as it should"
+
+# sign-off's own checks of the sources, the bench and its mutants
+bench-ci:
+	signoff run signoff/zcull_slice.toml --only lock,design,bench,mutants --out $(CHECKS_DIR)/bench_zcull_slice
+	signoff run signoff/zcull.toml --only lock,design,bench,mutants --out $(CHECKS_DIR)/bench_zcull
+
+# constraints and taps before routing, at each level
+early-ci: $(SLICE_DIR)/5_scan_stitch.odb $(TOP_DIR)/synth.v
+	signoff run signoff/zcull_slice.toml --early $(SLICE_DIR)/5_scan_stitch.def --out $(CHECKS_DIR)/early_zcull_slice
+	signoff run signoff/zcull.toml --early $(TOP_DIR)/synth.v --out $(CHECKS_DIR)/early_zcull
+
+test: tools-check bench-ci slice-ci slice-floorplan-check floorplan-check-selftest early-ci
+	@echo "test: all checks passed"
