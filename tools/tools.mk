@@ -10,3 +10,6 @@ tools-check:
 	@for tool in gatesyn laypnr poppy eqcheck signoff verilator openroad; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@echo "tools present"
+
+# four-state simulation of a testbench top: $(SIM_RUN) TOP FILES
+SIM_RUN = $(SIM) sim --seed 1 --top
