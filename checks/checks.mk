@@ -32,5 +32,22 @@ early-ci: $(SLICE_DIR)/5_scan_stitch.odb $(TOP_DIR)/synth.v
 	signoff run signoff/zcull_slice.toml --early $(SLICE_DIR)/5_scan_stitch.def --out $(CHECKS_DIR)/early_zcull_slice
 	signoff run signoff/zcull.toml --early $(TOP_DIR)/synth.v --out $(CHECKS_DIR)/early_zcull
 
-test: tools-check bench-ci slice-ci slice-floorplan-check floorplan-check-selftest early-ci
+test: tools-check bench-ci slice-ci slice-floorplan-check floorplan-check-selftest reset-x-check reset-x-selftest early-ci
 	@echo "test: all checks passed"
+
+# four-state simulation: no control output is unknown after reset, with every data input unknown
+RESET_X_FILES = $(RTL) rtl/macros/fakeregfile_128x64.v $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/zcull_reset_x_tb.sv
+.PHONY: reset-x-check reset-x-selftest
+reset-x-check:
+	@mkdir -p $(CHECKS_DIR)
+	$(SIM_RUN) zcull_reset_x_tb $(RESET_X_FILES) > $(CHECKS_DIR)/reset_x.log 2>&1 || { tail -5 $(CHECKS_DIR)/reset_x.log; exit 1; }
+	@grep -h "no control output is unknown" $(CHECKS_DIR)/reset_x.log
+
+# the same simulation on a top whose output valid leaves reset unknown must fail
+reset-x-selftest:
+	@mkdir -p $(CHECKS_DIR)/reset_x_fault
+	sed -f tests/cases/reset_x_fault.sed rtl/zcull.sv > $(CHECKS_DIR)/reset_x_fault/zcull.sv
+	@if $(SIM_RUN) zcull_reset_x_tb $(filter-out rtl/zcull.sv,$(RESET_X_FILES)) $(CHECKS_DIR)/reset_x_fault/zcull.sv \
+	  > $(CHECKS_DIR)/reset_x_fault.log 2>&1; then echo "reset check passed a faulty top"; exit 1; fi
+	@grep -q "unknown control output" $(CHECKS_DIR)/reset_x_fault.log
+	@echo "reset check fails on the faulty top, as it should"
