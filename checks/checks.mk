@@ -51,3 +51,20 @@ reset-x-selftest:
 	  > $(CHECKS_DIR)/reset_x_fault.log 2>&1; then echo "reset check passed a faulty top"; exit 1; fi
 	@grep -q "unknown control output" $(CHECKS_DIR)/reset_x_fault.log
 	@echo "reset check fails on the faulty top, as it should"
+
+# SLVT share of cells and hold-buffer share of cell area, on the final layouts of both levels
+SLICE_FINAL_DEF ?= $(SLICE_DIR)/final.def
+TOP_FINAL_DEF ?= $(TOP_DIR)/final.def
+CELL_MIX = python3 checks/cell_mix.py --lef $(FLOORPLAN_LEFS)
+.PHONY: cell-mix-check cell-mix-selftest
+cell-mix-check:
+	$(CELL_MIX) --level zcull_slice $(SLICE_FINAL_DEF) 4 --level zcull $(TOP_FINAL_DEF) 1
+
+# an all-SLVT slice whose logic is all hold buffers must fail both limits
+cell-mix-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	sed -f tests/cases/cell_mix_faults.sed $(SLICE_FINAL_DEF) > $(CHECKS_DIR)/cell_mix_faulty.def
+	@if $(CELL_MIX) --level zcull_slice $(CHECKS_DIR)/cell_mix_faulty.def 4 > $(CHECKS_DIR)/cell_mix_faulty.log; then \
+	  echo "cell mix check passed a faulty slice"; exit 1; fi
+	@grep -q "SLVT share" $(CHECKS_DIR)/cell_mix_faulty.log && grep -q "hold buffers .* not under" $(CHECKS_DIR)/cell_mix_faulty.log
+	@echo "cell mix check fails on the faulty slice, as it should"
