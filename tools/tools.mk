@@ -13,3 +13,6 @@ tools-check:
 
 # four-state simulation of a testbench top: $(SIM_RUN) TOP FILES
 SIM_RUN = $(SIM) sim --seed 1 --top
+
+# the same on a netlist, without the cells' timing paths
+SIM_NETLIST = $(SIM) sim --seed 1 -nospecify --top
