@@ -68,3 +68,34 @@ cell-mix-selftest:
 	  echo "cell mix check passed a faulty slice"; exit 1; fi
 	@grep -q "SLVT share" $(CHECKS_DIR)/cell_mix_faulty.log && grep -q "hold buffers .* not under" $(CHECKS_DIR)/cell_mix_faulty.log
 	@echo "cell mix check fails on the faulty slice, as it should"
+
+# scan shift through every chain of a netlist, with the kit's cell models in every threshold flavour
+SLICE_FINAL_NETLIST ?= $(SLICE_DIR)/final.v
+TOP_FINAL_NETLIST ?= $(TOP_DIR)/final.v
+CELL_MODELS_DIR = $(CHECKS_DIR)/models
+KIT_MODELS = $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+PHYSICAL_ONLY = ^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]* \(\);
+SCAN_SHIFT_FILES = rtl/macros/fakeregfile_128x64.v $(CELL_MODELS_DIR)/*.v tests/zcull_scan_judge.sv
+.PHONY: cell-models scan-shift-check scan-shift-selftest
+
+# run-time copies of the kit's models renamed for the LVT and SLVT cells, outside the repository
+cell-models:
+	@mkdir -p $(CELL_MODELS_DIR)
+	@for model in $(KIT_MODELS); do \
+	  name=$$(basename $$model .v); cp $$model $(CELL_MODELS_DIR)/$$name.v; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(CELL_MODELS_DIR)/$${name}_L.v; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(CELL_MODELS_DIR)/$${name}_SL.v; done
+
+scan-shift-check: cell-models
+	grep -v -E "$(PHYSICAL_ONLY)" $(SLICE_FINAL_NETLIST) > $(CHECKS_DIR)/scan_slice.v
+	$(SIM_NETLIST) zcull_slice_scan_tb $(CHECKS_DIR)/scan_slice.v $(SCAN_SHIFT_FILES) tests/zcull_slice_scan_tb.sv \
+	  > $(CHECKS_DIR)/scan_slice.log 2>&1 || { tail -8 $(CHECKS_DIR)/scan_slice.log; exit 1; }
+	@grep -h "^chain\|scan shift passed" $(CHECKS_DIR)/scan_slice.log
+
+# a slice whose first scan input is tied low must fail the shift
+scan-shift-selftest: cell-models
+	grep -v -E "$(PHYSICAL_ONLY)" $(SLICE_FINAL_NETLIST) | sed -f tests/cases/scan_shift_fault.sed > $(CHECKS_DIR)/scan_faulty.v
+	@if $(SIM_NETLIST) zcull_slice_scan_tb $(CHECKS_DIR)/scan_faulty.v $(SCAN_SHIFT_FILES) tests/zcull_slice_scan_tb.sv \
+	  > $(CHECKS_DIR)/scan_faulty.log 2>&1; then echo "scan shift passed a cut chain"; exit 1; fi
+	@grep -q "never repeats" $(CHECKS_DIR)/scan_faulty.log
+	@echo "scan shift fails on the cut chain, as it should"
