@@ -10,14 +10,13 @@ SLICE_DIR ?= build/zcull_slice
 TOP_DIR ?= build/zcull
 
 export FLOW = flow
-export THREADS TECH_LEF CELL_LEFS RC_SCRIPT DONT_USE LAYOUT_DONT_USE SLOW_LIBS FAST_LIBS
+export THREADS TECH_LEF CELL_LEFS RC_SCRIPT RC_RULES DONT_USE LAYOUT_DONT_USE SLOW_LIBS FAST_LIBS TYPICAL_LIBS
 export TRACKS_SCRIPT = $(KIT)/openRoad/make_tracks.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci clean-slice clean-top \
+.PHONY: FORCE all ci clean-slice \
   slice-synth slice-floorplan slice-power slice-scan-swap slice-place-global slice-scan-stitch slice-place \
-  slice-check slice-equiv slice-ci slice-early slice-views slice-picture \
-  top-synth top-floorplan top-power top-scan-swap top-place-global top-scan-stitch top-place top-early
+  slice-check slice-equiv slice-ci slice-early slice-views slice-picture
 
 all: slice-place
 
@@ -37,7 +36,7 @@ $(2)/$(3).odb: $(2)/$(3).stamp $(2)/$(6)
 	@mkdir -p $$(@D)/logs
 	@DESIGN=$(1) SETTINGS=flow/$(1)/settings.tcl INPUT=$(2)/$(6) OUTPUT=$$@ \
 	  $$(PNR) $(4) > $$(@D)/logs/$(3).log 2>&1 || { tail -20 $$(@D)/logs/$(3).log; exit 1; }
-	@grep -h -E "^(outline|channel|scan|WNS|TNS|SLVT)" $$(@D)/logs/$(3).log || true
+	@grep -h -E "^(outline|channel|scan|clock|WNS|TNS|hold|SLVT|antenna|route)" $$(@D)/logs/$(3).log || true
 endef
 
 define layout_stages
@@ -78,6 +77,23 @@ slice-place-global: $(SLICE_DIR)/4_place.odb
 slice-scan-stitch: $(SLICE_DIR)/5_scan_stitch.odb
 slice-place: $(SLICE_DIR)/6_detail_place.odb
 
+# clock tree, routing and the final database
+$(eval $(call stage,zcull_slice,$(SLICE_DIR),7_cts,flow/zcull_slice/cts.tcl,6_detail_place,6_detail_place.odb))
+$(eval $(call stage,zcull_slice,$(SLICE_DIR),8_global_route,flow/global_route.tcl,7_cts,7_cts.odb))
+$(eval $(call stage,zcull_slice,$(SLICE_DIR),9_detail_route,flow/detail_route.tcl,8_global_route,8_global_route.odb))
+$(foreach stage,7_cts 8_global_route 9_detail_route,$(SLICE_DIR)/$(stage).stamp): flow/report.tcl
+$(SLICE_DIR)/4_place.stamp: flow/zcull_slice/place_guides.tcl
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/9_detail_route.odb
+	@cp $(SLICE_DIR)/9_detail_route.def $(SLICE_DIR)/final.def
+	@cp $(SLICE_DIR)/9_detail_route.v $(SLICE_DIR)/final.v
+	@cp $< $@
+$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb
+
+slice-cts: $(SLICE_DIR)/7_cts.odb
+slice-global-route: $(SLICE_DIR)/8_global_route.odb
+slice-route: $(SLICE_DIR)/9_detail_route.odb
+slice-final: $(SLICE_DIR)/final.odb
+
 # checks on the globally placed and stitched slice
 slice-check: $(SLICE_DIR)/5_scan_stitch.odb
 	@DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$< LEGAL=0 $(SLICE_ENV) \
@@ -99,13 +115,13 @@ slice-equiv: $(SLICE_DIR)/5_scan_stitch.odb
 
 slice-ci: slice-check slice-equiv
 
-# abstract of the placed slice: its LEF and a timing view for each corner, from constraints without the
+# abstract of the routed slice: its LEF and a timing view for each corner, from constraints without the
 # port driver, which the view would otherwise count into every arc
 SLICE_VIEWS = $(SLICE_DIR)/views
 $(SLICE_VIEWS)/views.sdc: constraints/zcull_slice_func.sdc
 	@mkdir -p $(@D)
 	@sed -e '/set_driving_cell/d' $< > $@
-$(SLICE_VIEWS)/zcull_slice_%.lib: $(SLICE_DIR)/6_detail_place.odb $(SLICE_VIEWS)/views.sdc flow/views.tcl
+$(SLICE_VIEWS)/zcull_slice_%.lib: $(SLICE_DIR)/final.odb $(SLICE_VIEWS)/views.sdc flow/views.tcl
 	@echo "zcull_slice: $* view"
 	@DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(SLICE_VIEWS)/views.sdc \
 	  MACRO_LIBS="$(MACRO_LIB)" CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" $(if $(filter slow,$*),LEF=$(SLICE_VIEWS)/zcull_slice.lef) \
@@ -117,39 +133,35 @@ CORNER_LIBS_fast = $(FAST_LIBS)
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/zcull_slice.lef $(foreach corner,slow typical fast,$(SLICE_VIEWS)/zcull_slice_$(corner).lib)
 slice-views: $(SLICE_VIEW_FILES)
 
-slice-picture: $(SLICE_DIR)/6_detail_place.odb
-	@QT_QPA_PLATFORM=offscreen INPUT=$(SLICE_DIR)/6_detail_place.def OUTPUT=$(SLICE_DIR)/place.png \
+# pictures of the placed and the routed slice
+define picture
+	@QT_QPA_PLATFORM=offscreen INPUT=$(basename $<).def OUTPUT=$@ \
 	  MACRO_LEFS="$(MACRO_LEF)" openroad -no_init -no_splash -exit flow/picture.tcl > $(SLICE_DIR)/logs/picture.log 2>&1
-	@echo "$(SLICE_DIR)/place.png"
+	@echo "$@"
+endef
+$(SLICE_DIR)/place.png: $(SLICE_DIR)/6_detail_place.odb flow/picture.tcl
+	$(picture)
+$(SLICE_DIR)/final.png: $(SLICE_DIR)/final.odb flow/picture.tcl
+	$(picture)
+slice-picture: $(SLICE_DIR)/final.png
 
-# top
-$(TOP_DIR)/%: export SDC = constraints/zcull_func.sdc
-$(TOP_DIR)/%: export MACRO_LEFS = $(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef
-$(TOP_DIR)/%: export MACRO_LIBS = $(MACRO_LIB) $(SLICE_VIEWS)/zcull_slice_slow.lib
-$(eval $(call synthesis,zcull,$(TOP_DIR),zcull_slice,$(SLICE_VIEW_FILES)))
-$(eval $(call layout_stages,zcull,$(TOP_DIR)))
-
-top-synth: $(TOP_DIR)/synth.v
-top-floorplan: $(TOP_DIR)/1_floorplan.odb
-top-power: $(TOP_DIR)/2_power.odb
-top-scan-swap: $(TOP_DIR)/3_scan_swap.odb
-top-place-global: $(TOP_DIR)/4_place.odb
-top-scan-stitch: $(TOP_DIR)/5_scan_stitch.odb
-top-place: $(TOP_DIR)/6_detail_place.odb
+# stream of the routed slice with the cells' layouts; the macro has no layout of its own and stays an empty cell
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb flow/gds.py
+	@echo "zcull_slice: GDS"
+	@$(PYTHON) flow/gds.py --def $(SLICE_DIR)/final.def --top zcull_slice --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --cells $(CELL_GDS) --allow-empty 'fakeregfile_.*' $@ \
+	  > $(SLICE_DIR)/logs/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/gds.log; exit 1; }
+slice-gds: $(SLICE_DIR)/final.gds
 
 # constraints and taps held to the limits before routing
 slice-early: $(SLICE_DIR)/5_scan_stitch.odb
 	signoff run signoff/zcull_slice.toml --early $(SLICE_DIR)/5_scan_stitch.def
-top-early: $(TOP_DIR)/synth.v
-	signoff run signoff/zcull.toml --early $(TOP_DIR)/synth.v
 
 ci: slice-ci
 
 clean-slice:
 	rm -rf $(SLICE_DIR)
-
-clean-top:
-	rm -rf $(TOP_DIR)
 
 -include flow/zcull/rules.mk
 include checks/checks.mk

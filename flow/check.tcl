@@ -13,10 +13,27 @@ foreach line [split $text \n] {
 }
 source $::env(RC_SCRIPT)
 
-# unconstrained endpoints
+# unconstrained endpoints; the timer lists the first stage of a reset synchronizer, which only the
+# set_max_delay from its asynchronous pin bounds, so an endpoint with a bounded path is taken as constrained
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
+set endpoints 0
+set heading ""
 foreach line [split $text \n] {
-    if {[string trim $line] ne ""} { lappend faults "timing: $line" }
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {[string match "Warning:*" $name]} {
+        set endpoints [string match "*unconstrained endpoints*" $name]
+        set heading $line
+        if {!$endpoints} { lappend faults "timing: $line" }
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$endpoints && [llength $pin] && [llength [find_timing_paths -to $pin -path_delay max]]} continue
+    if {$endpoints && $heading ne ""} {
+        lappend faults "timing: $heading"
+        set heading ""
+    }
+    lappend faults "timing: $line"
 }
 
 # macros inside the core, on the grid, apart from each other

@@ -19,6 +19,8 @@ TECH_LEF = $(KIT)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach tag,$(VT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 MACRO_LEF = $(KIT)/lef/fakeregfile_128x64.lef
 RC_SCRIPT = $(KIT)/setRC.tcl
+RC_RULES = $(KIT)/rcx_patterns.rules
+CELL_GDS = $(foreach tag,$(VT_TAGS),$(KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 # fractional sizes crowd the pins, and only flops with a scan twin of the base threshold are mapped,
 # since scan flops replace them after the floorplan

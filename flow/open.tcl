@@ -1,7 +1,20 @@
 source $::env(SETTINGS)
 
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# one corner unless the stage names both, for hold at the fast one
+if {![info exists corners]} {
+    set corners slow
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    foreach lib [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)] {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $corner $lib
+        } else {
+            read_liberty $lib
+        }
+    }
 }
 read_db $::env(INPUT)
 read_sdc $::env(SDC)

@@ -42,14 +42,19 @@ proc release {net} {
     }
 }
 
+# a level whose lower scan ports belong to its partitions starts its own chains at scan_first_port
+if {![info exists scan_first_port]} {
+    set scan_first_port 0
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $count / $scan_chains}]
     set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+    set index [expr {$scan_first_port + $chain}]
 
-    set port [$block findBTerm "scan_in\[$chain\]"]
+    set port [$block findBTerm "scan_in\[$index\]"]
     set net [$port getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
         $port connect $net
     }
     foreach entry [lrange $flops $first $last] {
@@ -58,12 +63,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set net [output_net $block [$inst findITerm QN] "scan_[$inst getName]"]
     }
 
-    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port [$block findBTerm "scan_out\[$index\]"]
     set old [$port getNet]
     $port disconnect
     $port connect $net
     release $old
-    puts "scan chain $chain: [expr {$last - $first + 1}] flops"
+    puts "scan chain $index: [expr {$last - $first + 1}] flops"
 }
 
 write_db $::env(OUTPUT)

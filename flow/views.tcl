@@ -5,9 +5,25 @@ foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 read_db $::env(INPUT)
+
+# a routed level has its tree, so port budgets count from the registers' mean arrival, and its wires are extracted
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+} else {
+    estimate_parasitics -placement
+}
 
 set name [[ord::get_db_block] getName]
 write_timing_model -library_name ${name}_$::env(CORNER) -cell_name $name $::env(OUTPUT)

@@ -83,8 +83,14 @@ foreach entry $macros {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# clock pin at the centre, the rest on the east edge toward the south end
-place_pin -pin_name $clock_port -layer $clock_layer -location [list [expr {$width / 2.0}] [expr {$height / 2.0}]] \
+# clock pin on the track nearest the centre, the rest on the east edge toward the south end; with an odd
+# number of sites across, the centre lies midway between two tracks and a pin there breaks the router's rules
+set clock_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $clock_layer]] getGridX]
+set centre [expr {round($width / 2.0 * $dbu)}]
+set clock_x [lindex [lsort -integer -index 0 [lmap x $clock_tracks { list [expr {abs($x - $centre)}] $x }]] 0 1]
+puts [format "clock pin at %.3f um, %.3f um from the centre" [expr {double($clock_x) / $dbu}] \
+    [expr {double($clock_x - $centre) / $dbu}]]
+place_pin -pin_name $clock_port -layer $clock_layer -location [list [expr {double($clock_x) / $dbu}] [expr {$height / 2.0}]] \
     -pin_size {0.024 0.48}
 set pin_count [expr {[llength [$block getBTerms]] - 1}]
 set span [expr {max($pin_span * $height, 1.15 * $pin_count * 2 * 0.048)}]
