@@ -100,19 +100,6 @@ slice-check: $(SLICE_DIR)/5_scan_stitch.odb
 	  $(PNR) flow/check.tcl > $(SLICE_DIR)/logs/check.log 2>&1 || { grep -E "^(FAULT|check)" $(SLICE_DIR)/logs/check.log; exit 1; }
 	@grep -h "^check" $(SLICE_DIR)/logs/check.log
 
-# the stitched netlist against the RTL, with scan held off and the scan outputs left out;
-# the checker runs in the real folder with its inputs one level below
-slice-equiv: $(SLICE_DIR)/5_scan_stitch.odb
-	@rm -rf $(SLICE_DIR)/equiv && mkdir -p $(SLICE_DIR)/equiv/in
-	@$(SYNTH_REFERENCE) --top zcull_slice $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB)) --remove-port scan_out \
-	  --findings $(SLICE_DIR)/equiv/in/ref.findings -o $(SLICE_DIR)/equiv/in/ref.v $(RTL) > $(SLICE_DIR)/logs/reference.log 2>&1
-	@sed -e '/^ *scan_out,$$/d' -e '/^ *output .*scan_out;/d' -e '/^ *assign scan_out\[/d' \
-	  $(SLICE_DIR)/5_scan_stitch.v > $(SLICE_DIR)/equiv/in/net.v
-	@cp -r $(SLICE_DIR)/stages $(SLICE_DIR)/equiv/in/stages
-	@sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIB)))|" tools/equiv_zcull_slice.yaml > $(SLICE_DIR)/equiv/job.yaml
-	@cd "$$(realpath $(SLICE_DIR)/equiv)" && $(EQUIV) job.yaml > equiv.log 2>&1 || { tail -5 equiv.log; exit 1; }
-	@grep -h "Verdict" $(SLICE_DIR)/equiv/equiv.log
-
 slice-ci: slice-check slice-equiv
 
 # abstract of the routed slice: its LEF and a timing view for each corner, from constraints without the
@@ -165,3 +152,4 @@ clean-slice:
 
 -include flow/zcull/rules.mk
 include checks/checks.mk
+include tools/equiv.mk

@@ -14,6 +14,7 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "zcull_slice"
 lef = "build/zcull_slice/views/zcull_slice.lef"
 gds = "build/zcull_slice/final.gds"
+report = "build/zcull_slice/signoff/report.json"
 lib = { slow = "build/zcull_slice/views/zcull_slice_slow.lib", typical = "build/zcull_slice/views/zcull_slice_typical.lib", fast = "build/zcull_slice/views/zcull_slice_fast.lib" }
 
 [[timing.port]]
@@ -46,54 +47,54 @@ reason = "both resets are asserted asynchronously at the pins and pass two synch
 # flow/zcull/power.tcl writes them for the current outline to build/zcull/reports/power_sources.toml
 [power]
 sources.VDD = [
-    ["M9", 5.200, 25.000],
-    ["M9", 13.200, 25.000],
-    ["M9", 5.200, 75.000],
-    ["M9", 13.200, 75.000],
-    ["M9", 5.200, 125.000],
-    ["M9", 13.200, 125.000],
-    ["M9", 61.200, 25.000],
-    ["M9", 69.200, 25.000],
-    ["M9", 61.200, 75.000],
-    ["M9", 69.200, 75.000],
-    ["M9", 61.200, 125.000],
-    ["M9", 69.200, 125.000],
-    ["M9", 109.200, 25.000],
-    ["M9", 117.200, 25.000],
-    ["M9", 109.200, 75.000],
-    ["M9", 117.200, 75.000],
-    ["M9", 109.200, 125.000],
-    ["M9", 117.200, 125.000],
-    ["M9", 157.200, 25.000],
-    ["M9", 165.200, 25.000],
-    ["M9", 157.200, 75.000],
-    ["M9", 165.200, 75.000],
-    ["M9", 157.200, 125.000],
-    ["M9", 165.200, 125.000]
+    ["M9", 4.600, 25.000],
+    ["M9", 12.600, 25.000],
+    ["M9", 4.600, 75.000],
+    ["M9", 12.600, 75.000],
+    ["M9", 4.600, 125.000],
+    ["M9", 12.600, 125.000],
+    ["M9", 60.600, 25.000],
+    ["M9", 68.600, 25.000],
+    ["M9", 60.600, 75.000],
+    ["M9", 68.600, 75.000],
+    ["M9", 60.600, 125.000],
+    ["M9", 68.600, 125.000],
+    ["M9", 108.600, 25.000],
+    ["M9", 116.600, 25.000],
+    ["M9", 108.600, 75.000],
+    ["M9", 116.600, 75.000],
+    ["M9", 108.600, 125.000],
+    ["M9", 116.600, 125.000],
+    ["M9", 156.600, 25.000],
+    ["M9", 164.600, 25.000],
+    ["M9", 156.600, 75.000],
+    ["M9", 164.600, 75.000],
+    ["M9", 156.600, 125.000],
+    ["M9", 164.600, 125.000]
 ]
 sources.VSS = [
-    ["M9", 33.200, 25.000],
-    ["M9", 41.200, 25.000],
-    ["M9", 33.200, 75.000],
-    ["M9", 41.200, 75.000],
-    ["M9", 33.200, 125.000],
-    ["M9", 41.200, 125.000],
-    ["M9", 81.200, 25.000],
-    ["M9", 89.200, 25.000],
-    ["M9", 81.200, 75.000],
-    ["M9", 89.200, 75.000],
-    ["M9", 81.200, 125.000],
-    ["M9", 89.200, 125.000],
-    ["M9", 137.200, 25.000],
-    ["M9", 145.200, 25.000],
-    ["M9", 137.200, 75.000],
-    ["M9", 145.200, 75.000],
-    ["M9", 137.200, 125.000],
-    ["M9", 145.200, 125.000],
-    ["M9", 185.200, 25.000],
-    ["M9", 193.200, 25.000],
-    ["M9", 185.200, 75.000],
-    ["M9", 193.200, 75.000],
-    ["M9", 185.200, 125.000],
-    ["M9", 193.200, 125.000]
+    ["M9", 32.600, 25.000],
+    ["M9", 40.600, 25.000],
+    ["M9", 32.600, 75.000],
+    ["M9", 40.600, 75.000],
+    ["M9", 32.600, 125.000],
+    ["M9", 40.600, 125.000],
+    ["M9", 80.600, 25.000],
+    ["M9", 88.600, 25.000],
+    ["M9", 80.600, 75.000],
+    ["M9", 88.600, 75.000],
+    ["M9", 80.600, 125.000],
+    ["M9", 88.600, 125.000],
+    ["M9", 136.600, 25.000],
+    ["M9", 144.600, 25.000],
+    ["M9", 136.600, 75.000],
+    ["M9", 144.600, 75.000],
+    ["M9", 136.600, 125.000],
+    ["M9", 144.600, 125.000],
+    ["M9", 184.600, 25.000],
+    ["M9", 192.600, 25.000],
+    ["M9", 184.600, 75.000],
+    ["M9", 192.600, 75.000],
+    ["M9", 184.600, 125.000],
+    ["M9", 192.600, 125.000]
 ]

@@ -126,7 +126,10 @@ set queue_width [$queue getWidth]
 set queue_height [$queue getHeight]
 set gap [dbu $queue_edge_gap]
 set west_x [grid_up [expr {$slice_width + [dbu $queue_gap]}] $grid]
-set east_x [grid_down [expr {$east - [dbu $queue_gap] - $queue_width}] $grid]
+# the output queue stands half a track off the grid, so that its pins, like the mirrored input queue's,
+# fall between M5 tracks: the router then reaches them along M4, where a via dropped onto a pin that
+# lies under an M5 track reached into the macro's supply stripes
+set east_x [expr {[grid_down [expr {$east - [dbu $queue_gap] - $queue_width}] $grid] - $grid / 2}]
 set top_y [grid_down [expr {$height - $gap - $queue_height}] $grid]
 set bottom_y [grid_up [expr {$strip + $gap}] $grid]
 set places [list \

@@ -13,7 +13,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset [expr {$strap_pitch / 2.0}]
 
-# each stack blocks M6 across the width of its M8 strap, so M8 is narrow and sparse
+# each stack blocks M6 across the width of its M8 strap, so M8 is sparse
 foreach {layer size} $mesh {
     lassign $size width pitch
     add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2.0 - $width}] \
@@ -22,15 +22,18 @@ foreach {layer size} $mesh {
 add_pdn_connect -grid core -layers [list M1 M2]
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
 
-# the stacks cross M6 and M7, whose cuts need more room than pdngen's default arrays leave
-add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
+# the stacks cross M6 and M7, whose cuts need more room than pdngen's default arrays leave, and
+# their landing on M6 may be no taller than M6's widest vertical extent
+add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
+    -max_rows $stack_rows
 add_pdn_connect -grid core -layers [list M8 M9] -cut_pitch [list $mesh_cut_pitch $mesh_cut_pitch]
 
 define_pdn_grid -name queues -macro -cells $queue_master -voltage_domains CORE -halo 0
 add_pdn_connect -grid queues -layers [list M4 $strap_layer]
 
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -halo 0
-add_pdn_connect -grid slices -layers [list $strap_layer M8] -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
+add_pdn_connect -grid slices -layers [list $strap_layer M8] -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] \
+    -max_rows $stack_rows
 
 pdngen
 

@@ -1,7 +1,8 @@
 .PHONY: clean-top top-synth top-floorplan top-power top-scan-swap top-place-global top-scan-stitch top-place \
-  top-check top-picture top-early
+  top-check top-picture top-final-picture top-early top-cts top-global-route top-route top-final top-taps top-gds top-power-drop \
+  top-signoff
 
-# the slices are black boxes in synthesis and macros in the layout, both from the placed slice's views
+# the slices are black boxes in synthesis and macros in the layout, both from the slice's views
 $(TOP_DIR)/%: export SDC = constraints/zcull_func.sdc
 $(TOP_DIR)/%: export MACRO_LEFS = $(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef
 $(TOP_DIR)/%: export MACRO_LIBS = $(MACRO_LIB) $(SLICE_VIEWS)/zcull_slice_slow.lib
@@ -16,6 +17,50 @@ top-place-global: $(TOP_DIR)/4_place.odb
 top-scan-stitch: $(TOP_DIR)/5_scan_stitch.odb
 top-place: $(TOP_DIR)/6_detail_place.odb
 
+# from the tree on, both corners are timed, each with the slices' own view of it
+TOP_SLICE_VIEWS ?= $(SLICE_VIEWS)
+$(TOP_DIR)/%: export SLOW_MACRO_LIBS = $(MACRO_LIB) $(TOP_SLICE_VIEWS)/zcull_slice_slow.lib
+$(TOP_DIR)/%: export FAST_MACRO_LIBS = $(MACRO_LIB) $(TOP_SLICE_VIEWS)/zcull_slice_fast.lib
+$(TOP_DIR)/%: export LAYOUT_TOOL_SCRIPT = tools/layout.tcl
+$(eval $(call stage,zcull,$(TOP_DIR),7_cts,flow/zcull/cts.tcl,6_detail_place,6_detail_place.odb))
+$(eval $(call stage,zcull,$(TOP_DIR),8_global_route,flow/zcull/global_route.tcl,7_cts,7_cts.odb))
+$(eval $(call stage,zcull,$(TOP_DIR),9_detail_route,flow/zcull/detail_route.tcl,8_global_route,8_global_route.odb))
+$(foreach stage,7_cts 8_global_route 9_detail_route,$(TOP_DIR)/$(stage).stamp): \
+  flow/report.tcl flow/zcull/open.tcl flow/zcull/clock.tcl tools/layout.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/9_detail_route.odb
+	@cp $(TOP_DIR)/9_detail_route.def $(TOP_DIR)/final.def
+	@cp $(TOP_DIR)/9_detail_route.v $(TOP_DIR)/final.v
+	@cp $< $@
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
+
+top-cts: $(TOP_DIR)/7_cts.odb
+top-global-route: $(TOP_DIR)/8_global_route.odb
+top-route: $(TOP_DIR)/9_detail_route.odb
+top-final: $(TOP_DIR)/final.odb
+
+# arrival at the slices' clock pins, insertion and skew over both levels, held to the specification's
+# limits; the slices' own latency comes from their routed database where there is one, else from their views
+TOP_CORNERS = DESIGN=zcull SETTINGS=flow/zcull/settings.tcl SDC=constraints/zcull_func.sdc \
+  SLOW_MACRO_LIBS="$(MACRO_LIB) $(TOP_SLICE_VIEWS)/zcull_slice_slow.lib" \
+  FAST_MACRO_LIBS="$(MACRO_LIB) $(TOP_SLICE_VIEWS)/zcull_slice_fast.lib"
+TAPS_INPUT ?= $(TOP_DIR)/final.odb
+TAP_SPREAD_PS ?= 10
+INSERTION_PS ?= 595
+SKEW_PS ?= 100
+top-taps: $(TAPS_INPUT)
+	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
+	@rm -f $(TOP_DIR)/reports/slice_latency.txt
+	@if [ -f $(SLICE_DIR)/final.odb ]; then \
+	  DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$(SLICE_DIR)/final.odb \
+	  SDC=$(SLICE_VIEWS)/views.sdc MACRO_LIBS="$(MACRO_LIB)" OUTPUT=$(TOP_DIR)/reports/slice_latency.txt \
+	  $(PNR) flow/zcull/slice_latency.tcl > $(TOP_DIR)/logs/slice_latency.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/slice_latency.log; exit 1; }; fi
+	@INPUT=$(TAPS_INPUT) OUTPUT=$(TOP_DIR)/reports/taps.txt $(TOP_CORNERS) \
+	  SLICE_LATENCY=$(TOP_DIR)/reports/slice_latency.txt TAP_SPREAD_PS=$(TAP_SPREAD_PS) \
+	  INSERTION_PS=$(INSERTION_PS) SKEW_PS=$(SKEW_PS) \
+	  $(PNR) flow/zcull/tap_report.tcl > $(TOP_DIR)/logs/taps.log 2>&1; status=$$?; \
+	  grep -h -E "^(tap|insertion|skew|slice|top|interface|FAIL|PASS)" $(TOP_DIR)/logs/taps.log; exit $$status
+
 # the globally placed and stitched top, and every slice pin on the top's tracks
 TOP_ENV = DESIGN=zcull SETTINGS=flow/zcull/settings.tcl SDC=constraints/zcull_func.sdc \
   MACRO_LEFS="$(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef" MACRO_LIBS="$(MACRO_LIB) $(SLICE_VIEWS)/zcull_slice_slow.lib"
@@ -26,6 +71,37 @@ top-check: $(TOP_DIR)/5_scan_stitch.odb
 	@$(TOP_ENV) INPUT=$< \
 	  $(PNR) flow/zcull/pin_tracks.tcl > $(TOP_DIR)/logs/pin_tracks.log 2>&1 || { grep -E "^(off|tracks)" $(TOP_DIR)/logs/pin_tracks.log; exit 1; }
 	@grep -h "^tracks" $(TOP_DIR)/logs/pin_tracks.log
+
+# stream of the routed top with the cells' layouts and the routed slice's; the queue macro has no
+# layout of its own and stays an empty cell
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(SLICE_DIR)/final.gds flow/gds.py
+	@echo "zcull: GDS"
+	@$(PYTHON) flow/gds.py --def $(TOP_DIR)/final.def --top zcull --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(abspath $(SLICE_VIEWS)/zcull_slice.lef) --cells $(CELL_GDS) \
+	  --blocks $(SLICE_DIR)/final.gds --allow-empty 'fakeregfile_.*' $@ \
+	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(TOP_DIR)/logs/gds.log
+top-gds: $(TOP_DIR)/final.gds
+
+# static drop of the top's grid at its feed points, with each slice at the power of its own sign-off run
+SLICE_REPORT ?= $(SLICE_DIR)/signoff/report.json
+SLICE_POWER_MW ?= $(shell python3 -c "import json; print(json.load(open('$(SLICE_REPORT)'))['figures']['power_mw'])" 2>/dev/null)
+top-power-drop: $(TOP_DIR)/final.odb
+	@test -n "$(SLICE_POWER_MW)" || { echo "no slice power: give SLICE_POWER_MW or run the slice's sign-off"; exit 1; }
+	@$(TOP_CORNERS) TYPICAL_MACRO_LIBS="$(MACRO_LIB) $(TOP_SLICE_VIEWS)/zcull_slice_typical.lib" \
+	  INPUT=$< OUTPUT=$(TOP_DIR)/reports/power_drop.txt SOURCES=$(TOP_DIR)/reports/power_sources.toml \
+	  SLICE_POWER_MW=$(SLICE_POWER_MW) $(PNR) flow/zcull/power_drop.tcl > $(TOP_DIR)/logs/power_drop.log 2>&1; \
+	  status=$$?; grep -h -E "^(ir|FAIL)" $(TOP_DIR)/logs/power_drop.log; \
+	  [ $$status -eq 0 ] || tail -5 $(TOP_DIR)/logs/power_drop.log; exit $$status
+
+top-signoff: $(TOP_DIR)/final.gds
+	signoff run signoff/zcull.toml --out $(TOP_DIR)/signoff -j 8
+
+top-final-picture: $(TOP_DIR)/final.odb
+	@QT_QPA_PLATFORM=offscreen INPUT=$(TOP_DIR)/final.def OUTPUT=$(TOP_DIR)/final.png \
+	  MACRO_LEFS="$(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef" \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(TOP_DIR)/logs/final_picture.log 2>&1
+	@echo "$(TOP_DIR)/final.png"
 
 top-picture: $(TOP_DIR)/6_detail_place.odb
 	@QT_QPA_PLATFORM=offscreen INPUT=$(TOP_DIR)/6_detail_place.def OUTPUT=$(TOP_DIR)/place.png \

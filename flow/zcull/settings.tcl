@@ -37,10 +37,16 @@ set rail_width 0.018
 set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 2.88
-set mesh {M8 {0.8 12.0} M9 {1.6 8.0}}
+# each queue macro's current is drawn at one point of its supply stripes, and reaches the mesh within
+# the top's share of the drop only over M5 straps at half the slice's pitch and M8 straps of 1.6 um
+# every 8 um; on M9, 2.8 um is the widest strap that keeps the 1.0 um spacing of wide M9 between the
+# two rails at an 8 um pitch
+set strap_pitch 1.44
+set mesh {M8 {1.6 8.0} M9 {2.8 8.0}}
 set mesh_cut_pitch 0.114
 set stack_cut_pitch 0.08
+# eight rows of cuts keep a stack's landing on M6 under M6's widest vertical extent of 0.64 um
+set stack_rows 8
 set pad_size 16.0
 set pad_pitch 50.0
 
@@ -48,9 +54,35 @@ set pad_pitch 50.0
 set scan_chains 4
 set scan_first_port 16
 set scan_enable scan_en
+set test_enable test_mode
 set scan_exclude {}
 set scan_band 5.4
 
 # placement
 set place_density 0.70
 set recovery_margin 40
+
+# clock tree
+set tree_buffer BUFx12f_ASAP7_75t_L
+set tree_root_buffer BUFx16f_ASAP7_75t_L
+set tree_delay_buffer BUFx2_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set tree_layers M6-M7
+set tree_match 0.5
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_leaf_span 20
+set axi_clock_port axi_clk
+# at 10 ps some 900 more scan links that already met hold by 5 to 10 ps were padded
+set hold_margin 5
+set reset_ports {rst_n clk axi_rst_n axi_clk}
+
+# routing
+set route_clock_layers M6-M7
+# M6 is the only horizontal layer over the input queue, where the rasterizer's data enters the
+# spine, so it keeps nearly all its tracks
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.05 M7 0.2}
+set route_setup_floor -18.0
+set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,31 @@
+set ::clock_tree_built 1
+source $::env(FLOW)/zcull/open.tcl
+source $::env(FLOW)/report.tcl
+set reports [file dirname $::env(OUTPUT)]/reports
+file mkdir $reports
+
+# the global routes come with the database
+set_routing_layers -signal $signal_layers -clock $route_clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# the kit's LEF has no antenna rules and no diode cell, so the router's own bridges are all the repair there is
+puts "antenna violations [check_antennas -report_file $reports/antennas.txt]"
+
+filler_placement $filler_cells
+global_connect
+check_placement
+detailed_route -check_only -output_drc $reports/route_drc.rpt
+set file [open $reports/route_drc.rpt]
+puts "route violations [regexp -all {violation type} [read $file]]"
+close $file
+
+# the database goes out before the extraction, which drops the router's patches
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] [file rootname $::env(OUTPUT)].v
+
+extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+report_slack detail_route
+report_thresholds
+report_wire_length -summary
