@@ -99,3 +99,28 @@ scan-shift-selftest: cell-models
 	  > $(CHECKS_DIR)/scan_faulty.log 2>&1; then echo "scan shift passed a cut chain"; exit 1; fi
 	@grep -q "never repeats" $(CHECKS_DIR)/scan_faulty.log
 	@echo "scan shift fails on the cut chain, as it should"
+
+# flat timing of both levels, on the netlists and parasitics that each level's last whole sign-off run extracted
+SIGNOFF_TOP = $(TOP_DIR)/signoff
+SIGNOFF_SLICE = $(SLICE_DIR)/signoff
+flat_libs = $(call kit_libs,$(1)) $(MACRO_LIB)
+FLAT_ENV = SLICE_NETLIST=$(SIGNOFF_SLICE)/layout/final.v TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v
+.PHONY: flat-timing flat-timing-selftest
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  if [ $$corner = SS ]; then libs="$(call flat_libs,SS)"; else libs="$(call flat_libs,FF)"; fi; \
+	  LIBS="$$libs" $(FLAT_ENV) TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$corner.spef \
+	  SLICE_SPEF=$(SIGNOFF_SLICE)/parasitics/$$corner.spef SDC=constraints/zcull_$$mode.sdc MODE=$$mode CORNER=$$corner \
+	  $(PNR) checks/flat_timing.tcl > $(CHECKS_DIR)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h "^flat \|^FAULT" $(CHECKS_DIR)/flat_$${mode}_$$corner.log || { echo "flat timing did not run in $$mode at $$corner"; status=1; }; \
+	  done; done; exit $$status
+
+# a setup uncertainty of 300 ps must fail
+flat-timing-selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@if LIBS="$(call flat_libs,SS)" $(FLAT_ENV) TOP_SPEF=$(SIGNOFF_TOP)/parasitics/SS.spef SLICE_SPEF=$(SIGNOFF_SLICE)/parasitics/SS.spef \
+	  SDC=tests/cases/flat_timing_tight.sdc MODE=func CORNER=SS $(PNR) checks/flat_timing.tcl > $(CHECKS_DIR)/flat_tight.log 2>&1; then \
+	  echo "flat timing passed a layout that misses setup by far"; exit 1; fi
+	@grep -q "^flat func SS setup: worst -" $(CHECKS_DIR)/flat_tight.log
+	@echo "flat timing fails under a 300 ps uncertainty, as it should"

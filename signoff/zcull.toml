@@ -98,3 +98,8 @@ sources.VSS = [
     ["M9", 184.600, 125.000],
     ["M9", 192.600, 125.000]
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the byte offset within a word is ignored"
