@@ -105,15 +105,17 @@ The plan's review
        horizontal edge with no access.
      - high
      - The spine runs south to north between the slice columns, about 36 um
-       wide, with the four queue macros upright in it.
-     - Floorplan check that the top's macros lie inside the spine without
-       overlap, then the top's global route without overflow.
+       wide, with the four queue macros upright in it. It was widened after
+       the first synthesis (change 2 below).
+     - Floorplan check that the top's macros lie inside the spine and stand
+       upright, then the top's global route without overflow.
    * - 10
      - Macro pairs 5 um apart put two facing pin edges (420 nets) into a gap
        of at most 243 tracks, and one pin edge faced the slice's edge.
      - medium
      - Every macro's pin edge faces its own channel of logic at least 14 um
-       wide that opens toward the ports.
+       wide that opens toward the ports. The width was lowered to 11 um after
+       the first synthesis (change 1 below).
      - Slice global-route congestion report over the macro channels, with
        the layout picture.
    * - 11
@@ -130,8 +132,8 @@ The plan's review
      - medium
      - It is defined over a window of at least 8,000 cycles inside one bin,
        from the first transfer, with ``ras_valid`` and ``shd_ready`` high.
-     - ``+test=workload`` prints it. A run with one forced distributor stall
-       must print 999.
+     - ``+test=workload`` prints it. ``+test=latency`` measures a window with
+       one cycle without ``ras_valid``, which must print 999.
    * - 13
      - Port budgets worked from a capture edge with no clock latency seemed
        115 ps short on the memory outputs and to need large input hold
@@ -192,9 +194,9 @@ A second review of the plan found six more cases.
      - With 32 lanes, two merge entries per slice overflowed for packets to
        slice 0 in cycles 0 to 8, to slice 1 in cycles 9 and 10, then to slices
        3 and 2 in turn, and the next bin switch hung.
-     - Fixed in the design. The merge holds four entries per slice at 32
-       lanes.
-     - ``+test=review2``: that sequence, run with 32 lanes.
+     - No longer reachable. The design has 64 lanes, and the 32-lane slice is
+       not built.
+     - ``+test=review2``: that sequence at 64 lanes, with no entry lost.
    * - 5
      - A COMMIT written while the core was in reset was accepted and lost.
      - Fixed in the design. The request is held in the AXI domain until the
@@ -210,3 +212,68 @@ A second review of the plan found six more cases.
      - ``+test=review2``: a bin drawn with culling off, spilled and filled
        again with culling on. ``+test=resets``: the software rule after a core
        reset.
+
+
+Changes after the first synthesis
+=================================
+
+The first synthesis and layout showed five of the plan's figures to fail. Each
+change below is worked in the specification, and the run record or testbench
+run named covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Change
+     - Test or run
+   * - 1
+     - Four slice macros with 14 um channels need 89.4 um of width, and the
+       slice outline at 56% is 81.9 um wide.
+     - medium
+     - Utilization stays at 56%, and the channels are at least 11 um (11.9 to
+       12.4 um as placed), with a soft density limit of 30% in each channel
+       during global placement.
+     - Run records Slice floorplan and placement and Slice clock tree and
+       routing. The floorplan check holds the channels to 11 um.
+   * - 2
+     - The top came out at 15,370 cells (2,832 um\ :sup:`2`), which do not fit
+       a spine of about 36 um at a reasonable density. Built from the slice
+       outline, the spine is 39.5 um and about 85% full after scan.
+     - high
+     - The spine is 48.6 um wide, and a 6 um strip of rows runs along the
+       south edge under slices 2 and 3. The die is 212.328 x 141.48 um.
+     - Run record Top floorplan, clock tree and routing. The floorplan check
+       holds the aspect, the channels and the pin sides.
+   * - 3
+     - The slice's width is an odd number of 0.432 um steps plus 0.216 um, so
+       its centre lies midway between two M5 tracks. A clock pin at the centre
+       lies 0.024 um off the top's tracks in every copy, mirrored or not, and
+       breaks the router's rules.
+     - medium
+     - The clock pin is on the M5 track nearest the centre (x = 40.908 um),
+       which every orientation keeps on the top's tracks.
+     - Script that reports each placed slice pin's offset from the top's
+       tracks (zero), and the run record Slice clock tree and routing.
+   * - 4
+     - The bin switch estimate of 544 + *L* + 40 (about 790 cycles) ignored
+       the far side's limit of 8 reads outstanding. At *L* = 200 that limit
+       passes 0.59 beats a cycle, so 790 cycles cannot be reached.
+     - low
+     - The estimate is about max(544, 136 + 3 (*L* + 16)) + *L* + 40, about
+       1,024 cycles, within the limit of 1,099 with little margin.
+     - ``+test=bin_switch`` prints ``bin_switch_cycles``.
+   * - 5
+     - Two 8.36 um queue macros side by side, each with logic facing its
+       pins, leave too little of the spine's width for the logic that passes
+       them.
+     - medium
+     - Each queue's two macros are stacked north to south, the input queue's
+       on the west side of the spine with pins east and the output queue's on
+       the east side with pins west.
+     - Run record Top floorplan, clock tree and routing. The floorplan check
+       holds each queue macro inside the spine, upright, with its pins on its
+       planned side.

@@ -13,4 +13,5 @@ pipe, built as a top level with four hardened slices in ASAP7 at 1.125 GHz.
 * `Integration notes <integration.html>`_ give the duties of the rasterizer,
   the memory stream's far side and software, and the hand-off views.
 * `Design review <design_review.html>`_ lists the faults found in the plan's
-  reviews, their fixes and the tests that cover them.
+  reviews and the changes made after the first synthesis, with their fixes
+  and the tests and runs that cover them.

@@ -72,7 +72,11 @@ bins that earlier switches spilled, sometimes in the next switch.
 The far side may limit the reads it holds outstanding. Any limit is safe,
 because each read is issued only when its beats can be taken at once, but the
 switch time depends on the limit and the read latency, as the specification,
-section Bin switch, derives.
+section Bin switch, derives. A read held back also holds back the spill writes
+behind it. With 8 reads outstanding and a latency of 200 cycles a switch with
+spill and fill comes close to its limit, and each further cycle of latency
+adds about four cycles to it. A far side with a longer latency must allow more
+reads outstanding.
 
 The unit owns a window of 16 KiB for each bin number in use, from ``BASE``
 upward. If the stream is carried on AXI, ``BASE`` should be a multiple of

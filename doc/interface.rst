@@ -360,7 +360,7 @@ resets and modes.
 Slice ports
 ===========
 
-``zcull_slice`` has the parameter ``LANES`` (64 by default).
+``zcull_slice`` has the parameter ``LANES``, which must be 64.
 
 .. list-table::
    :header-rows: 1
@@ -483,24 +483,46 @@ Slice ports
 The slice accepts each request pushed to it. Its ``req_ready`` is a registered
 permission, and the top sends only while its registered copy is high, so
 the slice's skid buffer of four entries takes the requests sent before a
-lowered ready is seen. ``req_ready`` is low while ``bin_busy`` is high.
+lowered ready is seen. A request that arrives while the slice clears its tiles,
+or while earlier requests wait in the skid buffer, waits there too, and the
+buffer drains one request a cycle. ``req_ready`` is low while ``bin_busy`` is
+high and while the skid buffer holds any request.
 
 Each request gives exactly one response, and the responses for one local tile
-leave in request order. With an empty skid buffer, ``rsp_valid`` and the
-response are presented in the cycle that starts four edges after the edge at
-which the slice sampled the request, so the top samples them at the fifth edge
-(the sixth with 32 lanes).
+leave in request order. The top uses the spill and fill ports only while no
+request is in flight in the slice.
 
-Each ``spill_valid`` returns one word on ``spill_data`` with
-``spill_data_valid``, in request order and a fixed number of cycles later.
-Each ``fill_valid`` writes one word. The top uses the spill and fill ports only
-while no request is in flight in the slice.
+The slice registers every input at its port. The table counts edges from the
+edge at which the slice samples an input, which is edge 0.
 
-``bin_busy`` rises no later than two cycles after the slice samples
-``bin_clear`` at its port, and falls when the 128 tiles are cleared. The top
-ignores it for four cycles after a pulse. After its reset the slice clears its
-tiles to ``[0x0000, 0xFFFF]``, with ``bin_busy`` high, and then raises
-``req_ready``.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Input sampled at edge 0
+     - Result
+   * - ``req_valid``, skid buffer empty
+     - ``rsp_valid`` and the response are driven from edge 4, and the top
+       samples them at edge 5.
+   * - ``spill_valid``
+     - The macro reads the word at edge 1. ``spill_data_valid`` and
+       ``spill_data`` are driven from edge 2, so they are on the port three
+       cycles after ``spill_valid``. Words return in request order.
+   * - ``fill_valid``
+     - The word is written into its macro at edge 1.
+   * - ``bin_clear``
+     - ``bin_busy`` rises at edge 1. The 128 tiles are written at edges 2 to
+       129, one a cycle, and ``bin_busy`` falls and ``req_ready`` rises at
+       edge 129, the edge of the last write, unless the skid buffer holds a
+       request.
+
+``bin_clear_lo`` and ``bin_clear_hi`` are sampled with ``bin_clear`` and must
+be held until ``bin_busy`` falls. The top does not look at its registered copy
+of ``bin_busy`` until six cycles after it drives the pulse, by which time the
+copy has risen. After its reset the slice clears its tiles to
+``[0x0000, 0xFFFF]`` in the same way, with ``bin_busy`` high from the reset
+on, and ``req_ready`` rises at the edge of the last write, 128 cycles after
+the reset ends.
 
 
 Resets at the ports
@@ -518,7 +540,7 @@ to the edge at which it ends, the second edge after the pin falls or rises.
      - During and after an AXI reset
    * - ``ras``
      - ``ras_ready`` is low during the reset and until all slices have cleared
-       its tiles.
+       their tiles.
      - Not affected.
    * - ``shd``
      - ``shd_valid`` is low. Packets in flight at the reset are lost.

@@ -76,10 +76,15 @@ behavioural model is written by the project because the kit's model has other po
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``zcull_clock_gate``, and reset
 synchronizers sit behind ``zcull_reset_sync``.
 
-The parameter ``LANES`` sets the sample lanes per slice. It is 64 or 32 and
-must divide 64. A slice takes one tile every 64/``LANES`` cycles. The plan is
-64 lanes, with about 22,000 cells in each slice and 10,000 in the top. The top
-instantiates the slices without overriding the parameter.
+The slice's parameter ``LANES`` gives its sample lanes, and a slice takes one
+tile every 64/``LANES`` cycles. The plan allowed 32 or 64 lanes, to be chosen
+after the first synthesis as the value nearer the planned 22,000 cells a
+slice. A 64-lane slice synthesized to about 13,000 cells, and a 32-lane slice
+would be smaller still, so the design has 64 lanes and every slice takes one
+tile a cycle. The 32-lane datapath is not built, and an assertion in the
+slice flags any other value. The planned cell counts
+are corrected to 13,000 a slice and 15,400 in the top. The top instantiates the
+slices without overriding the parameter.
 
 
 Packets
@@ -285,7 +290,7 @@ Pipeline and latency
 ====================
 
 The table counts clock edges from the input transfer, which is edge 0, for an
-idle unit with ``shd_ready`` high and 64 lanes.
+idle unit with ``shd_ready`` high.
 
 ==== =============================================== ============
 Edge Register loaded                                 Level
@@ -306,8 +311,7 @@ Edge Register loaded                                 Level
 
 The latency from input transfer to output transfer is therefore 11 cycles,
 against a limit of 14. Inside the slice a response is sampled by the top five
-edges after the slice sampled its request. With 32 lanes the slice has one more
-stage and the latency is 12 cycles.
+edges after the slice sampled its request.
 
 The macro output is registered before use, so the 218 ps read does not lie in
 the state loop. The state loop is the plane test and update stage alone. Its
@@ -318,19 +322,20 @@ edge. Forwarding supplies the state of the youngest earlier packet on the same
 tile whose write-back the read could not see, so each packet works on the
 state left by all earlier packets on its tile.
 
-In the placed slice, with scan, clock gating, 5% OCV and uncertainty in the
-analysis, the state loop must take at most 70% of the period (622 ps). The
-remaining 30% is kept because the loop cannot be pipelined and routing adds to
-it after placement.
+The state loop is kept to this one stage and cannot be pipelined further. The
+plan set it a budget of 70% of the period on its own, which was a planning
+figure. In the design its slack is judged with the rest of the slice, with
+scan, clock gating, 5% OCV and uncertainty in the analysis, and no separate
+limit applies to it. The run record First synthesis and the lane count gives
+its measured arrival.
 
 
 Throughput and order
 ====================
 
-The unit accepts one packet per cycle. With 64 lanes each slice can take a
-packet in each cycle, so any sequence of tiles, including a stream on one tile,
-runs at full rate. With 32 lanes a slice takes one tile every two cycles, and
-full rate needs tiles spread over the slices.
+The unit accepts one packet per cycle. Each slice can take a packet in each
+cycle, so any sequence of tiles, including a stream on one tile, runs at full
+rate.
 
 Order is kept among packets on the same tile. Each response leaves after the
 responses of earlier packets on that tile and reflects their updates. Order is
@@ -349,9 +354,7 @@ merge is empty, and the packets behind it wait until its switch completes.
 
 The merge takes the slices round-robin. Responses arrive at no more than one
 per cycle on average, but the skid buffers can bunch them, so the merge holds
-two entries for each slice. With 32 lanes it holds four, because some sequences
-fill two (for example, packets to slice 0 in cycles 0 to 8, to slice 1 in
-cycles 9 and 10, then to slices 3 and 2 in turn).
+two entries for each slice.
 
 
 Bin switch
@@ -432,25 +435,32 @@ Switch time
 -----------
 
 A switch with spill and fill places 512 write beats and 32 read requests on the
-request channel, 544 cycles at one request per cycle. The last read is issued
-at the end of them, its data returns after the read latency *L*, and its 16
-beats and the fixed stages at both ends add about 40 cycles. The switch
-therefore takes about 544 + *L* + 40 cycles when the far side accepts enough
-reads, which at *L* = 200 is about 784 cycles and needs 13 reads outstanding.
+request channel, 544 cycles at one request per cycle. If the far side took
+every read at once, the last read would be issued at the end of them, its data
+would return after the read latency *L*, and its 16 beats and the fixed stages
+at both ends would add about 40 cycles, about 544 + *L* + 40 cycles in all.
+At *L* = 200 that is about 784 cycles, and it needs 13 reads outstanding.
 
-With a limit of *R* reads outstanding, read *k* cannot be issued before read
-*k* - *R* has returned its last beat, *L* + 16 cycles after it was issued. The
-testbench memory has *L* = 200 and *R* = 8. Reads 0 to 7 go out with the spill
-by cycle 136, and each later group of eight waits about 216 cycles for the one
-before, so the last read is issued at about 136 + 3 x 216 = 784 cycles and the
-switch ends at about
+The far side's limit on outstanding reads sets the time instead. The bin engine
+drives the request channel from one register and gives a read that is due
+precedence over the spill writes, so a read that the far side holds back also
+holds back the writes behind it. With a limit of *R* reads outstanding, read
+*k* cannot be issued before read *k* - *R* has returned its last beat,
+*L* + 16 cycles after it was issued. The testbench memory has *L* = 200 and
+*R* = 8, which allows at most 8 x 16 beats every 216 cycles, or 0.59 beats a
+cycle. Reads 0 to 7 go out with the spill by cycle 136, and each later group of eight
+waits about 216 cycles for the one before, so the last read is issued at about
+136 + 3 x 216 = 784 cycles and the switch ends at about
 
    max(544, 136 + 3 (*L* + 16)) + *L* + 40 = 1,024 cycles
 
-against the limit of 1,099. A switch with a clear and no spill takes the 128
-cycles of the clear, which the four slices run in parallel, and a few cycles
-more. A spill followed by a clear takes about 512 + 128 cycles and the fixed
-stages.
+The limit of 1,099 cycles is met with little margin. With 8 reads
+outstanding each further cycle of read latency adds about four cycles to the
+switch.
+
+A switch with a clear and no spill takes the 128 cycles of the clear, which
+the four slices run in parallel, and a few cycles more. A spill followed by a
+clear takes about 512 + 128 cycles and the fixed stages.
 
 
 Clocks, resets and modes
@@ -569,19 +579,24 @@ level.
 Floorplan
 =========
 
-The sizes below are first estimates from the planned cell counts. They are
-derived again from the first synthesis, and the outline that 56% utilization
-then gives joins the limits when the RTL is frozen.
+The sizes below are derived from the first synthesis of each level. A slice
+synthesized to 13,014 cells with 1,751.6 um\ :sup:`2` of cell area, and the top
+to 15,370 cells with 2,832 um\ :sup:`2`, against the plan's 22,000 and 10,000
+cells. The slice outline that follows joins the limits when the RTL is frozen.
 
 Slice
 -----
 
-A slice holds about 22,000 cells of about 0.15 um\ :sup:`2` (3,300 um\ :sup:`2`)
-and four macros of 8.36 x 33.6 um (1,124 um\ :sup:`2`). At the starting
-utilization of 56% it needs 4,424 / 0.56 = 7,900 um\ :sup:`2`. Its aspect
-follows from the die's 1.5:1 outline, two slices wide plus the 36 um spine and
-two slices high plus the 8 um channel. Solving (2w + 36) = 1.5 (2h + 8) with
-wh = 7,900 gives h = 76.7 um and w = 103.0 um.
+A slice holds 1,751.6 um\ :sup:`2` of cells and four macros of 8.36 x 33.6 um
+(1,123.6 um\ :sup:`2`). At the starting utilization of 56% its core needs
+2,875.2 / 0.56 = 5,134 um\ :sup:`2`. The core is the slice less a row margin
+of 0.54 um at the north and south edges, which leaves room for the vias of the
+outer rails. The aspect follows from the die's 1.5:1 outline as first planned,
+two slices wide plus a 36 um spine and two slices high plus an 8 um channel,
+so that (2w + 36) = 1.5 (2h + 8) and w = 1.5h - 12 um. Solving
+w (h - 1.08) = 5,134 gives h = 63.2 um. The height is rounded to the rule
+below, and the width then follows from the area, 5,134 / 62.64 = 82.0 um,
+rounded to its own rule.
 
 A mirrored copy must keep its pins on the top's tracks. The top's M4 tracks
 run at y = 0.012 + 0.048k and its M5 tracks at x = 0.012 + 0.048k. A copy
@@ -590,34 +605,87 @@ which is on a track only when the height is 0.024 um more than a multiple of
 0.048 um. The same holds for the width under a mirror about the vertical axis.
 With rows of 0.27 um and sites of 0.054 um this gives:
 
-* The height is 0.27 um x (8k + 4), such as 284 rows or 76.68 um.
-* The width is 0.432 um x j + 0.216 um, such as 238 x 0.432 + 0.216 = 103.032 um.
+* The height is 0.27 um x (8k + 4). With k = 29 it is 236 rows, 63.72 um.
+* The width is 0.432 um x j + 0.216 um. With j = 189 it is 81.864 um.
 
-The slice is then 103.032 x 76.68 um (7,900.5 um\ :sup:`2`, 56.0%). Each
-slice's origin must lie on a multiple of 0.048 um in x and in y. With the
-slices against the die edges this sets the spine to 36.024 um and the channel
-to 8.04 um, because 103.032 and 76.68 are each 0.024 um more than a multiple of
-0.048 um.
+The slice is then 81.864 x 63.72 um, and its core of 81.864 x 62.64 um is 56.1%
+full. Each slice's origin must lie on a multiple of 0.048 um in x and in y.
+
+Slice macros
+------------
+
+The slice routes on M1 to M5 only, so no horizontal layer passes above a
+macro's M4 obstruction. Each macro's pin edge must therefore face its own
+channel of logic that opens toward the ports, and no pin edge may face another
+macro or the slice's edge. The four macros stand upright in a row along the
+north edge, in orientation MY so that their pins face east, at a pitch of a
+quarter of the slice's width rounded to 0.432 um. A macro's channel runs from
+its pin edge to the next macro, or to the east edge for the last one. The
+logic region south of the macros reaches the ports.
+
+The channels are at least 11 um wide, and 11.9 to 12.4 um as placed. The plan
+asked for 14 um, but four macros with 14 um channels need
+4 x (8.36 + 14) = 89.4 um of width and the 56% outline is 81.9 um wide. Two
+macros stacked (67.2 um) exceed the height, and a turned macro would put its
+M4 pins across the layer's direction. The 56% utilization is a target of the
+statement of work, so it is kept and the channels are narrowed.
+
+Every wire into a channel passes its south mouth. A cell placed in a channel
+whose inputs come from outside it therefore costs more tracks at the mouth
+than its output saves. During global placement each channel carries a soft
+density limit of 30%, which keeps such logic in the open region south of the
+macros. The limit is removed before detailed placement.
+
+Slice pins
+----------
+
+In its own R0 frame the slice has its 434 signal ports on M4 on its east
+edge, within its southern three quarters (0.78 to 47.8 um from the south
+edge). That span gives each port two M4 tracks with 15% to spare. In every
+orientation this part of the edge faces the spine near the die centre.
+
+The clock pin is on M5 at half the height (y = 31.86 um). The width is an odd
+number of 0.432 um steps plus 0.216 um, so the centre (x = 40.932 um) lies
+midway between two M5 tracks, and a pin there would break the router's rules.
+The pin is placed on the nearest track, at x = 40.908 um. A mirrored copy
+keeps it on a track of the top because the width is 0.024 um more than a
+multiple of 0.048 um. The two slices of each column then have their clock pins
+one above the other, 0.024 um from their centres.
 
 Die
 ---
 
+The top's cells (2,832 um\ :sup:`2`) and its four queue macros
+(1,124 um\ :sup:`2`) need 7,185 um\ :sup:`2` at a utilization of 55% in the
+spine. A 1.5:1 die built from the slice outline and an 8 um
+channel alone leaves a spine of 39.5 um and about 5,350 um\ :sup:`2`, which
+would be 74% full before scan insertion and about 85% after. The die therefore
+gets a strip of rows along its south edge, under slices 2 and 3, where the
+south-edge pins enter. The strip makes the die taller, and each um of height
+widens the spine by 1.5 um at 1.5:1. The smallest strip that gives the room,
+with the die a whole number of rows high and of sites wide, is 6 um.
+
 ============== ============================ =====================================
 Item           Size (um)                    Derivation
 ============== ============================ =====================================
-slice          103.032 x 76.68              above
-spine          36.024 x 161.40              queue macros upright with logic
-                                            beside them, rounded to the track
+slice          81.864 x 63.72               above
+channel        8.04 between the north and   8 um rounded up so that the north
+               south slice of each column   slices' origins lie on the 0.048 um
+                                            grid, at most 10 um, no rows
+south strip    141 x 6, centred on the      the south-edge pins at 0.2 um each,
+               spine                        rows only
+spine          48.6 x 141.48, x from        1.5 x die height less two slice
+               81.864 to 130.464            widths, rounded to the site and track
                                             grid
-channel        8.04 between the north and   at most 10 um, no cells, rounded to
-               south slice of each column   the track grid
-die            242.088 x 161.40             2 x 103.032 + 36.024 by
-                                            2 x 76.68 + 8.04, ratio 1.4999
+die            212.328 x 141.48             2 x 81.864 + 48.6 by
+                                            2 x 63.72 + 8.04 + 6, ratio 1.5008
 ============== ============================ =====================================
 
-The spine runs south to north through the middle of the die, between the slice
-columns. It holds the top's 10,000 cells (1,500 um\ :sup:`2`) and four macros
-(1,124 um\ :sup:`2`) in 5,814 um\ :sup:`2`, about 45%.
+The spine and the strip give 7,430 um\ :sup:`2` of rows for the top's
+3,952 um\ :sup:`2`, 53%. Rows lie only in the spine and the strip, clear of the
+queue macros' halos. Nothing is placed over the slices or in the channels
+between them, and the strip ends short of the die's corners so that the
+placer does not draw the rasterizer and shader-launch logic there.
 
 Slices are placed as follows, so that the ports of all four face the spine near
 the die centre.
@@ -625,67 +693,113 @@ the die centre.
 ======= ============ ============ ====================
 Slice   Position     Orientation  Origin (um)
 ======= ============ ============ ====================
-0       north-west   R0           (0, 84.72)
-1       north-east   MY           (139.056, 84.72)
-2       south-west   MX           (0, 0)
-3       south-east   R180         (139.056, 0)
+0       north-west   R0           (0, 77.76)
+1       north-east   MY           (130.464, 77.76)
+2       south-west   MX           (0, 6)
+3       south-east   R180         (130.464, 6)
 ======= ============ ============ ====================
 
-Slice pins and macros
----------------------
+Top macros
+----------
 
-In its own R0 frame the slice has its signal ports on M4 on its east edge,
-toward the south end, and its clock pin on M5 at its centre. Its 434 signal
-ports take about 42 um of the 76.68 um edge at two M4 tracks each. The clock
-pin at the centre is on an M5 track in any orientation, since half the width
-is 0.012 um more than a multiple of 0.048 um.
+The queue macros stand upright in the spine, and each pair is stacked north to
+south, because two 8.36 um macros side by side, each with logic facing its
+pins, leave too little of the spine's width for the logic that passes them.
+The input queue's pair stands on the west side of the spine, from just north
+of the centre to the north edge, in orientation MY with its pins facing east.
+The output queue's pair stands on the east side, from the south strip to just
+north of the centre, in orientation R0 with its pins facing west. Between each
+stack and the slices behind it lies an 8 um column of logic that takes those
+slices' ports on M4, because only M6 crosses a macro. On the pin side of each
+stack about 30 um of the spine's width is left for logic.
 
-The slice routes on M1 to M5 only, so no horizontal layer passes above a macro's
-M4 obstruction. Each macro's pin edge must face a channel of logic at
-least 14 um wide that opens toward the ports, and no pin edge may face another
-macro or the slice's edge. The first placement stands the four macros upright
-in a row along the north edge of the slice, in orientation MY so that their
-pins face east, spaced evenly with 17.4 um of logic east of each. The logic
-region south of them reaches the ports.
+The output queue's macros stand half a track (0.024 um) off the 0.048 um grid.
+Their pins then fall between M5 tracks, as those of the mirrored input queue
+do, and the router reaches them along M4. A via dropped onto a pin that lies
+under an M5 track would reach into the macro's supply stripes.
 
-Top macros and pins
--------------------
+The distributor and the merge connect to the ports of all four slices near the
+die centre, and the bin engine and the registers to the south-edge pins. No
+region is reserved for them.
 
-In the spine the two input-queue macros stand upright, one above the other, on
-its west side just north of the centre, with their pin edges facing east (MY).
-The two output-queue macros stand upright on its east side just south of the
-centre, with their pin edges facing west (R0). The distributor and the merge sit
-at the centre, where the four slices' ports meet, and the bin engine and the
-registers sit in the southern half beside the south-edge pins.
+Top pins
+--------
 
-==================== ======= ===== =============================================
-Interface            Edge    Pins  Placement
-==================== ======= ===== =============================================
-rasterizer           west    130   Mouth of the west channel, on M4 and M6 (167
-                                   and 125 tracks across 8.04 um).
-shader launch        east    114   Mouth of the east channel, on M4 and M6.
-memory stream        south   553   Foot of the spine, spreading along the south
-                                   edge as needed.
-AXI4-Lite            south   106   Foot of the spine.
-clocks, resets       south   4     Centre of the spine's foot.
-test                 south   42    Foot of the spine or beside it.
-==================== ======= ===== =============================================
+Pins on the west, east and south edges use M4 and M6 where the edge is
+vertical and M5 and M7 where it is horizontal.
 
-The south edge has 705 pins, and the spine's foot offers about 650 positions at
-two tracks of M5 and M7. Pins that do not fit spread along the south edge over
-slices 2 and 3 on M7 and reach the spine on M6 and M7 above the slices. The
-rasterizer and shader-launch wires cross the channels on M4 and M6.
+======================== ======= ===== ========================================
+Ports                    Edge    Pins  Placement
+======================== ======= ===== ========================================
+``ras_*``                west    130   Mouth of the west channel, on M4 and M6
+                                       (167 and 125 tracks across 8.04 um).
+``shd_*``                east    114   Mouth of the east channel, on M4 and M6.
+``clk``                  south   1     On M7, on the last track at or west of
+                                       the spine's centre line.
+``rst_n``, ``axi_clk``,  south   3     Within 3 um of the spine's centre line.
+``axi_rst_n``
+memory stream            south   152   Across the spine's foot, 2 um clear of
+handshakes, AXI4-Lite,                 the slices' edges.
+``scan_*``,
+``test_mode``
+memory stream address,   south   549   Spread over 141 um of the south edge
+length, write flag and                 centred on the spine, above the south
+data                                   strip.
+======================== ======= ===== ========================================
+
+The memory stream's handshakes enable its wide registers, so they stand at the
+spine's foot with the AXI4-Lite and test pins. The foot alone is too narrow
+for the memory stream's data and address wires, which therefore spread to
+both sides.
 
 
 Clock tree
 ==========
 
-One scripted H-tree carries ``clk`` on M6 and M7. It starts at the clock port
-at the foot of the spine (121.0, 0), rises along the spine to a buffer at the
-die centre (121.0, 80.7), runs west and east through the channels for 69.5 um
-to a point above each column's centre, and then north and south for 42.4 um to
-the clock pin at the centre of each slice. The four branches are equal in
-length, and the slice's clock pin lies at the same place in any orientation.
+One scripted H-tree carries ``clk`` from its port to the four slice clock pins,
+which the script finds by query on the port's net. The port is on M7 at the
+foot of the spine. The slice pins stand in two columns, at x = 40.908 um and
+x = 171.42 um, with y = 37.86 um and 109.62 um. The tree's axis is therefore
+the die's centre line (x = 106.164 um), and its arms run on the row nearest
+halfway between the north and south pins.
+
+================ ========================= ===========================================
+Buffer           Place (um)                Drives
+================ ========================= ===========================================
+root             at the port               the trunk, on M7 north along the axis
+centre           (106.164, 73.845)         the arms, and the top's register
+                                           branch
+west and east    (85.914, 73.845) and      the two slice clock pins of their column,
+arm ends         (126.468, 73.845)         over taps on M6 and M7 through the channel
+================ ========================= ===========================================
+
+The arm buffers stand in the spine's logic columns behind the queue macros,
+the same distance west and east of the axis to within a site, and the east
+one is a mirror of the west one. The trunk, the arms and the taps keep to M6
+and M7 at double spacing, because they are long enough that a detour or a
+neighbour would show in the tap spread. The taps of the two arms are kept to
+one length.
+
+The top's own registers and clock gates are clocked from a branch of the
+centre buffer, through a branch buffer beside it and a tree built below it.
+Delay buffers ahead of the branch buffer are added or removed until the mean
+arrival at the top's registers comes nearest the mean arrival at the slices'
+registers at SS and at FF. The slices' mean is each tap's arrival plus the
+slice's internal latency from its timing view. Top and slice registers on a
+shared path then differ by little more than a slice's own skew. This matters
+most for hold at FF between top registers and slice port registers on
+different branches.
+
+Each queue macro's two clock pins are driven by a buffer of their own, placed
+beside the leaf buffer of the register tree nearest them and fed from that
+leaf's input, because two macro clock pins load a leaf far more than
+registers do. ``axi_clk`` has its own small tree in the spine from its port,
+with delay buffers at its root that bring its mean arrival to that of the
+top's ``clk`` registers.
+
+Inside the slice a tree built by the clock-tree tool runs from the clock pin to
+the registers, the clock gates and the macros' clock pins. It enters the top's
+balance through the slice's timing view.
 
 ====================== ================================================
 Quantity               Limit
@@ -695,23 +809,41 @@ insertion delay        595 ps from the clock port to every register
 skew                   100 ps across both levels
 ====================== ================================================
 
-The top's registers are clocked from a branch of the centre buffer whose
-delay is balanced to the slices' internal latency from their timing views. Top
-and slice registers on a shared path then differ by little more than a slice's
-own skew. This matters most for hold at FF between top registers and slice port
-registers on different branches. ``axi_clk`` has a separate small tree in the spine
-from its port at the south edge, balanced to the same arrival.
-
 
 Power
 =====
 
-The slice uses M1 to M5. Its rails run on M1 and M2, and its VDD and VSS leave
-it as M5 straps that also cross its macros, whose supply pins are M4 stripes.
-The top routes signals on M1 to M7 and its grid on M8 and M9, joined to the
-slices' M5 straps and to the spine's rails by via stacks. Each rail is fed at
-points on its M9 straps under pads of 16 um on a 50 um pitch, which stand for
-the chip grid's connections.
+The slice uses M1 to M5. Its rails run on M1 and M2 along the rows, and its
+VDD and VSS straps run on M5 across the whole slice. The straps cross the
+macros, whose supply pins are M4 stripes, and serve as the slice's supply
+pins. The top's grid runs on M8 and M9 over the whole die and is joined by via
+stacks to its own M5 straps in the spine and the strip and to the slices' M5
+straps.
+
+======= ============ =============================== ========== ==========
+Level   Layer        Use                             Width (um) Pitch (um)
+======= ============ =============================== ========== ==========
+slice   M1, M2       rails                           0.018      row
+slice   M5           VDD and VSS strap pair, 0.072   0.12       2.88
+                     um apart
+top     M1, M2       rails in the spine and strip    0.018      row
+top     M5           VDD and VSS strap pair in the   0.12       1.44
+                     spine and strip
+top     M8           mesh, VDD and VSS alternating   1.6        8 per rail
+top     M9           mesh, VDD and VSS alternating   2.8        8 per rail
+======= ============ =============================== ========== ==========
+
+Each queue macro draws its current at one point of its supply stripes. The
+top's share of the drop holds at the macros only with M5 straps at half the
+slice's pitch and M8 straps of 1.6 um every 8 um. On M9, 2.8 um is the widest
+strap that keeps the spacing of wide M9 (1.0 um) between the two rails. Each
+via stack from M5 to M8 is limited to 8 rows of cuts, so that its landing on
+M6 is no taller than M6's widest vertical extent of 0.64 um.
+
+Each rail is fed at points on its M9 straps under pads of 16 um on a 50 um
+pitch, which stand for the chip grid's connections. The pads of the two rails
+are offset by half a pitch along x, and each M9 strap of a pad's rail under
+the pad gets one feed point level with the pad's centre.
 
 The static IR-drop limit of 3% per rail is shared between the levels because
 their drops add. The slice is allowed 1.0% and the top 2.0%. Each macro is
@@ -765,8 +897,9 @@ to a register at the other, and both count from nearly the same mean arrival.
 The top's logic on each side of the boundary, which includes the wire across
 the spine, is given 45% of the period, 0.45 x 888.9 = 400 ps. The slice is
 given the remaining 55% (489 ps) for the path between the pin and its port
-register, which sits at the port. These are first figures, set again from the
-top's placed distances.
+register, which sits at the port. The top's placed and routed distances did not
+call for other figures, since both levels and the flat timing of both meet
+setup and hold with these budgets, so they stand as first set.
 
 
 Testbench figures

@@ -4,12 +4,12 @@ First synthesis and the lane count
 The first synthesis of each level at the slow corner, with the 64-lane slice, set the lane count and
 corrected the planned cell counts.
 
-========== ============== ========= ========== ===================
-Level      Planned cells  Cells     Registers  Cell area (um2)
-========== ============== ========= ========== ===================
-zcull_slice 22,000        13,014    2,099      2,852
-zcull      10,000         15,370    6,746      2,832 (own logic)
-========== ============== ========= ========== ===================
+=========== ============== ========= ========== =======================
+Level       Planned cells  Cells     Registers  Own cell area (um2)
+=========== ============== ========= ========== =======================
+zcull_slice 22,000         13,014    2,099      1,751.6
+zcull       10,000         15,370    6,746      2,832
+=========== ============== ========= ========== =======================
 
 The slice holds the compares, occupancy trees and plane selection of all 64 lanes, and still comes in
 well under the plan, because the plane state lives in the macros and most of the datapath is one

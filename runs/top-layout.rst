@@ -59,12 +59,12 @@ Several faults were found and fixed on the way to a clean route:
   sign-off's DRC. Stacks are limited to 8 rows, 0.64 um on M6.
 * The GDS merge misplaced the three mirrored slices until the slice LEF was given by absolute path.
 
-======================== ========== ========== ========== ========== ========= ========
-Stage (``make top-final``) Setup SS  Setup FF   Hold SS    Hold FF    Overflow  Markers
-======================== ========== ========== ========== ========== ========= ========
-clock tree                +27.2      +167.9     +11.9      +5.0
-routed, extracted         +20.4      +171.4     +22.1      +7.3       0         0
-======================== ========== ========== ========== ========== ========= ========
+========================== ========== ========== ========== ========== ========= ========
+Stage (``make top-final``)  Setup SS   Setup FF   Hold SS    Hold FF    Overflow  Markers
+========================== ========== ========== ========== ========== ========= ========
+clock tree                  +27.2      +167.9     +11.9      +5.0
+routed, extracted           +20.4      +171.4     +22.1      +7.3       0         0
+========================== ========== ========== ========== ========== ========= ========
 
 Hold buffers are 7.67% of the top's cell area and 5.92% over the whole design.
 

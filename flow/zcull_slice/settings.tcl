@@ -13,7 +13,7 @@ set width_offset 0.216
 # macros
 set macro_orientation MY
 set macro_halo 2.0
-set macro_channel 14.0
+set macro_channel 11.0
 set macro_grid 0.432
 set channel_density 30
 
