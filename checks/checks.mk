@@ -69,7 +69,7 @@ cell-mix-selftest:
 	@grep -q "SLVT share" $(CHECKS_DIR)/cell_mix_faulty.log && grep -q "hold buffers .* not under" $(CHECKS_DIR)/cell_mix_faulty.log
 	@echo "cell mix check fails on the faulty slice, as it should"
 
-# scan shift through every chain of a netlist, with the kit's cell models in every threshold flavour
+# scan shift through every chain of the routed netlists, the slice's alone and all twenty through the top, with the kit's cell models in every threshold flavour
 SLICE_FINAL_NETLIST ?= $(SLICE_DIR)/final.v
 TOP_FINAL_NETLIST ?= $(TOP_DIR)/final.v
 CELL_MODELS_DIR = $(CHECKS_DIR)/models
@@ -91,6 +91,10 @@ scan-shift-check: cell-models
 	$(SIM_NETLIST) zcull_slice_scan_tb $(CHECKS_DIR)/scan_slice.v $(SCAN_SHIFT_FILES) tests/zcull_slice_scan_tb.sv \
 	  > $(CHECKS_DIR)/scan_slice.log 2>&1 || { tail -8 $(CHECKS_DIR)/scan_slice.log; exit 1; }
 	@grep -h "^chain\|scan shift passed" $(CHECKS_DIR)/scan_slice.log
+	grep -v -E "$(PHYSICAL_ONLY)" $(TOP_FINAL_NETLIST) > $(CHECKS_DIR)/scan_top.v
+	$(SIM_NETLIST) zcull_scan_tb $(CHECKS_DIR)/scan_top.v $(CHECKS_DIR)/scan_slice.v $(SCAN_SHIFT_FILES) tests/zcull_scan_tb.sv \
+	  > $(CHECKS_DIR)/scan_top.log 2>&1 || { tail -8 $(CHECKS_DIR)/scan_top.log; exit 1; }
+	@grep -h "^chain\|scan shift passed" $(CHECKS_DIR)/scan_top.log
 
 # a slice whose first scan input is tied low must fail the shift
 scan-shift-selftest: cell-models
@@ -124,3 +128,26 @@ flat-timing-selftest:
 	  echo "flat timing passed a layout that misses setup by far"; exit 1; fi
 	@grep -q "^flat func SS setup: worst -" $(CHECKS_DIR)/flat_tight.log
 	@echo "flat timing fails under a 300 ps uncertainty, as it should"
+
+# the whole sign-off of both levels, then the project's own checks on the same layouts
+SLICE_VIEW_TARGETS = $(SLICE_DIR)/final.gds slice-views
+.PHONY: slice-signoff own-checks signoff
+slice-signoff: $(SLICE_VIEW_TARGETS)
+	signoff run signoff/zcull_slice.toml --out $(SLICE_DIR)/signoff -j 8
+
+own-checks:
+	@status=0; \
+	$(FLOORPLAN_CHECK) --level zcull_slice --stage legal --def $(SLICE_FINAL_DEF) \
+	  --settings flow/zcull_slice/settings.tcl --lef $(FLOORPLAN_LEFS) || status=1; \
+	$(FLOORPLAN_CHECK) --level zcull --stage legal --def $(TOP_FINAL_DEF) \
+	  --settings flow/zcull/settings.tcl --lef $(FLOORPLAN_LEFS) $(SLICE_VIEWS)/zcull_slice.lef || status=1; \
+	for target in cell-mix-check scan-shift-check reset-x-check top-taps top-check flat-timing; do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory slice-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -33,7 +33,7 @@ TOP_PIN_SIDES = [
 
 SCAN_CHAINS = 4
 SCAN_FLOP = re.compile(r"^SDF")
-CHAIN_BUFFER = re.compile(r"^(BUF|HB)")
+CHAIN_BUFFER = re.compile(r"^(BUF|HB|INV)")
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -195,30 +195,55 @@ def trace_chains(design, faults, chains, first_input):
     flops = {name for name, record in components.items() if SCAN_FLOP.match(record["master"])}
     seen = set()
     lengths = []
+    port_sinks = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                port_sinks.setdefault(net, []).append(pin)
+
+    def reach(net):
+        """Scan inputs and ports that a net reaches through buffers alone."""
+        found_inputs = []
+        found_ports = []
+        queue = [net]
+        visited = set()
+        while queue:
+            current = queue.pop()
+            if current in visited or current is None:
+                continue
+            visited.add(current)
+            found_ports.extend(port_sinks.get(current, []))
+            for instance, pin in sinks.get(current, []):
+                if pin == "SI" and instance in flops:
+                    found_inputs.append(instance)
+                elif pin == "A" and CHAIN_BUFFER.match(components[instance]["master"]):
+                    queue.append(drivers.get((instance, "Y")))
+        return found_inputs, found_ports
+
     for chain in range(chains):
         port = f"scan_in[{first_input + chain}]"
         last = f"scan_out[{first_input + chain}]"
         net = port_net.get(port)
         length = 0
-        steps = 0
-        while net is not None and steps < 100000:
-            steps += 1
-            if last in [pin for instance, pin in design["nets"][net] if instance == "PIN"]:
+        reached = False
+        for _ in range(100000):
+            if net is None:
+                break
+            inputs, ports = reach(net)
+            if last in ports:
+                reached = True
                 break
             following = None
-            for instance, pin in sinks.get(net, []):
-                master = components[instance]["master"]
-                if pin == "SI" and instance in flops:
-                    if instance in seen:
-                        faults.append(f"chain {chain}: {instance} lies on two chains")
-                    seen.add(instance)
-                    length += 1
-                    following = drivers.get((instance, "QN")) or drivers.get((instance, "Q"))
-                    break
-                if pin == "A" and CHAIN_BUFFER.match(master):
-                    following = drivers.get((instance, "Y"))
+            for instance in inputs:
+                if instance in seen:
+                    faults.append(f"chain {chain}: {instance} lies on two chains")
+                    continue
+                seen.add(instance)
+                length += 1
+                following = drivers.get((instance, "QN")) or drivers.get((instance, "Q"))
+                break
             net = following
-        else:
+        if not reached:
             faults.append(f"chain {chain}: {port} does not reach {last}")
         lengths.append(length)
     return flops, seen, lengths
