@@ -22,18 +22,25 @@ floorplan-check-selftest: $(SLICE_DIR)/5_scan_stitch.odb
 	  grep -q "$$fault" $(CHECKS_DIR)/faulty.log || { echo "floorplan check missed: $$fault"; exit 1; }; done
 	@echo "floorplan check fails on the faulty slice, as it should"
 
-# sign-off's own checks of the sources, the bench and its mutants
+# sign-off's own checks of the sources, the bench, its coverage and its mutants
+BENCH_CHECKS = lock,design,bench,coverage,mutants
 bench-ci:
-	signoff run signoff/zcull_slice.toml --only lock,design,bench,mutants --out $(CHECKS_DIR)/bench_zcull_slice
-	signoff run signoff/zcull.toml --only lock,design,bench,mutants --out $(CHECKS_DIR)/bench_zcull
+	signoff run signoff/zcull_slice.toml --only $(BENCH_CHECKS) -j 8 --out $(CHECKS_DIR)/bench_zcull_slice
+	signoff run signoff/zcull.toml --only $(BENCH_CHECKS) -j 8 --out $(CHECKS_DIR)/bench_zcull
 
 # constraints and taps before routing, at each level
 early-ci: $(SLICE_DIR)/5_scan_stitch.odb $(TOP_DIR)/synth.v
 	signoff run signoff/zcull_slice.toml --early $(SLICE_DIR)/5_scan_stitch.def --out $(CHECKS_DIR)/early_zcull_slice
 	signoff run signoff/zcull.toml --early $(TOP_DIR)/synth.v --out $(CHECKS_DIR)/early_zcull
 
-test: tools-check bench-ci slice-ci slice-floorplan-check floorplan-check-selftest reset-x-check reset-x-selftest early-ci
-	@echo "test: all checks passed"
+TEST_TARGETS = tools-check bench-ci slice-ci slice-floorplan-check floorplan-check-selftest \
+  reset-x-check reset-x-selftest early-ci
+test:
+	@passed=0; failed=0; \
+	for target in $(TEST_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "test $$target failed"; fi; done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # four-state simulation: no control output is unknown after reset, with every data input unknown
 RESET_X_FILES = $(RTL) rtl/macros/fakeregfile_128x64.v $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/zcull_reset_x_tb.sv
@@ -151,3 +158,12 @@ signoff:
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# the layout pictures kept under runs/, made from the routed layouts
+.PHONY: run-pictures
+run-pictures: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen WIDTH=800 INPUT=$(SLICE_DIR)/final.def OUTPUT=runs/zcull_slice.png MACRO_LEFS="$(MACRO_LEF)" \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHECKS_DIR)/picture_slice.log 2>&1
+	QT_QPA_PLATFORM=offscreen WIDTH=800 INPUT=$(TOP_DIR)/final.def OUTPUT=runs/zcull.png \
+	  MACRO_LEFS="$(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef" \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHECKS_DIR)/picture_top.log 2>&1

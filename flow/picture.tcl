@@ -4,4 +4,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(INPUT)
 
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUTPUT)
+set width 1600
+if {[info exists ::env(WIDTH)]} {
+    set width $::env(WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(OUTPUT)

@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is a run that reached the stage named, on the commit given in its record. Slack is in ps,
+setup at SS and hold at FF unless the row says otherwise; area is the cell area without macros.
+Every figure comes from the logs and reports of the run it names; the records below give the
+paths, causes and fixes.
+
+============================== ============ ============== ========= ========= ========= ========== ============ ==========================
+Run                            Level        Stage reached  WNS       TNS       Hold      Overflow   DRC markers  Area (um2)
+============================== ============ ============== ========= ========= ========= ========== ============ ==========================
+first synthesis                zcull_slice  synthesis      -5.7      -9.9      --        --         --           1,751.6
+first synthesis                zcull        synthesis      -202.8    -29,417   --        --         --           2,832
+slice placement                zcull_slice  placement      +40.5     0         +16 (SS)  --         --           2,025.8
+slice routes 1 to 3            zcull_slice  detail route   --        --        --        555 nets   9 to 155     --
+                                                                                         at a mouth (stalled)
+slice route 4                  zcull_slice  final          +18.7     0         +7.7      0          0            2,157.8
+slice sign-off 1               zcull_slice  sign-off       +26.9     0         +7.8      0          0            2,157.8
+top placement                  zcull        placement      +60.0     0         -5.2      69 (trial) --           --
+top route                      zcull        final          +20.4     0         +7.3      0          0            4,209.0
+top sign-off 1                 zcull        sign-off       +27.3     0         +6.9      0          0            4,209.0
+flat timing 1                  both         final          +20.9     0         +6.7      --         --           --
+============================== ============ ============== ========= ========= ========= ========== ============ ==========================
+
+Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. Placement
+slack has ideal clocks. The slice's DRC column counts router markers; sign-off's DRC deck found no
+violation in the classes it judges at either level.
+
+Records
+-------
+
+* First synthesis and the lane count
+* Slice floorplan and placement
+* Slice clock tree and routing
+* Top floorplan, clock tree and routing
+* Sign-off runs
+
+The layout pictures of both levels in this folder are made by ``make run-pictures`` from the
+routed layouts.
