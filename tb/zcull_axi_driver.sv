@@ -41,18 +41,24 @@ module zcull_axi_driver (
     RESPONSE
   } state_t;
 
-  // knobs set by the testbench: address and data of a write in random order, random ready delays;
-  // edges of a low axi_rst_n before this master sees it, as through its own synchronizer
+  // knobs
+  // A master behind its own reset synchronizer sees axi_rst_n low reset_lag edges late, so an
+  // access can still complete in the cycles before the slave's reset takes effect.
   bit random_order;
   int reset_lag;
 
-  // write and read channels run independently, one access each at a time
+  // channels and results
   request_t write_requests[$];
   request_t read_requests[$];
   state_t write_state;
   state_t read_state;
   bit address_done;
   bit data_done;
+  int address_wait;
+  int data_wait;
+  request_t early;
+  bit early_active;
+  bit early_address_done;
   int writes_issued;
   int writes_completed;
   int reads_issued;
@@ -71,7 +77,7 @@ module zcull_axi_driver (
       $display("ERROR %0t axi: %s", $time, text);
   endfunction
 
-  // one access; returns when its response has been taken or a reset has cut it off
+  // one access, until answered or cut off
   task automatic access(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
                         output bit [31:0] read_data, output bit [1:0] response, output bit aborted,
                         output longint accepted);
@@ -137,6 +143,15 @@ module zcull_axi_driver (
     reads_issued = 0;
     reads_completed = 0;
     edge_count = 0;
+    write_accepted = 0;
+    read_accepted = 0;
+    address_done = 0;
+    data_done = 0;
+    address_wait = 0;
+    data_wait = 0;
+    early_active = 0;
+    early_address_done = 0;
+    random_order = 0;
     reset_lag = 0;
     reset_edges = 0;
     errors = 0;
@@ -150,10 +165,13 @@ module zcull_axi_driver (
     edge_count++;
     reset_edges = axi_rst_n ? 0 : reset_edges + 1;
 
-    // a reset drops the accesses under way and every queued one
+    // reset drops every access
     if (!axi_rst_n && reset_edges > reset_lag) begin
       if (write_state != IDLE)
         finish_write(2'b11, 1);
+      if (early_active)
+        finish_write(2'b11, 1);
+      early_active = 0;
       while (write_requests.size() > 0) begin
         void'(write_requests.pop_front());
         finish_write(2'b11, 1);
@@ -173,7 +191,7 @@ module zcull_axi_driver (
       axi_rready <= 0;
     end else begin
 
-      // responses nobody asked for
+      // unrequested responses
       if (axi_bvalid && write_state != RESPONSE)
         report("write response without a write");
       if (axi_rvalid && read_state != RESPONSE)
@@ -184,14 +202,16 @@ module zcull_axi_driver (
         IDLE:
           if (write_requests.size() > 0) begin
             request = write_requests.pop_front();
-            show_address = 1;
-            show_data = 1;
+            address_wait = 0;
+            data_wait = 0;
             if (random_order)
               case ($urandom_range(2))
-                0: show_address = 0;
-                1: show_data = 0;
+                0: address_wait = $urandom_range(3, 1);
+                1: data_wait = $urandom_range(3, 1);
                 default: ;
               endcase
+            show_address = address_wait == 0;
+            show_data = data_wait == 0;
             address_done = 0;
             data_done = 0;
             axi_awvalid <= show_address;
@@ -205,29 +225,65 @@ module zcull_axi_driver (
           if (axi_awvalid && axi_awready) begin
             address_done = 1;
             axi_awvalid <= 0;
+            axi_awaddr <= 12'($urandom);
           end
           if (axi_wvalid && axi_wready) begin
             data_done = 1;
             axi_wvalid <= 0;
+            axi_wdata <= $urandom;
+            axi_wstrb <= 4'($urandom);
           end
-          if (!address_done && !axi_awvalid)
-            axi_awvalid <= 1;
-          if (!data_done && !axi_wvalid)
-            axi_wvalid <= 1;
+          if (!address_done && !axi_awvalid) begin
+            if (address_wait > 1)
+              address_wait--;
+            else
+              axi_awvalid <= 1;
+          end
+          if (!data_done && !axi_wvalid) begin
+            if (data_wait > 1)
+              data_wait--;
+            else
+              axi_wvalid <= 1;
+          end
           if (address_done && data_done) begin
             write_accepted = edge_count;
             axi_bready <= !(random_order && $urandom_range(1) == 0);
             write_state <= RESPONSE;
           end
         end
-        default:
+        default: begin
+          if (early_active && axi_awvalid && axi_awready) begin
+            early_address_done = 1;
+            axi_awvalid <= 0;
+            axi_awaddr <= 12'($urandom);
+          end
           if (axi_bvalid && axi_bready) begin
             axi_bready <= 0;
             finish_write(axi_bresp, 0);
-            write_state <= IDLE;
+            if (early_active) begin
+              early_active = 0;
+              address_done = early_address_done;
+              data_done = 0;
+              data_wait = 0;
+              axi_wvalid <= 1;
+              axi_wdata <= early.data;
+              axi_wstrb <= early.strobe;
+              write_state <= REQUEST;
+            end else begin
+              write_state <= IDLE;
+            end
           end else begin
-            axi_bready <= 1;
+            axi_bready <= !(random_order && $urandom_range(early_active ? 3 : 2) != 1);
+            // the next write's address may go ahead while a response waits
+            if (random_order && !early_active && write_requests.size() > 0 && $urandom_range(1) == 0) begin
+              early = write_requests.pop_front();
+              early_active = 1;
+              early_address_done = 0;
+              axi_awvalid <= 1;
+              axi_awaddr <= early.address;
+            end
           end
+        end
       endcase
 
       // read channel
@@ -243,6 +299,7 @@ module zcull_axi_driver (
           if (axi_arvalid && axi_arready) begin
             read_accepted = edge_count;
             axi_arvalid <= 0;
+            axi_araddr <= 12'($urandom);
             axi_rready <= !(random_order && $urandom_range(1) == 0);
             read_state <= RESPONSE;
           end
@@ -252,7 +309,7 @@ module zcull_axi_driver (
             finish_read(axi_rdata, axi_rresp, 0);
             read_state <= IDLE;
           end else begin
-            axi_rready <= 1;
+            axi_rready <= !(random_order && $urandom_range(2) == 0);
           end
       endcase
     end

@@ -24,7 +24,7 @@ module zcull_memory (
     longint due;
   } beat_t;
 
-  // knobs set by the testbench
+  // knobs
   bit request_gaps;
   bit response_gaps;
   bit [31:0] window_lo[$];
@@ -65,7 +65,13 @@ module zcull_memory (
     mem_rsp_valid = 0;
     mem_rsp_data = '0;
     reads_in_flight = 0;
+    max_in_flight = 0;
     cycle = 0;
+    last_beat_cycle = 0;
+    reads_accepted = 0;
+    writes_accepted = 0;
+    request_gaps = 0;
+    response_gaps = 0;
     errors = 0;
   end
 
@@ -77,7 +83,7 @@ module zcull_memory (
     cycle <= cycle + 1;
     reads_next = reads_in_flight;
 
-    // far side reset with the core
+    // reset with the core
     if (!rst_n) begin
       beats.delete();
       beats_left.delete();

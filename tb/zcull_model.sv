@@ -59,7 +59,7 @@ package zcull_model_pkg;
     return state;
   endfunction
 
-  // depth function verdict, kill checked before pass
+  // verdicts
   function automatic verdict_t function_verdict(bit [2:0] func, bit [15:0] lo, bit [15:0] hi,
                                                 bit [15:0] zmin, bit [15:0] zmax);
     bit kill;
@@ -109,7 +109,7 @@ package zcull_model_pkg;
     return verdict;
   endfunction
 
-  // event counts of the update rule, for the runs' coverage checks
+  // outcome counts
   class zcull_update_counts;
     longint kills;
     longint culled_samples;
@@ -124,7 +124,7 @@ package zcull_model_pkg;
     int kind_seen[4];
   endclass
 
-  // one tile packet applied to one tile
+  // tile update
   function automatic tile_state_t tile_update(tile_state_t state, bit [1:0] kind, bit [63:0] coverage,
                                               bit [15:0] zmin, bit [15:0] zmax, bit [2:0] func,
                                               bit cull_enable, output bit [63:0] mask,
@@ -155,7 +155,7 @@ package zcull_model_pkg;
     for (int s = 0; s < 64; s++)
       mask[s] = coverage[s] && !(verdict[index[s]] == VERDICT_KILL && cull_enable);
 
-    // widen planes with ambiguous covered samples
+    // widening
     for (int s = 0; s < 64; s++)
       if (coverage[s] && verdict[index[s]] == VERDICT_AMBIG)
         widen[index[s]] = 1;
@@ -165,7 +165,7 @@ package zcull_model_pkg;
         hi[p] = (zmax > hi[p]) ? zmax : hi[p];
       end
 
-    // movers to a new or merged plane
+    // movers
     any_mover = 0;
     for (int s = 0; s < 64; s++) begin
       mover[s] = coverage[s] && verdict[index[s]] == VERDICT_PASS;
@@ -226,7 +226,8 @@ package zcull_model_pkg;
     return make_state(lo, hi, index);
   endfunction
 
-  // contents of memory never written, so that a fill of an unused bin is repeatable
+  // Memory never written reads as this hash of the address, with each plane ordered, so that a
+  // fill of an unused bin is repeatable in the model and the memory.
   function automatic bit [255:0] unwritten_beat(bit [31:0] address);
     bit [255:0] beat;
     bit [31:0] hash;
@@ -262,7 +263,7 @@ package zcull_model_pkg;
     tile_state_t tiles[512];
     bit [255:0] image[bit [26:0]];
 
-    // working configuration and held identity
+    // configuration and identity
     bit working_valid;
     bit [31:0] working_base;
     bit [15:0] working_clear_lo;
@@ -282,7 +283,7 @@ package zcull_model_pkg;
     int fills;
     int clears;
 
-    // pending inputs and expectations
+    // expectations
     bit [127:0] inputs[$];
     bit hold;
     expected_output_t tile_queue[512][$];
@@ -301,7 +302,7 @@ package zcull_model_pkg;
       core_reset();
     endfunction
 
-    // core reset: tiles cleared to the full range, configuration invalid, expectations dropped
+    // core reset
     function void core_reset();
       for (int t = 0; t < 512; t++) begin
         tiles[t] = cleared_state(16'h0000, 16'hFFFF);
@@ -447,7 +448,7 @@ package zcull_model_pkg;
       input_epoch++;
     endfunction
 
-    // output check; returns 0 and sets last_error on a mismatch
+    // output check
     function bit check_output(bit [111:0] data);
       bit [8:0] tile;
       expected_output_t expected;
@@ -463,7 +464,7 @@ package zcull_model_pkg;
                                  pending_in_epoch[output_epoch]);
           return 0;
         end
-        // the marker's tile field is not defined
+        // The marker's tile field is not defined, so it is not compared.
         if ((data & ~(112'h1FF << 2)) != expected.data) begin
           last_error = $sformatf("bin marker %h, expected %h", data, expected.data);
           return 0;
@@ -513,7 +514,7 @@ package zcull_model_pkg;
       return 1;
     endfunction
 
-    // a read request shown for the first time must follow the spill beats of its tiles
+    // read issue order
     function bit check_read_issue(bit [31:0] address);
       advance();
       if (reads.size() == 0) begin
@@ -563,7 +564,7 @@ package zcull_model_pkg;
 
   endclass
 
-  // hand-worked cases of the update rule
+  // hand-worked cases
   function automatic int self_check();
     int failures;
     tile_state_t state;
@@ -576,11 +577,10 @@ package zcull_model_pkg;
 
     failures = 0;
 
-    // every function on plane [100, 200]
+    // functions on [100, 200]
     begin
       bit [15:0] zmins[6] = '{16'd50, 16'd100, 16'd150, 16'd200, 16'd250, 16'd150};
       bit [15:0] zmaxs[6] = '{16'd60, 16'd100, 16'd180, 16'd200, 16'd300, 16'd250};
-      // rows: function; columns: the six primitive ranges above
       verdict_t expected_verdict[8][6] = '{
         '{VERDICT_KILL, VERDICT_KILL, VERDICT_KILL, VERDICT_KILL, VERDICT_KILL, VERDICT_KILL},
         '{VERDICT_PASS, VERDICT_AMBIG, VERDICT_AMBIG, VERDICT_KILL, VERDICT_KILL, VERDICT_AMBIG},
@@ -597,14 +597,14 @@ package zcull_model_pkg;
                      int'(function_verdict(3'(f), 16'd100, 16'd200, zmins[r], zmaxs[r])));
             failures++;
           end
-      // not-equal kills only an exact single value
+      // not-equal on one value
       if (function_verdict(FUNC_NOTEQUAL, 16'd7, 16'd7, 16'd7, 16'd7) != VERDICT_KILL)
         failures++;
       if (function_verdict(FUNC_NOTEQUAL, 16'd7, 16'd7, 16'd7, 16'd8) != VERDICT_AMBIG)
         failures++;
     end
 
-    // stencil on depth fail: the mask and the tile stay as they are
+    // stencil on depth fail
     state = cleared_state(16'd100, 16'd200);
     coverage = 64'hF0F0_1234_8000_0001;
     next = tile_update(state, KIND_TILE_KEEP, coverage, 16'd500, 16'd510, FUNC_LESS, 1, mask);
@@ -613,7 +613,7 @@ package zcull_model_pkg;
       failures++;
     end
 
-    // two particles without depth write on a cleared tile
+    // two particles
     state = cleared_state(16'hFFFF, 16'hFFFF);
     coverage = '1;
     next = tile_update(state, KIND_TILE_NOWRITE, coverage, 16'h3000, 16'h3000, FUNC_LESS, 1, mask);
@@ -628,7 +628,7 @@ package zcull_model_pkg;
       failures++;
     end
 
-    // the same particles written: the second is killed
+    // written particles
     next = tile_update(state, KIND_TILE_WRITE, coverage, 16'h3000, 16'h3000, FUNC_LESS, 1, mask);
     if (plane_lo(next, 0) != 16'h3000 || plane_hi(next, 0) != 16'h3000 || next[255:128] != 0) begin
       $display("model self-check: written particle should take plane 0 (all samples move)");
@@ -657,7 +657,7 @@ package zcull_model_pkg;
     void'(tile_update(state, KIND_TILE_WRITE, coverage, 16'h8000, 16'h8000, FUNC_LESS, 1, mask));
     if (mask != 0) failures++;
 
-    // half the samples pass and move to the lowest free plane
+    // allocation
     state = cleared_state(16'hFFFF, 16'hFFFF);
     coverage = 64'h0000_0000_FFFF_FFFF;
     next = tile_update(state, KIND_TILE_WRITE, coverage, 16'h1000, 16'h1100, FUNC_LESS, 1, mask);
@@ -667,35 +667,34 @@ package zcull_model_pkg;
       failures++;
     end
 
-    // all four planes taken: merge into the narrowest union, lowest index on a tie
+    // merges
     lo = '{16'd1000, 16'd2000, 16'd3000, 16'd5000};
     hi = '{16'd1100, 16'd2100, 16'd3100, 16'd5100};
     for (int s = 0; s < 64; s++)
       index[s] = 2'(s % 4);
     state = make_state(lo, hi, index);
     coverage = 64'h1;
-    // plane 0 samples pass at [400, 450]; plane 0 is still referenced by samples 4, 8, ...
     next = tile_update(state, KIND_TILE_WRITE, coverage, 16'd400, 16'd450, FUNC_LESS, 1, mask);
     if (plane_lo(next, 0) != 16'd400 || plane_hi(next, 0) != 16'd1100 || sample_index(next, 0) != 0
         || plane_lo(next, 1) != 16'd2000) begin
       $display("model self-check: merge into plane 0");
       failures++;
     end
-    // ALWAYS [2400, 2600] from sample 1 (plane 1): union widths 1600, 600, 700, 2700
+    // union widths 1600, 600, 700 and 2700
     coverage = 64'h2;
     next = tile_update(state, KIND_TILE_WRITE, coverage, 16'd2400, 16'd2600, FUNC_ALWAYS, 1, mask);
     if (plane_lo(next, 1) != 16'd2000 || plane_hi(next, 1) != 16'd2600 || sample_index(next, 1) != 1) begin
       $display("model self-check: merge into plane 1");
       failures++;
     end
-    // tie between planes 1 and 2 at [2550, 2550]: widths 550 and 550, plane 1 wins
+    // tie at 550
     coverage = 64'h8;
     next = tile_update(state, KIND_TILE_WRITE, coverage, 16'd2550, 16'd2550, FUNC_ALWAYS, 1, mask);
     if (plane_hi(next, 1) != 16'd2550 || plane_lo(next, 2) != 16'd3000 || sample_index(next, 3) != 1) begin
       $display("model self-check: merge tie");
       failures++;
     end
-    // every sample of plane 3 moves, so plane 3 is free again and is reused
+    // freed plane reused
     coverage = 64'h8888_8888_8888_8888;
     next = tile_update(state, KIND_TILE_WRITE, coverage, 16'd10, 16'd20, FUNC_LESS, 1, mask);
     if (plane_lo(next, 3) != 16'd10 || plane_hi(next, 3) != 16'd20 || sample_index(next, 7) != 3
@@ -703,7 +702,7 @@ package zcull_model_pkg;
       $display("model self-check: freed plane reuse");
       failures++;
     end
-    // ambiguous samples widen their own plane only
+    // widening
     coverage = 64'h1;
     next = tile_update(state, KIND_TILE_WRITE, coverage, 16'd1050, 16'd1200, FUNC_LESS, 1, mask);
     if (plane_lo(next, 0) != 16'd1000 || plane_hi(next, 0) != 16'd1200 || plane_hi(next, 1) != 16'd2100
@@ -711,7 +710,7 @@ package zcull_model_pkg;
       $display("model self-check: widening");
       failures++;
     end
-    // a no-write pass widens instead of moving
+    // no-write pass
     next = tile_update(state, KIND_TILE_NOWRITE, coverage, 16'd100, 16'd200, FUNC_LESS, 1, mask);
     if (plane_lo(next, 0) != 16'd100 || plane_hi(next, 0) != 16'd1100 || sample_index(next, 0) != 0) begin
       $display("model self-check: no-write widening");

@@ -23,7 +23,7 @@ module zcull_tb;
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
 
-  // clocks, axi_clk rising on every second rising clk edge
+  // clocks
   real period_ns;
   logic clk;
   logic axi_clk;
@@ -195,7 +195,7 @@ module zcull_tb;
   longint switch_cycles[$];
   longint marker_cycles[$];
 
-  // core and AXI reset tracking, in edges of their own clocks
+  // reset tracking
   int core_low_edges;
   int core_high_edges;
   int core_last_low;
@@ -203,6 +203,7 @@ module zcull_tb;
   int axi_high_edges;
   int axi_last_low;
   bit settled;
+  bit started;
 
   // protocol state
   bit shd_waiting;
@@ -226,7 +227,7 @@ module zcull_tb;
     return (!rst_n && core_low_edges >= 6) || (rst_n && core_high_edges < 2 && core_last_low >= 6);
   endfunction
 
-  // rasterizer driver, and every monitor on clk
+  // core side driver and monitors
   always @(posedge clk) begin
     bit [17:0] tag;
 
@@ -246,10 +247,12 @@ module zcull_tb;
       if (core_high_edges < 1000000)
         core_high_edges <= core_high_edges + 1;
     end
-    if (rst_n && core_high_edges == 300)
+    if (!rst_n && core_low_edges >= 6)
+      started <= 1;
+    if (rst_n && started && core_high_edges == 300)
       settled <= 1;
 
-    // no transfer while the core is in reset, and no ready for a while after it
+    // nothing accepted in reset
     if (core_in_reset()) begin
       if (ras_ready !== 1'b0)
         fail("ras_ready not low in core reset");
@@ -263,7 +266,7 @@ module zcull_tb;
     if (rst_n && core_high_edges < 100 && core_last_low >= 3 && ras_ready !== 1'b0)
       fail("ras_ready high before the slices can have cleared their tiles");
 
-    // no unknown control output once out of the first reset
+    // no unknown outputs
     if (settled) begin
       if ($isunknown({ras_ready, shd_valid, mem_req_valid, mem_rsp_ready}))
         fail("unknown control output on the core side");
@@ -275,11 +278,11 @@ module zcull_tb;
         fail("unknown write data while valid");
     end
 
-    // payload held until the transfer
-    if (shd_waiting && rst_n && core_low_edges == 0)
+    // payload stability
+    if (shd_waiting && started && rst_n && core_low_edges == 0)
       if (shd_valid !== 1'b1 || shd_data !== shd_waiting_data)
         fail("shd payload changed before its transfer");
-    if (mem_waiting && rst_n && core_low_edges == 0)
+    if (mem_waiting && started && rst_n && core_low_edges == 0)
       if (mem_req_valid !== 1'b1 || {mem_req_write, mem_req_addr, mem_req_len, mem_req_data} !== mem_waiting_payload)
         fail("mem_req payload changed before its transfer");
     shd_waiting <= shd_valid === 1'b1 && shd_ready !== 1'b1;
@@ -303,15 +306,15 @@ module zcull_tb;
       model.accept(ras_data);
     end
 
-    // memory requests, against the model
-    if (mem_req_valid === 1'b1 && mem_req_write === 1'b0 && !read_shown) begin
+    // memory requests
+    if (started && mem_req_valid === 1'b1 && mem_req_write === 1'b0 && !read_shown) begin
       if (resolve_base)
         resolve_working_base(mem_req_addr);
       if (!model.check_read_issue(mem_req_addr))
         fail(model.last_error);
       read_shown = 1;
     end
-    if (mem_req_valid === 1'b1 && mem_req_ready) begin
+    if (started && mem_req_valid === 1'b1 && mem_req_ready === 1'b1) begin
       if (mem_req_write) begin
         if (!model.check_write(mem_req_addr, mem_req_len, mem_req_data))
           fail(model.last_error);
@@ -324,12 +327,12 @@ module zcull_tb;
     if (!rst_n)
       read_shown = 0;
 
-    // a fill takes every returning beat at once
-    if (mem_rsp_valid && mem_rsp_ready !== 1'b1 && rst_n && core_high_edges > 4)
+    // fill beats taken at once
+    if (started && mem_rsp_valid && mem_rsp_ready !== 1'b1 && rst_n && core_high_edges > 4)
       fail("mem_rsp_ready low while a fill beat is offered");
 
-    // outputs, against the model
-    if (shd_valid === 1'b1 && shd_ready) begin
+    // outputs
+    if (started && shd_valid === 1'b1 && shd_ready) begin
       tag = shd_data[111:94];
       if (!model.check_output(shd_data))
         fail(model.last_error);
@@ -363,7 +366,7 @@ module zcull_tb;
     endcase
   end
 
-  // AXI side: nothing accepted in reset, nothing unknown after it
+  // AXI side monitor
   always @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       axi_low_edges <= axi_low_edges + 1;
@@ -374,7 +377,7 @@ module zcull_tb;
       if (axi_high_edges < 1000000)
         axi_high_edges <= axi_high_edges + 1;
     end
-    if ((!axi_rst_n && axi_low_edges >= 4) || (axi_rst_n && axi_high_edges < 2 && axi_last_low >= 4))
+    if ((!axi_rst_n && axi_low_edges >= 4) || (axi_rst_n && axi_high_edges < 2 && axi_last_low >= 4 && started))
       if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
         fail($sformatf("AXI ready or response not low in AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b, %0d edges after the pin %s",
                        axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_rst_n ? axi_high_edges : axi_low_edges, axi_rst_n ? "rose" : "fell"));
@@ -383,7 +386,8 @@ module zcull_tb;
       fail("unknown control output on the AXI side");
   end
 
-  // the working base after an AXI reset that met a commit: one of the two, never a mixture
+  // After an AXI reset that met a commit, the first fill read shows which base the core holds. It
+  // must be the old one or the new one, and the model takes it before it sees the bin packet.
   function automatic void resolve_working_base(bit [31:0] address);
     bit [127:0] head;
     bit [31:0] base;
@@ -421,7 +425,7 @@ module zcull_tb;
     return packet;
   endfunction
 
-  // unused bits of a bin packet carry noise, which the unit must ignore
+  // Unused bits of a bin packet carry noise, which the unit must ignore.
   function automatic bit [127:0] bin_packet(bit [11:0] bin, bit spill, bit fill);
     bit [127:0] packet;
     packet = {$urandom, $urandom, $urandom, $urandom};
@@ -452,7 +456,7 @@ module zcull_tb;
     endcase
   endfunction
 
-  // depths near a few levels, so that compares meet their edges
+  // depth levels
   function automatic bit [15:0] depth_level();
     int level;
     int offset;
@@ -473,7 +477,7 @@ module zcull_tb;
     bit [15:0] zmax;
     int span;
     case (style)
-      // ordinary drawing: mostly written LESS tests, front to back at random
+      // ordinary drawing
       0: begin
         kind = ($urandom_range(9) < 8) ? KIND_TILE_WRITE : (($urandom_range(1) == 0) ? KIND_TILE_NOWRITE : KIND_TILE_KEEP);
         case ($urandom_range(9))
@@ -485,7 +489,14 @@ module zcull_tb;
         zmin = 16'($urandom_range(16'hF000, 16'h0400));
         zmax = zmin + 16'($urandom_range(16'h0300));
       end
-      // every function and kind, depths near shared levels
+      // merges on sparse coverage
+      2: begin
+        kind = KIND_TILE_WRITE;
+        func = ($urandom_range(3) == 0) ? FUNC_LESS : FUNC_ALWAYS;
+        random_range(zmin, zmax);
+        return tile_packet(kind, tile, {$urandom, $urandom} & {$urandom, $urandom}, zmin, zmax, func);
+      end
+      // every function and kind
       default: begin
         case ($urandom_range(4))
           0, 1: kind = KIND_TILE_WRITE;
@@ -507,7 +518,39 @@ module zcull_tb;
     return tile_packet(kind, tile, random_coverage(), zmin, zmax, func);
   endfunction
 
-  // tiles in turn over the four slices
+  // random depth ranges, narrow to nearly full
+  function automatic void random_range(output bit [15:0] zmin, output bit [15:0] zmax);
+    int span;
+    case ($urandom_range(9))
+      0, 1, 2, 3, 4: span = $urandom_range(16'h0100);
+      5, 6, 7: span = $urandom_range(16'h2000);
+      default: span = $urandom_range(16'hFFFF);
+    endcase
+    zmin = 16'($urandom_range(16'hFFFF - span));
+    zmax = 16'(int'(zmin) + span);
+  endfunction
+
+  // planes allocated, then merges, each packet right behind the one before on its tile
+  task automatic allocate_then_merge(bit [6:0] first_local, int tiles);
+    bit [15:0] zmin;
+    bit [15:0] zmax;
+    bit [8:0] tile;
+    for (int s = 0; s < 4; s++)
+      for (int t = 0; t < tiles; t++) begin
+        tile = {7'(first_local + t), 2'(s)};
+        for (int q = 0; q < 3; q++) begin
+          random_range(zmin, zmax);
+          send(tile_packet(KIND_TILE_WRITE, tile, 64'hFFFF << (16 * q), zmin, zmax, FUNC_ALWAYS));
+        end
+        repeat ($urandom_range(5, 2)) begin
+          random_range(zmin, zmax);
+          send(tile_packet(KIND_TILE_WRITE, tile, {$urandom, $urandom} & {$urandom, $urandom}, zmin, zmax,
+                           ($urandom_range(3) == 0) ? FUNC_GEQUAL : FUNC_ALWAYS));
+        end
+      end
+  endtask
+
+  // evenly spread tiles
   function automatic bit [8:0] spread_tile(int index);
     return {7'($urandom_range(127)), 2'(index % 4)};
   endfunction
@@ -565,7 +608,7 @@ module zcull_tb;
       fail($sformatf("AXI write to %h answered %b, expected %b", address, response, expected));
     for (int b = 0; b < 4; b++)
       if (strobe[b])
-        case (address)
+        case ({address[11:2], 2'b00})
           REG_CONFIG: shadow_config[8 * b +: 8] = data[8 * b +: 8];
           REG_BASE: shadow_base[8 * b +: 8] = data[8 * b +: 8];
           REG_CLEAR: shadow_clear[8 * b +: 8] = data[8 * b +: 8];
@@ -682,7 +725,7 @@ module zcull_tb;
       fail("ras_ready not high after reset");
   endtask
 
-  // core reset for some cycles; a packet and an AXI read start in the first cycle after it
+  // core reset, then a packet and a read at once
   task automatic core_reset(int low_cycles, bit [127:0] first_packet);
     bit [31:0] data;
     @(negedge clk);
@@ -701,7 +744,7 @@ module zcull_tb;
     check_register_file();
   endtask
 
-  // AXI reset for some cycles; an AXI read starts in the first cycle after it
+  // AXI reset, then a read at once
   task automatic axi_reset(int low_cycles);
     bit [31:0] data;
     @(negedge clk);
@@ -732,13 +775,13 @@ module zcull_tb;
     end
   endtask
 
-  // a spill to another bin compares every tile of the held bin with the model
+  // final state through a spill
   task automatic spill_check(bit [11:0] next_bin);
     send_bin(next_bin, 1, 0);
     wait_idle();
   endtask
 
-  // sustained traffic within one bin; input transfers per 1,000 cycles from the first transfer
+  // workload
   task automatic test_workload();
     int rate;
     power_up();
@@ -766,7 +809,7 @@ module zcull_tb;
     rate = int'(window_transfers * 1000 / WINDOW_CYCLES);
   endtask
 
-  // single packets through an idle unit, then the one-bubble arithmetic
+  // latency and one bubble
   task automatic test_latency();
     bit [127:0] packet;
     longint latency;
@@ -799,7 +842,7 @@ module zcull_tb;
     if (worst > 14)
       fail($sformatf("latency %0d cycles exceeds 14", worst));
 
-    // one idle input cycle in the window must read 999
+    // one bubble
     measure_window(4000, rate);
     $display("one input bubble in %0d cycles: packets_per_kcycle %0d", WINDOW_CYCLES, rate);
     checks++;
@@ -808,9 +851,9 @@ module zcull_tb;
     wait_idle();
   endtask
 
-  // bin_switch_cycles runs from the bin packet's input transfer plus two cycles (input register and
-  // input queue bypass, which puts it in the distributor register) to the transfer of the last fill
-  // beat on the memory response channel, in an otherwise idle unit
+  // The switch time runs from two cycles after the bin packet's input transfer, when the input
+  // register and the queue bypass have put it in the distributor register, to the transfer of the
+  // last fill beat on mem_rsp. The unit is idle before the bin packet.
   task automatic measured_switch(bit [11:0] bin);
     bit [127:0] packet;
     int earlier;
@@ -836,14 +879,14 @@ module zcull_tb;
     send_stream(800, 0);
     wait_idle();
 
-    // spill and fill, never-written bin then the spilled one back
+    // spill and fill
     measured_switch(12'd5);
     send_stream(800, 0);
     measured_switch(12'd3);
     send_stream(400, 0);
     wait_idle();
 
-    // a fill of the held bin keeps the state and makes no memory traffic
+    // fill of the held bin
     writes_before = u_memory.writes_accepted + u_memory.reads_accepted;
     send_bin(12'd3, 1, 1);
     send_stream(300, 0);
@@ -852,14 +895,14 @@ module zcull_tb;
     if (u_memory.writes_accepted + u_memory.reads_accepted != writes_before)
       fail("memory traffic on a switch to the held bin with fill");
 
-    // a clear always clears, with and without spill
+    // clears
     send_bin(12'd3, 1, 0);
     send_stream(400, 0);
     send_bin(12'd4, 0, 0);
     send_stream(400, 0);
     wait_idle();
 
-    // a commit during a switch applies from the next one
+    // commit during a switch
     send_bin(12'd7, 1, 1);
     wait_memory_writes(50);
     axi_write(REG_BASE, BASE_B);
@@ -878,7 +921,7 @@ module zcull_tb;
     send_stream(300, 0);
     wait_idle();
 
-    // back-to-back switches with traffic between, memory with random gaps
+    // memory gaps
     u_memory.request_gaps = 1;
     u_memory.response_gaps = 1;
     send_bin(12'd5, 1, 1);
@@ -904,7 +947,7 @@ module zcull_tb;
       fail($sformatf("bin switch takes %0d cycles", worst));
   endtask
 
-  // directed: every function and kind against a cleared plane, then again on the updated tile
+  // every function and kind
   task automatic directed_functions();
     bit [15:0] zmins[6] = '{16'h0800, 16'h1000, 16'h1800, 16'h2000, 16'h2800, 16'h1800};
     bit [15:0] zmaxs[6] = '{16'h0900, 16'h1000, 16'h1C00, 16'h2000, 16'h3000, 16'h2800};
@@ -918,6 +961,24 @@ module zcull_tb;
                            zmins[r], zmaxs[r], 3'(f)));
           send(tile_packet(kinds[(k + 1) % 3], 9'(tile), 64'h0F0F_F0F0_FFFF_0001, zmins[(r + 3) % 6],
                            zmaxs[(r + 3) % 6], 3'(f ^ 3'd5)));
+          tile++;
+        end
+    wait_idle();
+  endtask
+
+  // planes of one value
+  task automatic directed_exact();
+    bit [15:0] zmins[6] = '{16'h3000, 16'h3000, 16'h2FFF, 16'h2FFF, 16'h3001, 16'h2000};
+    bit [15:0] zmaxs[6] = '{16'h3000, 16'h3001, 16'h3000, 16'h2FFF, 16'h3001, 16'h4000};
+    bit [1:0] kinds[3] = '{KIND_TILE_WRITE, KIND_TILE_NOWRITE, KIND_TILE_KEEP};
+    int tile;
+    tile = 200;
+    for (int k = 0; k < 3; k++)
+      for (int f = 0; f < 8; f++)
+        for (int r = 0; r < 6; r++) begin
+          send(tile_packet(kinds[k], 9'(tile), 64'hFFFF_0000_FFFF_0000, zmins[r], zmaxs[r], 3'(f)));
+          send(tile_packet(kinds[(k + 2) % 3], 9'(tile), '1, zmins[5 - r], zmaxs[5 - r], 3'(f)));
+          send(tile_packet(kinds[k], 9'(tile), 64'h0000_FFFF_FFFF_0000, zmins[r], zmaxs[r], FUNC_NOTEQUAL));
           tile++;
         end
     wait_idle();
@@ -955,7 +1016,13 @@ module zcull_tb;
     send_bin(12'd1, 0, 0);
     directed_functions();
 
-    // all planes taken and merges on a few tiles of every slice
+    // one-value planes
+    configure(BASE_A, 16'h3000, 16'h3000, 1);
+    send_bin(12'd1, 1, 0);
+    directed_exact();
+
+    // merges
+    send_focus(1500, 2);
     send_focus(1500, 1);
     ras_gap_percent = 30;
     send_focus(1000, 1);
@@ -966,19 +1033,19 @@ module zcull_tb;
     spill_check(12'd2);
     require_events();
 
-    // culling off: masks pass whole and the tiles are still updated
+    // culling off
     configure(BASE_A, 16'h4000, 16'h5000, 0);
     send_bin(12'd1, 1, 1);
     send_focus(1200, 1);
     spill_check(12'd3);
 
-    // culling on again by a switch to the held bin, which keeps the cleared state
+    // culling on by a kept bin
     configure(BASE_A, 16'h4000, 16'h5000, 1);
     send_bin(12'd3, 1, 1);
     send_focus(800, 1);
     spill_check(12'd4);
 
-    // clear range around one half, primitives one step either side
+    // clear range around one half
     configure(BASE_A, 16'h7FFF, 16'h8000, 1);
     send_bin(12'd5, 1, 0);
     probes[0] = tile_packet(KIND_TILE_WRITE, 9'd100, '1, 16'h8000, 16'h8000, FUNC_GREATER);
@@ -996,7 +1063,7 @@ module zcull_tb;
 
   endtask
 
-  // packets on one tile back to back, at every distance within one slice and mixed
+  // forwarding
   task automatic test_forward();
     bit [8:0] history[$];
     bit [8:0] tile;
@@ -1019,7 +1086,7 @@ module zcull_tb;
         else
           tile = {7'($urandom_range(15)), 2'(s)};
         history.push_back(tile);
-        send(random_tile_packet(tile, 1));
+        send(random_tile_packet(tile, 1 + i % 2));
       end
     end
     wait_idle();
@@ -1032,11 +1099,27 @@ module zcull_tb;
       else
         tile = {7'($urandom_range(7)), 2'($urandom_range(3))};
       history.push_back(tile);
-      send(random_tile_packet(tile, 1));
+      send(random_tile_packet(tile, 1 + (i / 8) % 2));
     end
     wait_idle();
 
-    // two tiles of one slice alternating, and one tile after each of the other slices
+    // allocations then merges on fresh tiles
+    send_bin(12'd3, 1, 0);
+    allocate_then_merge(7'd0, 64);
+    send_bin(12'd4, 1, 0);
+    allocate_then_merge(7'd64, 64);
+    wait_idle();
+
+    // merges on one tile back to back
+    for (int s = 0; s < 4; s++)
+      for (int burst = 0; burst < 120; burst++) begin
+        tile = {7'($urandom_range(3)), 2'(s)};
+        repeat ($urandom_range(5, 2))
+          send(random_tile_packet(tile, 2));
+      end
+    wait_idle();
+
+    // alternating tiles
     for (int i = 0; i < 64; i++)
       send(random_tile_packet({7'(i % 2), 2'd2}, 1));
     for (int i = 0; i < 64; i++)
@@ -1045,7 +1128,7 @@ module zcull_tb;
     spill_check(12'd2);
   endtask
 
-  // output stall for 300 cycles at full input rate, then random output and memory gaps
+  // backpressure
   task automatic test_backpressure();
     longint earlier;
     power_up();
@@ -1084,6 +1167,93 @@ module zcull_tb;
     spill_check(12'd3);
   endtask
 
+  // register shadow
+  function automatic bit register_known(bit [11:0] address, output bit [31:0] value);
+    case ({address[11:2], 2'b00})
+      REG_ID: value = ID_VALUE;
+      REG_CONFIG: value = shadow_config & 32'h1;
+      REG_BASE: value = shadow_base & 32'hFFFF_FFE0;
+      REG_CLEAR: value = shadow_clear;
+      REG_COMMIT, REG_STATUS, REG_TILE_COUNT, REG_CULL_COUNT: return 0;
+      default: value = 0;
+    endcase
+    return 1;
+  endfunction
+
+  function automatic bit register_mapped(bit [11:0] address);
+    return address[11:2] <= 10'(REG_CULL_COUNT >> 2);
+  endfunction
+
+  // random register traffic
+  task automatic register_traffic(int count);
+    bit [11:0] offsets[10] = '{REG_ID, REG_CONFIG, REG_BASE, REG_CLEAR, REG_STATUS, REG_TILE_COUNT, REG_CULL_COUNT,
+                               12'h020, 12'h7FC, 12'hFFC};
+    bit [11:0] write_address;
+    bit [11:0] read_address;
+    bit [31:0] value;
+    bit [3:0] strobe;
+    bit [31:0] data;
+    bit [31:0] before_value;
+    bit [31:0] after_value;
+    bit known;
+    bit same;
+    longint write_edge;
+    longint read_edge;
+    u_axi.random_order = 1;
+    for (int i = 0; i < count; i++) begin
+      write_address = offsets[$urandom_range(9)] | 12'($urandom_range(3));
+      read_address = ($urandom_range(3) == 0) ? write_address : (offsets[$urandom_range(9)] | 12'($urandom_range(3)));
+      value = $urandom;
+      strobe = 4'($urandom);
+      same = write_address[11:2] == read_address[11:2];
+      known = register_known(read_address, before_value);
+      write_edge = 0;
+      read_edge = 0;
+      if (i % 3 == 2) begin
+        fork
+          axi_write(write_address, value, strobe, register_mapped(write_address) ? OKAY : SLVERR);
+          axi_write(read_address, ~value, ~strobe, register_mapped(read_address) ? OKAY : SLVERR);
+        join
+        check_register_file();
+        continue;
+      end
+      fork
+        begin
+          axi_write(write_address, value, strobe, register_mapped(write_address) ? OKAY : SLVERR);
+          write_edge = last_write_accepted;
+        end
+        begin
+          axi_read(read_address, data, register_mapped(read_address) ? OKAY : SLVERR);
+          read_edge = last_read_accepted;
+        end
+      join
+      void'(register_known(read_address, after_value));
+      checks++;
+      if (known && data !== ((same && read_edge > write_edge) ? after_value : before_value))
+        fail($sformatf("register %h reads %h with a write of %h (strobe %b) to %h, edges %0d and %0d", read_address,
+                       data, value, strobe, write_address, read_edge, write_edge));
+    end
+
+    // writes in pairs, one to an unmapped offset, so that their responses differ
+    for (int i = 0; i < 24; i++) begin
+      write_address = offsets[1 + $urandom_range(2)];
+      read_address = offsets[7 + $urandom_range(2)];
+      value = $urandom;
+      if (i % 2 == 0)
+        fork
+          axi_write(write_address, value, 4'hF, OKAY);
+          axi_write(read_address, value, 4'hF, SLVERR);
+        join
+      else
+        fork
+          axi_write(read_address, value, 4'hF, SLVERR);
+          axi_write(write_address, value, 4'hF, OKAY);
+        join
+    end
+    u_axi.random_order = 0;
+    check_register_file();
+  endtask
+
   task automatic wait_memory_writes(longint count);
     longint target;
     target = u_memory.writes_accepted + count;
@@ -1110,7 +1280,7 @@ module zcull_tb;
     send_focus(300, 1);
     wait_idle();
 
-    // in mid-switch, while the spill runs
+    // in mid-switch
     configure(BASE_A, 16'h0800, 16'h0900, 1);
     send_bin(12'd3, 0, 0);
     send_stream(600, 0);
@@ -1124,13 +1294,13 @@ module zcull_tb;
     send_stream(200, 0);
     wait_idle();
 
-    // the bin cut off by the reset filled again after a commit
+    // fill of the cut bin
     configure(BASE_A, 16'h0800, 16'h0900, 1);
     send_bin(12'd3, 0, 1);
     send_stream(300, 0);
     spill_check(12'd5);
 
-    // a short reset of an idle unit
+    // short reset
     core_reset(3, tile_packet(KIND_TILE_KEEP, 9'd10, '1, 16'h0100, 16'h0100, FUNC_NEVER));
     wait_idle();
   endtask
@@ -1140,7 +1310,7 @@ module zcull_tb;
     send_bin(12'd1, 0, 0);
     wait_idle();
 
-    // in mid-traffic, with a register read under way
+    // in mid-traffic
     send_stream(1500, 0);
     wait_cycles(300);
     background_done = 0;
@@ -1166,7 +1336,7 @@ module zcull_tb;
     wait_idle();
     check_status();
 
-    // the working configuration still serves spill, fill and clear
+    // working configuration kept
     send_bin(12'd1, 1, 1);
     send_stream(400, 1);
     send_bin(12'd3, 1, 0);
@@ -1175,7 +1345,7 @@ module zcull_tb;
     check_status();
     spill_check(12'd4);
 
-    // a write and a read of one register at once: a read accepted with the write sees the old value
+    // write and read at once
     for (int i = 0; i < 8; i++) begin
       bit [31:0] previous;
       bit [31:0] value;
@@ -1202,7 +1372,7 @@ module zcull_tb;
     end
     u_axi.random_order = 0;
 
-    // commit needs the strobe of byte 0, reads give the pending bit alone
+    // commit strobes
     axi_write(REG_COMMIT, 32'hFFFF_FFFE);
     axi_write(REG_COMMIT, 32'h1, 4'b1110);
     check_register(REG_COMMIT, 32'h0);
@@ -1210,7 +1380,18 @@ module zcull_tb;
     check_register(12'h001, ID_VALUE);
     check_register(12'h017, {4'd0, model.held_bin, 16'h0016}, 32'h0FFF_001F);
 
-    // register writes with byte strobes and unmapped offsets
+    register_traffic(120);
+
+    // second commit
+    axi_write(REG_COMMIT, 32'd1);
+    axi_write(REG_COMMIT, 32'd1);
+    wait_commit();
+    axi_write(REG_BASE, BASE_A);
+    axi_write(REG_CLEAR, 32'h2400_2000);
+    axi_write(REG_CONFIG, 32'd1);
+
+    // strobes and unmapped offsets
+    axi_write(REG_CONFIG, 32'h0, 4'b1110);
     axi_write(REG_CLEAR, 32'h1234_5678, 4'b0101);
     axi_write(REG_BASE, 32'hFFFF_FFFF, 4'b1000);
     axi_write(12'h020, 32'hFFFF_FFFF, 4'hF, SLVERR);
@@ -1232,7 +1413,7 @@ module zcull_tb;
     resets_core();
     resets_axi();
 
-    // AXI reset in the cycles around a commit: the working configuration is the old or the new one
+    // AXI reset at a commit
     u_axi.reset_lag = 2;
     for (int delay = 0; delay < 10; delay++) begin
       configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
@@ -1259,7 +1440,7 @@ module zcull_tb;
     u_axi.reset_lag = 0;
 
 
-    // core reset in the cycles around a commit: taken before it and lost, or taken after it
+    // core reset at a commit
     for (int delay = 0; delay < 8; delay++) begin
       configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
       send_bin(12'(70 + delay), 0, 0);
@@ -1292,7 +1473,7 @@ module zcull_tb;
                status[1] ? "taken after the reset" : "lost with the reset");
     end
 
-    // commit in the first cycle after a core reset
+    // commit right after a core reset
     @(negedge clk);
     rst_n = 0;
     wait_cycles(10);
@@ -1307,7 +1488,7 @@ module zcull_tb;
     send_stream(200, 0);
     wait_idle();
 
-    // commit written while the core is in reset, taken after it
+    // commit during a core reset
     wait_idle();
     @(negedge clk);
     rst_n = 0;
@@ -1334,7 +1515,7 @@ module zcull_tb;
     spill_check(12'd61);
 
 
-    // depth drawn with culling off after a core reset, then a saved bin opened with a clear
+    // saved bin opened with a clear
     configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
     send_bin(12'd2, 1, 0);
     for (int t = 0; t < 32; t++)
@@ -1357,7 +1538,7 @@ module zcull_tb;
     spill_check(12'd3);
   endtask
 
-  // plan review cases
+  // review cases
   task automatic test_review();
     bit [127:0] first;
     bit [127:0] second;
@@ -1366,7 +1547,7 @@ module zcull_tb;
     configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
     send_bin(12'd7, 0, 0);
 
-    // two particles without depth write on a cleared tile
+    // two particles
     first = tile_packet(KIND_TILE_NOWRITE, 9'd21, '1, 16'h3000, 16'h3000, FUNC_LESS);
     second = tile_packet(KIND_TILE_NOWRITE, 9'd21, '1, 16'h5000, 16'h5000, FUNC_LESS);
     send(first);
@@ -1375,7 +1556,7 @@ module zcull_tb;
     expect_mask(first, '1);
     expect_mask(second, '1);
 
-    // clear of the held bin after traffic
+    // clear of the held bin
     for (int t = 0; t < 64; t++)
       send(tile_packet(KIND_TILE_WRITE, 9'(t), '1, 16'h1000, 16'h1100, FUNC_LESS));
     probe = tile_packet(KIND_TILE_WRITE, 9'd5, '1, 16'h6000, 16'h6000, FUNC_LESS);
@@ -1388,7 +1569,7 @@ module zcull_tb;
     wait_idle();
     expect_mask(probe, '1);
 
-    // the same bin under a new base
+    // same bin, new base
     for (int t = 0; t < 64; t++)
       send(tile_packet(KIND_TILE_WRITE, 9'(t), '1, 16'h1000, 16'h1100, FUNC_LESS));
     configure(BASE_B, 16'hFFFF, 16'hFFFF, 1);
@@ -1396,7 +1577,7 @@ module zcull_tb;
     send_stream(200, 1);
     wait_idle();
 
-    // base change between bins, and back
+    // base change
     configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
     send_bin(12'd9, 1, 1);
     send_stream(200, 0);
@@ -1405,7 +1586,7 @@ module zcull_tb;
     send_stream(200, 0);
     wait_idle();
 
-    // a packet on local tile 0 of each slice, then at once a bin packet
+    // packet then bin packet
     for (int s = 0; s < 4; s++) begin
       send(tile_packet(KIND_TILE_WRITE, {7'd0, 2'(s)}, '1, 16'(16'h0100 + s), 16'h0200, FUNC_ALWAYS));
       send_bin(12'(10 + s), 0, 0);
@@ -1418,7 +1599,7 @@ module zcull_tb;
     send_bin(12'd30, 1, 0);
     wait_idle();
 
-    // eight reads outstanding with random gaps
+    // eight reads outstanding
     u_memory.request_gaps = 1;
     u_memory.response_gaps = 1;
     send_bin(12'd23, 1, 1);
@@ -1431,14 +1612,14 @@ module zcull_tb;
     if (u_memory.max_in_flight != 8)
       fail($sformatf("at most %0d reads were outstanding, the far side allows 8", u_memory.max_in_flight));
 
-    // bin 0 saved with near depths
+    // bin 0 saved
     configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
     send_bin(12'd0, 1, 0);
     for (int t = 0; t < 64; t++)
       send(tile_packet(KIND_TILE_WRITE, 9'(t), '1, 16'h1000, 16'h1100, FUNC_LESS));
     spill_check(12'd1);
 
-    // bin 0 with clear right after reset
+    // bin 0 cleared after reset
     core_reset(8, tile_packet(KIND_TILE_WRITE, 9'd3, '1, 16'h2000, 16'h2000, FUNC_LESS));
     wait_idle();
     configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
@@ -1448,7 +1629,7 @@ module zcull_tb;
     wait_idle();
     expect_mask(probe, '1);
 
-    // bin 0 with fill right after reset loads the saved bin
+    // bin 0 filled after reset
     core_reset(8, tile_packet(KIND_TILE_WRITE, 9'd3, '1, 16'h2000, 16'h2000, FUNC_LESS));
     wait_idle();
     configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
@@ -1468,7 +1649,7 @@ module zcull_tb;
     bit [31:0] status;
     power_up();
 
-    // stencil on depth fail: masks leave unchanged
+    // stencil on depth fail
     configure(BASE_A, 16'd100, 16'd200, 1);
     send_bin(12'd8, 0, 0);
     for (int s = 0; s < 4; s++) begin
@@ -1483,7 +1664,7 @@ module zcull_tb;
       expect_mask(probe, '0);
     end
 
-    // merge sequence: nine packets to slice 0, two to slice 1, then slices 3 and 2 in turn
+    // merge sequence
     for (int i = 0; i < 9; i++)
       send(tile_packet(KIND_TILE_WRITE, {7'(i), 2'd0}, '1, 16'h0010, 16'h0020, FUNC_ALWAYS));
     for (int i = 0; i < 2; i++)
@@ -1495,7 +1676,7 @@ module zcull_tb;
     send_stream(100, 0);
     wait_idle();
 
-    // spill then refill of one bin gives back the spilled state
+    // spill and refill
     send_stream(600, 1);
     send_bin(12'd10, 1, 0);
     wait_idle();
@@ -1511,7 +1692,7 @@ module zcull_tb;
         break;
       end
 
-    // a bin drawn with culling off, spilled, and filled again with culling on
+    // culling off, then on
     configure(BASE_A, 16'hFFFF, 16'hFFFF, 0);
     send_bin(12'd12, 1, 0);
     for (int t = 0; t < 32; t++)
@@ -1530,12 +1711,38 @@ module zcull_tb;
     spill_check(12'd14);
   endtask
 
+  // the design's own assertions hold once the first reset has reached every register
+  initial begin
+    $assertoff(0, dut);
+    wait (started);
+    repeat (4) @(posedge clk);
+    $asserton(0, dut);
+  end
+
   initial begin
     int seed;
     int failures;
     cycle = 0;
     errors = 0;
     checks = 0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_last_low = 0;
+    axi_low_edges = 0;
+    axi_high_edges = 0;
+    axi_last_low = 0;
+    settled = 0;
+    started = 0;
+    shd_waiting = 0;
+    mem_waiting = 0;
+    read_shown = 0;
+    resolve_base = 0;
+    background_done = 0;
+    transfers = 0;
+    window_armed = 0;
+    window_started = 0;
+    window_transfers = 0;
+    ras_presented = 0;
     rst_n = 0;
     axi_rst_n = 0;
     ras_valid = 0;
