@@ -1,0 +1,16 @@
+name,figure,value
+zcull_slice,bench_bin_switch_cycles,1059
+zcull_slice,bench_latency_cycles,11
+zcull_slice,bench_packets_per_kcycle,1000
+zcull_slice,cell_area_um2,2157.75
+zcull_slice,core_area_um2,5127.96
+zcull_slice,die_area_um2,5216.37
+zcull_slice,excepted_endpoints,0
+zcull_slice,exceptions,4
+zcull_slice,hold_slack_ns,0.007783
+zcull_slice,period_ns,0.8889
+zcull_slice,power_mw,37.3034
+zcull_slice,setup_slack_ns,0.026899
+zcull_slice,synth_cells,13010
+zcull_slice,timed_endpoints,9414
+zcull_slice,wire_length_um,124425

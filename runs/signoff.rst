@@ -1,0 +1,89 @@
+Sign-off runs
+=============
+
+Run 1
+-----
+
+The first whole sign-off of the slice (``signoff run signoff/zcull_slice.toml``) passed every
+layout, timing, DRC and LVS check and failed three::
+
+    FAIL  gatesim      0 of 20 items passed, 598 s
+            fail synth/test=workload: fails from seed2, ones: BENCH FAIL (1 errors), after:
+            ERROR 0 cycle 0: unexpected output on tile 474
+    ERROR mutants      0 of 1 items passed, 604 s
+            error run: with no mutant on, run test=depth of zcull_tb does not pass on the RTL
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL zcull_slice (not signed off): 25 passed; failed: mutants, gatesim, record
+
+The bench compared outputs from cycle 0, while a netlist started from random or all-ones state
+holds junk in its output registers until the core reset takes effect two edges later. The mutant
+run used test names that the bench and the design description had renamed while it ran.
+
+The first whole run of the top (16 minutes) passed the same physical and timing checks and
+failed five::
+
+    FAIL  structure    5 of 6 items passed
+            unread_input 4 unread inputs not listed: axi_araddr[0], axi_araddr[1], ...
+    FAIL  gatesim      0 of 18 items passed
+            fails from seed1, seed2, seed3: zcull_slice.sv:284: Assertion failed in
+            zcull_tb.dut.u_u_slice0: spill or fill with a request in flight
+    FAIL  mutants      1 of 2 items passed
+            all 80 % (at least 85), 24 of 30 caught
+    FAIL  levels       0 of 1 items passed
+    ERROR record       0 of 1 items passed
+    SIGNOFF FAIL zcull (not signed off): 25 passed; failed: mutants, gatesim, structure, levels, record
+
+The slice's RTL assertions are qualified by its own reset register, which a random start leaves
+low. Fixes: the bench now judges outputs, memory requests and the design's assertions only once
+the first reset has reached every register; the AXI address bits below the word are listed as
+unread inputs with their reason; the bench's checks were strengthened until the top's mutants
+passed (``--only mutants``: 2 of 2 items, 488 s). With these, ``--only gatesim`` passed at both
+levels (18 of 18 items each).
+
+Run 2
+-----
+
+Both levels ran whole again on the rebuilt layouts. The slice passed every check but mutants::
+
+    FAIL  mutants      1 of 2 items passed, 483 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught
+            note: survivor 1 (all): rtl/zcull_pkg.sv:68: 'carry_propagate[i] & carry_generate[i-distance]'
+                  stuck at 1 ..., in the logic of u_plane_update.kept_width
+            note: survivor 5 (all): rtl/zcull_tile_store.sv:48: 'spill_address[1:0] == w' stuck at 1,
+                  in the logic of u_tile_store.g_word[1].u_sram.read_enable
+            note: survivor 29 (all): rtl/zcull_slice_request.sv:86: 'skid_write_pointer == e' stuck at 0
+    SIGNOFF FAIL zcull_slice (not signed off): 26 passed; failed: mutants
+
+Four survivors sit in the carry logic of the merge widths that a packet hands to the next packet on
+the same tile. The bench's merges mostly used narrow ranges, so long carries were rare. A run of
+one-sample movers back to back on full tiles, with ranges drawn over the whole depth scale, was
+added to ``+test=forward``. Two survivors lie in the slice's skid buffer, which the top never fills
+(it sends nothing while a slice is busy), and one turns on a macro's read during a spill of another
+word, which changes no output.
+
+The top passed everything but the drop, the levels check (the slice's run said FAIL) and the
+record::
+
+    FAIL  ir           0 of 2 items passed, 796 s
+            fail drop/VDD: 2.5979 % (at most 2), 18.2 mV at u_slice3 (158.403, 42.143)
+            fail drop/VSS: 2.5456 % (at most 2), 17.8 mV at u_slice0 (53.762, 105.292)
+    FAIL  levels       0 of 1 items passed
+            fail zcull_slice: build/zcull_slice/signoff/report.json says FAIL
+    SIGNOFF FAIL zcull (not signed off): 27 passed; failed: ir, levels, record
+
+In this run each slice drew its own 37.3 mW, and the whole design 189.1 mW. The worst drop lies
+inside the slices, at the end of the path from the M9 feed points through the top's via stacks
+into the slices' M5 straps. The top's grid alone had dropped 1.45% in run 1. The item stays open
+with its figure.
+
+======================== ============ ============ ============ ============
+Figure                    Slice run 1  Top run 1    Slice run 2  Top run 2
+======================== ============ ============ ============ ============
+setup slack, SS (ps)      +26.9        +27.3        +26.9        +21.3
+hold slack, FF (ps)       +7.8         +6.9         +7.8         +7.2
+cell area (um2)           2,157.8      4,209.0      2,157.8      4,270.2
+static drop (%)           0.22         1.45         0.22         2.60
+power (mW)                37.3         40.0         37.3         189.1
+======================== ============ ============ ============ ============
+
+The top's power in run 1 left out the slices; in run 2 it holds the whole design.

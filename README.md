@@ -18,23 +18,23 @@ recorded under `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS | 888.9 ps | +26.9 ps slice, +27.3 ps top | sign-off 1 of each level |
-| hold at FF | 0 | +7.8 ps slice, +6.9 ps top | sign-off 1 of each level |
-| flat timing over both levels | no negative slack | setup +20.9 ps (SS), hold +6.7 ps (FF), func and shift | flat timing 1 |
-| scan shift 100 MHz | met | setup +5.2 ns, hold +6.9 ps | top sign-off 1 |
+| core clock, setup at SS | 888.9 ps | +26.9 ps slice, +21.3 ps top | sign-off run 2 of each level |
+| hold at FF | 0 | +7.8 ps slice, +7.2 ps top | sign-off run 2 of each level |
+| flat timing over both levels | no negative slack | setup +18.7 ps (SS), hold +7.2 ps (FF), func and shift | `make flat-timing` on run 2's layouts |
+| scan shift 100 MHz | met | shift mode setup and hold met; all 20 chains shift | top sign-off run 2, `make scan-shift-check` |
 | throughput | at least 1,000 packets per 1,000 cycles | 1,000 | bench `+test=workload` |
 | latency | at most 14 cycles | 11 | bench `+test=latency` |
 | bin switch | at most 1,099 cycles | 1,059 | bench `+test=bin_switch` |
 | outline | 1.5:1 | 212.328 x 141.48 um (1.5008) | top layout |
-| slice starting utilization | 56% | 56.1% | slice placement |
-| channels between slices | at most 10 um | 8.04 um | top layout |
-| tap arrival spread | at most 10 ps | 0.4 ps SS, 0.3 ps FF | `make top-taps` |
-| clock insertion | at most 595 ps | 301 ps SS | `make top-taps` |
-| skew across the hierarchy | at most 100 ps | 77 ps SS | `make top-taps` |
-| SLVT share | at most 32% of cells | 13.5% slice | slice route 4 |
-| hold buffers | under 10% of cell area | 5.1% slice, 7.67% top, 5.92% whole | slice route 4, top route |
-| static IR drop, slice | 1.0% | 0.22% | slice sign-off 1 |
-| static IR drop, top | 2.0% | 1.45% without the slices' own power | top sign-off 1 |
+| slice starting utilization | 56% | 56.1% | slice floorplan |
+| channels between slices | at most 10 um | 8.04 um | `make own-checks` |
+| tap arrival spread | at most 10 ps | 0.5 ps SS, 0.3 ps FF | `make top-taps` |
+| clock insertion | at most 595 ps | 310 ps SS, 183 ps FF | `make top-taps` |
+| skew across the hierarchy | at most 100 ps | 79 ps SS, 47 ps FF | `make top-taps` |
+| SLVT share | at most 32% of cells | 13.5% slice, 4.2% top, 10.8% whole | `make cell-mix-check` |
+| hold buffers | under 10% of cell area | 5.06% slice, 9.27% top, 6.46% whole | `make cell-mix-check` |
+| static IR drop, slice | 1.0% | 0.22% | slice sign-off run 2 |
+| static IR drop, top | 2.0% | **2.60% VDD, 2.55% VSS: not met** | top sign-off run 2 |
 
 ## Status
 
@@ -44,8 +44,11 @@ scan, floorplan, grid, placement, clock tree, routing, GDS and a whole sign-off 
 own checks (floorplan and scan targets, four-state reset, scan shift through all twenty chains,
 flat timing, SLVT and hold-buffer shares, the tap report) run and pass on the routed layouts.
 
-Open, and not signed off: the items listed in `signoff/pending` with their figures. The design is
-not yet signed off at either level.
+Open: the items in `signoff/pending`, each with its figure and cause. The top's static drop is 2.60%
+against its 2.0% share once the slices draw their own power, and the locked limits plan twice the
+statement of work's cell counts. The slice's mutant score was 76.7% against 85% in its last whole
+run; a stronger merge test was added after it (see the sign-off runs record). The design is not
+signed off at either level, and the RTL is not yet frozen.
 
 ## Building and testing
 
