@@ -13,8 +13,8 @@ design is implemented in ASAP7 at 1.125 GHz.
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT`; the run behind each is named in the last column and
-recorded under `runs/`.
+Layout and timing figures come from the layouts built at commit `bdcccc0`, bench figures from the
+bench of that commit; the run behind each is named in the last column and recorded under `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,13 +42,20 @@ Closed: the specification and interface, the reference model and self-checking t
 both levels, constraints for the func and shift modes, and both levels taken through synthesis,
 scan, floorplan, grid, placement, clock tree, routing, GDS and a whole sign-off run. The project's
 own checks (floorplan and scan targets, four-state reset, scan shift through all twenty chains,
-flat timing, SLVT and hold-buffer shares, the tap report) run and pass on the routed layouts.
+flat timing, SLVT and hold-buffer shares, the tap report) run and pass on the routed layouts. Each
+part of `make signoff` has run on these layouts; the target has not yet been run end to end from a
+clean checkout.
 
 Open: the items in `signoff/pending`, each with its figure and cause. The top's static drop is 2.60%
 against its 2.0% share once the slices draw their own power, and the locked limits plan twice the
 statement of work's cell counts. The slice's mutant score was 76.7% against 85% in its last whole
 run; a stronger merge test was added after it (see the sign-off runs record). The design is not
-signed off at either level, and the RTL is not yet frozen.
+signed off at either level.
+
+The RTL is frozen as of commit `36a4819`: later work changes the layout, the constraints, the bench
+and the documents, and an RTL change from here on comes as an ECO. The outline that 56% starting
+utilization gives is 81.864 x 63.72 um (5,216.4 um2) for the slice and 212.328 x 141.48 um
+(30,040.2 um2) for the die, as measured by sign-off run 2 of each level.
 
 ## Building and testing
 
