@@ -61,6 +61,10 @@ added to ``+test=forward``. Two survivors lie in the slice's skid buffer, which 
 (it sends nothing while a slice is busy), and one turns on a macro's read during a spill of another
 word, which changes no output.
 
+A run of the bench and mutants alone after that test was added (``--only lock,design,bench,mutants``)
+still caught 23 of 30: the carry survivors were not told apart by the new run either, so the item
+stays open in the pending list with each survivor's cause.
+
 The top passed everything but the drop, the levels check (the slice's run said FAIL) and the
 record::
 
