@@ -62,7 +62,8 @@ utilization gives is 81.864 x 63.72 um (5,216.4 um2) for the slice and 212.328 x
 The test command is `make test`, which CI runs through `.ci/run`. It runs sign-off's checks of the
 sources, the bench and its mutants at both levels, the slice's flow through global placement with
 its checks and an equivalence proof, the early sign-off of both levels, and the project's own
-checks with a deliberately faulty input for each.
+checks with a deliberately faulty input for each. From a fresh clone at commit `bd41fa8` it ended
+with 8 passed, 0 failed, in 14 minutes.
 
 | Command | What it builds |
 |---|---|
