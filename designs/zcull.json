@@ -26,7 +26,7 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "zcull_tb",
-    "files": ["tb/zcull_model.sv", "tb/zcull_memory.sv", "tb/zcull_axi_driver.sv", "tb/zcull_tb.sv"],
+    "files": ["tb/zcull_model.sv", "tb/zcull_stimulus.sv", "tb/zcull_memory.sv", "tb/zcull_axi_driver.sv", "tb/zcull_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -26,6 +26,7 @@
       "rtl/zcull_registers.sv",
       "rtl/zcull_reset_sync.sv",
       "tb/zcull_model.sv",
+      "tb/zcull_stimulus.sv",
       "tb/zcull_memory.sv",
       "tb/zcull_axi_driver.sv",
       "tb/zcull_tb.sv"

@@ -91,3 +91,12 @@ power (mW)                37.3         40.0         37.3         189.1
 ======================== ============ ============ ============ ============
 
 The top's power in run 1 left out the slices; in run 2 it holds the whole design.
+
+After run 2
+-----------
+
+The bench's generators moved into a class of their own, with merges built to land within a few steps
+of a tie. ``--only lock,design,bench,coverage,mutants`` then passed at both levels (slice mutants 27
+of 30 over all modules and the control check passing; top 27 of 30 and 18 of 20), so the slice's
+mutant row left the pending list. The whole runs and the gate-level runs have not been repeated with
+this bench.

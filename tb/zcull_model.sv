@@ -258,6 +258,14 @@ package zcull_model_pkg;
     return {tag, func, zmin, mask, tile, kind};
   endfunction
 
+  // a tile's next state after one packet, for stimulus that depends on it
+  class zcull_tile_preview;
+    function tile_state_t apply(tile_state_t state, bit [127:0] packet);
+      bit [63:0] mask;
+      return tile_update(state, packet[1:0], packet[74:11], packet[90:75], packet[106:91], packet[109:107], 1, mask);
+    endfunction
+  endclass
+
   class zcull_model;
 
     tile_state_t tiles[512];
@@ -464,8 +472,7 @@ package zcull_model_pkg;
                                  pending_in_epoch[output_epoch]);
           return 0;
         end
-        // The marker's tile field is not defined, so it is not compared.
-        if ((data & ~(112'h1FF << 2)) != expected.data) begin
+        if (data != expected.data) begin
           last_error = $sformatf("bin marker %h, expected %h", data, expected.data);
           return 0;
         end

@@ -4,6 +4,7 @@ module zcull_tb;
 
   import zcull_pkg::*;
   import zcull_model_pkg::*;
+  import zcull_stimulus_pkg::*;
 
   localparam bit [31:0] BASE_A = 32'h1000_0000;
   localparam bit [31:0] BASE_B = 32'h2400_0000;
@@ -162,6 +163,7 @@ module zcull_tb;
   );
 
   zcull_model model;
+  zcull_stimulus stimulus;
   string test_name;
   longint cycle;
   int errors;
@@ -179,7 +181,6 @@ module zcull_tb;
   longint ras_presented;
   longint ras_gap_at;
   int shd_mode;
-  bit [17:0] next_tag;
 
   // observations
   longint input_cycle[int];
@@ -412,170 +413,35 @@ module zcull_tb;
   // packets
   function automatic bit [127:0] tile_packet(bit [1:0] kind, bit [8:0] tile, bit [63:0] coverage, bit [15:0] zmin,
                                              bit [15:0] zmax, bit [2:0] func);
-    bit [127:0] packet;
-    packet = '0;
-    packet[1:0] = kind;
-    packet[10:2] = tile;
-    packet[74:11] = coverage;
-    packet[90:75] = zmin;
-    packet[106:91] = zmax;
-    packet[109:107] = func;
-    packet[127:110] = next_tag;
-    next_tag++;
-    return packet;
-  endfunction
-
-  // Unused bits of a bin packet carry noise, which the unit must ignore.
-  function automatic bit [127:0] bin_packet(bit [11:0] bin, bit spill, bit fill);
-    bit [127:0] packet;
-    packet = {$urandom, $urandom, $urandom, $urandom};
-    packet[1:0] = KIND_BIN;
-    packet[22:11] = bin;
-    packet[23] = spill;
-    packet[24] = fill;
-    packet[127:110] = next_tag;
-    next_tag++;
-    return packet;
-  endfunction
-
-  function automatic bit [63:0] random_coverage();
-    bit [15:0] pixels;
-    bit [63:0] coverage;
-    case ($urandom_range(11))
-      0, 1: return '1;
-      2: return $urandom_range(1) ? 64'hFFFF_FFFF_0000_0000 : 64'h0000_0000_FFFF_FFFF;
-      3: return 64'd1 << $urandom_range(63);
-      4: begin
-        pixels = 16'($urandom);
-        for (int p = 0; p < 16; p++)
-          coverage[4 * p +: 4] = pixels[p] ? 4'hF : 4'h0;
-        return coverage;
-      end
-      5: return ($urandom_range(19) == 0) ? 64'd0 : {$urandom, $urandom} | {$urandom, $urandom};
-      default: return {$urandom, $urandom};
-    endcase
-  endfunction
-
-  // depth levels
-  function automatic bit [15:0] depth_level();
-    int level;
-    int offset;
-    level = $urandom_range(16) * 16'h1000;
-    offset = int'($urandom_range(2)) - 1;
-    level = level + offset;
-    if (level < 0)
-      level = 0;
-    if (level > 16'hFFFF)
-      level = 16'hFFFF;
-    return 16'(level);
+    return stimulus.packet(kind, tile, coverage, zmin, zmax, func);
   endfunction
 
   function automatic bit [127:0] random_tile_packet(bit [8:0] tile, int style);
-    bit [1:0] kind;
-    bit [2:0] func;
-    bit [15:0] zmin;
-    bit [15:0] zmax;
-    int span;
-    case (style)
-      // ordinary drawing
-      0: begin
-        kind = ($urandom_range(9) < 8) ? KIND_TILE_WRITE : (($urandom_range(1) == 0) ? KIND_TILE_NOWRITE : KIND_TILE_KEEP);
-        case ($urandom_range(9))
-          0, 1, 2, 3, 4, 5: func = FUNC_LESS;
-          6, 7: func = FUNC_LEQUAL;
-          8: func = FUNC_GREATER;
-          default: func = FUNC_ALWAYS;
-        endcase
-        zmin = 16'($urandom_range(16'hF000, 16'h0400));
-        zmax = zmin + 16'($urandom_range(16'h0300));
-      end
-      // merges on sparse coverage
-      2: begin
-        kind = KIND_TILE_WRITE;
-        func = ($urandom_range(3) == 0) ? FUNC_LESS : FUNC_ALWAYS;
-        random_range(zmin, zmax);
-        return tile_packet(kind, tile, {$urandom, $urandom} & {$urandom, $urandom}, zmin, zmax, func);
-      end
-      // every function and kind
-      default: begin
-        case ($urandom_range(4))
-          0, 1: kind = KIND_TILE_WRITE;
-          2: kind = KIND_TILE_NOWRITE;
-          default: kind = KIND_TILE_KEEP;
-        endcase
-        func = 3'($urandom_range(7));
-        zmin = depth_level();
-        span = $urandom_range(3);
-        zmax = (span == 0) ? zmin : depth_level();
-        if (zmax < zmin) begin
-          zmax = zmin;
-          zmin = depth_level();
-          if (zmin > zmax)
-            zmin = zmax;
-        end
-      end
-    endcase
-    return tile_packet(kind, tile, random_coverage(), zmin, zmax, func);
+    return stimulus.random_tile_packet(tile, style);
   endfunction
 
-  // random depth ranges, narrow to nearly full
-  function automatic void random_range(output bit [15:0] zmin, output bit [15:0] zmax);
-    int span;
-    case ($urandom_range(9))
-      0, 1, 2, 3, 4: span = $urandom_range(16'h0100);
-      5, 6, 7: span = $urandom_range(16'h2000);
-      default: span = $urandom_range(16'hFFFF);
-    endcase
-    zmin = 16'($urandom_range(16'hFFFF - span));
-    zmax = 16'(int'(zmin) + span);
-  endfunction
-
-  // any range of the depth scale, uniformly
-  function automatic void wide_range(output bit [15:0] zmin, output bit [15:0] zmax);
-    bit [15:0] first;
-    bit [15:0] second;
-    first = 16'($urandom);
-    second = 16'($urandom);
-    zmin = (first < second) ? first : second;
-    zmax = (first < second) ? second : first;
-  endfunction
-
-  // planes allocated, then merges, each packet right behind the one before on its tile
-  task automatic allocate_then_merge(bit [6:0] first_local, int tiles);
-    bit [15:0] zmin;
-    bit [15:0] zmax;
-    bit [8:0] tile;
-    for (int s = 0; s < 4; s++)
-      for (int t = 0; t < tiles; t++) begin
-        tile = {7'(first_local + t), 2'(s)};
-        for (int q = 0; q < 3; q++) begin
-          random_range(zmin, zmax);
-          send(tile_packet(KIND_TILE_WRITE, tile, 64'hFFFF << (16 * q), zmin, zmax, FUNC_ALWAYS));
-        end
-        repeat ($urandom_range(5, 2)) begin
-          random_range(zmin, zmax);
-          send(tile_packet(KIND_TILE_WRITE, tile, {$urandom, $urandom} & {$urandom, $urandom}, zmin, zmax,
-                           ($urandom_range(3) == 0) ? FUNC_GEQUAL : FUNC_ALWAYS));
-        end
-      end
+  task automatic send_built();
+    foreach (stimulus.packets[i])
+      ras_queue.push_back(stimulus.packets[i]);
   endtask
-
-  // evenly spread tiles
-  function automatic bit [8:0] spread_tile(int index);
-    return {7'($urandom_range(127)), 2'(index % 4)};
-  endfunction
 
   task automatic send(bit [127:0] packet);
     ras_queue.push_back(packet);
   endtask
 
   task automatic send_stream(int count, int style);
-    for (int i = 0; i < count; i++)
-      send(random_tile_packet(spread_tile(i), style));
+    stimulus.stream(count, style);
+    send_built();
   endtask
 
   task automatic send_bin(bit [11:0] bin, bit spill, bit fill);
-    send(bin_packet(bin, spill, fill));
+    send(stimulus.bin(bin, spill, fill));
+  endtask
+
+  // merges at near ties, on tiles cleared by the switch before
+  task automatic allocate_then_merge(bit [6:0] first_local, int tiles, bit interleave);
+    stimulus.allocate_then_merge(first_local, tiles, interleave, model.working_clear_lo, model.working_clear_hi);
+    send_built();
   endtask
 
   task automatic wait_cycles(int count);
@@ -749,7 +615,7 @@ module zcull_tb;
     checks++;
     if (data !== (shadow_config & 32'h1))
       fail($sformatf("CONFIG reads %h right after a core reset, expected %h", data, shadow_config & 32'h1));
-    check_register(REG_STATUS, 32'h0, 32'h0000_0012);
+    check_register(REG_STATUS, 32'h0, 32'h0000_0016);
     wait_ready();
     check_register_file();
   endtask
@@ -844,7 +710,7 @@ module zcull_tb;
         if (latency > worst)
           worst = latency;
         if (latency != 11)
-          $display("note: latency %0d cycles on slice %0d, the pipeline plan gives 11", latency, i % 4);
+          $display("note: latency %0d cycles on slice %0d, 11 pipeline stages expected", latency, i % 4);
       end
       wait_cycles(20);
     end
@@ -869,7 +735,7 @@ module zcull_tb;
     int earlier;
     wait_idle();
     earlier = switch_cycles.size();
-    packet = bin_packet(bin, 1, 1);
+    packet = stimulus.bin(bin, 1, 1);
     measure_tag = int'(packet[127:110]);
     send(packet);
     wait_idle();
@@ -957,51 +823,24 @@ module zcull_tb;
       fail($sformatf("bin switch takes %0d cycles", worst));
   endtask
 
-  // every function and kind
+  // every function and kind against a cleared plane, and against planes of one value
   task automatic directed_functions();
-    bit [15:0] zmins[6] = '{16'h0800, 16'h1000, 16'h1800, 16'h2000, 16'h2800, 16'h1800};
-    bit [15:0] zmaxs[6] = '{16'h0900, 16'h1000, 16'h1C00, 16'h2000, 16'h3000, 16'h2800};
-    bit [1:0] kinds[3] = '{KIND_TILE_WRITE, KIND_TILE_NOWRITE, KIND_TILE_KEEP};
-    int tile;
-    tile = 0;
-    for (int k = 0; k < 3; k++)
-      for (int f = 0; f < 8; f++)
-        for (int r = 0; r < 6; r++) begin
-          send(tile_packet(kinds[k], 9'(tile), (r % 2 == 0) ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h00FF_00FF_0F0F_3333,
-                           zmins[r], zmaxs[r], 3'(f)));
-          send(tile_packet(kinds[(k + 1) % 3], 9'(tile), 64'h0F0F_F0F0_FFFF_0001, zmins[(r + 3) % 6],
-                           zmaxs[(r + 3) % 6], 3'(f ^ 3'd5)));
-          tile++;
-        end
+    stimulus.directed(0, '{16'h0800, 16'h1000, 16'h1800, 16'h2000, 16'h2800, 16'h1800},
+                      '{16'h0900, 16'h1000, 16'h1C00, 16'h2000, 16'h3000, 16'h2800});
+    send_built();
     wait_idle();
   endtask
 
-  // planes of one value
   task automatic directed_exact();
-    bit [15:0] zmins[6] = '{16'h3000, 16'h3000, 16'h2FFF, 16'h2FFF, 16'h3001, 16'h2000};
-    bit [15:0] zmaxs[6] = '{16'h3000, 16'h3001, 16'h3000, 16'h2FFF, 16'h3001, 16'h4000};
-    bit [1:0] kinds[3] = '{KIND_TILE_WRITE, KIND_TILE_NOWRITE, KIND_TILE_KEEP};
-    int tile;
-    tile = 200;
-    for (int k = 0; k < 3; k++)
-      for (int f = 0; f < 8; f++)
-        for (int r = 0; r < 6; r++) begin
-          send(tile_packet(kinds[k], 9'(tile), 64'hFFFF_0000_FFFF_0000, zmins[r], zmaxs[r], 3'(f)));
-          send(tile_packet(kinds[(k + 2) % 3], 9'(tile), '1, zmins[5 - r], zmaxs[5 - r], 3'(f)));
-          send(tile_packet(kinds[k], 9'(tile), 64'h0000_FFFF_FFFF_0000, zmins[r], zmaxs[r], FUNC_NOTEQUAL));
-          tile++;
-        end
+    stimulus.directed(200, '{16'h3000, 16'h3000, 16'h2FFF, 16'h2FFF, 16'h3001, 16'h2000},
+                      '{16'h3000, 16'h3001, 16'h3000, 16'h2FFF, 16'h3001, 16'h4000});
+    send_built();
     wait_idle();
   endtask
-
-  function automatic bit [8:0] focus_tile(int index);
-    bit [6:0] locals[4] = '{7'd0, 7'd1, 7'd64, 7'd127};
-    return {locals[$urandom_range(3)], 2'(index % 4)};
-  endfunction
 
   task automatic send_focus(int count, int style);
-    for (int i = 0; i < count; i++)
-      send(random_tile_packet(focus_tile(i), style));
+    stimulus.focus(count, style);
+    send_built();
   endtask
 
   task automatic require_events();
@@ -1075,76 +914,43 @@ module zcull_tb;
 
   // forwarding
   task automatic test_forward();
-    bit [8:0] history[$];
-    bit [8:0] tile;
-    bit [15:0] zmin;
-    bit [15:0] zmax;
-    int distance;
     power_up();
     configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
     send_bin(12'd1, 0, 0);
     wait_idle();
 
-    for (int s = 0; s < 4; s++)
-      for (int i = 0; i < 24; i++)
-        send(random_tile_packet({7'd5, 2'(s)}, 1));
-
     for (int s = 0; s < 4; s++) begin
-      history.delete();
-      for (int i = 0; i < 400; i++) begin
-        distance = $urandom_range(11);
-        if (distance >= 1 && distance <= 8 && history.size() >= distance)
-          tile = history[history.size() - distance];
-        else
-          tile = {7'($urandom_range(15)), 2'(s)};
-        history.push_back(tile);
-        send(random_tile_packet(tile, 1 + i % 2));
-      end
+      stimulus.repeat_tile({7'd5, 2'(s)}, 24, 1);
+      send_built();
+    end
+
+    // every distance within one slice, then mixed
+    for (int s = 0; s < 4; s++) begin
+      stimulus.distances(s, 400, 8, 16);
+      send_built();
     end
     wait_idle();
-
-    history.delete();
-    for (int i = 0; i < 1500; i++) begin
-      distance = $urandom_range(24);
-      if (distance >= 1 && distance <= 16 && history.size() >= distance)
-        tile = history[history.size() - distance];
-      else
-        tile = {7'($urandom_range(7)), 2'($urandom_range(3))};
-      history.push_back(tile);
-      send(random_tile_packet(tile, 1 + (i / 8) % 2));
-    end
+    stimulus.distances(-1, 1500, 16, 32);
+    send_built();
     wait_idle();
 
     // allocations then merges on fresh tiles
     send_bin(12'd3, 1, 0);
-    allocate_then_merge(7'd0, 64);
+    allocate_then_merge(7'd0, 64, 0);
     send_bin(12'd4, 1, 0);
-    allocate_then_merge(7'd64, 64);
+    allocate_then_merge(7'd64, 64, 0);
+    send_bin(12'd5, 1, 0);
+    allocate_then_merge(7'd0, 128, 1);
     wait_idle();
 
     // merges on one tile back to back
-    for (int s = 0; s < 4; s++)
-      for (int burst = 0; burst < 120; burst++) begin
-        tile = {7'($urandom_range(3)), 2'(s)};
-        repeat ($urandom_range(5, 2))
-          send(random_tile_packet(tile, 2));
-      end
+    stimulus.bursts(120);
+    send_built();
     wait_idle();
 
-    // one-sample movers back to back on full tiles, so every packet merges, with ranges over the
-    // whole depth scale so that the merge widths take every carry
-    for (int s = 0; s < 4; s++)
-      for (int t = 0; t < 8; t++) begin
-        tile = {7'(t + 16), 2'(s)};
-        for (int q = 0; q < 3; q++) begin
-          wide_range(zmin, zmax);
-          send(tile_packet(KIND_TILE_WRITE, tile, 64'hFFFF << (16 * q), zmin, zmax, FUNC_ALWAYS));
-        end
-        repeat (40) begin
-          wide_range(zmin, zmax);
-          send(tile_packet(KIND_TILE_WRITE, tile, 64'h1 << $urandom_range(63), zmin, zmax, FUNC_ALWAYS));
-        end
-      end
+    // merges over the whole depth scale
+    stimulus.wide_merges(7'd16, 8, 40);
+    send_built();
     wait_idle();
 
     // alternating tiles
@@ -1783,7 +1589,6 @@ module zcull_tb;
     ras_gap_at = -1;
     shd_mode = 0;
     measure_tag = -1;
-    next_tag = 0;
     shadow_config = 0;
     shadow_base = 0;
     shadow_clear = 32'hFFFF_FFFF;
@@ -1792,6 +1597,7 @@ module zcull_tb;
     u_memory.window_lo.push_back(BASE_B);
     u_memory.window_hi.push_back(BASE_B + WINDOW_BYTES - 1);
     model = new();
+    stimulus = new();
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

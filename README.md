@@ -48,8 +48,10 @@ clean checkout.
 
 Open: the items in `signoff/pending`, each with its figure and cause. The top's static drop is 2.60%
 against its 2.0% share once the slices draw their own power, and the locked limits plan twice the
-statement of work's cell counts. The slice's mutant score was 76.7% against 85% in its last whole
-run; a stronger merge test was added after it (see the sign-off runs record). The design is not
+statement of work's cell counts. The slice's mutant score was 76.7% in its last whole run; with the
+reworked bench (merges built to land near ties) the bench, coverage and mutant checks pass at both
+levels, 27 of 30 caught at each, but no whole run has been made with that bench yet, and its
+gate-level runs are not yet repeated. The design is not
 signed off at either level.
 
 The RTL is frozen as of commit `36a4819`: later work changes the layout, the constraints, the bench
