@@ -57,7 +57,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [limits]
-ir_drop_pct = 2.0
+# the drop from the feed points to the slices' strap pins; the slice's own drop below its pins adds to it
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -77,3 +78,8 @@ max = 14
 [[goal]]
 figure = "bench_bin_switch_cycles"
 max = 1099
+
+# outline at 56% starting utilization in each slice, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 30041

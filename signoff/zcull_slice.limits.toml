@@ -15,7 +15,8 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
 [limits]
-ir_drop_pct = 1.0
+# the drop below the strap pins; the top's drop down to them adds to it
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "M5"
@@ -23,3 +24,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0 }
+
+# outline at 56% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5217
