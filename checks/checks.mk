@@ -148,7 +148,7 @@ own-checks:
 	  --settings flow/zcull_slice/settings.tcl --lef $(FLOORPLAN_LEFS) || status=1; \
 	$(FLOORPLAN_CHECK) --level zcull --stage legal --def $(TOP_FINAL_DEF) \
 	  --settings flow/zcull/settings.tcl --lef $(FLOORPLAN_LEFS) $(SLICE_VIEWS)/zcull_slice.lef || status=1; \
-	for target in cell-mix-check scan-shift-check reset-x-check top-taps top-check flat-timing; do \
+	for target in cell-mix-check scan-shift-check reset-x-check top-taps top-check flat-timing slice-ports; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	exit $$status
 
@@ -167,3 +167,23 @@ run-pictures: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen WIDTH=800 INPUT=$(TOP_DIR)/final.def OUTPUT=runs/zcull.png \
 	  MACRO_LEFS="$(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef" \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHECKS_DIR)/picture_top.log 2>&1
+
+# each slice port group's worst path inside the routed slice, against the share that the top's budget leaves it
+SLICE_PORTS_DIR = build/slice_ports
+SLICE_PORTS_ENV = SS_LIBS="$(SLOW_LIBS)" FF_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(MACRO_LIB)" INPUT=$(SLICE_DIR)/final.odb
+.PHONY: slice-ports slice-ports-selftest
+slice-ports:
+	@mkdir -p $(SLICE_PORTS_DIR)
+	@$(SLICE_PORTS_ENV) SDC=constraints/zcull_slice_func.sdc OUTPUT=$(SLICE_PORTS_DIR)/slice_ports.txt \
+	  $(PNR) checks/slice_ports.tcl > $(SLICE_PORTS_DIR)/slice_ports.log 2>&1; status=$$?; \
+	  grep -h -E "^(slice ports|budget|mean|group|req|rsp|spill|fill|bin|rst_n|scan|FAIL|PASS)" $(SLICE_PORTS_DIR)/slice_ports.log; \
+	  [ $$status -eq 0 ] || tail -5 $(SLICE_PORTS_DIR)/slice_ports.log; exit $$status
+
+# a budget of 560 ps for the top's side leaves the slice less than its response and spill paths take, so this must fail
+slice-ports-selftest:
+	@mkdir -p $(SLICE_PORTS_DIR)
+	@if $(SLICE_PORTS_ENV) SDC=tests/cases/slice_ports_tight.sdc OUTPUT=$(SLICE_PORTS_DIR)/slice_ports_tight.txt \
+	  $(PNR) checks/slice_ports.tcl > $(SLICE_PORTS_DIR)/slice_ports_tight.log 2>&1; then \
+	  echo "slice ports passed a budget that leaves the slice too little"; exit 1; fi
+	@grep -q "^FAIL slice ports SS .* over the slice's share" $(SLICE_PORTS_DIR)/slice_ports_tight.log
+	@echo "slice ports fails under a 560 ps budget, as it should"
