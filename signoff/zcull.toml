@@ -47,56 +47,56 @@ reason = "both resets are asserted asynchronously at the pins and pass two synch
 # flow/zcull/power.tcl writes them for the current outline to build/zcull/reports/power_sources.toml
 [power]
 sources.VDD = [
-    ["M9", 4.600, 25.000],
-    ["M9", 12.600, 25.000],
-    ["M9", 4.600, 75.000],
-    ["M9", 12.600, 75.000],
-    ["M9", 4.600, 125.000],
-    ["M9", 12.600, 125.000],
-    ["M9", 60.600, 25.000],
-    ["M9", 68.600, 25.000],
-    ["M9", 60.600, 75.000],
-    ["M9", 68.600, 75.000],
-    ["M9", 60.600, 125.000],
-    ["M9", 68.600, 125.000],
-    ["M9", 108.600, 25.000],
-    ["M9", 116.600, 25.000],
-    ["M9", 108.600, 75.000],
-    ["M9", 116.600, 75.000],
-    ["M9", 108.600, 125.000],
-    ["M9", 116.600, 125.000],
-    ["M9", 156.600, 25.000],
-    ["M9", 164.600, 25.000],
-    ["M9", 156.600, 75.000],
-    ["M9", 164.600, 75.000],
-    ["M9", 156.600, 125.000],
-    ["M9", 164.600, 125.000]
+    ["M9", 6.000, 25.000],
+    ["M9", 14.000, 25.000],
+    ["M9", 6.000, 75.000],
+    ["M9", 14.000, 75.000],
+    ["M9", 6.000, 125.000],
+    ["M9", 14.000, 125.000],
+    ["M9", 62.000, 25.000],
+    ["M9", 70.000, 25.000],
+    ["M9", 62.000, 75.000],
+    ["M9", 70.000, 75.000],
+    ["M9", 62.000, 125.000],
+    ["M9", 70.000, 125.000],
+    ["M9", 110.000, 25.000],
+    ["M9", 118.000, 25.000],
+    ["M9", 110.000, 75.000],
+    ["M9", 118.000, 75.000],
+    ["M9", 110.000, 125.000],
+    ["M9", 118.000, 125.000],
+    ["M9", 158.000, 25.000],
+    ["M9", 166.000, 25.000],
+    ["M9", 158.000, 75.000],
+    ["M9", 166.000, 75.000],
+    ["M9", 158.000, 125.000],
+    ["M9", 166.000, 125.000]
 ]
 sources.VSS = [
-    ["M9", 32.600, 25.000],
-    ["M9", 40.600, 25.000],
-    ["M9", 32.600, 75.000],
-    ["M9", 40.600, 75.000],
-    ["M9", 32.600, 125.000],
-    ["M9", 40.600, 125.000],
-    ["M9", 80.600, 25.000],
-    ["M9", 88.600, 25.000],
-    ["M9", 80.600, 75.000],
-    ["M9", 88.600, 75.000],
-    ["M9", 80.600, 125.000],
-    ["M9", 88.600, 125.000],
-    ["M9", 136.600, 25.000],
-    ["M9", 144.600, 25.000],
-    ["M9", 136.600, 75.000],
-    ["M9", 144.600, 75.000],
-    ["M9", 136.600, 125.000],
-    ["M9", 144.600, 125.000],
-    ["M9", 184.600, 25.000],
-    ["M9", 192.600, 25.000],
-    ["M9", 184.600, 75.000],
-    ["M9", 192.600, 75.000],
-    ["M9", 184.600, 125.000],
-    ["M9", 192.600, 125.000]
+    ["M9", 34.000, 25.000],
+    ["M9", 42.000, 25.000],
+    ["M9", 34.000, 75.000],
+    ["M9", 42.000, 75.000],
+    ["M9", 34.000, 125.000],
+    ["M9", 42.000, 125.000],
+    ["M9", 82.000, 25.000],
+    ["M9", 90.000, 25.000],
+    ["M9", 82.000, 75.000],
+    ["M9", 90.000, 75.000],
+    ["M9", 82.000, 125.000],
+    ["M9", 90.000, 125.000],
+    ["M9", 130.000, 25.000],
+    ["M9", 138.000, 25.000],
+    ["M9", 130.000, 75.000],
+    ["M9", 138.000, 75.000],
+    ["M9", 130.000, 125.000],
+    ["M9", 138.000, 125.000],
+    ["M9", 186.000, 25.000],
+    ["M9", 194.000, 25.000],
+    ["M9", 186.000, 75.000],
+    ["M9", 194.000, 75.000],
+    ["M9", 186.000, 125.000],
+    ["M9", 194.000, 125.000]
 ]
 
 [[allow]]

@@ -4,6 +4,30 @@ source $::env(FLOW)/report.tcl
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
 
+# a queue macro's pins on M4 end 24 nm short of its M4 supply stripes, so a cut dropped onto a pin
+# from inside the macro lands beside a stripe's end; cuts are kept out of that edge of the macro and
+# the pins are reached on M4 from outside
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cut_layer [[ord::get_db_tech] findLayer V4]
+set pin_edge_depth [expr {round(0.1 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $queue_master} continue
+    set box [$inst getBBox]
+    set pins_min [$box xMax]
+    set pins_max [$box xMin]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pins_min [expr {min($pins_min, [[$iterm getBBox] xMin])}]
+        set pins_max [expr {max($pins_max, [[$iterm getBBox] xMax])}]
+    }
+    if {$pins_max == [$box xMax]} {
+        odb::dbObstruction_create $block $cut_layer [expr {$pins_min - $pin_edge_depth}] [$box yMin] [$box xMax] [$box yMax]
+    } else {
+        odb::dbObstruction_create $block $cut_layer [$box xMin] [$box yMin] [expr {$pins_max + $pin_edge_depth}] [$box yMax]
+    }
+}
+
 # the global routes come with the database
 set_routing_layers -signal $signal_layers -clock $route_clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer

@@ -13,11 +13,10 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset [expr {$strap_pitch / 2.0}]
 
-# each stack blocks M6 across the width of its M8 strap, so M8 is sparse
 foreach {layer size} $mesh {
-    lassign $size width pitch
+    lassign $size width pitch offset
     add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2.0 - $width}] \
-        -pitch $pitch -offset [expr {$pitch / 4.0 - $width / 2.0}]
+        -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid core -layers [list M1 M2]
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
@@ -37,10 +36,53 @@ add_pdn_connect -grid slices -layers [list $strap_layer M8] -cut_pitch [list $st
 
 pdngen
 
-# feed points for sign-off: each rail's pads of pad_size sit on a pad_pitch grid, the two rails offset
-# by half a pitch along x, and every M9 strap of the pad's rail under a pad gets a point at its centre
+# outside the slices, stacks stand only under every spine_stack_pitch of each rail's M8, because each
+# stack blocks M6 across its landing and M6 is the only horizontal layer over the input queue
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_master} {
+        lappend slice_boxes [$inst getBBox]
+    }
+}
+lassign [lindex $mesh 1] m8_width m8_pitch
+set keep_every [expr {round($spine_stack_pitch / $m8_pitch)}]
+set removed 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set layer [[$via getTopLayer] getName]
+            } else {
+                set layer [[$box getTechLayer] getName]
+            }
+            if {$layer ni {M6 M7 M8} || (![$box isVia] && $layer eq "M8")} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set inside 0
+            foreach slice $slice_boxes {
+                if {$x >= [$slice xMin] && $x <= [$slice xMax] && $y >= [$slice yMin] && $y <= [$slice yMax]} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} continue
+            if {int(floor(double($y) / $dbu / $m8_pitch)) % $keep_every} {
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+}
+puts "grid $removed stack vias and landings outside the slices taken out"
+
+# feed points for sign-off: each rail's pads of pad_size sit on a pad_pitch grid, the two rails offset
+# by half a pitch along x, and every M9 strap of the pad's rail under a pad gets a point at its centre
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]

@@ -1,5 +1,5 @@
 .PHONY: clean-top top-synth top-floorplan top-power top-scan-swap top-place-global top-scan-stitch top-place \
-  top-check top-picture top-final-picture top-early top-cts top-global-route top-route top-final top-taps top-gds top-power-drop \
+  top-check top-picture top-final-picture top-early top-cts top-global-route top-route top-final top-taps top-gds \
   top-signoff
 
 # the slices are black boxes in synthesis and macros in the layout, both from the slice's views
@@ -83,16 +83,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(SLICE_DIR)/final.gds flow/gds.py
 	@tail -1 $(TOP_DIR)/logs/gds.log
 top-gds: $(TOP_DIR)/final.gds
 
-# static drop of the top's grid at its feed points, with each slice at the power of its own sign-off run
-SLICE_REPORT ?= $(SLICE_DIR)/signoff/report.json
-SLICE_POWER_MW ?= $(shell python3 -c "import json; print(json.load(open('$(SLICE_REPORT)'))['figures']['power_mw'])" 2>/dev/null)
-top-power-drop: $(TOP_DIR)/final.odb
-	@test -n "$(SLICE_POWER_MW)" || { echo "no slice power: give SLICE_POWER_MW or run the slice's sign-off"; exit 1; }
-	@$(TOP_CORNERS) TYPICAL_MACRO_LIBS="$(MACRO_LIB) $(TOP_SLICE_VIEWS)/zcull_slice_typical.lib" \
-	  INPUT=$< OUTPUT=$(TOP_DIR)/reports/power_drop.txt SOURCES=$(TOP_DIR)/reports/power_sources.toml \
-	  SLICE_POWER_MW=$(SLICE_POWER_MW) $(PNR) flow/zcull/power_drop.tcl > $(TOP_DIR)/logs/power_drop.log 2>&1; \
-	  status=$$?; grep -h -E "^(ir|FAIL)" $(TOP_DIR)/logs/power_drop.log; \
-	  [ $$status -eq 0 ] || tail -5 $(TOP_DIR)/logs/power_drop.log; exit $$status
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb flow/spef.tcl
+	@echo "zcull: parasitics"
+	@INPUT=$< OUTPUT=$@ RULES=$(RC_RULES) $(PNR) flow/spef.tcl > $(TOP_DIR)/logs/spef.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/spef.log; exit 1; }
 
 top-signoff: $(TOP_DIR)/final.gds
 	signoff run signoff/zcull.toml --out $(TOP_DIR)/signoff -j 8

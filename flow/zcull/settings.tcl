@@ -38,11 +38,15 @@ set strap_layer M5
 set strap_width 0.12
 set strap_spacing 0.072
 # each queue macro's current is drawn at one point of its supply stripes, and reaches the mesh within
-# the top's share of the drop only over M5 straps at half the slice's pitch and M8 straps of 1.6 um
-# every 8 um; on M9, 2.8 um is the widest strap that keeps the 1.0 um spacing of wide M9 between the
-# two rails at an 8 um pitch
+# the top's share of the drop only over M5 straps at half the slice's pitch
 set strap_pitch 1.44
-set mesh {M8 {1.6 8.0} M9 {2.8 8.0}}
+# a slice's current reaches its M5 straps through the stacks under M8, so over the slices M8 runs
+# every 4 um a rail, which puts a stack of each rail within 2 um of any point of a strap; 1.0 um is
+# the widest M8 that keeps the 1.0 um spacing of wide metal there, and 2.8 um the widest M9 at an
+# 8 um pitch; each layer's first strap is centred a quarter pitch in, clear of the south pins
+set mesh {M8 {1.0 4.0 1.0} M9 {2.8 8.0 2.0}}
+# the spine keeps a stack every 8 um a rail, as M6 is its only horizontal layer over the input queue
+set spine_stack_pitch 8.0
 set mesh_cut_pitch 0.114
 set stack_cut_pitch 0.08
 # eight rows of cuts keep a stack's landing on M6 under M6's widest vertical extent of 0.64 um
