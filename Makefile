@@ -108,6 +108,10 @@ SLICE_VIEWS = $(SLICE_DIR)/views
 $(SLICE_VIEWS)/views.sdc: constraints/zcull_slice_func.sdc
 	@mkdir -p $(@D)
 	@sed -e '/set_driving_cell/d' $< > $@
+$(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.odb flow/spef.tcl
+	@echo "zcull_slice: parasitics"
+	@INPUT=$< OUTPUT=$@ RULES=$(RC_RULES) $(PNR) flow/spef.tcl > $(SLICE_DIR)/logs/spef.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/logs/spef.log; exit 1; }
 $(SLICE_VIEWS)/zcull_slice_%.lib: $(SLICE_DIR)/final.odb $(SLICE_VIEWS)/views.sdc flow/views.tcl
 	@echo "zcull_slice: $* view"
 	@DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(SLICE_VIEWS)/views.sdc \
@@ -153,3 +157,4 @@ clean-slice:
 -include flow/zcull/rules.mk
 include checks/checks.mk
 include tools/equiv.mk
+include flow/handoff.mk

@@ -157,6 +157,7 @@ signoff:
 	$(MAKE) --no-print-directory slice-signoff || status=1; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # the layout pictures kept under runs/, made from the routed layouts

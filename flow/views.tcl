@@ -19,7 +19,11 @@ if {$routed} {
 }
 read_sdc $::env(SDC)
 source $::env(RC_SCRIPT)
-if {$routed} {
+# the hand-off views are timed on the parasitics handed off with them, so that they and flat timing
+# read the same wires; the views that the top is built with keep the router's own extraction
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} elseif {$routed} {
     extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
 } else {
     estimate_parasitics -placement

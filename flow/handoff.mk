@@ -1,0 +1,98 @@
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SCRATCH ?= build/handoff_scratch
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+HANDOFF_LOGS = $(HANDOFF_SCRATCH)/logs
+
+.PHONY: handoff handoff-model-check
+
+# layout, netlist, parasitics and constraints of one level: level, level folder
+define handoff_level
+$(HANDOFF_DIR)/$(1).gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+
+$(HANDOFF_DIR)/$(1).v: $(2)/final.v $(2)/final.odb
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)_$(mode).sdc): $(HANDOFF_DIR)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+
+# the kit has one set of extraction rules, so one extraction serves every corner; it is the one that
+# the level's timing views were written from
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)_$(corner).spef): $(2)/final.spef
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+endef
+$(eval $(call handoff_level,zcull,$(TOP_DIR)))
+$(eval $(call handoff_level,zcull_slice,$(SLICE_DIR)))
+
+# the slice's abstract is the one the top was built with; its timing views are written again from the
+# handed-off parasitics, one corner a session
+$(HANDOFF_DIR)/zcull_slice.lef: $(SLICE_VIEWS)/zcull_slice.lef
+	@mkdir -p $(@D)
+	@cp $< $@
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/zcull_slice_$(corner).lib): $(HANDOFF_DIR)/zcull_slice_%.lib: \
+  $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_VIEWS)/views.sdc flow/views.tcl
+	@echo "zcull_slice: $* hand-off view"
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(SLICE_VIEWS)/views.sdc \
+	  SPEF=$(SLICE_DIR)/final.spef MACRO_LIBS="$(MACRO_LIB)" CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" \
+	  $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/zcull_slice_view_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/zcull_slice_view_$*.log; exit 1; }
+
+# abstract of the top, with its supply pins on the M9 straps alone
+$(HANDOFF_DIR)/zcull.lef: $(TOP_DIR)/final.odb flow/zcull/abstract.tcl
+	@echo "zcull: abstract"
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@INPUT=$< OUTPUT=$@ $(PNR) flow/zcull/abstract.tcl > $(HANDOFF_LOGS)/zcull_abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/zcull_abstract.log; exit 1; }
+
+# timing views of the top, one corner a session with the slices' view of the same corner, from
+# constraints without the port driver, which the view would otherwise count into every arc
+$(HANDOFF_SCRATCH)/zcull_views.sdc: constraints/zcull_func.sdc
+	@mkdir -p $(@D)
+	@sed -e '/set_driving_cell/d' $< > $@
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/zcull_$(corner).lib): $(HANDOFF_DIR)/zcull_%.lib: \
+  $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(HANDOFF_DIR)/zcull_slice_%.lib $(HANDOFF_SCRATCH)/zcull_views.sdc flow/views.tcl
+	@echo "zcull: $* view"
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@DESIGN=zcull SETTINGS=flow/zcull/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(HANDOFF_SCRATCH)/zcull_views.sdc SPEF=$(TOP_DIR)/final.spef \
+	  MACRO_LIBS="$(MACRO_LIB) $(HANDOFF_DIR)/zcull_slice_$*.lib" CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" \
+	  $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/zcull_view_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/zcull_view_$*.log; exit 1; }
+
+# every file with its size and checksum, and the commit that the tree stood at
+HANDOFF_FILES = $(foreach level,zcull zcull_slice,$(level).gds $(level).lef $(level).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
+$(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) FORCE
+	@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) || exit 1; \
+	{ echo "commit $$commit$${changes:+ with local changes}"; \
+	  printf '%-24s %10s %s\n' file bytes sha256; \
+	  for file in $(HANDOFF_FILES); do \
+	    printf '%-24s %10s %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) $$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1); \
+	  done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@head -1 $@
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+# port paths of the top timed on its own view and on both levels' netlists, at each corner
+MODEL_CHECK_DIR = $(HANDOFF_SCRATCH)/model_check
+MODEL_CHECK_CORNERS = slow fast
+TCLSH ?= tclsh
+$(MODEL_CHECK_DIR)/model_%.txt: $(HANDOFF_DIR)/zcull_%.lib $(HANDOFF_DIR)/zcull.v constraints/zcull_func.sdc checks/model_ports.tcl
+	@mkdir -p $(@D)
+	@VIEW=model CORNER=$* LIBS="$(CORNER_LIBS_$*) $(MACRO_LIB)" MODEL_LIB=$< TOP_NETLIST=$(HANDOFF_DIR)/zcull.v \
+	  SDC=constraints/zcull_func.sdc OUTPUT=$@ \
+	  $(PNR) checks/model_ports.tcl > $(MODEL_CHECK_DIR)/model_$*.log 2>&1 || { tail -20 $(MODEL_CHECK_DIR)/model_$*.log; exit 1; }
+$(MODEL_CHECK_DIR)/flat_%.txt: $(HANDOFF_DIR)/zcull.v $(HANDOFF_DIR)/zcull_slice.v $(HANDOFF_DIR)/zcull_%.spef \
+  $(HANDOFF_DIR)/zcull_slice_%.spef constraints/zcull_func.sdc checks/model_ports.tcl
+	@mkdir -p $(@D)
+	@VIEW=flat CORNER=$* LIBS="$(CORNER_LIBS_$*) $(MACRO_LIB)" TOP_NETLIST=$(HANDOFF_DIR)/zcull.v \
+	  SLICE_NETLIST=$(HANDOFF_DIR)/zcull_slice.v TOP_SPEF=$(HANDOFF_DIR)/zcull_$*.spef \
+	  SLICE_SPEF=$(HANDOFF_DIR)/zcull_slice_$*.spef SDC=constraints/zcull_func.sdc OUTPUT=$@ \
+	  $(PNR) checks/model_ports.tcl > $(MODEL_CHECK_DIR)/flat_$*.log 2>&1 || { tail -20 $(MODEL_CHECK_DIR)/flat_$*.log; exit 1; }
+handoff-model-check: $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/model_$(corner).txt $(MODEL_CHECK_DIR)/flat_$(corner).txt)
+	@$(TCLSH) checks/model_table.tcl $^
