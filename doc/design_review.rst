@@ -277,3 +277,63 @@ run named covers it.
      - Run record Top floorplan, clock tree and routing. The floorplan check
        holds each queue macro inside the spine, upright, with its pins on its
        planned side.
+
+
+Review of the first full pass
+=============================
+
+A review of the first full pass through sign-off at both levels found the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - ``bin_switch_cycles`` ran from two cycles after the bin packet's
+       input transfer to the last fill beat. It left out the cycles that a
+       user sees at the port and those until a tile of the new bin can
+       enter a slice.
+     - low
+     - The figure now runs from the bin packet's transfer on ``ras`` to the
+       transfer of the first tile behind it on a slice's request port. The
+       bench keeps to the top's ports and takes that transfer from the
+       tile's output transfer, eight edges later. The worst switch, with
+       spill and fill and 8 reads outstanding, takes 1,070 cycles against
+       the limit of 1,099, and 1,059 by the earlier measure.
+     - ``+test=bin_switch`` prints ``bin_switch_cycles`` and the earlier
+       measure beside it.
+   * - R2
+     - The slice's skid buffer of four entries (511 flip-flops and four
+       clock gates) is never written at 64 lanes, and the mutants drawn in
+       it survive at both levels.
+     - low
+     - No change, because no input sequence at the top's ports writes it. A
+       write needs a request in the slice's port register while the slice
+       clears its tiles. A switch clears only after every request has
+       responded and while the distributor holds new ones, and the first
+       request after the clear reaches the slice six cycles after it ends.
+       After a core reset the slice's reset follows the top's by two edges,
+       and the input queue is still empty while the slice's ready is seen
+       high. Backpressure, memory gaps, commits and AXI resets start no
+       clear. The buffer serves only a slice driven at its own ports, so it
+       is logic that the top does not exercise, and its removal is left to
+       area recovery.
+     - Mutant runs of both levels, whose survivors include the buffer's.
+       ``+test=resets``: core resets in mid-traffic and in mid-switch.
+   * - R3
+     - The specification derives the 400 ps budget on every slice port from
+       a 45/55 split of the period, but no figure showed how much of its
+       share the slice uses.
+     - low
+     - ``make slice-ports`` times each port group of the routed slice at SS
+       and FF from its registers' mean clock arrival. The responses use the
+       most, 352.6 ps at SS against the slice's 463.9 ps, so every group
+       meets the 400 ps budget with at least 111 ps to spare.
+     - Run record Slice port budgets; ``make slice-ports-selftest`` fails it
+       under a 560 ps budget.

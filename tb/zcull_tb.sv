@@ -12,6 +12,11 @@ module zcull_tb;
   localparam longint WATCHDOG_CYCLES = 250000;
   localparam int WINDOW_CYCLES = 8000;
 
+  // A slice samples a request three edges after its input transfer, and the output transfer
+  // follows eight edges later with shd_ready high. The bench keeps to the top's ports, so it takes
+  // the slice transfer of the first tile behind a bin packet from that tile's output transfer.
+  localparam int SLICE_TO_OUTPUT = 8;
+
   localparam bit [11:0] REG_ID = 12'h000;
   localparam bit [11:0] REG_CONFIG = 12'h004;
   localparam bit [11:0] REG_BASE = 12'h008;
@@ -192,9 +197,12 @@ module zcull_tb;
   longint window_start;
   longint window_transfers;
   int measure_tag;
+  int first_tile_tag;
+  longint switch_input;
   longint switch_start;
   longint switch_cycles[$];
   longint marker_cycles[$];
+  longint entry_cycles[$];
 
   // reset tracking
   int core_low_edges;
@@ -302,8 +310,10 @@ module zcull_tb;
       end
       if (window_started && cycle < window_start + WINDOW_CYCLES)
         window_transfers++;
-      if (ras_data[1:0] == KIND_BIN && int'(tag) == measure_tag)
+      if (ras_data[1:0] == KIND_BIN && int'(tag) == measure_tag) begin
+        switch_input = cycle;
         switch_start = cycle + 2;
+      end
       model.accept(ras_data);
     end
 
@@ -343,6 +353,10 @@ module zcull_tb;
         switch_cycles.push_back(u_memory.last_beat_cycle - switch_start);
         marker_cycles.push_back(cycle - switch_start);
         measure_tag = -1;
+      end
+      if (int'(tag) == first_tile_tag) begin
+        entry_cycles.push_back(cycle - SLICE_TO_OUTPUT - switch_input);
+        first_tile_tag = -1;
       end
     end
 
@@ -727,23 +741,31 @@ module zcull_tb;
     wait_idle();
   endtask
 
-  // The switch time runs from two cycles after the bin packet's input transfer, when the input
-  // register and the queue bypass have put it in the distributor register, to the transfer of the
-  // last fill beat on mem_rsp. The unit is idle before the bin packet.
+  // The switch time runs from the bin packet's input transfer to the transfer of the first tile
+  // behind it on a slice's request port. That tile waits in the input queue during the switch, and
+  // it passes so that it comes out. The earlier measure, from the distributor register to the last
+  // fill beat, is printed beside it. The unit is idle before the bin packet.
   task automatic measured_switch(bit [11:0] bin);
     bit [127:0] packet;
+    bit [127:0] first_tile;
     int earlier;
     wait_idle();
+    checks++;
+    if (shd_mode != 0)
+      fail("measured switch with shd_ready not held high");
     earlier = switch_cycles.size();
     packet = stimulus.bin(bin, 1, 1);
+    first_tile = tile_packet(KIND_TILE_NOWRITE, 9'd0, '1, 16'h0000, 16'hFFFF, FUNC_ALWAYS);
     measure_tag = int'(packet[127:110]);
+    first_tile_tag = int'(first_tile[127:110]);
     send(packet);
+    send(first_tile);
     wait_idle();
-    if (switch_cycles.size() != earlier + 1)
+    if (switch_cycles.size() != earlier + 1 || entry_cycles.size() != earlier + 1)
       fail("measured switch gave no figure");
     else
-      $display("switch to bin %0d with spill and fill: %0d cycles to the last fill beat, marker out after %0d",
-               bin, switch_cycles[earlier], marker_cycles[earlier]);
+      $display("switch to bin %0d with spill and fill: first tile in a slice after %0d cycles, last fill beat after %0d, marker out after %0d",
+               bin, entry_cycles[earlier], switch_cycles[earlier], marker_cycles[earlier]);
   endtask
 
   task automatic test_bin_switch();
@@ -818,9 +840,14 @@ module zcull_tb;
     foreach (switch_cycles[i])
       if (switch_cycles[i] > worst)
         worst = switch_cycles[i];
+    $display("bin switch from the distributor register to the last fill beat: %0d cycles", worst);
+    worst = 0;
+    foreach (entry_cycles[i])
+      if (entry_cycles[i] > worst)
+        worst = entry_cycles[i];
     $display("FIGURE bin_switch_cycles %0d", worst);
     if (worst > 1099)
-      fail($sformatf("bin switch takes %0d cycles", worst));
+      fail($sformatf("bin switch takes %0d cycles from the input transfer to the first tile in a slice", worst));
   endtask
 
   // every function and kind against a cleared plane, and against planes of one value
@@ -1589,6 +1616,7 @@ module zcull_tb;
     ras_gap_at = -1;
     shd_mode = 0;
     measure_tag = -1;
+    first_tile_tag = -1;
     shadow_config = 0;
     shadow_base = 0;
     shadow_clear = 32'hFFFF_FFFF;

@@ -1,0 +1,1 @@
+s/localparam int LATENCY = 200;/localparam int LATENCY = 230;/
