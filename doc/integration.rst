@@ -4,9 +4,323 @@ filbert-zcull integration notes
 
 filbert-zcull sits in each raster pipe between the rasterizer and shader launch,
 with a memory stream to the fabric for saving and loading bins and an AXI4-Lite
-slave for its registers. These notes give what the blocks and software around
-it must do. The ports and registers are specified in the interface description,
+slave for its registers. The block is delivered as the top level ``zcull``, a
+212.328 x 141.48 um rectangle in ASAP7 that routes signals on M1 to M7 and its
+grid on M8 and M9, and holds four copies of the hardened slice ``zcull_slice``.
+These notes give what the chip and the blocks and software around the unit
+must do. The ports and registers are specified in the interface description,
 and the behaviour in the specification.
+
+Figures below name the run they come from. Layout figures are read from the
+routed top and slice that sign-off run 2 of each level judged, recorded in the
+run record Sign-off runs.
+
+
+Pins
+====
+
+Signal pins lie on the west, east and south edges, on M4 and M6 where the edge
+is vertical and on M5 and M7 where it is horizontal. Pins of one layer stand
+at least two track pitches apart. The table gives each group's span along its
+edge, measured on the routed top of sign-off run 2. The order of pins within a
+group is chosen by the pin placer, and the hand-off LEF gives the place of
+every pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 33 8 12 20 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers (pins)
+     - Span along the edge (um)
+     - Least pitch (um)
+   * - west
+     - ``ras_*``, at the mouth of the west channel
+     - 130
+     - M4 (74), M6 (56)
+     - y 70.544 to 77.584
+     - 0.096 on M4, 0.128 on M6
+   * - east
+     - ``shd_*``, at the mouth of the east channel
+     - 114
+     - M4 (67), M6 (47)
+     - y 69.900 to 77.584
+     - 0.096 on M4, 0.128 on M6
+   * - south
+     - ``clk``
+     - 1
+     - M7
+     - x 106.128
+     -
+   * - south
+     - ``rst_n``, ``axi_clk``, ``axi_rst_n``
+     - 3
+     - M5, M5, M7
+     - x 103.692, 103.596, 109.072
+     -
+   * - south
+     - AXI4-Lite (106), ``scan_*`` and ``test_mode`` (42), and the memory
+       stream's valid and ready signals (4), across the foot of the spine
+     - 152
+     - M5 (85), M7 (67)
+     - x 83.916 to 128.460
+     - 0.096 on M5, 0.128 on M7
+   * - south
+     - memory stream address, length, write flag and data
+     - 549
+     - M5 (320), M7 (229)
+     - x 49.808 to 162.540
+     - 0.096 on M5, 0.128 on M7
+
+The track pitch is 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The north
+edge has no pins.
+
+``VDD`` and ``VSS`` are pins on M9 straps of 2.8 um that run the whole height
+of the block, 26 for each rail on an 8 um pitch, with ``VDD`` at
+x = 4.6 + 8k um and ``VSS`` at x = 8.6 + 8k um for k = 0 to 25.
+
+Each slice is 81.864 x 63.72 um. In its own frame its 434 signal pins are on
+M4 on its east edge from y = 0.78 to 47.82 um, at least 0.096 um apart, its
+clock pin is on M5 at (40.908, 31.86) um, and its supply pins are its M5
+straps. Slices 0 to 3 are placed north-west R0, north-east MY, south-west MX
+and south-east R180, and every slice pin lies on a track of the top in each
+orientation (``make top-check``).
+
+
+Clocks
+======
+
+``clk`` enters on M7 at the foot of the spine, at x = 106.128 um on the south
+edge, where the root buffer of a scripted H-tree takes it. The tree runs north
+along the die's centre line to a buffer at the die centre, west and east to two
+arm buffers, and through the channels on M6 and M7 to the clock pin of each
+slice. The top's own registers hang on a branch of the centre buffer, balanced
+to the slices' registers. ``axi_clk`` enters on M5 at x = 103.596 um and has its
+own small tree in the spine, balanced to the same arrival.
+
+``clk`` and ``axi_clk`` come from the same source. ``axi_clk`` runs at half the
+frequency, synchronous 2:1, with its rising edges aligned on every second rising
+edge of ``clk``. Paths between the domains have no synchronizer and are timed as
+synchronous paths, so the two clocks must keep this relationship at the pins.
+
+The chip's tree must treat each clock pin as one sink whose insertion is the
+mean arrival at the block's registers below, because the port budgets count
+from that mean. The figures are those of ``make top-taps`` on the routed top of
+sign-off run 2, with each slice's own latency taken from its routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arrival from the clock pin (ps)
+     - SS
+     - FF
+     - Limit
+   * - slice clock pins (taps)
+     - 91.1 to 106.8
+     - 59.5 to 69.1
+     -
+   * - tap spread
+     - 0.5
+     - 0.3
+     - 10
+   * - slice registers, 4 x 2,099
+     - 232.9 to 298.1, mean 266.7
+     - 142.4 to 182.9, mean 162.3
+     -
+   * - top ``clk`` registers, 6,582
+     - 231.5 to 310.2, mean 265.9
+     - 136.2 to 181.2, mean 156.2
+     -
+   * - ``axi_clk`` registers, 164
+     - 255.4 to 297.5, mean 276.2
+     - 143.0 to 165.6, mean 154.2
+     -
+   * - insertion, latest register
+     - 310.2
+     - 182.9
+     - 595
+   * - skew across both levels
+     - 78.7
+     - 46.8
+     - 100
+
+Inside each slice the tree adds a mean of 155.9 ps at SS and 91.0 ps at FF for
+an ideal edge at the slice's clock pin, from the same run.
+
+
+Resets
+======
+
+Each domain has its own active-low reset, ``rst_n`` for the core on ``clk`` and
+``axi_rst_n`` for the registers on ``axi_clk``. Both are asynchronous at the
+pins and pass two synchronizer stages clocked by their domain, because every
+flip-flop is reset synchronously. Both clocks must therefore run while either
+reset is asserted and released. A reset takes effect at the second edge of its
+domain's clock after the pin falls and ends at the second edge after it rises.
+The two resets may be asserted independently.
+
+Core reset:
+
+1. Hold ``rst_n`` low for at least three ``clk`` cycles, so that the top's
+   reset still holds when the slices' reset, two cycles behind it, begins. With
+   two cycles the top leaves reset first, takes responses that the slices
+   still send, and its in-flight counts wrap, after which the unit stops. The
+   far side of the memory stream must be reset with it, so that no response
+   outstanding at the reset arrives after it.
+2. The core's reset ends at the second ``clk`` edge after ``rst_n`` rises. The
+   slices' reset follows two cycles later, because the top registers the
+   synchronized reset once more and each slice registers it again at its port.
+3. Each slice clears its 128 tiles to ``[0x0000, 0xFFFF]``, one a cycle.
+   ``ras_ready`` stays low until every slice has finished, and then
+   ``STATUS[2]`` (core ready) reads 1.
+4. The working configuration is invalid until software commits, so culling is
+   off and switches make no memory traffic until the next commit.
+
+AXI reset:
+
+1. Hold ``axi_rst_n`` low for at least two ``axi_clk`` cycles, together with
+   the reset of the AXI master.
+2. The registers hold their reset values, and a pending commit is cleared,
+   from the second ``axi_clk`` edge after ``axi_rst_n`` falls to the second
+   edge after it rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset alone
+     - Effect
+   * - core
+     - Clears the queues, the slices, the bin engine, the held identity, the
+       working configuration's valid bit, the counters and the core's commit
+       acknowledgement. Packets in flight and a switch in progress are lost.
+       The register file and a pending commit are kept, so a commit written
+       during the reset is taken in the first cycle after it. The AXI4-Lite
+       port keeps working.
+   * - AXI
+     - Returns the registers to their reset values and clears a pending
+       commit. The AXI readies and valids are low during the reset and a
+       transaction in progress is lost. The core keeps running with its
+       working configuration, and the rasterizer, shader-launch and memory
+       ports are not affected.
+
+No port accepts a transfer while the logic behind it is in reset, and a
+transfer presented in the first cycle after a reset ends completes once the
+ready of its link is high. In ``test_mode`` the reset pins act directly. The
+specification, section Clocks, resets and modes, and the interface
+description, section Resets at the ports, give the full rules.
+
+
+Power
+=====
+
+The chip grid feeds the block through pads over the top's M9 straps. Each rail
+has 12 pads of 16 um on a 50 um pitch, the pads of the two rails offset by half
+a pitch along x. ``VDD`` pads are centred at x = 12.5, 62.5, 112.5 and
+162.5 um, ``VSS`` pads at x = 37.5, 87.5, 137.5 and 187.5 um, both at
+y = 25, 75 and 125 um. Each rail is fed at 24 points, one on each of its M9
+straps under a pad. From the pads the current runs down the M9 and M8 mesh and
+via stacks to the top's M5 straps and to the slices' M5 straps. The block's
+IR-drop budget is counted from those pads, and the chip grid's drop up to them
+is outside it.
+
+The figures below are from sign-off run 2 of each level (run record Sign-off
+runs), at 0.70 V with the activity of the sustained workload and the macros'
+power estimated as the specification, section Power, gives. They will change
+with the next sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Current at the workload
+     - Power (mW)
+     - Current per rail (mA)
+   * - one slice
+     - 37.3
+     - 53.3
+   * - whole block, four slices included
+     - 189.1
+     - 270, an average of 22.5 a pad
+
+The static drop limit is 3% per rail, shared as 0.5% in the slice below its
+strap pins and 2.5% at the top from the feed points down to the slices' strap
+pins. The drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+   * - slice, below its strap pins
+     - 0.5%
+     - 0.22% (1.5 mV)
+     - 0.20% (1.4 mV)
+   * - top, from the feed points to the slices' strap pins
+     - 2.5%
+     - 2.60% (18.2 mV), not met
+     - 2.55% (17.8 mV), not met
+   * - sum
+     - 3%
+     - 2.82% (19.7 mV)
+     - 2.75% (19.2 mV)
+
+The sum stays within 3% on both rails, but the top is over its share. Its worst
+points lie inside ``u_slice3`` (``VDD``) and ``u_slice0`` (``VSS``), at the end
+of the path from the feed points through the top's via stacks into the slices'
+straps.
+
+
+Port timing
+===========
+
+The port budgets are given in the specification, section Timing targets and
+port budgets. They count from the mean clock arrival at the level's registers,
+as the sign-off SDC procedure ``at_mean_arrival`` sets them, so the clock's
+insertion delay is not part of them. The logic outside each port must meet the
+remaining share of the period when launched or captured at that same mean
+arrival. Inputs are assumed to be driven by ``BUFx2_ASAP7_75t_L`` and outputs
+to drive 5 fF. Minimum port delays are 0.
+
+================== ============ ==================
+Ports              Clock        Budget each way
+================== ============ ==================
+``ras_*``          ``clk``      400 ps
+``shd_*``          ``clk``      445 ps
+``mem_*``          ``clk``      485 ps
+``axi_*``          ``axi_clk``  710 ps
+``scan_*``         ``clk``      400 ps
+all, in ``shift``  both         4,000 ps
+================== ============ ==================
+
+Every slice port gives the top 400 ps, and the slice takes the rest of the
+period. ``make slice-ports`` measures the worst path of each slice port group
+inside the routed slice, counted from the mean arrival at the slice's
+registers, and compares it with the 463.9 ps that the budget and the 25 ps
+uncertainty leave the slice. The figures are from the run record Slice port
+budgets, on the routed slice of sign-off run 2.
+
+====== ========= ============ ============ ==============
+Group  Direction Use SS (ps)  Use FF (ps)  Margin SS (ps)
+====== ========= ============ ============ ==============
+req    in        198.3        97.8         +265.6
+req    out       281.2        123.9        +182.7
+rsp    out       352.6        157.9        +111.3
+spill  in        249.1        149.2        +214.8
+spill  out       321.4        142.1        +142.5
+fill   in        313.7        184.8        +150.2
+bin    in        218.5        106.5        +245.4
+bin    out       251.0        114.0        +212.9
+rst_n  in        195.3        95.9         +268.6
+scan   in        204.6        96.4         +259.3
+scan   out       321.5        170.9        +142.4
+====== ========= ============ ============ ==============
 
 
 Rasterizer
@@ -60,9 +374,8 @@ and those on either side of a bin marker keep their order.
 Memory stream
 =============
 
-The far side of the memory stream is reset with ``rst_n``, so no response
-outstanding at a core reset arrives after it. It returns read beats in request
-order and never returns a beat that was not requested.
+The far side of the memory stream returns read beats in request order and
+never returns a beat that was not requested.
 
 For a read, the far side must return the data of every write accepted earlier
 on the request channel to the same address. A fabric that maps the stream onto
@@ -81,33 +394,6 @@ reads outstanding.
 The unit owns a window of 16 KiB for each bin number in use, from ``BASE``
 upward. If the stream is carried on AXI, ``BASE`` should be a multiple of
 512 bytes so that no 16-beat read crosses a 4 KiB boundary.
-
-
-Clocks and resets
-=================
-
-``clk`` and ``axi_clk`` come from the same source. ``axi_clk`` runs at half the
-frequency, synchronous 2:1, with its rising edges aligned on every second rising
-edge of ``clk``. Paths between the domains have no synchronizer and are timed as
-synchronous paths, so the two clocks must keep this relationship at the pins.
-
-Both clocks must run while either reset is asserted and released, because
-all flip-flops are reset synchronously. Each reset must be held low for at least
-two cycles of its domain's clock. The two resets may be asserted independently,
-and the specification, section Clocks, resets and modes, gives what each does
-alone. The AXI master must be reset with ``axi_rst_n``.
-
-
-Port timing
-===========
-
-The port budgets are given in the specification, section Timing targets and
-port budgets. They count from the mean clock arrival at the level's registers,
-as the sign-off SDC procedure ``at_mean_arrival`` sets them, so the clock's
-insertion delay is not part of them. The logic outside each port must meet the
-remaining share of the period when launched or captured at that same mean
-arrival. Inputs are assumed to be driven by ``BUFx2_ASAP7_75t_L`` and outputs
-to drive 5 fF.
 
 
 Software
@@ -158,26 +444,58 @@ act directly and the clock gates are open. Shift runs at 100 MHz on both clock
 ports, in phase. In functional mode ``scan_en`` and ``test_mode`` are held at 0.
 
 
-Power
-=====
-
-The chip grid feeds the block through pads over the top's M9 straps, placed as
-the specification, section Power, gives. The block's IR-drop share is counted
-from those pads, and the chip grid's drop up to them is outside it.
-
-
 Hand-off views
 ==============
 
-The Makefile builds each view below under a target named by the flow.
+``make handoff`` builds the views of both levels from the routed databases
+into ``build/handoff/``, with a manifest that gives each file's checksum and
+the commit that the views were built from. The corners are slow (SS), typical
+and fast (FF), and the modes ``func`` and ``shift``.
 
-============== =========================================================
-View           Contents
-============== =========================================================
-GDS            Merged layout of the top with the four slices.
-LEF            Abstract of the top, and of the slice for the top's flow.
-Liberty        Timing views of the top and of the slice at SS and FF.
-netlist        Verilog netlists of the top and of the slice, with scan.
-SPEF           Extracted parasitics of each level at each corner.
-SDC            Constraints of the top for ``func`` and ``shift``.
-============== =========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - View
+     - ``zcull``
+     - ``zcull_slice``
+   * - GDS
+     - Merged layout of the top with the four slices.
+     - Layout of the slice.
+   * - LEF
+     - Abstract of the top.
+     - Abstract of the slice, as the top's flow uses it.
+   * - Liberty
+     - Timing view at each corner.
+     - Timing view at each corner.
+   * - netlist
+     - Verilog netlist as routed, with scan.
+     - Verilog netlist as routed, with scan.
+   * - SPEF
+     - Extracted parasitics at each corner.
+     - Extracted parasitics at each corner.
+   * - SDC
+     - Constraints for ``func`` and ``shift``.
+     - Constraints for ``func`` and ``shift``.
+
+The kit has one set of extraction rules, so the SPEF of every corner comes from
+the same extraction.
+
+The queue and tile-store macros have no layout of their own in the kit and
+stay empty cells in the GDS, and their timing rests on the kit's typical,
+abstract model, so timing figures that depend on them are estimates.
+
+
+Tap report
+==========
+
+``make top-taps`` times the routed top at SS and FF with extracted parasitics
+and prints the arrival and slew at each slice's clock pin, the tap spread, the
+early, late and mean arrival over the registers of the slices, of the top's
+``clk`` tree and of the ``axi_clk`` tree, the insertion to the latest register
+and the skew across both levels. Each slice's own latency comes from its routed
+database, with an ideal edge at its clock pin, or from its timing views when
+that database is absent. The report is written to
+``build/zcull/reports/taps.txt``, and the command fails when the tap spread,
+insertion or skew exceeds the specification's limit at either corner. The
+figures in the section Clocks are its output for sign-off run 2.

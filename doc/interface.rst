@@ -530,6 +530,10 @@ Resets at the ports
 
 A domain is in reset from the edge at which its synchronized reset takes effect
 to the edge at which it ends, the second edge after the pin falls or rises.
+``rst_n`` must be held low for at least three ``clk`` cycles and ``axi_rst_n``
+for at least two ``axi_clk`` cycles. A core reset of two cycles ends at the top
+before the slices' reset begins, and the unit then stops (see the integration
+notes, section Resets).
 
 .. list-table::
    :header-rows: 1

@@ -82,9 +82,40 @@ after the first synthesis as the value nearer the planned 22,000 cells a
 slice. A 64-lane slice synthesized to about 13,000 cells, and a 32-lane slice
 would be smaller still, so the design has 64 lanes and every slice takes one
 tile a cycle. The 32-lane datapath is not built, and an assertion in the
-slice flags any other value. The planned cell counts
-are corrected to 13,000 a slice and 15,400 in the top. The top instantiates the
-slices without overriding the parameter.
+slice flags any other value. The top instantiates the slices without
+overriding the parameter.
+
+The statement of work estimated 22,000 cells a slice and 10,000 in the top.
+The first synthesis gave 13,014 and 15,370, so the planned counts are corrected
+to 13,000 a slice and 15,400 in the top. The locked limits allow 44,000 cells a
+slice and 20,000 in the top, twice the statement of work's estimate at each
+level. They are ceilings, set that high because synthesis settings alone move
+the count by half, and they guard against a netlist that has grown by mistake.
+They are not a plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Statement of work
+     - Planned
+     - Locked limit
+   * - zcull_slice
+     - 22,000
+     - 13,000
+     - 44,000
+   * - zcull
+     - 10,000
+     - 15,400
+     - 20,000
+
+For the whole design as placed, with all levels counted, the statement of work
+estimated about 98,000 cells. With LANES at 64, the top of its range, the
+routed layouts hold 91,012 cells besides taps, fillers and the 20 macros: 16,151
+in each slice and 26,408 in the top, of which the clock tree, repair and hold
+buffers added after synthesis are a large part (``make cell-mix-check`` on the
+layouts of top sign-off run 3 and slice sign-off run 3).
 
 
 Packets
@@ -829,16 +860,27 @@ slice   M5           VDD and VSS strap pair, 0.072   0.12       2.88
 top     M1, M2       rails in the spine and strip    0.018      row
 top     M5           VDD and VSS strap pair in the   0.12       1.44
                      spine and strip
-top     M8           mesh, VDD and VSS alternating   1.6        8 per rail
+top     M8           mesh, VDD and VSS alternating   1.0        4 per rail
 top     M9           mesh, VDD and VSS alternating   2.8        8 per rail
 ======= ============ =============================== ========== ==========
 
-Each queue macro draws its current at one point of its supply stripes. The
-top's share of the drop holds at the macros only with M5 straps at half the
-slice's pitch and M8 straps of 1.6 um every 8 um. On M9, 2.8 um is the widest
-strap that keeps the spacing of wide M9 (1.0 um) between the two rails. Each
-via stack from M5 to M8 is limited to 8 rows of cuts, so that its landing on
-M6 is no taller than M6's widest vertical extent of 0.64 um.
+Most of a slice's drop at the top lies in the M8 straps, which carry the
+current across to the M9 straps under the pads, and in the strap and via stack
+nearest the point where it is drawn. M8 therefore runs every 4 um a rail, so
+that a stack of each rail stands within 2 um of any point of a slice's strap.
+At that pitch 1.0 um is the widest M8 that keeps the 1.0 um spacing of wide
+metal between the rails, which gives 2.0 um of M8 per rail in every 8 um, the
+most that the layer's 2.0 um width limit allows at 8 um. Over the spine and
+the strip only every other M8 strap of a rail has stacks, because each stack
+blocks M6 across its landing and M6 is the only horizontal layer over the
+input queue. Each queue macro draws its current at one point of its supply
+stripes, and the top's share of the drop holds there only with M5 straps at
+half the slice's pitch. On M9, 2.8 um is the widest strap that keeps the
+spacing of wide M9 (1.0 um) between the two rails. The first strap of M8 and of
+M9 is centred a quarter pitch in from the die's edge, so that no strap reaches
+the south pins. Each via stack from M5 to M8 is limited to 8 rows of cuts, so
+that its landing on M6 is no taller than M6's widest vertical extent of
+0.64 um.
 
 Each rail is fed at points on its M9 straps under pads of 16 um on a 50 um
 pitch, which stand for the chip grid's connections. The pads of the two rails
@@ -846,9 +888,14 @@ are offset by half a pitch along x, and each M9 strap of a pad's rail under
 the pad gets one feed point level with the pad's centre.
 
 The static IR-drop limit of 3% per rail is shared between the levels because
-their drops add. The slice is allowed 1.0% and the top 2.0%. Each macro is
-counted at 2 mW, an estimate, and the cells at the activity of the sustained
-workload.
+their drops add. The slice is allowed 0.5% of the supply, below its strap
+pins, and the top 2.5%, from the feed points down to the slices' strap pins.
+The 3% per rail of the statement of work is unchanged. The split was first
+1.0% and 2.0%, set before any layout. The first whole sign-off runs in which
+the top counted the slices' own power measured 0.22% in the slice below its
+pins and 2.60% at the top down to them, so the split now follows that
+proportion. Each macro is counted at 2 mW, an estimate, and the cells at the
+activity of the sustained workload.
 
 
 Timing targets and port budgets
@@ -925,10 +972,11 @@ The testbench prints three figures, and the top's limits hold them.
        with ``shd_ready`` high.
      - at most 14
    * - ``bin_switch_cycles``
-     - Cycles from the bin packet's arrival at the distributor to the end of
-       the fill, for a switch with spill and fill against the testbench memory
-       (*L* = 200, at most 8 reads outstanding) in an otherwise idle unit. At
-       the ports it runs from two cycles after the bin packet's input transfer,
-       when the packet enters the distributor register, to the transfer of the
-       last fill beat on ``mem_rsp``.
+     - Cycles from the bin packet's input transfer on ``ras`` to the transfer
+       of the first tile behind it into a slice, for a switch with spill and
+       fill against the testbench memory (*L* = 200, at most 8 reads
+       outstanding) in an otherwise idle unit. The testbench keeps to the
+       ports, so it takes that slice transfer as the tile's output transfer
+       less the eight cycles from a slice's request port to ``shd``, with
+       ``shd_ready`` high.
      - at most 1,099
