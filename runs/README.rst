@@ -20,6 +20,14 @@ top placement                  zcull        placement      +60.0     0         -
 top route                      zcull        final          +20.4     0         +7.3      0          0            4,209.0
 top sign-off 1                 zcull        sign-off       +27.3     0         +6.9      0          0            4,209.0
 flat timing 1                  both         final          +20.9     0         +6.7      --         --           --
+slice sign-off 2               zcull_slice  sign-off       +26.9     0         +7.8      0          0            2,157.8
+top sign-off 2                 zcull        sign-off       +21.3     0         +7.2      0          0            4,270.2
+top grid, global route         zcull        global route   +30.7     0         +7.2      37 edges   --           --
+                                                                                         (free tracks)
+top grid route                 zcull        final          +33.1     0         +7.4      0          0            4,381.5
+slice sign-off 3               zcull_slice  sign-off       +26.9     0         +7.8      0          0            2,157.8
+top sign-off 3                 zcull        sign-off       +50.5     0         +5.6      0          0            4,381.5
+flat timing 3                  both         final          +26.0     0         +5.6      --         --           --
 ============================== ============ ============== ========= ========= ========= ========== ============ ==========================
 
 Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. Placement
@@ -34,6 +42,9 @@ Records
 * Slice clock tree and routing
 * Top floorplan, clock tree and routing
 * Sign-off runs
+* Top power grid for the 2.5% share
+* Slice port budgets
+* Hand-off views and the top's timing view
 
 The layout pictures of both levels in this folder are made by ``make run-pictures`` from the
 routed layouts.

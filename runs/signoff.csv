@@ -1,5 +1,21 @@
 name,figure,value
-zcull_slice,bench_bin_switch_cycles,1059
+zcull,bench_bin_switch_cycles,1070
+zcull,bench_latency_cycles,11
+zcull,bench_packets_per_kcycle,1000
+zcull,cell_area_um2,4381.46
+zcull,core_area_um2,19788
+zcull,die_area_um2,30040.2
+zcull,excepted_endpoints,8
+zcull,exceptions,8
+zcull,hold_slack_ns,0.005569
+zcull,max_delays_ns,2.6667
+zcull,period_ns,0.8889
+zcull,power_mw,189.721
+zcull,setup_slack_ns,0.050458
+zcull,synth_cells,15323
+zcull,timed_endpoints,30584
+zcull,wire_length_um,293436
+zcull_slice,bench_bin_switch_cycles,1070
 zcull_slice,bench_latency_cycles,11
 zcull_slice,bench_packets_per_kcycle,1000
 zcull_slice,cell_area_um2,2157.75

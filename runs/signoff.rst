@@ -100,3 +100,36 @@ of a tie. ``--only lock,design,bench,coverage,mutants`` then passed at both leve
 of 30 over all modules and the control check passing; top 27 of 30 and 18 of 20), so the slice's
 mutant row left the pending list. The whole runs and the gate-level runs have not been repeated with
 this bench.
+
+Run 3
+-----
+
+Both levels ran whole with ``--record`` after the top's grid change (run record Top power grid for
+the 2.5% share), the new bin-switch measure and the hand-off work, at commit ``12bc01d``. The
+slice's layout was that of run 2; the top was placed and routed again from its floorplan.
+
+The slice passed (11 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 672 s
+    SIGNOFF PASS zcull_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top passed every check of the design; it failed only on the three pending rows that the run
+made stale (14.5 minutes)::
+
+    FAIL  ir           2 of 3 items passed, 595 s
+            fail pending/*: nothing fails under the pending row zcull:ir: remove the row
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row zcull:levels: remove the row
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row zcull:record: remove the row
+    SIGNOFF FAIL zcull (not signed off): 27 passed; failed: ir, levels, record
+
+The drop items themselves passed::
+
+    drop/VDD: 2.1783 % (at most 2.5), 15.2 mV at u_slice3 (158.403, 42.143)
+    drop/VSS: 1.8796 % (at most 2.5), 13.2 mV at u_slice0 (53.762, 105.292)
+
+The three rows were removed. Mutants survive at both levels, all but the skid buffer's outside the
+bench's reach so far: at the slice 1 (a carry of the kept width), 5 (a macro read enabled during a
+spill of another word), 29 and 101 (skid buffer); at the top 16 and 24 (carries of the union and
+primitive widths), 104 (a merge entry's clock-gate enable held on), 10 and 91 (skid buffer).
