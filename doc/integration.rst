@@ -12,7 +12,7 @@ must do. The ports and registers are specified in the interface description,
 and the behaviour in the specification.
 
 Figures below name the run they come from. Layout figures are read from the
-routed top and slice that sign-off run 2 of each level judged, recorded in the
+routed top and slice that sign-off run 3 of each level judged, recorded in the
 run record Sign-off runs.
 
 
@@ -22,7 +22,7 @@ Pins
 Signal pins lie on the west, east and south edges, on M4 and M6 where the edge
 is vertical and on M5 and M7 where it is horizontal. Pins of one layer stand
 at least two track pitches apart. The table gives each group's span along its
-edge, measured on the routed top of sign-off run 2. The order of pins within a
+edge, measured on the routed top of sign-off run 3. The order of pins within a
 group is chosen by the pin placer, and the hand-off LEF gives the place of
 every pin.
 
@@ -108,7 +108,7 @@ synchronous paths, so the two clocks must keep this relationship at the pins.
 The chip's tree must treat each clock pin as one sink whose insertion is the
 mean arrival at the block's registers below, because the port budgets count
 from that mean. The figures are those of ``make top-taps`` on the routed top of
-sign-off run 2, with each slice's own latency taken from its routed database.
+sign-off run 3, with each slice's own latency taken from its routed database.
 
 .. list-table::
    :header-rows: 1
@@ -119,32 +119,32 @@ sign-off run 2, with each slice's own latency taken from its routed database.
      - FF
      - Limit
    * - slice clock pins (taps)
-     - 91.1 to 106.8
-     - 59.5 to 69.1
+     - 91.8 to 107.9
+     - 60.0 to 69.9
      -
    * - tap spread
      - 0.5
-     - 0.3
+     - 0.4
      - 10
    * - slice registers, 4 x 2,099
-     - 232.9 to 298.1, mean 266.7
-     - 142.4 to 182.9, mean 162.3
+     - 233.8 to 299.2, mean 267.7
+     - 143.1 to 183.6, mean 163.0
      -
    * - top ``clk`` registers, 6,582
-     - 231.5 to 310.2, mean 265.9
-     - 136.2 to 181.2, mean 156.2
+     - 229.6 to 300.7, mean 261.0
+     - 137.7 to 178.3, mean 155.1
      -
    * - ``axi_clk`` registers, 164
-     - 255.4 to 297.5, mean 276.2
-     - 143.0 to 165.6, mean 154.2
+     - 248.2 to 289.2, mean 268.4
+     - 138.4 to 160.2, mean 149.1
      -
    * - insertion, latest register
-     - 310.2
-     - 182.9
+     - 300.7
+     - 183.6
      - 595
    * - skew across both levels
-     - 78.7
-     - 46.8
+     - 71.1
+     - 46.0
      - 100
 
 Inside each slice the tree adds a mean of 155.9 ps at SS and 91.0 ps at FF for
@@ -227,10 +227,9 @@ via stacks to the top's M5 straps and to the slices' M5 straps. The block's
 IR-drop budget is counted from those pads, and the chip grid's drop up to them
 is outside it.
 
-The figures below are from sign-off run 2 of each level (run record Sign-off
+The figures below are from sign-off run 3 of each level (run record Sign-off
 runs), at 0.70 V with the activity of the sustained workload and the macros'
-power estimated as the specification, section Power, gives. They will change
-with the next sign-off runs.
+power estimated as the specification, section Power, gives.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +242,8 @@ with the next sign-off runs.
      - 37.3
      - 53.3
    * - whole block, four slices included
-     - 189.1
-     - 270, an average of 22.5 a pad
+     - 189.7
+     - 271, an average of 22.6 a pad
 
 The static drop limit is 3% per rail, shared as 0.5% in the slice below its
 strap pins and 2.5% at the top from the feed points down to the slices' strap
@@ -264,17 +263,19 @@ pins. The drops of the two levels add.
      - 0.20% (1.4 mV)
    * - top, from the feed points to the slices' strap pins
      - 2.5%
-     - 2.60% (18.2 mV), not met
-     - 2.55% (17.8 mV), not met
+     - 2.18% (15.2 mV)
+     - 1.88% (13.2 mV)
    * - sum
      - 3%
-     - 2.82% (19.7 mV)
-     - 2.75% (19.2 mV)
+     - 2.39% (16.7 mV)
+     - 2.08% (14.6 mV)
 
-The sum stays within 3% on both rails, but the top is over its share. Its worst
-points lie inside ``u_slice3`` (``VDD``) and ``u_slice0`` (``VSS``), at the end
-of the path from the feed points through the top's via stacks into the slices'
-straps.
+Both levels meet their shares. The top's worst points lie inside ``u_slice3``
+(``VDD``) and ``u_slice0`` (``VSS``), where the sign-off draws each slice's
+current at the middles and ends of its strap pins, at the end of the path
+from the feed points through the M9 and M8 mesh and the via stacks. M8 runs
+1.0 um straps every 4 um a rail over the slices, so a stack of each rail
+stands within 2 um of any point of a slice's strap.
 
 
 Port timing
@@ -304,7 +305,7 @@ period. ``make slice-ports`` measures the worst path of each slice port group
 inside the routed slice, counted from the mean arrival at the slice's
 registers, and compares it with the 463.9 ps that the budget and the 25 ps
 uncertainty leave the slice. The figures are from the run record Slice port
-budgets, on the routed slice of sign-off run 2.
+budgets, on the routed slice that sign-off runs 2 and 3 judged.
 
 ====== ========= ============ ============ ==============
 Group  Direction Use SS (ps)  Use FF (ps)  Margin SS (ps)
@@ -498,4 +499,4 @@ database, with an ideal edge at its clock pin, or from its timing views when
 that database is absent. The report is written to
 ``build/zcull/reports/taps.txt``, and the command fails when the tap spread,
 insertion or skew exceeds the specification's limit at either corner. The
-figures in the section Clocks are its output for sign-off run 2.
+figures in the section Clocks are its output for sign-off run 3.
