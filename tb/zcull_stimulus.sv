@@ -207,6 +207,72 @@ package zcull_stimulus_pkg;
         end
     endfunction
 
+    // ALWAYS writes that leave plane q as [lows[q], highs[q]] on samples 16q to 16q + 15
+    function void lay_planes(bit [8:0] tile, int planes, bit [15:0] lows[4], bit [15:0] highs[4]);
+      for (int q = 0; q < planes; q++)
+        packets.push_back(packet(KIND_TILE_WRITE, tile, 64'hFFFF_FFFF_FFFF_FFFF << (16 * q), lows[q], highs[q],
+                                 FUNC_ALWAYS));
+    endfunction
+
+    // Merges of a packet that directly follows another on its tile, so that the merge widths come
+    // from the forward path. Each plane in turn has the narrowest union by a small margin, with
+    // reversed ranges giving negative widths in all four joins, a plane widened by the packet ahead,
+    // and a plane that the packet ahead has just loaded.
+    function void forward_merges(bit [6:0] first_local);
+      bit [15:0] reversed_zmin[4] = '{16'h9100, 16'h8800, 16'h9800, 16'h8C00};
+      bit [15:0] reversed_zmax[4] = '{16'h7F00, 16'h7000, 16'h8800, 16'h8400};
+      bit [15:0] lows[4];
+      bit [15:0] highs[4];
+      bit [8:0] tile;
+      int local_index;
+      packets.delete();
+      for (int s = 0; s < 4; s++) begin
+        local_index = first_local;
+        for (int p = 0; p < 4; p++) begin
+
+          // reversed plane p against a reversed primitive
+          for (int side = 0; side < 4; side++) begin
+            tile = {7'(local_index), 2'(s)};
+            local_index++;
+            for (int q = 0; q < 4; q++) begin
+              lows[q] = 16'(16'h1000 * (q + 1));
+              highs[q] = lows[q] + 16'h0100;
+            end
+            lows[p] = 16'h9000;
+            highs[p] = 16'h8000;
+            lay_planes(tile, 4, lows, highs);
+            packets.push_back(packet(KIND_TILE_WRITE, tile, '1, 16'h5000, 16'h5000, FUNC_NEVER));
+            packets.push_back(packet(KIND_TILE_WRITE, tile, 64'h1 << (16 * ((p + 1) % 4)), reversed_zmin[side],
+                                     reversed_zmax[side], FUNC_ALWAYS));
+          end
+
+          // plane p widened ahead, union 0x1000 against 0x1200
+          tile = {7'(local_index), 2'(s)};
+          local_index++;
+          for (int q = 0; q < 4; q++) begin
+            lows[q] = 16'(16'h8000 + 16'h1000 * q);
+            highs[q] = lows[q] + 16'h0100;
+          end
+          lows[p] = 16'h1200;
+          highs[p] = 16'h1300;
+          lows[(p + 1) % 4] = 16'h0E00;
+          highs[(p + 1) % 4] = 16'h0F00;
+          lay_planes(tile, 4, lows, highs);
+          packets.push_back(packet(KIND_TILE_NOWRITE, tile, 64'hFFFF << (16 * p), 16'h1000, 16'h1400, FUNC_ALWAYS));
+          packets.push_back(packet(KIND_TILE_WRITE, tile, 64'h1 << (16 * ((p + 2) % 4)), 16'h1C00, 16'h2000,
+                                   FUNC_ALWAYS));
+        end
+
+        // plane 3 loaded ahead, a tie at 0x00FC that goes to plane 0
+        tile = {7'(local_index), 2'(s)};
+        lows = '{16'h1030, 16'h8000, 16'h9000, 16'h0000};
+        highs = '{16'h1100, 16'h8100, 16'h9100, 16'h0000};
+        lay_planes(tile, 3, lows, highs);
+        packets.push_back(packet(KIND_TILE_WRITE, tile, 64'hFFFF_0000_0000_0000, 16'h1008, 16'h10F0, FUNC_ALWAYS));
+        packets.push_back(packet(KIND_TILE_WRITE, tile, 64'h1, 16'h1004, 16'h1100, FUNC_ALWAYS));
+      end
+    endfunction
+
     // Every function and kind against the given ranges, on consecutive tiles from the first. Each
     // tile takes one packet of every kind in turn, the last with the not-equal function.
     function void directed(int first_tile, bit [15:0] zmins[6], bit [15:0] zmaxs[6]);

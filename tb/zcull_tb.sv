@@ -986,6 +986,11 @@ module zcull_tb;
     for (int i = 0; i < 64; i++)
       send(random_tile_packet((i % 2 == 0) ? 9'd7 : {7'($urandom_range(127)), 2'(1 + (i / 2) % 3)}, 1));
     wait_idle();
+
+    // forwarded merges at small margins and on reversed ranges
+    stimulus.forward_merges(7'd100);
+    send_built();
+    wait_idle();
     spill_check(12'd2);
   endtask
 
