@@ -133,3 +133,27 @@ The three rows were removed. Mutants survive at both levels, all but the skid bu
 bench's reach so far: at the slice 1 (a carry of the kept width), 5 (a macro read enabled during a
 spill of another word), 29 and 101 (skid buffer); at the top 16 and 24 (carries of the union and
 primitive widths), 104 (a merge entry's clock-gate enable held on), 10 and 91 (skid buffer).
+
+After run 3
+-----------
+
+A directed case added to ``+test=forward`` builds, in every slice, merges that turn on a reversed
+range's negative width (the specification allows zmin above zmax) and on long carries in the union
+and primitive widths. ``--only lock,design,bench,coverage,mutants`` and ``--only gatesim`` then
+passed at both levels: the slice caught 28 of 30 mutants (19 of 20 in its control logic), the top 29
+of 30 (18 of 20).
+
+Two survivors change no output, by the following arguments. They are not proven by a tool.
+
+* Slice 5 turns on macro 1's read during a spill read of another word. Only that macro's output
+  register changes, and it is overwritten before anything samples it: the spill takes word 1 only
+  right after a read of word 1, and the pipeline's read registers load only on the cycle after a
+  read that enabled every macro. With ``test_mode`` high the clock gates are open and the slice's
+  ``rsp_mask`` differs while ``rsp_valid`` is low, which the top does not take.
+* Top 104 holds open the clock gate of merge entry 1 of slice 1, so the entry reloads every cycle.
+  At 64 lanes every slice has a fixed latency and the distributor sends at most one request a
+  cycle, so at most one merge entry is pending and it is taken in the cycle after it is written;
+  the extra loads come after it has been read. This rests on the skid buffer being unreachable
+  (review row R2).
+
+The skid buffer's survivors (slice 29 and 101, top 10 and 91) stand in ``signoff/pending``.
