@@ -28,6 +28,9 @@ top grid route                 zcull        final          +33.1     0         +
 slice sign-off 3               zcull_slice  sign-off       +26.9     0         +7.8      0          0            2,157.8
 top sign-off 3                 zcull        sign-off       +50.5     0         +5.6      0          0            4,381.5
 flat timing 3                  both         final          +26.0     0         +5.6      --         --           --
+release, slice sign-off        zcull_slice  sign-off       +26.9     0         +7.8      0          0            2,157.8
+release, top sign-off          zcull        sign-off       +50.5     0         +5.6      0          0            4,381.5
+release, flat timing           both         final          +26.0     0         +5.6      --         --           --
 ============================== ============ ============== ========= ========= ========= ========== ============ ==========================
 
 Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. Placement
@@ -45,6 +48,7 @@ Records
 * Top power grid for the 2.5% share
 * Slice port budgets
 * Hand-off views and the top's timing view
+* Release 1.0
 
 The layout pictures of both levels in this folder are made by ``make run-pictures`` from the
 routed layouts.
