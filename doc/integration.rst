@@ -480,7 +480,19 @@ and fast (FF), and the modes ``func`` and ``shift``.
      - Constraints for ``func`` and ``shift``.
 
 The kit has one set of extraction rules, so the SPEF of every corner comes from
-the same extraction.
+the same extraction. Each timing view is written in a session of its own, from
+the ``func`` constraints without the port driver and on the SPEF handed off
+with it. The top's abstract has its signal pins on M4 to M7, obstructions on
+M1 to M8, and its supply pins on the M9 straps alone. The SDC files source the
+sign-off command's SDC procedures, which must be installed where they are read.
+
+``make handoff-model-check`` times the top's ports on its own timing view and
+on both levels' netlists with the handed-off SPEF. At SS and FF the two agree
+within 4.5 ps on every port group (run record Hand-off views and the top's
+timing view). The slice's views that the top itself is built with come from
+the router's in-session extraction, which put the top's own view up to 10.3 ps
+away from flat timing when it was used there; the slice's build views were not
+compared. Flat timing on sign-off's own parasitics judges the hierarchy.
 
 The queue and tile-store macros have no layout of their own in the kit and
 stay empty cells in the GDS, and their timing rests on the kit's typical,
