@@ -10,8 +10,10 @@ pipe, built as a top level with four hardened slices in ASAP7 at 1.125 GHz.
   floorplan, clock tree, power and timing budgets.
 * `Interface <interface.html>`_ gives the top and slice ports, the registers
   and the outcome wherever requests meet.
-* `Integration notes <integration.html>`_ give the duties of the rasterizer,
-  the memory stream's far side and software, and the hand-off views.
+* `Integration notes <integration.html>`_ give the pin map, the clock entry
+  and tap report, the reset sequences, the power feed and drops, the slice
+  budgets with their measured use, the duties of the rasterizer, the memory
+  stream's far side and software, and the hand-off views.
 * `Design review <design_review.html>`_ lists the faults found in the plan's
-  reviews and the changes made after the first synthesis, with their fixes
-  and the tests and runs that cover them.
+  reviews, the changes made after the first synthesis and the findings on the
+  first full pass, with their fixes and the tests and runs that cover them.
