@@ -41,10 +41,12 @@ middle.
 Changes tried
 -------------
 
-Each variant rebuilt the grid on the routed top of run 2 (the signal routing unchanged) and was
-judged by sign-off's drop check alone (``--only ir``), with the feed points that the grid's M9 straps
-give under the same pads. M8 may be at most 2.0 um wide, and wide M8 needs 1.0 um to the other
-rail, so at 4 um a rail 1.0 um is the widest strap.
+Each variant rebuilt the grid on the routed top of run 2 (the signal routing unchanged, the grid
+stage's script run with the variant's settings) and was judged by sign-off's drop check alone
+(``--only ir``), with the feed points that the grid's M9 straps give under the same pads. These were
+scratch trials: their layouts were not checked against the routing rules, and the small
+driver script that made them is not kept in the project. M8 may be at most 2.0 um wide, and wide
+M8 needs 1.0 um to the other rail, so at 4 um a rail 1.0 um is the widest strap.
 
 ============================================= ========= ========= ===================================
 M8 straps (width, pitch a rail, first centre)  VDD (%)   VSS (%)   Note
