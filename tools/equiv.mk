@@ -10,3 +10,17 @@ slice-equiv: $(SLICE_DIR)/5_scan_stitch.odb
 	@sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIB)))|" tools/equiv_zcull_slice.yaml > $(SLICE_DIR)/equiv/job.yaml
 	@cd "$$(realpath $(SLICE_DIR)/equiv)" && $(EQUIV) job.yaml > equiv.log 2>&1 || { tail -5 equiv.log; exit 1; }
 	@grep -h "Verdict" $(SLICE_DIR)/equiv/equiv.log
+
+# a routed top against the reference of the RTL it should now hold, with the slices as boxes, scan
+# held off and the scan outputs left out: $(call eco_proof,NETLIST,FOLDER,RTL,SYNTHESIS STAGES)
+define eco_proof
+	@rm -rf $(2) && mkdir -p $(2)/in
+	@$(SYNTH_REFERENCE) --top zcull --blackbox zcull_slice $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB)) \
+	  --remove-port scan_out --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3) > $(2)/reference.log 2>&1 \
+	  || { tail -5 $(2)/reference.log; exit 1; }
+	@sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(.*scan_out;\)/\1wire \2/' $(1) > $(2)/in/net.v
+	@cp -r $(4) $(2)/in/stages
+	@sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIB)))|" tools/equiv_zcull.yaml > $(2)/job.yaml
+	@cd "$$(realpath $(2))" && $(EQUIV) job.yaml > equiv.log 2>&1 || { tail -5 equiv.log; exit 1; }
+	@grep -h "Verdict" $(2)/equiv.log
+endef
