@@ -8,6 +8,10 @@ space := $(empty) $(empty)
 RTL = rtl/zcull_pkg.sv $(filter-out rtl/zcull_pkg.sv,$(wildcard rtl/*.sv))
 SLICE_DIR ?= build/zcull_slice
 TOP_DIR ?= build/zcull
+# the top of release 1.1 is the ECO on the routed top of release 1.0
+ECO_DIR ?= build/zcull_eco
+RELEASE_TOP_DIR ?= $(ECO_DIR)
+TAPS_INPUT ?= $(RELEASE_TOP_DIR)/final.odb
 
 export FLOW = flow
 export THREADS TECH_LEF CELL_LEFS RC_SCRIPT RC_RULES DONT_USE LAYOUT_DONT_USE SLOW_LIBS FAST_LIBS TYPICAL_LIBS
@@ -48,15 +52,15 @@ $(eval $(call stage,$(1),$(2),5_scan_stitch,flow/scan_stitch.tcl,4_place,4_place
 $(eval $(call stage,$(1),$(2),6_detail_place,flow/detail_place.tcl,5_scan_stitch,5_scan_stitch.odb))
 endef
 
-# synthesis: level, level folder, black boxes, their views
+# synthesis: level, level folder, black boxes, their views, and the RTL if not the committed one
 define synthesis
-$(2)/synth.stamp: $(RTL) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) flow/kit.mk $(4) FORCE
+$(2)/synth.stamp: $(or $(5),$(RTL)) constraints/$(1)_func.sdc $(SYNTH_SCRIPT) flow/kit.mk $(4) FORCE
 	$$(stamp)
 $(2)/synth.v: $(2)/synth.stamp
 	@echo "$(1): synthesis"
 	@mkdir -p $$(@D)/logs
 	@DESIGN=$(1) OUT=$$(@D) LIBS="$$(SLOW_LIBS) $$(MACRO_LIBS)" LEFS="$$(CELL_LEFS) $$(MACRO_LEFS)" \
-	  BLACKBOXES="$(3)" RTL="$$(RTL)" SDC=constraints/$(1)_func.sdc \
+	  BLACKBOXES="$(3)" RTL="$(or $(5),$$(RTL))" SDC=constraints/$(1)_func.sdc \
 	  $$(SYNTH) $$(SYNTH_SCRIPT) > $$(@D)/logs/synth.log 2>&1 || { tail -20 $$(@D)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $$(@D)/logs/synth.log
 endef
@@ -155,6 +159,7 @@ clean-slice:
 	rm -rf $(SLICE_DIR)
 
 -include flow/zcull/rules.mk
+include flow/eco.mk
 include checks/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
