@@ -1,7 +1,7 @@
 # release 1.1: a functional ECO on the routed top of release 1.0, which the stages above rebuild from
 # the committed RTL; the ECO's RTL and bench are the committed ones with the patches in eco/NAME/,
 # applied to a copy, and its layout change is eco/NAME/change.tcl
-.PHONY: eco-sources eco-synth eco eco-final eco-gds eco-signoff eco-selftest eco-picture
+.PHONY: eco-sources eco-synth eco eco-final eco-gds eco-signoff eco-selftest eco-picture eco-base-bench
 
 ECO ?= core_reset
 ECO_SOURCES = $(ECO_DIR)/src
@@ -94,3 +94,14 @@ eco-selftest: $(TOP_DIR)/9_detail_route.odb $(ECO_DIR)/synth.v
 	@test ! -e $(ECO_BAD_DIR)/10_eco.odb || { echo "the failed ECO left its layout"; exit 1; }
 	@grep -h "Verdict" $(ECO_BAD_DIR)/selftest.log
 	@echo "the ECO stage fails on a change that is not the changed RTL, as it should"
+
+# the ECO's bench case on the RTL of release 1.0, where it must fail
+ECO_BASE_BENCH = $(ECO_DIR)/base_bench
+eco-base-bench: $(ECO_SOURCES)/applied
+	@mkdir -p $(ECO_BASE_BENCH)
+	@$(SIM_RUN) zcull_tb --timescale 1ns/1ps $(RTL) rtl/macros/fakeregfile_128x64.v \
+	  $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ECO_BENCH) \
+	  +test=short_resets +period_ns=0.8889 > $(ECO_BASE_BENCH)/short_resets.log 2>&1; \
+	  grep -h -E "core reset .*: (pass|FAIL)|^BENCH" $(ECO_BASE_BENCH)/short_resets.log; \
+	  grep -q "^BENCH FAIL" $(ECO_BASE_BENCH)/short_resets.log && ! grep -q "^BENCH PASS" $(ECO_BASE_BENCH)/short_resets.log \
+	  || { echo "the short-reset case does not fail on the RTL of release 1.0"; exit 1; }
