@@ -159,20 +159,23 @@ Each domain has its own active-low reset, ``rst_n`` for the core on ``clk`` and
 pins and pass two synchronizer stages clocked by their domain, because every
 flip-flop is reset synchronously. Both clocks must therefore run while either
 reset is asserted and released. A reset takes effect at the second edge of its
-domain's clock after the pin falls and ends at the second edge after it rises.
-The two resets may be asserted independently.
+domain's clock after the pin falls and ends at the second edge after it rises,
+except that the core stays in reset two cycles longer, as below. The two
+resets may be asserted independently.
 
 Core reset:
 
-1. Hold ``rst_n`` low for at least three ``clk`` cycles, so that the top's
-   reset still holds when the slices' reset, two cycles behind it, begins. With
-   two cycles the top leaves reset first, takes responses that the slices
-   still send, and its in-flight counts wrap, after which the unit stops. The
-   far side of the memory stream must be reset with it, so that no response
-   outstanding at the reset arrives after it.
-2. The core's reset ends at the second ``clk`` edge after ``rst_n`` rises. The
-   slices' reset follows two cycles later, because the top registers the
-   synchronized reset once more and each slice registers it again at its port.
+1. Hold ``rst_n`` low across at least one rising edge of ``clk``. A pulse of
+   any width that the synchronizer catches resets the whole core, and a pulse
+   that spans no rising edge may be missed. The far side of the memory stream
+   must be reset with it, so that no response outstanding at the reset arrives
+   after it.
+2. The top's reset begins at the second ``clk`` edge after ``rst_n`` falls.
+   The slices' reset follows two cycles later, because the top registers the
+   synchronized reset once more and each slice registers it again at its port,
+   and the top holds its own reset until the slices' ends. Both end at the
+   fourth ``clk`` edge after ``rst_n`` rises. Packets and responses in flight
+   are lost.
 3. Each slice clears its 128 tiles to ``[0x0000, 0xFFFF]``, one a cycle.
    ``ras_ready`` stays low until every slice has finished, and then
    ``STATUS[2]`` (core ready) reads 1.

@@ -528,12 +528,13 @@ the reset ends.
 Resets at the ports
 ===================
 
-A domain is in reset from the edge at which its synchronized reset takes effect
-to the edge at which it ends, the second edge after the pin falls or rises.
-``rst_n`` must be held low for at least three ``clk`` cycles and ``axi_rst_n``
-for at least two ``axi_clk`` cycles. A core reset of two cycles ends at the top
-before the slices' reset begins, and the unit then stops (see the integration
-notes, section Resets).
+A domain is in reset from the edge at which its synchronized reset takes effect,
+the second edge after the pin falls, to the edge at which it ends. The AXI
+domain leaves reset at the second ``axi_clk`` edge after ``axi_rst_n`` rises,
+and the core at the fourth ``clk`` edge after ``rst_n`` rises, when the slices
+leave it too. ``rst_n`` resets the whole core if it is low at one rising edge
+of ``clk`` or more, and ``axi_rst_n`` must be held low for at least two
+``axi_clk`` cycles (see the integration notes, section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -560,8 +561,8 @@ notes, section Resets).
      - The readies and valids driven by the unit are low. A transaction in
        progress is lost.
    * - Slice ports
-     - The slice's reset follows the top's by two cycles. ``req_ready`` is low
-       until the slice has cleared its tiles.
+     - The slice's reset begins two cycles after the top's and ends with it.
+       ``req_ready`` is low until the slice has cleared its tiles.
      - Not affected.
 
 A transfer presented in the first cycle after a reset ends completes normally

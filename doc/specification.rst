@@ -529,8 +529,22 @@ rises, and no synchronous-reset flip-flop sees an asynchronous edge. In
 after the last stage.
 
 The top registers the synchronized core reset once more and drives the slices'
-``rst_n`` from that register, and each slice registers it again at its port. No
-port accepts a transfer while the logic behind it is in reset.
+``rst_n`` from that register, and each slice registers it again at its port.
+The top keeps a copy of that port register, and outside ``test_mode`` its own
+logic stays in reset while the synchronizer output, the slices' ``rst_n`` or
+the copy is low. A core reset of *n* cycles at the synchronizer output
+therefore holds the top in reset for *n* + 2 cycles and each slice for *n*
+cycles two cycles later, and both leave reset at the same edge. A response
+that a slice sent before its own reset took effect reaches the top while the
+top is still in reset and is dropped with the rest of the traffic in flight.
+No port accepts a transfer while the logic behind it is in reset.
+
+A pulse on ``rst_n`` is caught when ``rst_n`` is low at a rising edge of
+``clk``, so one cycle is the shortest pulse that is sure to reset the unit. A
+pulse that spans no rising edge may be missed, and one that ends within the
+first stage's setup or hold window either resets the whole unit or leaves it
+running, because the second stage settles the first before anything reads
+it. In ``test_mode`` the top's reset is the pin alone.
 
 ================================= ============================================
 Event                             Effect
@@ -538,7 +552,8 @@ Event                             Effect
 core reset alone                  Clears the queues, the slices, the bin
                                   engine, the held identity, *W*.valid, the
                                   counters and the core's commit
-                                  acknowledgement. Packets in flight are lost.
+                                  acknowledgement. Packets and responses in
+                                  flight are lost.
                                   The register file and a pending commit are
                                   kept. After the reset each slice clears its
                                   128 tiles to [0x0000, 0xFFFF] in 128 cycles,
