@@ -24,14 +24,14 @@ floorplan-check-selftest: $(SLICE_DIR)/5_scan_stitch.odb
 
 # sign-off's own checks of the sources, the bench, its coverage and its mutants
 BENCH_CHECKS = lock,design,bench,coverage,mutants
-bench-ci:
+bench-ci: $(ECO_SOURCES)/applied
 	signoff run signoff/zcull_slice.toml --only $(BENCH_CHECKS) -j 8 --out $(CHECKS_DIR)/bench_zcull_slice
-	signoff run signoff/zcull.toml --only $(BENCH_CHECKS) -j 8 --out $(CHECKS_DIR)/bench_zcull
+	signoff run signoff/zcull_eco.toml --only $(BENCH_CHECKS) -j 8 --out $(CHECKS_DIR)/bench_zcull_eco
 
 # constraints and taps before routing, at each level
-early-ci: $(SLICE_DIR)/5_scan_stitch.odb $(TOP_DIR)/synth.v
+early-ci: $(SLICE_DIR)/5_scan_stitch.odb $(ECO_DIR)/synth.v $(ECO_SOURCES)/applied
 	signoff run signoff/zcull_slice.toml --early $(SLICE_DIR)/5_scan_stitch.def --out $(CHECKS_DIR)/early_zcull_slice
-	signoff run signoff/zcull.toml --early $(TOP_DIR)/synth.v --out $(CHECKS_DIR)/early_zcull
+	signoff run signoff/zcull_eco.toml --early $(ECO_DIR)/synth.v --out $(CHECKS_DIR)/early_zcull_eco
 
 TEST_TARGETS = tools-check bench-ci slice-ci slice-floorplan-check floorplan-check-selftest \
   reset-x-check reset-x-selftest early-ci
@@ -43,25 +43,25 @@ test:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # four-state simulation: no control output is unknown after reset, with every data input unknown
-RESET_X_FILES = $(RTL) rtl/macros/fakeregfile_128x64.v $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/zcull_reset_x_tb.sv
+RESET_X_FILES = $(ECO_RTL) rtl/macros/fakeregfile_128x64.v $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/zcull_reset_x_tb.sv
 .PHONY: reset-x-check reset-x-selftest
-reset-x-check:
+reset-x-check: $(ECO_SOURCES)/applied
 	@mkdir -p $(CHECKS_DIR)
 	$(SIM_RUN) zcull_reset_x_tb $(RESET_X_FILES) > $(CHECKS_DIR)/reset_x.log 2>&1 || { tail -5 $(CHECKS_DIR)/reset_x.log; exit 1; }
 	@grep -h "no control output is unknown" $(CHECKS_DIR)/reset_x.log
 
 # the same simulation on a top whose output valid leaves reset unknown must fail
-reset-x-selftest:
+reset-x-selftest: $(ECO_SOURCES)/applied
 	@mkdir -p $(CHECKS_DIR)/reset_x_fault
-	sed -f tests/cases/reset_x_fault.sed rtl/zcull.sv > $(CHECKS_DIR)/reset_x_fault/zcull.sv
-	@if $(SIM_RUN) zcull_reset_x_tb $(filter-out rtl/zcull.sv,$(RESET_X_FILES)) $(CHECKS_DIR)/reset_x_fault/zcull.sv \
+	sed -f tests/cases/reset_x_fault.sed $(ECO_SOURCES)/rtl/zcull.sv > $(CHECKS_DIR)/reset_x_fault/zcull.sv
+	@if $(SIM_RUN) zcull_reset_x_tb $(filter-out $(ECO_SOURCES)/rtl/zcull.sv,$(RESET_X_FILES)) $(CHECKS_DIR)/reset_x_fault/zcull.sv \
 	  > $(CHECKS_DIR)/reset_x_fault.log 2>&1; then echo "reset check passed a faulty top"; exit 1; fi
 	@grep -q "unknown control output" $(CHECKS_DIR)/reset_x_fault.log
 	@echo "reset check fails on the faulty top, as it should"
 
 # SLVT share of cells and hold-buffer share of cell area, on the final layouts of both levels
 SLICE_FINAL_DEF ?= $(SLICE_DIR)/final.def
-TOP_FINAL_DEF ?= $(TOP_DIR)/final.def
+TOP_FINAL_DEF ?= $(RELEASE_TOP_DIR)/final.def
 CELL_MIX = python3 checks/cell_mix.py --lef $(FLOORPLAN_LEFS)
 .PHONY: cell-mix-check cell-mix-selftest
 cell-mix-check:
@@ -78,7 +78,7 @@ cell-mix-selftest:
 
 # scan shift through every chain of the routed netlists, the slice's alone and all twenty through the top, with the kit's cell models in every threshold flavour
 SLICE_FINAL_NETLIST ?= $(SLICE_DIR)/final.v
-TOP_FINAL_NETLIST ?= $(TOP_DIR)/final.v
+TOP_FINAL_NETLIST ?= $(RELEASE_TOP_DIR)/final.v
 CELL_MODELS_DIR = $(CHECKS_DIR)/models
 KIT_MODELS = $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 PHYSICAL_ONLY = ^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]* \(\);
@@ -112,7 +112,7 @@ scan-shift-selftest: cell-models
 	@echo "scan shift fails on the cut chain, as it should"
 
 # flat timing of both levels, on the netlists and parasitics that each level's last whole sign-off run extracted
-SIGNOFF_TOP = $(TOP_DIR)/signoff
+SIGNOFF_TOP = $(RELEASE_TOP_DIR)/signoff
 SIGNOFF_SLICE = $(SLICE_DIR)/signoff
 flat_libs = $(call kit_libs,$(1)) $(MACRO_LIB)
 FLAT_ENV = SLICE_NETLIST=$(SIGNOFF_SLICE)/layout/final.v TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v
@@ -148,24 +148,24 @@ own-checks:
 	  --settings flow/zcull_slice/settings.tcl --lef $(FLOORPLAN_LEFS) || status=1; \
 	$(FLOORPLAN_CHECK) --level zcull --stage legal --def $(TOP_FINAL_DEF) \
 	  --settings flow/zcull/settings.tcl --lef $(FLOORPLAN_LEFS) $(SLICE_VIEWS)/zcull_slice.lef || status=1; \
-	for target in cell-mix-check scan-shift-check reset-x-check top-taps top-check flat-timing slice-ports; do \
+	for target in cell-mix-check scan-shift-check reset-x-check top-taps top-check flat-timing slice-ports eco-selftest; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	exit $$status
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-signoff || status=1; \
-	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # the layout pictures kept under runs/, made from the routed layouts
 .PHONY: run-pictures
-run-pictures: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
+run-pictures: $(SLICE_DIR)/final.odb $(RELEASE_TOP_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen WIDTH=800 INPUT=$(SLICE_DIR)/final.def OUTPUT=runs/zcull_slice.png MACRO_LEFS="$(MACRO_LEF)" \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHECKS_DIR)/picture_slice.log 2>&1
-	QT_QPA_PLATFORM=offscreen WIDTH=800 INPUT=$(TOP_DIR)/final.def OUTPUT=runs/zcull.png \
+	QT_QPA_PLATFORM=offscreen WIDTH=800 INPUT=$(RELEASE_TOP_DIR)/final.def OUTPUT=runs/zcull.png \
 	  MACRO_LEFS="$(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef" \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHECKS_DIR)/picture_top.log 2>&1
 

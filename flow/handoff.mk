@@ -26,7 +26,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)_$(corner).spef): $(2)/fi
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 endef
-$(eval $(call handoff_level,zcull,$(TOP_DIR)))
+$(eval $(call handoff_level,zcull,$(RELEASE_TOP_DIR)))
 $(eval $(call handoff_level,zcull_slice,$(SLICE_DIR)))
 
 # the slice's abstract is the one the top was built with; its timing views are written again from the
@@ -43,7 +43,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/zcull_slice_$(corner).lib): $
 	  $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/zcull_slice_view_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/zcull_slice_view_$*.log; exit 1; }
 
 # abstract of the top, with its supply pins on the M9 straps alone
-$(HANDOFF_DIR)/zcull.lef: $(TOP_DIR)/final.odb flow/zcull/abstract.tcl
+$(HANDOFF_DIR)/zcull.lef: $(RELEASE_TOP_DIR)/final.odb flow/zcull/abstract.tcl
 	@echo "zcull: abstract"
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@INPUT=$< OUTPUT=$@ $(PNR) flow/zcull/abstract.tcl > $(HANDOFF_LOGS)/zcull_abstract.log 2>&1 \
@@ -55,10 +55,10 @@ $(HANDOFF_SCRATCH)/zcull_views.sdc: constraints/zcull_func.sdc
 	@mkdir -p $(@D)
 	@sed -e '/set_driving_cell/d' $< > $@
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/zcull_$(corner).lib): $(HANDOFF_DIR)/zcull_%.lib: \
-  $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(HANDOFF_DIR)/zcull_slice_%.lib $(HANDOFF_SCRATCH)/zcull_views.sdc flow/views.tcl
+  $(RELEASE_TOP_DIR)/final.odb $(RELEASE_TOP_DIR)/final.spef $(HANDOFF_DIR)/zcull_slice_%.lib $(HANDOFF_SCRATCH)/zcull_views.sdc flow/views.tcl
 	@echo "zcull: $* view"
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	@DESIGN=zcull SETTINGS=flow/zcull/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(HANDOFF_SCRATCH)/zcull_views.sdc SPEF=$(TOP_DIR)/final.spef \
+	@DESIGN=zcull SETTINGS=flow/zcull/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(HANDOFF_SCRATCH)/zcull_views.sdc SPEF=$(RELEASE_TOP_DIR)/final.spef \
 	  MACRO_LIBS="$(MACRO_LIB) $(HANDOFF_DIR)/zcull_slice_$*.lib" CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" \
 	  $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/zcull_view_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/zcull_view_$*.log; exit 1; }
 
@@ -96,3 +96,25 @@ $(MODEL_CHECK_DIR)/flat_%.txt: $(HANDOFF_DIR)/zcull.v $(HANDOFF_DIR)/zcull_slice
 	  $(PNR) checks/model_ports.tcl > $(MODEL_CHECK_DIR)/flat_$*.log 2>&1 || { tail -20 $(MODEL_CHECK_DIR)/flat_$*.log; exit 1; }
 handoff-model-check: $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/model_$(corner).txt $(MODEL_CHECK_DIR)/flat_$(corner).txt)
 	@$(TCLSH) checks/model_table.tcl $^
+
+# the slice's timing views as the top is built with them, as handed off, and as written from sign-off's
+# own extraction, compared arc by arc at each corner
+VIEW_COMPARE_DIR = $(CHECKS_DIR)/views
+SIGNOFF_SPEF_slow = SS
+SIGNOFF_SPEF_fast = FF
+.PHONY: slice-view-compare
+$(VIEW_COMPARE_DIR)/zcull_slice_%.lib: $(SLICE_DIR)/final.odb $(SLICE_VIEWS)/views.sdc flow/views.tcl
+	@mkdir -p $(@D)
+	@DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(SLICE_VIEWS)/views.sdc \
+	  SPEF=$(SIGNOFF_SLICE)/parasitics/$(SIGNOFF_SPEF_$*).spef MACRO_LIBS="$(MACRO_LIB)" CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" \
+	  $(PNR) flow/views.tcl > $(VIEW_COMPARE_DIR)/view_$*.log 2>&1 || { tail -20 $(VIEW_COMPARE_DIR)/view_$*.log; exit 1; }
+slice-view-compare: $(foreach corner,slow fast,$(SLICE_VIEWS)/zcull_slice_$(corner).lib $(HANDOFF_DIR)/zcull_slice_$(corner).lib \
+  $(VIEW_COMPARE_DIR)/zcull_slice_$(corner).lib)
+	@for corner in slow fast; do \
+	  echo "$$corner: build view against hand-off view"; \
+	  python3 checks/view_compare.py $(SLICE_VIEWS)/zcull_slice_$$corner.lib $(HANDOFF_DIR)/zcull_slice_$$corner.lib || exit 1; \
+	  echo "$$corner: build view against sign-off's extraction"; \
+	  python3 checks/view_compare.py $(SLICE_VIEWS)/zcull_slice_$$corner.lib $(VIEW_COMPARE_DIR)/zcull_slice_$$corner.lib || exit 1; \
+	  echo "$$corner: hand-off view against sign-off's extraction"; \
+	  python3 checks/view_compare.py $(HANDOFF_DIR)/zcull_slice_$$corner.lib $(VIEW_COMPARE_DIR)/zcull_slice_$$corner.lib || exit 1; \
+	done
