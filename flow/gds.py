@@ -59,6 +59,8 @@ for name in empty:
 # only the design and what it places
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+# no time stamps, so that a stream rebuilt from the same database is the same file
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(arguments.output, save)
 print(f"wrote {arguments.output}: {len(placed)} cell kinds, {sum(1 for _ in top.each_inst())} instances")
