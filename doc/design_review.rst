@@ -318,9 +318,8 @@ cases below.
        clears its tiles. A switch clears only after every request has
        responded and while the distributor holds new ones, and the first
        request after the clear reaches the slice six cycles after it ends.
-       After a core reset the slice's reset follows the top's by two edges,
-       and the input queue is still empty while the slice's ready is seen
-       high. Backpressure, memory gaps, commits and AXI resets start no
+       After a core reset the top leaves reset with the slices and takes no
+       packet until each has cleared its tiles. Backpressure, memory gaps, commits and AXI resets start no
        clear. The buffer serves only a slice driven at its own ports, so it
        is logic that the top does not exercise, and its removal is left to
        area recovery.
@@ -337,3 +336,44 @@ cases below.
        meets the 400 ps budget with at least 111 ps to spare.
      - Run record Slice port budgets; ``make slice-ports-selftest`` fails it
        under a 560 ps budget.
+
+
+Review of release 1.0
+=====================
+
+A reading of release 1.0 found the cases below, which release 1.1 answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R4
+     - A core reset of one or two cycles stopped the unit. The slices' reset
+       runs two cycles behind the top's, so the top left reset first, saw
+       the slices ready before their clear, and counted responses that they
+       had registered before their reset, after which its in-flight count of
+       a slice wrapped.
+     - high
+     - Release 1.1 holds the top's reset while the slices' reset or the top's
+       copy of their port register is low, so both leave reset at the same
+       edge after a pulse of any width. The change was made as an ECO on the
+       routed top of release 1.0.
+     - ``+test=short_resets``, which fails on release 1.0 (``make
+       eco-base-bench``) and passes on release 1.1 in RTL and gate-level
+       runs; run record ECO of the core reset.
+   * - R5
+     - The statement of work lists ECO scripts, but the flow had no stage that
+       changes a routed database, so a late functional fix meant a new
+       layout.
+     - medium
+     - ``make eco`` applies a change script to the routed top by query,
+       places and clocks the new cells, stitches new flops into scan, routes
+       the changed nets, repairs only them and proves the result equal to
+       the patched RTL.
+     - The core reset ECO: 4 cells added and none moved, with the proof;
+       ``make eco-selftest`` fails a change that is not the patched RTL.

@@ -16,4 +16,5 @@ pipe, built as a top level with four hardened slices in ASAP7 at 1.125 GHz.
   stream's far side and software, and the hand-off views.
 * `Design review <design_review.html>`_ lists the faults found in the plan's
   reviews, the changes made after the first synthesis and the findings on the
-  first full pass, with their fixes and the tests and runs that cover them.
+  first full pass and on release 1.0, with their fixes and the tests and runs
+  that cover them.

@@ -53,3 +53,82 @@ until its transfer now starts at the third edge after a pulse ends, because
 the registers clear at the third edge after the pin falls, and the bench's
 memory stays in reset until the second edge after ``rst_n`` rises, as the
 unit's own synchronized reset does.
+
+The fix
+=======
+
+The RTL patch (``eco/core_reset/rtl.patch``) keeps the synchronizer's output as
+``synced_reset_n``, feeds the slice reset register from it, adds
+``slice_port_reset_n``, a copy of the register that each slice has at its
+``rst_n`` port, and drives the top's reset with
+
+.. code-block:: systemverilog
+
+   assign core_reset_n = synced_reset_n && (test_mode || slice_reset_n && slice_port_reset_n);
+
+After a pulse of *n* cycles at the synchronizer output the top is in reset for
+*n* + 2 cycles and each slice for *n* cycles two cycles later, and both leave
+reset at the same edge. The copy is needed only for a one-cycle pulse: without
+it the top leaves reset one cycle before the slices' registers clear, and the
+bench case fails all three one-cycle trials (``ras_ready high after 3
+cycles``, then a stale response and a stopped unit in traffic). The slices'
+RTL, layout and sign-off are those of release 1.0.
+
+The ECO stage
+=============
+
+``make eco`` runs ``flow/zcull/eco.tcl`` on the routed top that the flow
+rebuilds from the committed RTL of release 1.0, with the change script
+``eco/core_reset/change.tcl`` as its input. The change finds the reset tree's
+root as the first gate behind the slice reset register's data input, through
+buffers and inverters, and the slices' reset net behind ``u_slice0/rst_n``. It
+adds the register's copy, an ``AO221x2`` that drives the tree's former loads
+with the held reset, an inverter of ``test_mode`` and an inverter that gives
+the slice reset register the synchronizer's output alone. The stage then:
+
+* places each new cell at the mean of the pins it drives and legalizes it with
+  every other cell locked, so that only fillers give way;
+* makes the new flop a scan flop on ``scan_en``, hangs it on the leaf of the
+  core tree that serves the nearest register (``clknet_leaf_72``), and puts it
+  into the chain link that leaves the nearest scan flop, so that chain 18 (the
+  top's third) grows from 1,686 to 1,687 flops;
+* routes the changed nets incrementally and in detail (0 violations);
+* times the paths through changed pins at SS and FF, scan links for hold too,
+  and would repair a miss with every other cell and net held; none missed;
+* writes its scope against the start and fails unless the equivalence checker
+  proves the new netlist equal to a synthesis reference of the patched RTL.
+
+The stage takes about a minute and a half at four threads, the proof under
+ten seconds (``Verdict: EQUIVALENT``, scan held off, slices as boxes).
+``make eco-selftest`` runs the stage on a change whose hold leaves the copy
+out (``tests/cases/eco_unheld_port_reset.sed``); the proof ends
+``NOT-EQUIVALENT`` and the stage leaves no layout.
+
+Scope against release 1.0
+=========================
+
+======================  =====================  ===========================
+Figure                  ECO stage's report     sign-off's frozen check
+======================  =====================  ===========================
+cells added             4                      4
+cells removed           0                      0
+cells resized           0                      0
+cells moved             0                      0
+nets rerouted           12                     13
+======================  =====================  ===========================
+
+The stage counts a net as rerouted when its pins, wire length or wire box
+changed, so sign-off's count, which compares the wires, is one higher. The
+rerouted nets are the old and new reset nets, the slice reset register's old
+data net and its output, the new flop's output and clock leaf, the scan link it
+joined, ``scan_en``, ``test_mode``, its inverted copy and the net behind a
+``test_mode`` buffer. Nothing beyond the changed logic moved, and the frozen
+check holds placement, clock tree, ports, pins, pin order and outline to the
+routed top of release 1.0, with the new flop listed as the one clock sink
+added.
+
+On the paths through changed pins the worst setup slack is +106.9 ps at SS
+and the worst hold slack +28.6 ps at FF, in the stage's own extraction. The
+worst setup path runs from the slice reset register through the hold gate into
+the reset tree, whose new wire from that register carries 16.2 fF at a
+257.5 ps slew at SS, within the limits.
