@@ -59,6 +59,25 @@ reset-x-selftest: $(ECO_SOURCES)/applied
 	@grep -q "unknown control output" $(CHECKS_DIR)/reset_x_fault.log
 	@echo "reset check fails on the faulty top, as it should"
 
+# the same simulation on the routed netlists of the released top and the slice, with the kit's cell
+# models, and on a top whose shd_valid buffer takes an undriven net, which must fail
+RESET_X_NETLIST_FILES = $(CHECKS_DIR)/reset_x_slice.v rtl/macros/fakeregfile_128x64.v $(CELL_MODELS_DIR)/*.v tests/zcull_reset_x_tb.sv
+.PHONY: reset-x-netlist-check reset-x-netlist-selftest
+reset-x-netlist-check: cell-models
+	grep -v -E "$(PHYSICAL_ONLY)" $(TOP_FINAL_NETLIST) > $(CHECKS_DIR)/reset_x_top.v
+	grep -v -E "$(PHYSICAL_ONLY)" $(SLICE_FINAL_NETLIST) > $(CHECKS_DIR)/reset_x_slice.v
+	$(SIM_NETLIST) zcull_reset_x_tb $(CHECKS_DIR)/reset_x_top.v $(RESET_X_NETLIST_FILES) > $(CHECKS_DIR)/reset_x_netlist.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/reset_x_netlist.log; exit 1; }
+	@grep -h "no control output is unknown" $(CHECKS_DIR)/reset_x_netlist.log
+
+reset-x-netlist-selftest: reset-x-netlist-check
+	sed -f tests/cases/reset_x_netlist_fault.sed $(CHECKS_DIR)/reset_x_top.v > $(CHECKS_DIR)/reset_x_top_faulty.v
+	@! cmp -s $(CHECKS_DIR)/reset_x_top.v $(CHECKS_DIR)/reset_x_top_faulty.v || { echo "the netlist fault matched nothing"; exit 1; }
+	@if $(SIM_NETLIST) zcull_reset_x_tb $(CHECKS_DIR)/reset_x_top_faulty.v $(RESET_X_NETLIST_FILES) \
+	  > $(CHECKS_DIR)/reset_x_netlist_fault.log 2>&1; then echo "reset check passed a faulty netlist"; exit 1; fi
+	@grep -q "unknown control output" $(CHECKS_DIR)/reset_x_netlist_fault.log
+	@echo "reset check fails on the faulty netlist, as it should"
+
 # SLVT share of cells and hold-buffer share of cell area, on the final layouts of both levels
 SLICE_FINAL_DEF ?= $(SLICE_DIR)/final.def
 TOP_FINAL_DEF ?= $(RELEASE_TOP_DIR)/final.def
@@ -148,7 +167,7 @@ own-checks:
 	  --settings flow/zcull_slice/settings.tcl --lef $(FLOORPLAN_LEFS) || status=1; \
 	$(FLOORPLAN_CHECK) --level zcull --stage legal --def $(TOP_FINAL_DEF) \
 	  --settings flow/zcull/settings.tcl --lef $(FLOORPLAN_LEFS) $(SLICE_VIEWS)/zcull_slice.lef || status=1; \
-	for target in cell-mix-check scan-shift-check reset-x-check top-taps top-check flat-timing slice-ports eco-selftest; do \
+	for target in cell-mix-check scan-shift-check reset-x-check reset-x-netlist-check reset-x-netlist-selftest top-taps top-check flat-timing slice-ports eco-selftest; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	exit $$status
 
