@@ -112,10 +112,11 @@ They are not a plan.
 
 For the whole design as placed, with all levels counted, the statement of work
 estimated about 98,000 cells. With LANES at 64, the top of its range, the
-routed layouts hold 91,012 cells besides taps, fillers and the 20 macros: 16,151
-in each slice and 26,408 in the top, of which the clock tree, repair and hold
-buffers added after synthesis are a large part (``make cell-mix-check`` on the
-layouts of top sign-off run 3 and slice sign-off run 3).
+routed layouts of release 1.1 hold 91,016 cells besides taps, fillers and the
+20 macros: 16,151 in each slice and 26,412 in the top, of which the clock tree,
+repair and hold buffers added after synthesis are a large part (``make
+cell-mix-check`` in the release run of release 1.1). The core reset ECO added
+four of the top's cells to the 26,408 of release 1.0.
 
 
 Packets

@@ -6,32 +6,38 @@ setup at SS and hold at FF unless the row says otherwise; area is the cell area 
 Every figure comes from the logs and reports of the run it names; the records below give the
 paths, causes and fixes.
 
-============================== ============ ============== ========= ========= ========= ========== ============ ==========================
-Run                            Level        Stage reached  WNS       TNS       Hold      Overflow   DRC markers  Area (um2)
-============================== ============ ============== ========= ========= ========= ========== ============ ==========================
-first synthesis                zcull_slice  synthesis      -5.7      -9.9      --        --         --           1,751.6
-first synthesis                zcull        synthesis      -202.8    -29,417   --        --         --           2,832
-slice placement                zcull_slice  placement      +40.5     0         +16 (SS)  --         --           2,025.8
-slice routes 1 to 3            zcull_slice  detail route   --        --        --        555 nets   9 to 155     --
+============================== ============ ============== ========= ========= ========= ====================== ============ ==========================
+Run                            Level        Stage reached  WNS       TNS       Hold      Overflow               DRC markers  Area (um2)
+============================== ============ ============== ========= ========= ========= ====================== ============ ==========================
+first synthesis                zcull_slice  synthesis      -5.7      -9.9      --        --                     --           1,751.6
+first synthesis                zcull        synthesis      -202.8    -29,417   --        --                     --           2,832
+slice placement                zcull_slice  placement      +40.5     0         +16 (SS)  --                     --           2,025.8
+slice routes 1 to 3            zcull_slice  detail route   --        --        --        555 nets               9 to 155     --
                                                                                          at a mouth (stalled)
-slice route 4                  zcull_slice  final          +18.7     0         +7.7      0          0            2,157.8
-slice sign-off 1               zcull_slice  sign-off       +26.9     0         +7.8      0          0            2,157.8
-top placement                  zcull        placement      +60.0     0         -5.2      69 (trial) --           --
-top route                      zcull        final          +20.4     0         +7.3      0          0            4,209.0
-top sign-off 1                 zcull        sign-off       +27.3     0         +6.9      0          0            4,209.0
-flat timing 1                  both         final          +20.9     0         +6.7      --         --           --
-slice sign-off 2               zcull_slice  sign-off       +26.9     0         +7.8      0          0            2,157.8
-top sign-off 2                 zcull        sign-off       +21.3     0         +7.2      0          0            4,270.2
-top grid, global route         zcull        global route   +30.7     0         +7.2      37 edges   --           --
+slice route 4                  zcull_slice  final          +18.7     0         +7.7      0                      0            2,157.8
+slice sign-off 1               zcull_slice  sign-off       +26.9     0         +7.8      0                      0            2,157.8
+top placement                  zcull        placement      +60.0     0         -5.2      69 (trial)             --           --
+top route                      zcull        final          +20.4     0         +7.3      0                      0            4,209.0
+top sign-off 1                 zcull        sign-off       +27.3     0         +6.9      0                      0            4,209.0
+flat timing 1                  both         final          +20.9     0         +6.7      --                     --           --
+slice sign-off 2               zcull_slice  sign-off       +26.9     0         +7.8      0                      0            2,157.8
+top sign-off 2                 zcull        sign-off       +21.3     0         +7.2      0                      0            4,270.2
+top grid, global route         zcull        global route   +30.7     0         +7.2      37 edges               --           --
                                                                                          (free tracks)
-top grid route                 zcull        final          +33.1     0         +7.4      0          0            4,381.5
-slice sign-off 3               zcull_slice  sign-off       +26.9     0         +7.8      0          0            2,157.8
-top sign-off 3                 zcull        sign-off       +50.5     0         +5.6      0          0            4,381.5
-flat timing 3                  both         final          +26.0     0         +5.6      --         --           --
-release, slice sign-off        zcull_slice  sign-off       +26.9     0         +7.8      0          0            2,157.8
-release, top sign-off          zcull        sign-off       +50.5     0         +5.6      0          0            4,381.5
-release, flat timing           both         final          +26.0     0         +5.6      --         --           --
-============================== ============ ============== ========= ========= ========= ========== ============ ==========================
+top grid route                 zcull        final          +33.1     0         +7.4      0                      0            4,381.5
+slice sign-off 3               zcull_slice  sign-off       +26.9     0         +7.8      0                      0            2,157.8
+top sign-off 3                 zcull        sign-off       +50.5     0         +5.6      0                      0            4,381.5
+flat timing 3                  both         final          +26.0     0         +5.6      --                     --           --
+release, slice sign-off        zcull_slice  sign-off       +26.9     0         +7.8      0                      0            2,157.8
+release, top sign-off          zcull        sign-off       +50.5     0         +5.6      0                      0            4,381.5
+release, flat timing           both         final          +26.0     0         +5.6      --                     --           --
+ECO of the core reset          zcull        ECO stage      +106.9    0         +28.6     0                      0            4,382.1
+                                            changed paths
+ECO sign-off                   zcull (ECO)  sign-off       +50.5     0         +5.6      0                      0            4,382.1
+release 1.1, slice sign-off    zcull_slice  sign-off       +26.9     0         +7.8      0                      0            2,157.8
+release 1.1, top sign-off      zcull (ECO)  sign-off       +50.5     0         +5.6      0                      0            4,382.1
+release 1.1, flat timing       both         final          +26.0     0         +5.6      --                     --           --
+============================== ============ ============== ========= ========= ========= ====================== ============ ==========================
 
 Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. Placement
 slack has ideal clocks. The slice's DRC column counts router markers; sign-off's DRC deck found no
@@ -49,6 +55,9 @@ Records
 * Slice port budgets
 * Hand-off views and the top's timing view
 * Release 1.0
+* ECO of the core reset for release 1.1
+* Slice timing views
+* Release 1.1
 
 The layout pictures of both levels in this folder are made by ``make run-pictures`` from the
 routed layouts.

@@ -96,10 +96,13 @@ the slice reset register the synchronizer's output alone. The stage then:
 * times the paths through changed pins at SS and FF, scan links for hold too,
   and would repair a miss with every other cell and net held; none missed;
 * writes its scope against the start and fails unless the equivalence checker
-  proves the new netlist equal to a synthesis reference of the patched RTL.
+  proves the new netlist equal to the reference that synthesis writes of the
+  patched RTL (word-level cells, slices as boxes, scan held off). Sign-off's
+  equivalence check then compares the same netlist with the gate-level
+  synthesis of the patched RTL.
 
-The stage takes about a minute and a half at four threads, the proof under
-ten seconds (``Verdict: EQUIVALENT``, scan held off, slices as boxes).
+The stage takes about a minute and a half at four threads and the proof
+seconds (``Verdict: EQUIVALENT``).
 ``make eco-selftest`` runs the stage on a change whose hold leaves the copy
 out (``tests/cases/eco_unheld_port_reset.sed``); the proof ends
 ``NOT-EQUIVALENT`` and the stage leaves no layout.
@@ -132,3 +135,81 @@ and the worst hold slack +28.6 ps at FF, in the stage's own extraction. The
 worst setup path runs from the slice reset register through the hold gate into
 the reset tree, whose new wire from that register carries 16.2 fF at a
 257.5 ps slew at SS, within the limits.
+
+Sign-off
+========
+
+The slice's inputs did not change, but its stream was written again without
+time stamps (the top's levels check had failed on a stream that differed from
+the judged one only in its dates), so its whole run was repeated and passed.
+The ECO's top then ran whole with ``--record`` under
+``signoff/zcull_eco.toml``, which keeps the top's locked limits, reads the
+patched RTL and bench, and holds the layout to the routed top of release 1.0
+by its ``[frozen]`` table and goals:
+
+.. code-block:: text
+
+   SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed      (ports, placement, clock_tree, pins, pin_order, outline: 0 changes)
+   PASS  gatesim      20 of 20 items passed    (synth/test=short_resets and final/test=short_resets among them)
+   PASS  mutants      2 of 2 items passed      (29 of 30 caught, control 18 of 20)
+   PASS  ir           2 of 2 items passed      (VDD 2.1783 %, VSS 1.8796 %, at most 2.5)
+   PASS  levels       1 of 1 items passed
+   PASS  goals        7 of 7 items passed      (cells_added 4 at most 8, cells_removed 0, cells_moved 0)
+   SIGNOFF PASS zcull_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The surviving mutants are those of release 1.0: 10 and 91 in the slices' skid
+buffer, the project's row in ``signoff/pending``, and 104, a clock gate's
+enable that changes no output. No mutant was drawn in the new reset logic.
+
+============================  ===================  ===================
+Figure                        release 1.0          release 1.1
+============================  ===================  ===================
+setup slack, SS               +50.5 ps             +50.5 ps
+hold slack, FF                +5.6 ps              +5.6 ps
+static drop VDD / VSS         2.18% / 1.88%        2.18% / 1.88%
+cells after synthesis         15,323               15,282
+cells as placed               26,408               26,412
+cell area                     4,381.5 um2          4,382.1 um2
+power at the workload         189.7 mW             189.7 mW
+mutants, all / control        29 of 30 / 90%       29 of 30 / 90%
+============================  ===================  ===================
+
+The worst paths of the top are those of release 1.0; the ECO's own paths keep
+over 100 ps of setup slack. Synthesis of the patched RTL gives 41 cells fewer
+than that of release 1.0, which only the equivalence checks and the gate-level
+runs read; the ECO's netlist keeps release 1.0's structure and adds four
+cells.
+
+Own checks on the ECO's layout
+==============================
+
+In the release run of release 1.1 (``runs/release.rst``) the project's own
+checks ran on the ECO's layout:
+
+* flat timing over both levels: setup +26.0 ps at SS and hold +5.6 ps at FF
+  (shift mode; +6.8 ps in the functional mode), as in release 1.0;
+* the tap report: spread 0.5 ps SS and 0.4 ps FF, insertion 301 ps, skew
+  71 ps SS and 46 ps FF across both levels, over 6,583 top registers with the
+  new flop among them;
+* SLVT 3.8% of the top's cells and 10.7% of all, hold buffers 8.79% of the
+  top's cell area and 6.32% of all;
+* the scan shift over all 20 chains;
+* the four-state reset simulation on the patched RTL and on the routed
+  netlists of both levels, in which no control output is unknown after reset;
+  a netlist whose ``shd_valid`` buffer takes an undriven net fails it;
+* the ECO stage's selftest and the floorplan and slice-port checks.
+
+Not run or not shown
+====================
+
+* The stage's repair branch was not needed. It ran once in a scratch run with
+  the miss forced: repair found no violation on the free nets, and the
+  netlist came out unchanged.
+* No mutant of sign-off's draw lies in the new reset logic. The bench case's
+  power over it rests on the weaker fix, without the copy of the port
+  register, which fails every one-cycle trial.
+* The case was run with a pulse that spans rising edges. A pulse that ends
+  within the first synchronizer stage's setup or hold window was not
+  simulated; the specification's claim for it rests on the synchronizer's
+  structure.

@@ -87,3 +87,12 @@ stamp; flat timing on sign-off's own parasitics is what judges the hierarchy.
 
 Not checked: the typical corner, the shift mode, the scan, clock and reset ports, the slice's
 views against its own flat timing, and the abstracts in a placement or DRC run at the next level.
+
+Release 1.1
+-----------
+
+For release 1.1 the top's views, LEF, netlist and SPEF come from the ECO's top. ``make handoff
+handoff-model-check`` on its layout gave the table above to within 0.1 ps on every line, with the
+same largest difference of 4.5 ps (rasterizer input setup). The slice's views are unchanged. How far
+the slice's build and hand-off views stand from sign-off's own extraction is in the run record Slice
+timing views.

@@ -1,3 +1,69 @@
+Release 1.1
+===========
+
+The release run started from a fresh clone of commit ``e9fa5f0`` with an empty build folder::
+
+    git clone ... && ln -s /var/cache/zcull-rel11/build build
+    make THREADS=4 signoff
+
+It synthesized, laid out and streamed the slice, rebuilt the routed top of release 1.0 from the
+committed RTL, applied the core reset ECO to it (``make eco``, with its proof), streamed the ECO's
+top, ran the whole sign-off of the slice and then of the ECO's top, the project's own checks and
+``make handoff``, and ended with exit status 0 after 27 minutes. The clone had no lock folder beside
+it, so the lock check was not applicable in these two runs. The routed DEF files of the slice, of the
+rebuilt top of release 1.0 and of the ECO's top came out byte for byte equal to the working layouts,
+and the rebuilt top equals release 1.0's. The hand-off manifest names the commit with no local
+changes::
+
+    SIGNOFF PASS zcull_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zcull_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    commit e9fa5f0ec9642906e3f1aa9a06714ad33774d04b
+
+Then ``signoff run --release`` ran at each level in the same clone, with the lock folder beside it
+and each run in its own folder, with the release bars and nothing allowed open::
+
+    SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zcull_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The project's own checks passed on the same layouts: flat timing, the tap report, the cell mix, the
+scan shift over all 20 chains (the ECO's flop lengthens chain 18 to 1,687 flops), the four-state
+reset simulation on the patched RTL and on the routed netlists, the slice ports, the floorplan checks
+and the ECO stage's selftest, whose bad change ended ``NOT-EQUIVALENT``. A CI run of ``make test``
+from another fresh clone of the same commit ended with 8 passed, 0 failed, in 12 minutes, beside the
+release run.
+
+================================ ================ ================ ==================================
+Figure                            Slice            Top              Source
+================================ ================ ================ ==================================
+setup slack, SS (ps)              +26.9            +50.5            sign-off, release run
+hold slack, FF (ps)               +7.8             +5.6             sign-off, release run
+flat timing, SS setup / FF hold   +26.0 / +5.6     both levels      ``make flat-timing``
+static drop VDD / VSS             0.22% / 0.20%    2.18% / 1.88%    sign-off; sums 2.39% / 2.08%
+power at the workload (mW)        37.3             189.7            sign-off
+cells as placed                   16,151           26,412           sign-off; 91,016 in all
+cells after synthesis             13,010           15,282           sign-off
+cell area (um2)                   2,157.8          4,382.1          sign-off
+die area (um2)                    5,216.4          30,040.2         sign-off
+mutants caught, all / control     28 of 30 / 95%   29 of 30 / 90%   sign-off
+line / branch coverage            94.8% / 95.2%    97.8% / 97.5%    sign-off
+bench: packets per kcycle,        1,000, 11,       1,000, 11,       sign-off, bench runs
+latency, bin switch (cycles)      1,070            1,070
+ECO against release 1.0                           4 added, 0       sign-off's frozen check
+                                                  removed, resized
+                                                  or moved; 13
+                                                  nets rerouted
+tap spread SS / FF (ps)           0.5 / 0.4                         ``make top-taps``
+insertion, skew SS (ps)           301, 71                           ``make top-taps``
+SLVT, hold buffers                13.5%, 5.06%     3.8%, 8.79%      ``make cell-mix-check``; whole
+                                                                    10.7%, 6.32%
+================================ ================ ================ ==================================
+
+Still open after release 1.1: the slice's skid buffer (row ``skid-buffer`` in ``signoff/pending``)
+with the same surviving mutants, the two survivors that change no output by argument only, and the
+difference between the slice's timing views and sign-off's own extraction (run record Slice timing
+views).
+
+
 Release 1.0
 ===========
 
@@ -30,7 +96,7 @@ Figure                            Slice            Top              Source
 ================================ ================ ================ ==================================
 setup slack, SS (ps)              +26.9            +50.5            sign-off, release run
 hold slack, FF (ps)               +7.8             +5.6             sign-off, release run
-flat timing, SS setup / FF hold   +26.0 / +5.6 (both levels)        ``make flat-timing``
+flat timing, SS setup / FF hold   +26.0 / +5.6     both levels      ``make flat-timing``
 static drop VDD / VSS             0.22% / 0.20%    2.18% / 1.88%    sign-off; sums 2.39% / 2.08%
 power at the workload (mW)        37.3             189.7            sign-off
 cells as placed                   16,151           26,408           sign-off; 91,012 in all
