@@ -122,10 +122,11 @@ nets rerouted           12                     13
 
 The stage counts a net as rerouted when its pins, wire length or wire box
 changed, so sign-off's count, which compares the wires, is one higher. The
-rerouted nets are the old and new reset nets, the slice reset register's old
-data net and its output, the new flop's output and clock leaf, the scan link it
-joined, ``scan_en``, ``test_mode``, its inverted copy and the net behind a
-``test_mode`` buffer. Nothing beyond the changed logic moved, and the frozen
+rerouted nets are the synchronized and the held reset, the slice reset
+register's old and new data nets and its output, the slices' reset net that
+the new flop reads, the new flop's output and clock leaf, the scan link it
+joined, ``scan_en``, ``test_mode`` and its inverted copy. Nothing beyond the
+changed logic moved, and the frozen
 check holds placement, clock tree, ports, pins, pin order and outline to the
 routed top of release 1.0, with the new flop listed as the one clock sink
 added.
