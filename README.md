@@ -102,9 +102,11 @@ that make applies to a copy of `rtl/` and `tb/`, and a change script on the rout
 The test command is `make test`, which CI runs through `.ci/run`. It runs sign-off's checks of the
 sources, the bench and its mutants for the slice and for the ECO's top, the slice's flow through
 global placement with its checks and an equivalence proof, the early sign-off of both levels, and
-the project's own checks with a deliberately faulty input for each. From a fresh clone at commit `e9fa5f0` it ended with 8 passed, 0 failed, in 12 minutes. The faulty inputs of the
-checks that need routed layouts (cell mix, scan shift, flat timing, slice ports, the ECO stage) are
-run by their `-selftest` targets outside CI.
+the project's own checks with a deliberately faulty input for each. From a fresh clone at commit
+`e9fa5f0` it ended with 8 passed, 0 failed, in 12 minutes. The faulty inputs of the checks that need
+routed layouts (cell mix, scan shift, flat timing, slice ports, the reset simulation on netlists,
+the ECO stage) are run by their `-selftest` targets outside CI, and those of the last two also by
+`make signoff`.
 
 | Command | What it builds |
 |---|---|
