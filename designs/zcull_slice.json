@@ -45,7 +45,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=review",
-      "+test=review2"
+      "+test=review2",
+      "+test=short_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,7 +79,7 @@ max = 14
 figure = "bench_bin_switch_cycles"
 max = 1099
 
-# outline at 56% starting utilization in each slice, fixed at RTL freeze
+# outline at 56% starting utilization in each slice, without the slices' unused request skid buffer (area recovery)
 [[goal]]
 figure = "die_area_um2"
-max = 30041
+max = 29300

@@ -25,7 +25,7 @@ top_supply_layer = "M5"
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0 }
 
-# outline at 56% starting utilization, fixed at RTL freeze
+# outline at 56% starting utilization without the unused request skid buffer (area recovery)
 [[goal]]
 figure = "die_area_um2"
-max = 5217
+max = 5000

@@ -40,6 +40,7 @@ module zcull_memory (
   longint reads_accepted;
   longint writes_accepted;
   int errors;
+  bit [1:0] reset_tail;
 
   function automatic bit [255:0] read_storage(bit [31:0] address);
     if (storage.exists(address[31:5]))
@@ -73,6 +74,7 @@ module zcull_memory (
     request_gaps = 0;
     response_gaps = 0;
     errors = 0;
+    reset_tail = 0;
   end
 
   always @(posedge clk) begin
@@ -83,8 +85,10 @@ module zcull_memory (
     cycle <= cycle + 1;
     reads_next = reads_in_flight;
 
-    // reset with the core
-    if (!rst_n) begin
+    // Reset with the core and held to the second edge after rst_n rises, as the unit's own reset
+    // is. Requests that the unit presents until its reset takes effect must not be taken.
+    reset_tail <= {reset_tail[0], rst_n};
+    if (!rst_n || reset_tail != 2'b11) begin
       beats.delete();
       beats_left.delete();
       reads_in_flight = 0;
