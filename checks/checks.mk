@@ -24,17 +24,17 @@ floorplan-check-selftest: $(SLICE_DIR)/5_scan_stitch.odb
 
 # sign-off's own checks of the sources, the bench, its coverage and its mutants
 BENCH_CHECKS = lock,design,bench,coverage,mutants
-bench-ci: $(ECO_SOURCES)/applied
+bench-ci:
 	signoff run signoff/zcull_slice.toml --only $(BENCH_CHECKS) -j 8 --out $(CHECKS_DIR)/bench_zcull_slice
-	signoff run signoff/zcull_eco.toml --only $(BENCH_CHECKS) -j 8 --out $(CHECKS_DIR)/bench_zcull_eco
+	signoff run signoff/zcull.toml --only $(BENCH_CHECKS) -j 8 --out $(CHECKS_DIR)/bench_zcull
 
 # constraints and taps before routing, at each level
-early-ci: $(SLICE_DIR)/5_scan_stitch.odb $(ECO_DIR)/synth.v $(ECO_SOURCES)/applied
+early-ci: $(SLICE_DIR)/5_scan_stitch.odb $(TOP_DIR)/synth.v
 	signoff run signoff/zcull_slice.toml --early $(SLICE_DIR)/5_scan_stitch.def --out $(CHECKS_DIR)/early_zcull_slice
-	signoff run signoff/zcull_eco.toml --early $(ECO_DIR)/synth.v --out $(CHECKS_DIR)/early_zcull_eco
+	signoff run signoff/zcull.toml --early $(TOP_DIR)/synth.v --out $(CHECKS_DIR)/early_zcull
 
 TEST_TARGETS = tools-check bench-ci slice-ci slice-floorplan-check floorplan-check-selftest \
-  reset-x-check reset-x-selftest early-ci
+  reset-x-check reset-x-selftest request-rule-selftest early-ci
 test:
 	@passed=0; failed=0; \
 	for target in $(TEST_TARGETS); do \
@@ -43,18 +43,18 @@ test:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # four-state simulation: no control output is unknown after reset, with every data input unknown
-RESET_X_FILES = $(ECO_RTL) rtl/macros/fakeregfile_128x64.v $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/zcull_reset_x_tb.sv
+RESET_X_FILES = $(RTL) rtl/macros/fakeregfile_128x64.v $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/zcull_reset_x_tb.sv
 .PHONY: reset-x-check reset-x-selftest
-reset-x-check: $(ECO_SOURCES)/applied
+reset-x-check:
 	@mkdir -p $(CHECKS_DIR)
 	$(SIM_RUN) zcull_reset_x_tb $(RESET_X_FILES) > $(CHECKS_DIR)/reset_x.log 2>&1 || { tail -5 $(CHECKS_DIR)/reset_x.log; exit 1; }
 	@grep -h "no control output is unknown" $(CHECKS_DIR)/reset_x.log
 
 # the same simulation on a top whose output valid leaves reset unknown must fail
-reset-x-selftest: $(ECO_SOURCES)/applied
+reset-x-selftest:
 	@mkdir -p $(CHECKS_DIR)/reset_x_fault
-	sed -f tests/cases/reset_x_fault.sed $(ECO_SOURCES)/rtl/zcull.sv > $(CHECKS_DIR)/reset_x_fault/zcull.sv
-	@if $(SIM_RUN) zcull_reset_x_tb $(filter-out $(ECO_SOURCES)/rtl/zcull.sv,$(RESET_X_FILES)) $(CHECKS_DIR)/reset_x_fault/zcull.sv \
+	sed -f tests/cases/reset_x_fault.sed rtl/zcull.sv > $(CHECKS_DIR)/reset_x_fault/zcull.sv
+	@if $(SIM_RUN) zcull_reset_x_tb $(filter-out rtl/zcull.sv,$(RESET_X_FILES)) $(CHECKS_DIR)/reset_x_fault/zcull.sv \
 	  > $(CHECKS_DIR)/reset_x_fault.log 2>&1; then echo "reset check passed a faulty top"; exit 1; fi
 	@grep -q "unknown control output" $(CHECKS_DIR)/reset_x_fault.log
 	@echo "reset check fails on the faulty top, as it should"
@@ -77,6 +77,21 @@ reset-x-netlist-selftest: reset-x-netlist-check
 	  > $(CHECKS_DIR)/reset_x_netlist_fault.log 2>&1; then echo "reset check passed a faulty netlist"; exit 1; fi
 	@grep -q "unknown control output" $(CHECKS_DIR)/reset_x_netlist_fault.log
 	@echo "reset check fails on the faulty netlist, as it should"
+
+# a distributor that sends the tiles behind a bin packet during its switch breaks the slices' request
+# port rule, and the slices' assertion must report it
+RULE_DIR = $(CHECKS_DIR)/request_rule
+.PHONY: request-rule-selftest
+request-rule-selftest:
+	@mkdir -p $(RULE_DIR)
+	sed -f tests/cases/send_during_clear.sed rtl/zcull_distributor.sv > $(RULE_DIR)/zcull_distributor.sv
+	@! cmp -s rtl/zcull_distributor.sv $(RULE_DIR)/zcull_distributor.sv || { echo "the fault matched nothing"; exit 1; }
+	@$(SIM_RUN) zcull_tb --timescale 1ns/1ps $(filter-out rtl/zcull_distributor.sv,$(RTL)) $(RULE_DIR)/zcull_distributor.sv \
+	  rtl/macros/fakeregfile_128x64.v $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(wildcard tb/*.sv) \
+	  +test=bin_switch +period_ns=0.8889 > $(RULE_DIR)/bin_switch.log 2>&1; \
+	  grep -m 1 "request reached the slice during a clear" $(RULE_DIR)/bin_switch.log \
+	  || { echo "no assertion reported the request sent during a clear"; exit 1; }
+	@echo "the slices' request port assertion fires on a send during a clear, as it should"
 
 # SLVT share of cells and hold-buffer share of cell area, on the final layouts of both levels
 SLICE_FINAL_DEF ?= $(SLICE_DIR)/final.def
@@ -174,7 +189,7 @@ own-checks:
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -480,13 +480,20 @@ Slice ports
      - 1
      - The slice is clearing its tiles.
 
-The slice accepts each request pushed to it. Its ``req_ready`` is a registered
-permission, and the top sends only while its registered copy is high, so
-the slice's skid buffer of four entries takes the requests sent before a
-lowered ready is seen. A request that arrives while the slice clears its tiles,
-or while earlier requests wait in the skid buffer, waits there too, and the
-buffer drains one request a cycle. ``req_ready`` is low while ``bin_busy`` is
-high and while the skid buffer holds any request.
+The slice takes a request at every edge at which it is not clearing its
+tiles, and its ``req_ready``, a registered output, is high exactly while it is
+not clearing. A request may be sent (``req_valid`` high at an edge) only
+while ``req_ready`` is high, and never at the edge that follows one at which
+``bin_clear`` is sampled high, because the clear then begins as the request
+reaches the port register. A request that breaks this rule meets a clear: the
+slice drops it and gives no response for it, and in simulation an assertion
+in the slice reports it. The top keeps the rule, as it raises ``bin_clear``
+only during a bin switch and sends nothing to a slice from the start of a
+switch to its end.
+
+A slice narrower than 64 lanes would take a tile only every 64/``LANES``
+cycles, so the request stage keeps a skid buffer of four entries for that case,
+built only when ``LANES`` is below 64. The 32-lane datapath itself is not built.
 
 Each request gives exactly one response, and the responses for one local tile
 leave in request order. The top uses the spill and fill ports only while no
@@ -501,7 +508,7 @@ edge at which the slice samples an input, which is edge 0.
 
    * - Input sampled at edge 0
      - Result
-   * - ``req_valid``, skid buffer empty
+   * - ``req_valid``
      - ``rsp_valid`` and the response are driven from edge 4, and the top
        samples them at edge 5.
    * - ``spill_valid``
@@ -513,8 +520,7 @@ edge at which the slice samples an input, which is edge 0.
    * - ``bin_clear``
      - ``bin_busy`` rises at edge 1. The 128 tiles are written at edges 2 to
        129, one a cycle, and ``bin_busy`` falls and ``req_ready`` rises at
-       edge 129, the edge of the last write, unless the skid buffer holds a
-       request.
+       edge 129, the edge of the last write.
 
 ``bin_clear_lo`` and ``bin_clear_hi`` are sampled with ``bin_clear`` and must
 be held until ``bin_busy`` falls. The top does not look at its registered copy

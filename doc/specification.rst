@@ -376,17 +376,19 @@ received before the bin packet, and packets received after it are processed on
 the new bin and leave after the marker. Between different tiles the order of
 responses is free.
 
-Slices never stall. Each slice input has a skid buffer of four entries and a
-registered ready, and a response has no ready. The distributor sends a tile
+Slices never stall. A 64-lane slice takes a request in every cycle in which it
+is not clearing its tiles, its ready is registered, and a response has no
+ready. The distributor sends a tile
 packet to its slice only while its registered copy of that slice's
 ``req_ready`` is high and the packets in the slices, the merge and the output
 queue, with the new one, fit in the output queue's 128 entries. A bin packet
 waits at the head of the distributor until no request is in flight and the
-merge is empty, and the packets behind it wait until its switch completes.
+merge is empty, and the packets behind it wait until its switch completes, so
+no request reaches a slice while it clears its tiles. The slice's request port
+rule, and what the slice does with a request that breaks it, are given in the
+interface description, section Slice ports.
 
-The merge takes the slices round-robin. Responses arrive at no more than one
-per cycle on average, but the skid buffers can bunch them, so the merge holds
-two entries for each slice.
+The merge takes the slices round-robin and holds two entries for each slice.
 
 
 Bin switch

@@ -140,7 +140,9 @@ module zcull_slice
   logic        read_valid;
   logic [6:0]  read_tile;
 
-  zcull_slice_request u_request (
+  zcull_slice_request #(
+    .LANES (LANES)
+  ) u_request (
     .clk                 (clk),
     .reset               (reset),
     .test_mode           (test_mode),

@@ -1,5 +1,8 @@
 module zcull_slice_request
   import zcull_pkg::*;
+#(
+  parameter int LANES = SLICE_LANES
+)
 (
   input  logic        clk,
   input  logic        reset,
@@ -60,79 +63,111 @@ module zcull_slice_request
     port_packet <= {req_kind, req_tile, req_coverage, req_zmin, req_zmax, req_func, req_tag};
   end
 
-  // skid buffer
-  logic [SKID_ENTRIES-1:0][PACKET_BITS-1:0] skid_packet;
-  logic [SKID_ENTRIES-1:0]                  skid_clk;
-  logic [SKID_ENTRIES-1:0]                  skid_write;
-  logic [1:0]                               skid_write_pointer;
-  logic [1:0]                               skid_read_pointer;
-  logic [2:0]                               skid_count;
-  logic [2:0]                               skid_count_next;
-  logic                                     skid_occupied;
-  logic                                     push;
-  logic                                     pop;
-  logic                                     head_valid;
-  logic                                     accept;
-  logic [PACKET_BITS-1:0]                   head_packet;
+  logic                   head_valid;
+  logic                   accept;
+  logic [PACKET_BITS-1:0] head_packet;
 
-  assign skid_occupied = skid_count != 3'd0;
-  assign head_valid = port_valid | skid_occupied;
   assign accept = head_valid & ~hold;
-  assign push = port_valid & (skid_occupied | hold);
-  assign pop = skid_occupied & accept;
-  assign head_packet = skid_occupied ? skid_packet[skid_read_pointer] : port_packet;
 
-  for (genvar e = 0; e < SKID_ENTRIES; e++) begin : g_skid
-    assign skid_write[e] = push & (skid_write_pointer == e);
+  // A slice narrower than 64 lanes takes a tile only every 64/LANES cycles, so it keeps the requests
+  // that reach it while it is busy. At 64 lanes the top sends nothing to a slice that clears its
+  // tiles, and the port register feeds the read directly.
+  if (LANES < 64) begin : g_skid
+    logic [SKID_ENTRIES-1:0][PACKET_BITS-1:0] skid_packet;
+    logic [SKID_ENTRIES-1:0]                  skid_clk;
+    logic [SKID_ENTRIES-1:0]                  skid_write;
+    logic [1:0]                               skid_write_pointer;
+    logic [1:0]                               skid_read_pointer;
+    logic [2:0]                               skid_count;
+    logic [2:0]                               skid_count_next;
+    logic                                     skid_occupied;
+    logic                                     push;
+    logic                                     pop;
 
-    zcull_clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      (skid_write[e]),
-      .test_enable (test_mode),
-      .gated_clk   (skid_clk[e])
-    );
+    assign skid_occupied = skid_count != 3'd0;
+    assign head_valid = port_valid | skid_occupied;
+    assign push = port_valid & (skid_occupied | hold);
+    assign pop = skid_occupied & accept;
+    assign head_packet = skid_occupied ? skid_packet[skid_read_pointer] : port_packet;
 
-    logic [PACKET_BITS-1:0] entry;
+    for (genvar e = 0; e < SKID_ENTRIES; e++) begin : g_entry
+      assign skid_write[e] = push & (skid_write_pointer == e);
 
-    always_ff @(posedge skid_clk[e]) begin
-      entry <= port_packet;
-    end
+      zcull_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_write[e]),
+        .test_enable (test_mode),
+        .gated_clk   (skid_clk[e])
+      );
 
-    assign skid_packet[e] = entry;
-  end
+      logic [PACKET_BITS-1:0] entry;
 
-  always_comb begin
-    skid_count_next = skid_count;
-    if (push & ~pop) begin
-      skid_count_next = skid_count + 3'd1;
-    end else if (pop & ~push) begin
-      skid_count_next = skid_count - 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      skid_write_pointer <= 2'd0;
-      skid_read_pointer <= 2'd0;
-      skid_count <= 3'd0;
-    end else begin
-      skid_count <= skid_count_next;
-      if (push) begin
-        skid_write_pointer <= skid_write_pointer + 2'd1;
+      always_ff @(posedge skid_clk[e]) begin
+        entry <= port_packet;
       end
-      if (pop) begin
-        skid_read_pointer <= skid_read_pointer + 2'd1;
+
+      assign skid_packet[e] = entry;
+    end
+
+    always_comb begin
+      skid_count_next = skid_count;
+      if (push & ~pop) begin
+        skid_count_next = skid_count + 3'd1;
+      end else if (pop & ~push) begin
+        skid_count_next = skid_count - 3'd1;
       end
     end
-  end
 
-  // Ready stays low until the skid buffer has drained, so that requests still on their way
-  // after a lowered ready always find room.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      req_ready <= 1'b0;
-    end else begin
-      req_ready <= ~hold_next & (skid_count_next == 3'd0);
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        skid_write_pointer <= 2'd0;
+        skid_read_pointer <= 2'd0;
+        skid_count <= 3'd0;
+      end else begin
+        skid_count <= skid_count_next;
+        if (push) begin
+          skid_write_pointer <= skid_write_pointer + 2'd1;
+        end
+        if (pop) begin
+          skid_read_pointer <= skid_read_pointer + 2'd1;
+        end
+      end
+    end
+
+    // Ready stays low until the skid buffer has drained, so that requests still on their way
+    // after a lowered ready always find room.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        req_ready <= 1'b0;
+      end else begin
+        req_ready <= ~hold_next & (skid_count_next == 3'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (!(push && !pop && skid_count == 3'(SKID_ENTRIES)))
+          else $error("request skid buffer overflow");
+      end
+    end
+  end else begin : g_direct
+    assign head_valid = port_valid;
+    assign head_packet = port_packet;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        req_ready <= 1'b0;
+      end else begin
+        req_ready <= ~hold_next;
+      end
+    end
+
+    // a request that reaches the port register during a clear is dropped
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (!(port_valid && hold))
+          else $error("request reached the slice during a clear of its tiles");
+      end
     end
   end
 
@@ -191,8 +226,6 @@ module zcull_slice_request
   // checks
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(push && !pop && skid_count == 3'(SKID_ENTRIES)))
-        else $error("request skid buffer overflow");
       assert (!(port_valid && port_packet[PACKET_BITS-1 -: 2] == KIND_BIN))
         else $error("bin packet sent to a slice");
     end
