@@ -8,9 +8,8 @@ space := $(empty) $(empty)
 RTL = rtl/zcull_pkg.sv $(filter-out rtl/zcull_pkg.sv,$(wildcard rtl/*.sv))
 SLICE_DIR ?= build/zcull_slice
 TOP_DIR ?= build/zcull
-# the top of release 1.1 is the ECO on the routed top of release 1.0
 ECO_DIR ?= build/zcull_eco
-RELEASE_TOP_DIR ?= $(ECO_DIR)
+RELEASE_TOP_DIR ?= $(TOP_DIR)
 TAPS_INPUT ?= $(RELEASE_TOP_DIR)/final.odb
 
 export FLOW = flow

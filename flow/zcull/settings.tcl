@@ -1,6 +1,6 @@
 # outline
 set die_aspect 1.5
-set spine_utilization 0.55
+set spine_utilization 0.58
 set slice_channel 8.0
 set slice_grid 0.048
 set row_margin 0.54
