@@ -93,6 +93,17 @@ request-rule-selftest:
 	  || { echo "no assertion reported the request sent during a clear"; exit 1; }
 	@echo "the slices' request port assertion fires on a send during a clear, as it should"
 
+# cells and cell area by kind, after synthesis and as placed, of this build and of an earlier one
+# given by BASE_SLICE_DIR and BASE_TOP_DIR (for example a build of release 1.1)
+.PHONY: area-scope
+area-scope:
+	@test -n "$(BASE_SLICE_DIR)" -a -n "$(BASE_TOP_DIR)" || { echo "give BASE_SLICE_DIR and BASE_TOP_DIR"; exit 1; }
+	python3 checks/cell_kinds.py --lef $(FLOORPLAN_LEFS) $(SLICE_VIEWS)/zcull_slice.lef \
+	  --netlist "base slice synthesis" $(BASE_SLICE_DIR)/synth.v zcull_slice --netlist "slice synthesis" $(SLICE_DIR)/synth.v zcull_slice \
+	  --netlist "base top synthesis" $(BASE_TOP_DIR)/synth.v zcull --netlist "top synthesis" $(TOP_DIR)/synth.v zcull \
+	  --def "base slice placed" $(BASE_SLICE_DIR)/final.def --def "slice placed" $(SLICE_DIR)/final.def \
+	  --def "base top placed" $(BASE_TOP_DIR)/final.def --def "top placed" $(RELEASE_TOP_DIR)/final.def
+
 # SLVT share of cells and hold-buffer share of cell area, on the final layouts of both levels
 SLICE_FINAL_DEF ?= $(SLICE_DIR)/final.def
 TOP_FINAL_DEF ?= $(RELEASE_TOP_DIR)/final.def
