@@ -112,10 +112,13 @@ SLICE_VIEWS = $(SLICE_DIR)/views
 $(SLICE_VIEWS)/views.sdc: constraints/zcull_slice_func.sdc
 	@mkdir -p $(@D)
 	@sed -e '/set_driving_cell/d' $< > $@
-$(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.odb flow/spef.tcl
+# parasitics come from the open extractor on the DEF, as in sign-off, because the router's own extraction
+# finds about 9% more capacitance
+EXTRACT = openroad -no_init -no_splash -threads 1 -exit
+$(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.def flow/spef.tcl
 	@echo "zcull_slice: parasitics"
-	@INPUT=$< OUTPUT=$@ RULES=$(RC_RULES) $(PNR) flow/spef.tcl > $(SLICE_DIR)/logs/spef.log 2>&1 \
-	  || { tail -20 $(SLICE_DIR)/logs/spef.log; exit 1; }
+	@INPUT=$< OUTPUT=$@ MACRO_LEFS="$(MACRO_LEF)" LIBS="$(SLOW_LIBS)" RULES=$(RC_RULES) \
+	  $(EXTRACT) flow/spef.tcl > $(SLICE_DIR)/logs/spef.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/spef.log; exit 1; }
 $(SLICE_VIEWS)/zcull_slice_%.lib: $(SLICE_DIR)/final.odb $(SLICE_VIEWS)/views.sdc flow/views.tcl
 	@echo "zcull_slice: $* view"
 	@DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(SLICE_VIEWS)/views.sdc \

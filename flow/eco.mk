@@ -65,10 +65,10 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(SLICE_DIR)/final.gds flow/gds.py
 	@tail -1 $(ECO_DIR)/logs/gds.log
 eco-gds: $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb flow/spef.tcl
+$(ECO_DIR)/final.spef: $(ECO_DIR)/final.def $(SLICE_VIEWS)/zcull_slice.lef flow/spef.tcl
 	@echo "zcull: ECO parasitics"
-	@INPUT=$< OUTPUT=$@ RULES=$(RC_RULES) $(PNR) flow/spef.tcl > $(ECO_DIR)/logs/spef.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/logs/spef.log; exit 1; }
+	@INPUT=$< OUTPUT=$@ MACRO_LEFS="$(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef" LIBS="$(SLOW_LIBS)" RULES=$(RC_RULES) \
+	  $(EXTRACT) flow/spef.tcl > $(ECO_DIR)/logs/spef.log 2>&1 || { tail -20 $(ECO_DIR)/logs/spef.log; exit 1; }
 
 # the routed start is the top of release 1.0, so the [frozen] table compares the ECO with it
 eco-signoff: $(ECO_DIR)/final.gds $(ECO_SOURCES)/applied $(TOP_DIR)/final.odb

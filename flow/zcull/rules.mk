@@ -83,10 +83,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(SLICE_DIR)/final.gds flow/gds.py
 	@tail -1 $(TOP_DIR)/logs/gds.log
 top-gds: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb flow/spef.tcl
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.def $(SLICE_VIEWS)/zcull_slice.lef flow/spef.tcl
 	@echo "zcull: parasitics"
-	@INPUT=$< OUTPUT=$@ RULES=$(RC_RULES) $(PNR) flow/spef.tcl > $(TOP_DIR)/logs/spef.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/logs/spef.log; exit 1; }
+	@INPUT=$< OUTPUT=$@ MACRO_LEFS="$(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef" LIBS="$(SLOW_LIBS)" RULES=$(RC_RULES) \
+	  $(EXTRACT) flow/spef.tcl > $(TOP_DIR)/logs/spef.log 2>&1 || { tail -20 $(TOP_DIR)/logs/spef.log; exit 1; }
 
 top-signoff: $(TOP_DIR)/final.gds
 	signoff run signoff/zcull.toml --out $(TOP_DIR)/signoff -j 8
