@@ -113,16 +113,17 @@ $(SLICE_VIEWS)/views.sdc: constraints/zcull_slice_func.sdc
 	@mkdir -p $(@D)
 	@sed -e '/set_driving_cell/d' $< > $@
 # parasitics come from the open extractor on the DEF, as in sign-off, because the router's own extraction
-# finds about 9% more capacitance
+# finds about 9% more capacitance; every timing view of the slice reads them
 EXTRACT = openroad -no_init -no_splash -threads 1 -exit
 $(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.def flow/spef.tcl
 	@echo "zcull_slice: parasitics"
 	@INPUT=$< OUTPUT=$@ MACRO_LEFS="$(MACRO_LEF)" LIBS="$(SLOW_LIBS)" RULES=$(RC_RULES) \
 	  $(EXTRACT) flow/spef.tcl > $(SLICE_DIR)/logs/spef.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/spef.log; exit 1; }
-$(SLICE_VIEWS)/zcull_slice_%.lib: $(SLICE_DIR)/final.odb $(SLICE_VIEWS)/views.sdc flow/views.tcl
+$(SLICE_VIEWS)/zcull_slice_%.lib: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_VIEWS)/views.sdc flow/views.tcl
 	@echo "zcull_slice: $* view"
 	@DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(SLICE_VIEWS)/views.sdc \
-	  MACRO_LIBS="$(MACRO_LIB)" CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" $(if $(filter slow,$*),LEF=$(SLICE_VIEWS)/zcull_slice.lef) \
+	  SPEF=$(SLICE_DIR)/final.spef MACRO_LIBS="$(MACRO_LIB)" CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" \
+	  $(if $(filter slow,$*),LEF=$(SLICE_VIEWS)/zcull_slice.lef) \
 	  $(PNR) flow/views.tcl > $(SLICE_DIR)/logs/view_$*.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/view_$*.log; exit 1; }
 $(SLICE_VIEWS)/zcull_slice.lef: $(SLICE_VIEWS)/zcull_slice_slow.lib
 CORNER_LIBS_slow = $(SLOW_LIBS)

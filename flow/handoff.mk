@@ -29,18 +29,13 @@ endef
 $(eval $(call handoff_level,zcull,$(RELEASE_TOP_DIR)))
 $(eval $(call handoff_level,zcull_slice,$(SLICE_DIR)))
 
-# the slice's abstract is the one the top was built with; its timing views are written again from the
-# handed-off parasitics, one corner a session
+# the slice's abstract and timing views are the ones the top was built with
 $(HANDOFF_DIR)/zcull_slice.lef: $(SLICE_VIEWS)/zcull_slice.lef
 	@mkdir -p $(@D)
 	@cp $< $@
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/zcull_slice_$(corner).lib): $(HANDOFF_DIR)/zcull_slice_%.lib: \
-  $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_VIEWS)/views.sdc flow/views.tcl
-	@echo "zcull_slice: $* hand-off view"
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	@DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(SLICE_VIEWS)/views.sdc \
-	  SPEF=$(SLICE_DIR)/final.spef MACRO_LIBS="$(MACRO_LIB)" CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" \
-	  $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/zcull_slice_view_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/zcull_slice_view_$*.log; exit 1; }
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/zcull_slice_$(corner).lib): $(HANDOFF_DIR)/zcull_slice_%.lib: $(SLICE_VIEWS)/zcull_slice_%.lib
+	@mkdir -p $(@D)
+	@cp $< $@
 
 # abstract of the top, with its supply pins on the M9 straps alone
 $(HANDOFF_DIR)/zcull.lef: $(RELEASE_TOP_DIR)/final.odb flow/zcull/abstract.tcl

@@ -6,7 +6,7 @@ foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
 }
 read_db $::env(INPUT)
 
-# a routed level has its tree, so port budgets count from the registers' mean arrival, and its wires are extracted
+# a routed level has its tree, so port budgets count from the registers' mean arrival
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -19,12 +19,11 @@ if {$routed} {
 }
 read_sdc $::env(SDC)
 source $::env(RC_SCRIPT)
-# the hand-off views are timed on the parasitics handed off with them, so that they and flat timing
-# read the same wires; the views that the top is built with keep the router's own extraction
+# a routed level is timed on the parasitics that are handed off with it
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } elseif {$routed} {
-    extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
+    error "a routed level needs its SPEF"
 } else {
     estimate_parasitics -placement
 }
