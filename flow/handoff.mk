@@ -92,8 +92,8 @@ $(MODEL_CHECK_DIR)/flat_%.txt: $(HANDOFF_DIR)/zcull.v $(HANDOFF_DIR)/zcull_slice
 handoff-model-check: $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/model_$(corner).txt $(MODEL_CHECK_DIR)/flat_$(corner).txt)
 	@$(TCLSH) checks/model_table.tcl $^
 
-# the slice's timing views as the top is built with them, as handed off, and as written from sign-off's
-# own extraction, compared arc by arc at each corner
+# the slice's timing views as the top is built with them and as handed off, which must be the same files,
+# against views written from sign-off's own extraction, at each corner; a point over the tolerance fails
 VIEW_COMPARE_DIR = $(CHECKS_DIR)/views
 SIGNOFF_SPEF_slow = SS
 SIGNOFF_SPEF_fast = FF
@@ -106,10 +106,11 @@ $(VIEW_COMPARE_DIR)/zcull_slice_%.lib: $(SLICE_DIR)/final.odb $(SLICE_VIEWS)/vie
 slice-view-compare: $(foreach corner,slow fast,$(SLICE_VIEWS)/zcull_slice_$(corner).lib $(HANDOFF_DIR)/zcull_slice_$(corner).lib \
   $(VIEW_COMPARE_DIR)/zcull_slice_$(corner).lib)
 	@for corner in slow fast; do \
-	  echo "$$corner: build view against hand-off view"; \
-	  python3 checks/view_compare.py $(SLICE_VIEWS)/zcull_slice_$$corner.lib $(HANDOFF_DIR)/zcull_slice_$$corner.lib || exit 1; \
-	  echo "$$corner: build view against sign-off's extraction"; \
-	  python3 checks/view_compare.py $(SLICE_VIEWS)/zcull_slice_$$corner.lib $(VIEW_COMPARE_DIR)/zcull_slice_$$corner.lib || exit 1; \
-	  echo "$$corner: hand-off view against sign-off's extraction"; \
-	  python3 checks/view_compare.py $(HANDOFF_DIR)/zcull_slice_$$corner.lib $(VIEW_COMPARE_DIR)/zcull_slice_$$corner.lib || exit 1; \
+	  cmp -s $(SLICE_VIEWS)/zcull_slice_$$corner.lib $(HANDOFF_DIR)/zcull_slice_$$corner.lib \
+	    || { echo "$$corner: the hand-off view is not the build view"; exit 1; }; \
+	  echo "$$corner: build and hand-off view against sign-off's extraction"; \
+	  python3 checks/view_compare.py $(SLICE_VIEWS)/zcull_slice_$$corner.lib $(VIEW_COMPARE_DIR)/zcull_slice_$$corner.lib \
+	    > $(VIEW_COMPARE_DIR)/compare_$$corner.txt || { cat $(VIEW_COMPARE_DIR)/compare_$$corner.txt; exit 1; }; \
+	  cat $(VIEW_COMPARE_DIR)/compare_$$corner.txt; \
+	  awk -F': ' 'NR == 1 && $$NF != 0 { exit 1 }' $(VIEW_COMPARE_DIR)/compare_$$corner.txt || exit 1; \
 	done
