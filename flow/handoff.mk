@@ -29,18 +29,13 @@ endef
 $(eval $(call handoff_level,zcull,$(RELEASE_TOP_DIR)))
 $(eval $(call handoff_level,zcull_slice,$(SLICE_DIR)))
 
-# the slice's abstract is the one the top was built with; its timing views are written again from the
-# handed-off parasitics, one corner a session
+# the slice's abstract and timing views are the ones the top was built with
 $(HANDOFF_DIR)/zcull_slice.lef: $(SLICE_VIEWS)/zcull_slice.lef
 	@mkdir -p $(@D)
 	@cp $< $@
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/zcull_slice_$(corner).lib): $(HANDOFF_DIR)/zcull_slice_%.lib: \
-  $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_VIEWS)/views.sdc flow/views.tcl
-	@echo "zcull_slice: $* hand-off view"
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	@DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(SLICE_VIEWS)/views.sdc \
-	  SPEF=$(SLICE_DIR)/final.spef MACRO_LIBS="$(MACRO_LIB)" CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" \
-	  $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/zcull_slice_view_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/zcull_slice_view_$*.log; exit 1; }
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/zcull_slice_$(corner).lib): $(HANDOFF_DIR)/zcull_slice_%.lib: $(SLICE_VIEWS)/zcull_slice_%.lib
+	@mkdir -p $(@D)
+	@cp $< $@
 
 # abstract of the top, with its supply pins on the M9 straps alone
 $(HANDOFF_DIR)/zcull.lef: $(RELEASE_TOP_DIR)/final.odb flow/zcull/abstract.tcl
@@ -97,8 +92,8 @@ $(MODEL_CHECK_DIR)/flat_%.txt: $(HANDOFF_DIR)/zcull.v $(HANDOFF_DIR)/zcull_slice
 handoff-model-check: $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/model_$(corner).txt $(MODEL_CHECK_DIR)/flat_$(corner).txt)
 	@$(TCLSH) checks/model_table.tcl $^
 
-# the slice's timing views as the top is built with them, as handed off, and as written from sign-off's
-# own extraction, compared arc by arc at each corner
+# the slice's timing views as the top is built with them and as handed off, which must be the same files,
+# against views written from sign-off's own extraction, at each corner; a point over the tolerance fails
 VIEW_COMPARE_DIR = $(CHECKS_DIR)/views
 SIGNOFF_SPEF_slow = SS
 SIGNOFF_SPEF_fast = FF
@@ -111,10 +106,11 @@ $(VIEW_COMPARE_DIR)/zcull_slice_%.lib: $(SLICE_DIR)/final.odb $(SLICE_VIEWS)/vie
 slice-view-compare: $(foreach corner,slow fast,$(SLICE_VIEWS)/zcull_slice_$(corner).lib $(HANDOFF_DIR)/zcull_slice_$(corner).lib \
   $(VIEW_COMPARE_DIR)/zcull_slice_$(corner).lib)
 	@for corner in slow fast; do \
-	  echo "$$corner: build view against hand-off view"; \
-	  python3 checks/view_compare.py $(SLICE_VIEWS)/zcull_slice_$$corner.lib $(HANDOFF_DIR)/zcull_slice_$$corner.lib || exit 1; \
-	  echo "$$corner: build view against sign-off's extraction"; \
-	  python3 checks/view_compare.py $(SLICE_VIEWS)/zcull_slice_$$corner.lib $(VIEW_COMPARE_DIR)/zcull_slice_$$corner.lib || exit 1; \
-	  echo "$$corner: hand-off view against sign-off's extraction"; \
-	  python3 checks/view_compare.py $(HANDOFF_DIR)/zcull_slice_$$corner.lib $(VIEW_COMPARE_DIR)/zcull_slice_$$corner.lib || exit 1; \
+	  cmp -s $(SLICE_VIEWS)/zcull_slice_$$corner.lib $(HANDOFF_DIR)/zcull_slice_$$corner.lib \
+	    || { echo "$$corner: the hand-off view is not the build view"; exit 1; }; \
+	  echo "$$corner: build and hand-off view against sign-off's extraction"; \
+	  python3 checks/view_compare.py $(SLICE_VIEWS)/zcull_slice_$$corner.lib $(VIEW_COMPARE_DIR)/zcull_slice_$$corner.lib \
+	    > $(VIEW_COMPARE_DIR)/compare_$$corner.txt || { cat $(VIEW_COMPARE_DIR)/compare_$$corner.txt; exit 1; }; \
+	  cat $(VIEW_COMPARE_DIR)/compare_$$corner.txt; \
+	  awk -F': ' 'NR == 1 && $$NF != 0 { exit 1 }' $(VIEW_COMPARE_DIR)/compare_$$corner.txt || exit 1; \
 	done
