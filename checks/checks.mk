@@ -43,7 +43,9 @@ test:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # four-state simulation: no control output is unknown after reset, with every data input unknown
-RESET_X_FILES = $(RTL) rtl/macros/fakeregfile_128x64.v $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/zcull_reset_x_tb.sv
+# models of the kit cells that the RTL instantiates (clock gate, reset bypass)
+RTL_CELL_MODELS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+RESET_X_FILES = $(RTL) rtl/macros/fakeregfile_128x64.v $(RTL_CELL_MODELS) tests/zcull_reset_x_tb.sv
 .PHONY: reset-x-check reset-x-selftest
 reset-x-check:
 	@mkdir -p $(CHECKS_DIR)
@@ -87,7 +89,7 @@ request-rule-selftest:
 	sed -f tests/cases/send_during_clear.sed rtl/zcull_distributor.sv > $(RULE_DIR)/zcull_distributor.sv
 	@! cmp -s rtl/zcull_distributor.sv $(RULE_DIR)/zcull_distributor.sv || { echo "the fault matched nothing"; exit 1; }
 	@$(SIM_RUN) zcull_tb --timescale 1ns/1ps $(filter-out rtl/zcull_distributor.sv,$(RTL)) $(RULE_DIR)/zcull_distributor.sv \
-	  rtl/macros/fakeregfile_128x64.v $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(wildcard tb/*.sv) \
+	  rtl/macros/fakeregfile_128x64.v $(RTL_CELL_MODELS) $(wildcard tb/*.sv) \
 	  +test=bin_switch +period_ns=0.8889 > $(RULE_DIR)/bin_switch.log 2>&1; \
 	  grep -m 1 "request reached the slice during a clear" $(RULE_DIR)/bin_switch.log \
 	  || { echo "no assertion reported the request sent during a clear"; exit 1; }

@@ -7,6 +7,7 @@ module zcull_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic test_mode_n;
 
   // both edges of the reset pass through the two stages
   always_ff @(posedge clk) begin
@@ -14,6 +15,17 @@ module zcull_reset_sync (
     second_stage <= first_stage;
   end
 
-  assign reset_n = test_mode ? reset_in_n : second_stage;
+  // The test-mode bypass is an instantiated cell. Synthesis otherwise builds it with a consensus term
+  // on the pin, which is redundant but leaves a structural path from the pin around the stages when
+  // test_mode is 0.
+  assign test_mode_n = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_in_n),
+    .B1 (test_mode_n),
+    .B2 (second_stage),
+    .Y  (reset_n)
+  );
 
 endmodule
