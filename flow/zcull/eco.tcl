@@ -47,6 +47,22 @@ proc net_states {} {
     return $states
 }
 
+# cells added, removed and given another master between two states
+proc cell_changes {from to} {
+    set changes [dict create added {} removed {} resized {}]
+    dict for {name state} $to {
+        if {![dict exists $from $name]} {
+            dict lappend changes added $name
+        } elseif {[lindex $state 0] ne [lindex [dict get $from $name] 0]} {
+            dict lappend changes resized $name
+        }
+    }
+    dict for {name state} $from {
+        if {![dict exists $to $name]} { dict lappend changes removed $name }
+    }
+    return $changes
+}
+
 proc pin_states {} {
     set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -113,21 +129,9 @@ open_edits
 source $::env(CHANGE)
 
 # what the change made
-set added {}
-set removed {}
-set resized {}
-set cells [cell_states]
-dict for {name state} $cells {
-    if {![dict exists $start_cells $name]} {
-        lappend added $name
-    } elseif {[lindex $state 0] ne [lindex [dict get $start_cells $name] 0]} {
-        lappend resized $name
-    }
-}
-dict for {name state} $start_cells {
-    if {![dict exists $cells $name]} { lappend removed $name }
-}
-if {[llength $added] + [llength $removed] + [llength $resized] == 0} {
+set made [cell_changes $start_cells [cell_states]]
+set added [dict get $made added]
+if {[llength [concat {*}[dict values $made]]] == 0} {
     error "the change $::env(CHANGE) alters no cell"
 }
 
@@ -308,13 +312,19 @@ unlock_start $locked
 puts "eco route [dict get $edits violations] violations, overflow [dict get $edits overflow]"
 
 # the worst paths through the pins of new cells and those that the edits moved to another net, in
-# the functional mode and with the scan links timed for hold
-proc changed_pins {start} {
-    set pins {}
+# the functional mode and with the scan links timed for hold; pins that the change moved stay in the
+# set after a repair, so that a repair which takes a whole change back is still timed
+proc changed_pins {start {earlier {}}} {
+    set names $earlier
     dict for {pin net} [pin_states] {
         if {![dict exists $start $pin] || [dict get $start $pin] ne $net} {
-            lappend pins [get_pins $pin]
+            lappend names $pin
         }
+    }
+    set pins {}
+    foreach name [lsort -unique $names] {
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} { lappend pins $pin }
     }
     return $pins
 }
@@ -338,6 +348,19 @@ proc changed_slack {pins report} {
     return $result
 }
 
+proc slack_lines {slack label} {
+    set lines {}
+    dict for {mode kinds} $slack {
+        dict for {kind values} $kinds {
+            dict for {corner value} $values {
+                lappend lines [format "changed paths %s %s %s %s %s ps" $label $mode $kind $corner \
+                    [expr {$value eq "none" ? "none" : [format %.1f $value]}]]
+            }
+        }
+    }
+    return $lines
+}
+
 proc failing {slack} {
     dict for {mode kinds} $slack {
         dict for {kind values} $kinds {
@@ -350,39 +373,54 @@ proc failing {slack} {
 }
 
 set pins [changed_pins $start_pins]
+set changed [lmap pin $pins {get_full_name $pin}]
 set slack [changed_slack $pins $reports/eco_changed_routed]
-puts "eco slack $slack"
+set report_lines [slack_lines $slack routed]
+foreach line $report_lines { puts "eco $line" }
 
-# repairs may size the new cells and buffer the nets of changed pins, and nothing else
-set failing [failing $slack]
-if {$failing} {
+# repairs may size, remove and add cells on the nets of changed pins, and touch nothing else
+set repair_lines {}
+if {[failing $slack]} {
     set free_nets {}
     dict for {pin net} [pin_states] {
         if {![dict exists $start_pins $pin] || [dict get $start_pins $pin] ne $net} { lappend free_nets $net }
     }
-    set keep {}
-    foreach inst [$block getInsts] {
-        if {[$inst getName] ni $added && ![physical_only [[$inst getMaster] getName]]} { lappend keep $inst }
-    }
     set kept {}
-    foreach inst $keep {
-        if {![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend kept $inst
-        }
+    foreach inst [$block getInsts] {
+        if {[$inst getName] in $added || [physical_only [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend kept $inst
     }
     foreach net [$block getNets] {
-        if {[$net getName] ni $free_nets && ![$net isDoNotTouch]} {
-            $net setDoNotTouch 1
-            lappend kept $net
-        }
+        if {[$net getName] in $free_nets || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend kept $net
     }
+    set before_repair [cell_states]
     repair_timing -setup -skip_cell_moves
     unset_case_analysis [get_ports $scan_enable]
     repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports $scan_enable]
     foreach object $kept { $object setDoNotTouch 0 }
-    set locked [lock_start $block [dict keys [dict filter [cell_states] script {name state} {expr {![dict exists $start_cells $name]}}]]]
+
+    # what the repair changed, against the routed change
+    set after_repair [cell_states]
+    dict for {label names} [cell_changes $before_repair $after_repair] {
+        lappend repair_lines "repair $label [llength $names]"
+        foreach name [lsort $names] {
+            set masters {}
+            foreach state [list $before_repair $after_repair] {
+                if {[dict exists $state $name]} { lappend masters [lindex [dict get $state $name] 0] }
+            }
+            lappend repair_lines "  $name [join $masters { to }]"
+        }
+    }
+    foreach line $repair_lines {
+        if {[string match repair* $line]} { puts "eco $line" }
+    }
+
+    set new_cells [dict keys [dict filter [cell_states] script {name state} {expr {![dict exists $start_cells $name]}}]]
+    set locked [lock_start $block $new_cells]
     set edits [route_edits $::env(RC_RULES)]
     unlock_start $locked
     puts "eco repair route [dict get $edits violations] violations"
@@ -397,56 +435,45 @@ detailed_route -check_only -output_drc $reports/eco_drc.rpt
 puts "route violations [route_markers $reports/eco_drc.rpt]"
 puts "antenna violations [check_antennas -report_file $reports/eco_antennas.txt]"
 
-write_db $::env(OUTPUT)
-write_def [file rootname $::env(OUTPUT)].def
-write_verilog -remove_cells [concat $filler_cells $tap_cell] [file rootname $::env(OUTPUT)].v
-
 # scope against the routed start
 set cells [cell_states]
+set scope [cell_changes $start_cells $cells]
 set moved {}
 dict for {name state} $start_cells {
     if {[dict exists $cells $name] && [lrange [dict get $cells $name] 1 end] ne [lrange $state 1 end]} {
         lappend moved $name
     }
 }
-set added {}
-set removed {}
-set resized {}
-dict for {name state} $cells {
-    if {![dict exists $start_cells $name]} {
-        lappend added $name
-    } elseif {[lindex $state 0] ne [lindex [dict get $start_cells $name] 0]} {
-        lappend resized $name
-    }
-}
-dict for {name state} $start_cells {
-    if {![dict exists $cells $name]} { lappend removed $name }
-}
+dict set scope moved $moved
 set rerouted {}
 dict for {name state} [net_states] {
     if {![dict exists $start_nets $name] || $state ne [dict get $start_nets $name]} { lappend rerouted $name }
 }
+dict set scope rerouted $rerouted
 
 extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
-set pins [changed_pins $start_pins]
-set slack [changed_slack $pins $reports/eco_changed]
+set slack [changed_slack [changed_pins $start_pins $changed] $reports/eco_changed]
+lappend report_lines {*}[slack_lines $slack final]
 
 set out [open $reports/eco_scope.txt w]
-foreach {label names} [list added $added removed $removed resized $resized moved $moved rerouted $rerouted] {
+dict for {label names} $scope {
     puts "eco $label [llength $names]"
     puts $out "$label [llength $names]"
     foreach name [lsort $names] { puts $out "  $name" }
 }
-dict for {mode kinds} $slack {
-    dict for {kind values} $kinds {
-        dict for {corner value} $values {
-            set line [format "changed paths %s %s %s %s ps" $mode $kind $corner \
-                [expr {$value eq "none" ? "none" : [format %.1f $value]}]]
-            puts "eco $line"
-            puts $out $line
-        }
-    }
+foreach line $repair_lines { puts $out $line }
+foreach line $report_lines {
+    if {[string match "* final *" $line]} { puts "eco $line" }
+    puts $out $line
 }
 close $out
 report_slack eco
 report_thresholds
+
+# a change whose paths still miss leaves no layout
+if {[failing $slack]} {
+    error "the changed paths miss timing after repair, see $reports/eco_scope.txt"
+}
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] [file rootname $::env(OUTPUT)].v

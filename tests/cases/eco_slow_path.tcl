@@ -1,0 +1,33 @@
+# a slow delay cell in front of a near-critical register input; it keeps the function but takes the
+# path some 100 ps further at the slow corner, past its slack, so that the stage's repair must mend it
+set delay_cells {HB3xp67_ASAP7_75t_R}
+
+# the register data input with the least setup slack at the slow corner above 35 ps; a plain buffer
+# in the cell's place costs 20 to 45 ps, so an input with less slack could not be mended by sizing
+set endpoint ""
+foreach path [find_timing_paths -path_delay max -corner slow -to [all_registers -data_pins] -slack_min 35 \
+    -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    set endpoint $pin
+    puts "eco change slows [get_full_name $pin], setup slack [format %.1f [get_property $path slack]] ps at the slow corner"
+    break
+}
+if {$endpoint eq ""} {
+    error "no register data input with the slack to spare"
+}
+
+# the chain between the data net and the register
+set data [net_of $endpoint]
+disconnect_pin $data $endpoint
+set previous $data
+set index 0
+foreach master $delay_cells {
+    set cell [make_instance slow_path_delay_$index $master]
+    set net [make_net slow_path_$index]
+    connect_pin $previous [pin_of $cell A]
+    connect_pin $net [pin_of $cell Y]
+    set previous $net
+    incr index
+}
+connect_pin $previous $endpoint
