@@ -2,8 +2,8 @@
 # path some 100 ps further at the slow corner, past its slack, so that the stage's repair must mend it
 set delay_cells {HB3xp67_ASAP7_75t_R}
 
-# the register data input with the least setup slack at the slow corner above 35 ps; a plain buffer
-# in the cell's place costs 20 to 45 ps, so an input with less slack could not be mended by sizing
+# the register data input with the least setup slack at the slow corner above 35 ps; a buffer in
+# the cell's place costs up to 46 ps, so an input with less slack could not be mended by sizing
 set endpoint ""
 foreach path [find_timing_paths -path_delay max -corner slow -to [all_registers -data_pins] -slack_min 35 \
     -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
