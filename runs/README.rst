@@ -37,6 +37,10 @@ ECO sign-off                   zcull (ECO)  sign-off       +50.5     0         +
 release 1.1, slice sign-off    zcull_slice  sign-off       +26.9     0         +7.8      0                      0            2,157.8
 release 1.1, top sign-off      zcull (ECO)  sign-off       +50.5     0         +5.6      0                      0            4,382.1
 release 1.1, flat timing       both         final          +26.0     0         +5.6      --                     --           --
+ECO stage, slowed path         zcull        ECO stage      -51.9     --        +92.8     0                      0            --
+                                            changed paths
+ECO stage, slowed path         zcull        ECO stage      +1.8      0         +66.5     0                      0            --
+repaired                                    changed paths
 ============================== ============ ============== ========= ========= ========= ====================== ============ ==========================
 
 Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. Placement
@@ -58,6 +62,7 @@ Records
 * ECO of the core reset for release 1.1
 * Slice timing views
 * Release 1.1
+* ECO stage on a routed top
 
 The layout pictures of both levels in this folder are made by ``make run-pictures`` from the
 routed layouts.
