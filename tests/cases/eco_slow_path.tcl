@@ -5,10 +5,10 @@ set delay_cells {HB3xp67_ASAP7_75t_R}
 # the register data input with the least setup slack at the slow corner above 35 ps; a buffer in
 # the cell's place costs up to 46 ps, so an input with less slack could not be mended by sizing
 set endpoint ""
-foreach path [find_timing_paths -path_delay max -corner slow -to [all_registers -data_pins] -slack_min 35 \
-    -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+foreach path [find_timing_paths -path_delay max -corner slow -to [all_registers -data_pins] -slack_max 100 \
+    -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] ne "D"} continue
+    if {[get_property $path slack] < 35 || [get_property $pin lib_pin_name] ne "D"} continue
     set endpoint $pin
     puts "eco change slows [get_full_name $pin], setup slack [format %.1f [get_property $path slack]] ps at the slow corner"
     break
