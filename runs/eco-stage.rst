@@ -89,7 +89,10 @@ and two ``HB2xp67`` (-79.4 ps to +0.2 ps) were mended by sizing, and four
 ``HB1xp67`` cells were sized up to ``BUFx3`` and ``BUFx6f`` and still missed by
 20.6 ps. A buffer in a delay cell's place cost 17 to 46 ps in these runs, so
 the test case takes an input with at least 35 ps of slack, and a single delay
-cell, whose miss stays within about a tenth of the period.
+cell, whose miss stays within about a tenth of the period. With the floor
+raised to 50 ps for one run, the script took
+``u_bin_engine.beat_count[2]$_DFF_P_/D`` at +55.8 ps, where the same cell
+added 68 ps (-11.9 ps) and the repair's resize gave +28.6 ps.
 
 The patch path was run with release 1.1's change script and RTL patch for the
 core reset, taken from that release's commit. It gave the figures of that
@@ -103,7 +106,7 @@ Step, four threads                Wall time
 ================================  ============
 ECO stage, passing case           11.8 s
 proof                             8.9 s
-``make eco-selftest``             40 s
+``make eco-selftest``             30 to 40 s
 ================================  ============
 
 Not run or not shown
