@@ -1,5 +1,5 @@
-# a slow delay cell in front of a near-critical register input; it keeps the function but takes the
-# path some 100 ps further at the slow corner, past its slack, so that the stage's repair must mend it
+# a slow delay cell in front of a near-critical register input; it keeps the function but adds some
+# 70 to 100 ps at the slow corner, past the path's slack, so that the stage's repair must mend it
 set delay_cells {HB3xp67_ASAP7_75t_R}
 
 # the register data input with the least setup slack at the slow corner above 35 ps; a buffer in
