@@ -322,7 +322,7 @@ cases below.
        packet until each has cleared its tiles. Backpressure, memory gaps, commits and AXI resets start no
        clear. The buffer serves only a slice driven at its own ports, so it
        is logic that the top does not exercise, and its removal is left to
-       area recovery.
+       area recovery, which release 1.2 made (row R9).
      - Mutant runs of both levels, whose survivors include the buffer's.
        ``+test=resets``: core resets in mid-traffic and in mid-switch.
    * - R3
@@ -364,8 +364,8 @@ A reading of release 1.0 found the cases below, which release 1.1 answers.
        edge after a pulse of any width. The change was made as an ECO on the
        routed top of release 1.0.
      - ``+test=short_resets``, which fails on release 1.0 (``make
-       eco-base-bench``) and passes on release 1.1 in RTL and gate-level
-       runs; run record ECO of the core reset.
+       eco-base-bench`` at release 1.1) and passes from release 1.1 on in RTL
+       and gate-level runs; run record ECO of the core reset.
    * - R5
      - The statement of work lists ECO scripts, but the flow had no stage that
        changes a routed database, so a late functional fix meant a new
@@ -377,3 +377,58 @@ A reading of release 1.0 found the cases below, which release 1.1 answers.
        the patched RTL.
      - The core reset ECO: 4 cells added and none moved, with the proof;
        ``make eco-selftest`` fails a change that is not the patched RTL.
+
+
+Review of release 1.1
+=====================
+
+A reading of release 1.1 found the cases below, which release 1.2 answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R6
+     - The released function lived in patches applied at build time, so
+       ``rtl/`` and ``tb/``, which an integrator, a lint run and the next
+       full implementation read, still held the short-reset defect.
+     - high
+     - The reset fix is in ``rtl/``, the bench with its short-reset case in
+       ``tb/``, and both levels are implemented again from them. The test-mode
+       bypass of the reset synchronizer became an instantiated cell, since
+       synthesis of the new reset logic built it with a redundant term on
+       ``rst_n`` that sign-off's crossing check traced around the two stages.
+     - ``+test=short_resets`` at both levels in RTL and gate-level runs;
+       sign-off's crossing check.
+   * - R7
+     - The slice's build views and hand-off views differed from each other by
+       up to 17.0 ps and from views written from sign-off's extraction by up
+       to 14.4 ps. The SPEF step lost the via resistances, and the router's
+       extractor finds 9% more capacitance than sign-off's.
+     - medium
+     - The SPEF of both levels comes from the open extractor with the kit's
+       via resistances, and the slice's build views, from which the top is
+       built and signed off, are written from that SPEF and handed off as
+       they are.
+     - ``make slice-view-compare``; run record Slice timing views.
+   * - R8
+     - The ECO stage's timing repair had never changed a netlist, so a
+       timing ECO through the stage was untested.
+     - medium
+     - The stage takes its change as an input, and its test cases include a
+       change that slows a path past its slack, which the repair must mend.
+     - ``make eco-selftest``; run record ECO stage on a routed top.
+   * - R9
+     - Review row R2. The skid buffer cost 511 flip-flops, four clock gates
+       and a multiplexer in each slice, and so die area four times over.
+     - medium
+     - At 64 lanes the buffer is not built. The interface states when a
+       request may be sent and that a slice drops one that meets a clear,
+       and an assertion in the slice reports such a request.
+     - ``make request-rule-selftest``; mutant runs of both levels; run record
+       Area recovery.

@@ -53,8 +53,8 @@ $(ECO_DIR)/10_eco.odb: $(ECO_DIR)/10_eco.stamp $(ECO_START).odb
 eco: $(ECO_DIR)/10_eco.odb
 
 # the stage on its own two cases: a slowed path, which its repair must mend on the changed nets and
-# which the proof must pass against the committed RTL, and the same change with one inverter too many,
-# which must fail at the proof and leave no layout
+# which the proof must pass against the committed RTL, and the same change with an inverter in place of
+# the delay cell, which must fail at the proof and leave no layout
 ECO_BAD_DIR = build/zcull_eco_bad
 ECO_CASE = tests/cases/eco_slow_path.tcl
 eco-selftest: $(ECO_START).odb
