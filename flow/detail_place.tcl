@@ -1,6 +1,16 @@
 source $::env(FLOW)/open.tcl
 
 buffer_ports
+
+# timing repair can fold a port's buffer into the gate behind it, which leaves the port on logic, so
+# where the level's settings ask for it the nets between the ports and their buffers are held
+if {[info exists held_port_nets] && $held_port_nets} {
+    foreach port [get_ports *] {
+        if {[get_full_name $port] in $clock_ports} continue
+        set_dont_touch [get_nets -of_objects $port]
+    }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -64,6 +64,8 @@ set scan_band 5.4
 
 # placement
 set place_density 0.70
+set held_port_nets 1
+set clock_ports {clk axi_clk}
 set recovery_margin 40
 
 # clock tree
