@@ -2,12 +2,13 @@ source $::env(FLOW)/open.tcl
 
 buffer_ports
 
-# timing repair can fold a port's buffer into the gate behind it, which leaves the port on logic, so
-# where the level's settings ask for it the nets between the ports and their buffers are held
+# Timing repair can fold a port's buffer into the gate behind it, which leaves the port on logic, so
+# where the level's settings ask for it the signal nets between ports and their buffers are held.
+# Supply nets stay free, since a held supply net takes no connection from cells added later.
 if {[info exists held_port_nets] && $held_port_nets} {
-    foreach port [get_ports *] {
-        if {[get_full_name $port] in $clock_ports} continue
-        set_dont_touch [get_nets -of_objects $port]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+        [$bterm getNet] setDoNotTouch 1
     }
 }
 
