@@ -111,12 +111,41 @@ They are not a plan.
      - 20,000
 
 For the whole design as placed, with all levels counted, the statement of work
-estimated about 98,000 cells. With LANES at 64, the top of its range, the
-routed layouts of release 1.1 hold 91,016 cells besides taps, fillers and the
-20 macros: 16,151 in each slice and 26,412 in the top, of which the clock tree,
-repair and hold buffers added after synthesis are a large part (``make
-cell-mix-check`` in the release run of release 1.1). The core reset ECO added
-four of the top's cells to the 26,408 of release 1.0.
+estimated about 98,000 cells. With ``LANES`` at 64, the top of its range, the
+routed layouts of release 1.2 hold 83,111 cells besides taps, fillers and the
+20 macros, 14,709 in each slice and 24,275 in the top. The clock tree, repair
+and hold buffers added after synthesis are a large part of them. Release 1.2
+no longer builds the slice's request skid buffer at 64 lanes (interface
+description, section Slice ports), so each slice has 511 fewer flip-flops and
+four fewer clock gates than in release 1.1. The table gives the counts of
+``make area-scope`` on the release 1.2 build at commit ``e32379f`` against the
+build of release 1.1. Cell areas are in um\ :sup:`2` and leave out the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Count
+     - Release 1.1
+     - Release 1.2
+   * - slice after synthesis, cells (area)
+     - 13,010 (1,751.6)
+     - 12,224 (1,570.6)
+   * - slice after synthesis, flip-flops and clock gates
+     - 2,099 and 7
+     - 1,588 and 3
+   * - top after synthesis, cells (area)
+     - 15,282 (2,830.6)
+     - 15,403 (2,834.3)
+   * - slice as routed, cells (area)
+     - 16,151 (2,157.8)
+     - 14,709 (1,891.2)
+   * - top as routed, cells (area)
+     - 26,412 (4,382.1)
+     - 24,275 (4,151.1)
+   * - whole design as routed, 4 slices and the top
+     - 91,016
+     - 83,111
 
 
 Packets
@@ -529,7 +558,9 @@ flip-flop has an asynchronous reset. A reset therefore takes effect at the
 second clock edge after its pin falls and ends at the second edge after it
 rises, and no synchronous-reset flip-flop sees an asynchronous edge. In
 ``test_mode`` the synchronizer output is the raw pin, through a multiplexer
-after the last stage.
+after the last stage. The multiplexer is an instantiated AO22 cell, because
+synthesis built it with a redundant consensus term on the pin, which left a
+path from the pin around both stages outside ``test_mode``.
 
 The top registers the synchronized core reset once more and drives the slices'
 ``rst_n`` from that register, and each slice registers it again at its port.
@@ -628,23 +659,25 @@ level.
 Floorplan
 =========
 
-The sizes below are derived from the first synthesis of each level. A slice
-synthesized to 13,014 cells with 1,751.6 um\ :sup:`2` of cell area, and the top
-to 15,370 cells with 2,832 um\ :sup:`2`, against the plan's 22,000 and 10,000
-cells. The slice outline that follows joins the limits when the RTL is frozen.
+The sizes below are derived from the synthesis of release 1.2. A slice
+synthesized to 12,224 cells with 1,570.6 um\ :sup:`2` of cell area, and the top
+to 15,403 cells with 2,834.3 um\ :sup:`2`. The flow derives every size from the
+netlist in the same way at each run, and the figures below are those printed by
+the floorplan logs of the release 1.2 build at commit ``e32379f``. The slice
+outline that follows joins the limits when the RTL is frozen.
 
 Slice
 -----
 
-A slice holds 1,751.6 um\ :sup:`2` of cells and four macros of 8.36 x 33.6 um
+A slice holds 1,570.6 um\ :sup:`2` of cells and four macros of 8.36 x 33.6 um
 (1,123.6 um\ :sup:`2`). At the starting utilization of 56% its core needs
-2,875.2 / 0.56 = 5,134 um\ :sup:`2`. The core is the slice less a row margin
+2,694.2 / 0.56 = 4,811 um\ :sup:`2`. The core is the slice less a row margin
 of 0.54 um at the north and south edges, which leaves room for the vias of the
 outer rails. The aspect follows from the die's 1.5:1 outline as first planned,
 two slices wide plus a 36 um spine and two slices high plus an 8 um channel,
 so that (2w + 36) = 1.5 (2h + 8) and w = 1.5h - 12 um. Solving
-w (h - 1.08) = 5,134 gives h = 63.2 um. The height is rounded to the rule
-below, and the width then follows from the area, 5,134 / 62.64 = 82.0 um,
+w (h - 1.08) = 4,811 gives h = 61.3 um. The height is rounded to the rule
+below, and the width then follows from the area, 4,811 / 60.48 = 79.5 um,
 rounded to its own rule.
 
 A mirrored copy must keep its pins on the top's tracks. The top's M4 tracks
@@ -654,11 +687,12 @@ which is on a track only when the height is 0.024 um more than a multiple of
 0.048 um. The same holds for the width under a mirror about the vertical axis.
 With rows of 0.27 um and sites of 0.054 um this gives:
 
-* The height is 0.27 um x (8k + 4). With k = 29 it is 236 rows, 63.72 um.
-* The width is 0.432 um x j + 0.216 um. With j = 189 it is 81.864 um.
+* The height is 0.27 um x (8k + 4). With k = 28 it is 228 rows, 61.56 um.
+* The width is 0.432 um x j + 0.216 um. With j = 184 it is 79.704 um.
 
-The slice is then 81.864 x 63.72 um, and its core of 81.864 x 62.64 um is 56.1%
-full. Each slice's origin must lie on a multiple of 0.048 um in x and in y.
+The slice is then 79.704 x 61.56 um, and its core of 79.704 x 60.48 um
+(4,820 um\ :sup:`2`) is 55.9% full. Each slice's origin must lie on a multiple
+of 0.048 um in x and in y.
 
 Slice macros
 ------------
@@ -672,9 +706,9 @@ quarter of the slice's width rounded to 0.432 um. A macro's channel runs from
 its pin edge to the next macro, or to the east edge for the last one. The
 logic region south of the macros reaches the ports.
 
-The channels are at least 11 um wide, and 11.9 to 12.4 um as placed. The plan
-asked for 14 um, but four macros with 14 um channels need
-4 x (8.36 + 14) = 89.4 um of width and the 56% outline is 81.9 um wide. Two
+The channels are at least 11 um wide, and 11.51 um (11.73 um for the last) as
+placed. The plan asked for 14 um, but four macros with 14 um channels need
+4 x (8.36 + 14) = 89.4 um of width and the 56% outline is 79.7 um wide. Two
 macros stacked (67.2 um) exceed the height, and a turned macro would put its
 M4 pins across the layer's direction. The 56% utilization is a target of the
 statement of work, so it is kept and the channels are narrowed.
@@ -688,53 +722,85 @@ macros. The limit is removed before detailed placement.
 Slice pins
 ----------
 
-In its own R0 frame the slice has its 434 signal ports on M4 on its east
-edge, within its southern three quarters (0.78 to 47.8 um from the south
-edge). That span gives each port two M4 tracks with 15% to spare. In every
-orientation this part of the edge faces the spine near the die centre.
+In its own R0 frame the slice has its 434 signal ports on M4 on its east edge,
+within 47.9 um of the south edge (0.78 to 47.82 um as placed), about four
+fifths of the height. That span gives each port two M4 tracks with 15% to
+spare. In every orientation this part of the edge faces the spine near the die
+centre.
 
-The clock pin is on M5 at half the height (y = 31.86 um). The width is an odd
-number of 0.432 um steps plus 0.216 um, so the centre (x = 40.932 um) lies
-midway between two M5 tracks, and a pin there would break the router's rules.
-The pin is placed on the nearest track, at x = 40.908 um. A mirrored copy
-keeps it on a track of the top because the width is 0.024 um more than a
-multiple of 0.048 um. The two slices of each column then have their clock pins
-one above the other, 0.024 um from their centres.
+The clock pin is on M5 at half the height (y = 30.78 um), on the track nearest
+the centre. The width is an even number of 0.432 um steps plus 0.216 um, so
+the centre (x = 39.852 um) lies on an M5 track and the pin stands there. With
+an odd number of steps the centre would lie midway between two tracks, where a
+pin breaks the router's rules, and the flow would take the nearest track. A
+mirrored copy keeps the pin on a track of the top because the width is
+0.024 um more than a multiple of 0.048 um. The two slices of each column then
+have their clock pins one above the other, at their centres.
 
 Die
 ---
 
-The top's cells (2,832 um\ :sup:`2`) and its four queue macros
-(1,124 um\ :sup:`2`) need 7,185 um\ :sup:`2` at a utilization of 55% in the
-spine. A 1.5:1 die built from the slice outline and an 8 um
-channel alone leaves a spine of 39.5 um and about 5,350 um\ :sup:`2`, which
-would be 74% full before scan insertion and about 85% after. The die therefore
-gets a strip of rows along its south edge, under slices 2 and 3, where the
-south-edge pins enter. The strip makes the die taller, and each um of height
-widens the spine by 1.5 um at 1.5:1. The smallest strip that gives the room,
-with the die a whole number of rows high and of sites wide, is 6 um.
+The top's cells (2,834 um\ :sup:`2`) and its four queue macros
+(1,124 um\ :sup:`2`) need 6,824 um\ :sup:`2` at a utilization of 58% in the
+spine. A 1.5:1 die built from the slice outline and an 8 um channel alone
+leaves a spine of 37.3 um and about 4,900 um\ :sup:`2`, which would be 81%
+full before scan insertion and about 90% after. The die therefore gets a strip
+of rows along its south edge, under slices 2 and 3, where the south-edge pins
+enter. The strip makes the die taller, and each um of height widens the spine
+by 1.5 um at 1.5:1. The die must be a whole number of rows high, with the
+north slices' origins on the 0.048 um grid, which allows strips of 1.68, 3.84,
+6 and 8.16 um. They give 5,478, 6,179, 6,937 and 7,638 um\ :sup:`2`, so the
+smallest strip that gives the room is 6 um.
 
 ============== ============================ =====================================
 Item           Size (um)                    Derivation
 ============== ============================ =====================================
-slice          81.864 x 63.72               above
+slice          79.704 x 61.56               above
 channel        8.04 between the north and   8 um rounded up so that the north
                south slice of each column   slices' origins lie on the 0.048 um
                                             grid, at most 10 um, no rows
 south strip    141 x 6, centred on the      the south-edge pins at 0.2 um each,
                spine                        rows only
-spine          48.6 x 141.48, x from        1.5 x die height less two slice
-               81.864 to 130.464            widths, rounded to the site and track
+spine          46.44 x 137.16, x from       1.5 x die height less two slice
+               79.704 to 126.144            widths, rounded to the site and track
                                             grid
-die            212.328 x 141.48             2 x 81.864 + 48.6 by
-                                            2 x 63.72 + 8.04 + 6, ratio 1.5008
+die            205.848 x 137.16             2 x 79.704 + 46.44 by
+                                            2 x 61.56 + 8.04 + 6, ratio 1.5008
 ============== ============================ =====================================
 
-The spine and the strip give 7,430 um\ :sup:`2` of rows for the top's
-3,952 um\ :sup:`2`, 53%. Rows lie only in the spine and the strip, clear of the
-queue macros' halos. Nothing is placed over the slices or in the channels
+The spine and the strip give 6,937 um\ :sup:`2` for the top's
+3,958 um\ :sup:`2`, 57.1%. Rows lie only in the spine and the strip, clear of
+the queue macros' halos. Nothing is placed over the slices or in the channels
 between them, and the strip ends short of the die's corners so that the
 placer does not draw the rasterizer and shader-launch logic there.
+
+The spine utilization (the top's setting ``spine_utilization``) is the most of
+the spine and the strip that the top may fill, and the flow takes the smallest
+strip that keeps under it. At 55%, the setting of release 1.1, the release 1.2
+netlists need 7,196 um\ :sup:`2`, just more than the 6 um strip gives, so the
+die takes the 8.16 um strip and the top fills 51.8% of it. At 65% the flow
+takes the 3.84 um strip, the top fills 64%, and the spine beside the output
+queue cannot carry the wires that pass it. At 58% the 6 um strip is taken.
+Every setting from 57.1% to 64% gives the same die for these netlists, and 58%
+keeps the top well below the fill that failed. The table gives trial runs of
+the top's flow on the release 1.2 netlists at the three settings. The layout
+of release 1.2 at commit ``e32379f``, at 58%, finished detailed routing with no
+violations.
+
+=========== ================== ============ ================ ======================================
+Setting     Die (um)           Strip (um)   Spine and strip  Result
+=========== ================== ============ ================ ======================================
+55%         208.872 x 139.32   8.16         51.8%            11 gcell edges over adjusted capacity
+                                                             at global routing, WNS +30.4 ps at SS
+                                                             after it
+58%         205.848 x 137.16   6            57.0%            43 gcell edges over adjusted capacity
+                                                             at global routing, all with free
+                                                             tracks, WNS +47.2 ps at SS after it,
+                                                             detailed routing with no violations
+65%         202.392 x 135.0    3.84         64.0%            WNS -110.4 ps after placement, global
+                                                             routing failed with congestion, up to
+                                                             140% demand near (106, 60) um
+=========== ================== ============ ================ ======================================
 
 Slices are placed as follows, so that the ports of all four face the spine near
 the die centre.
@@ -742,10 +808,10 @@ the die centre.
 ======= ============ ============ ====================
 Slice   Position     Orientation  Origin (um)
 ======= ============ ============ ====================
-0       north-west   R0           (0, 77.76)
-1       north-east   MY           (130.464, 77.76)
+0       north-west   R0           (0, 75.6)
+1       north-east   MY           (126.144, 75.6)
 2       south-west   MX           (0, 6)
-3       south-east   R180         (130.464, 6)
+3       south-east   R180         (126.144, 6)
 ======= ============ ============ ====================
 
 Top macros
@@ -758,9 +824,18 @@ The input queue's pair stands on the west side of the spine, from just north
 of the centre to the north edge, in orientation MY with its pins facing east.
 The output queue's pair stands on the east side, from the south strip to just
 north of the centre, in orientation R0 with its pins facing west. Between each
-stack and the slices behind it lies an 8 um column of logic that takes those
+stack and the slices behind it lies an 8.04 um column of logic that takes those
 slices' ports on M4, because only M6 crosses a macro. On the pin side of each
-stack about 30 um of the spine's width is left for logic.
+stack 28 um of the spine's width is left for logic.
+
+================== ============ ====================
+Macro              Orientation  Origin (um)
+================== ============ ====================
+input queue, low   MY           (87.744, 102.528)
+input queue, high  MY           (87.744, 67.92)
+output queue, low  R0           (109.752, 7.008)
+output queue, high R0           (109.752, 41.616)
+================== ============ ====================
 
 The output queue's macros stand half a track (0.024 um) off the 0.048 um grid.
 Their pins then fall between M5 tracks, as those of the mirrored input queue
@@ -807,19 +882,20 @@ Clock tree
 
 One scripted H-tree carries ``clk`` from its port to the four slice clock pins,
 which the script finds by query on the port's net. The port is on M7 at the
-foot of the spine. The slice pins stand in two columns, at x = 40.908 um and
-x = 171.42 um, with y = 37.86 um and 109.62 um. The tree's axis is therefore
-the die's centre line (x = 106.164 um), and its arms run on the row nearest
-halfway between the north and south pins.
+foot of the spine. The slice pins stand in two columns, at x = 39.852 um and
+x = 165.996 um, with y = 36.78 um and 106.38 um. The tree's axis is therefore
+the die's centre line (x = 102.924 um), and its arms run on the row nearest
+halfway between the north and south pins. The places below are those of the
+release 1.2 build at commit ``e32379f``.
 
 ================ ========================= ===========================================
 Buffer           Place (um)                Drives
 ================ ========================= ===========================================
 root             at the port               the trunk, on M7 north along the axis
-centre           (106.164, 73.845)         the arms, and the top's register
+centre           (102.924, 71.685)         the arms, and the top's register
                                            branch
-west and east    (85.914, 73.845) and      the two slice clock pins of their column,
-arm ends         (126.468, 73.845)         over taps on M6 and M7 through the channel
+west and east    (83.754, 71.685) and      the two slice clock pins of their column,
+arm ends         (122.148, 71.685)         over taps on M6 and M7 through the channel
 ================ ========================= ===========================================
 
 The arm buffers stand in the spine's logic columns behind the queue macros,
@@ -963,8 +1039,9 @@ The top's logic on each side of the boundary, which includes the wire across
 the spine, is given 45% of the period, 0.45 x 888.9 = 400 ps. The slice is
 given the remaining 55% (489 ps) for the path between the pin and its port
 register, which sits at the port. The top's placed and routed distances did not
-call for other figures, since both levels and the flat timing of both meet
-setup and hold with these budgets, so they stand as first set.
+call for other figures, since both levels and the flat timing of both met
+setup and hold with these budgets in the release runs of release 1.1 (run
+record Release 1.1), so they stand as first set.
 
 
 Testbench figures
