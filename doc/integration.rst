@@ -5,15 +5,17 @@ filbert-zcull integration notes
 filbert-zcull sits in each raster pipe between the rasterizer and shader launch,
 with a memory stream to the fabric for saving and loading bins and an AXI4-Lite
 slave for its registers. The block is delivered as the top level ``zcull``, a
-212.328 x 141.48 um rectangle in ASAP7 that routes signals on M1 to M7 and its
+205.848 x 137.16 um rectangle in ASAP7 that routes signals on M1 to M7 and its
 grid on M8 and M9, and holds four copies of the hardened slice ``zcull_slice``.
 These notes give what the chip and the blocks and software around the unit
 must do. The ports and registers are specified in the interface description,
 and the behaviour in the specification.
 
-Figures below name the run they come from. Layout figures are read from the
-routed top and slice that sign-off run 3 of each level judged, recorded in the
-run record Sign-off runs.
+Sizes, and places that follow from the flow's rules, are those of the release
+1.2 floorplan, as the specification, section Floorplan, derives them. Other
+figures name the run they come from. Where that is sign-off run 3 of a level
+(run record Sign-off runs), they were measured on the routed layouts of
+release 1.1.
 
 
 Pins
@@ -22,9 +24,11 @@ Pins
 Signal pins lie on the west, east and south edges, on M4 and M6 where the edge
 is vertical and on M5 and M7 where it is horizontal. Pins of one layer stand
 at least two track pitches apart. The table gives each group's span along its
-edge, measured on the routed top of sign-off run 3. The order of pins within a
-group is chosen by the pin placer, and the hand-off LEF gives the place of
-every pin.
+edge. The ``clk`` pin stands where the specification's rule (section Floorplan,
+Top pins) puts it on the release 1.2 outline. The other spans and places were
+measured on the routed top of release 1.1 (sign-off run 3). The order of pins
+within a group is chosen by the pin placer, and the hand-off LEF gives the
+place of every pin.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +56,7 @@ every pin.
      - ``clk``
      - 1
      - M7
-     - x 106.128
+     - x 102.864
      -
    * - south
      - ``rst_n``, ``axi_clk``, ``axi_rst_n``
@@ -78,12 +82,13 @@ The track pitch is 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The north
 edge has no pins.
 
 ``VDD`` and ``VSS`` are pins on M9 straps of 2.8 um that run the whole height
-of the block, 26 for each rail on an 8 um pitch, with ``VDD`` at
-x = 4.6 + 8k um and ``VSS`` at x = 8.6 + 8k um for k = 0 to 25.
+of the block on an 8 um pitch a rail. The 26 ``VSS`` straps are centred at
+x = 2 + 8k um for k = 0 to 25, and the 25 ``VDD`` straps at x = 6 + 8k um for
+k = 0 to 24.
 
-Each slice is 81.864 x 63.72 um. In its own frame its 434 signal pins are on
+Each slice is 79.704 x 61.56 um. In its own frame its 434 signal pins are on
 M4 on its east edge from y = 0.78 to 47.82 um, at least 0.096 um apart, its
-clock pin is on M5 at (40.908, 31.86) um, and its supply pins are its M5
+clock pin is on M5 at (39.852, 30.78) um, and its supply pins are its M5
 straps. Slices 0 to 3 are placed north-west R0, north-east MY, south-west MX
 and south-east R180, and every slice pin lies on a track of the top in each
 orientation (``make top-check``).
@@ -92,13 +97,14 @@ orientation (``make top-check``).
 Clocks
 ======
 
-``clk`` enters on M7 at the foot of the spine, at x = 106.128 um on the south
+``clk`` enters on M7 at the foot of the spine, at x = 102.864 um on the south
 edge, where the root buffer of a scripted H-tree takes it. The tree runs north
 along the die's centre line to a buffer at the die centre, west and east to two
 arm buffers, and through the channels on M6 and M7 to the clock pin of each
 slice. The top's own registers hang on a branch of the centre buffer, balanced
-to the slices' registers. ``axi_clk`` enters on M5 at x = 103.596 um and has its
-own small tree in the spine, balanced to the same arrival.
+to the slices' registers. ``axi_clk`` enters on the south edge within 3 um of
+the spine's centre line and has its own small tree in the spine, balanced to
+the same arrival.
 
 ``clk`` and ``axi_clk`` come from the same source. ``axi_clk`` runs at half the
 frequency, synchronous 2:1, with its rising edges aligned on every second rising
@@ -108,7 +114,8 @@ synchronous paths, so the two clocks must keep this relationship at the pins.
 The chip's tree must treat each clock pin as one sink whose insertion is the
 mean arrival at the block's registers below, because the port budgets count
 from that mean. The figures are those of ``make top-taps`` on the routed top of
-sign-off run 3, with each slice's own latency taken from its routed database.
+release 1.1 (sign-off run 3), with each slice's own latency taken from its
+routed database.
 
 .. list-table::
    :header-rows: 1
@@ -230,9 +237,9 @@ via stacks to the top's M5 straps and to the slices' M5 straps. The block's
 IR-drop budget is counted from those pads, and the chip grid's drop up to them
 is outside it.
 
-The figures below are from sign-off run 3 of each level (run record Sign-off
-runs), at 0.70 V with the activity of the sustained workload and the macros'
-power estimated as the specification, section Power, gives.
+The figures below are from sign-off run 3 of each level on release 1.1 (run
+record Sign-off runs), at 0.70 V with the activity of the sustained workload
+and the macros' power estimated as the specification, section Power, gives.
 
 .. list-table::
    :header-rows: 1
@@ -273,12 +280,12 @@ pins. The drops of the two levels add.
      - 2.39% (16.7 mV)
      - 2.08% (14.6 mV)
 
-Both levels meet their shares. The top's worst points lie inside ``u_slice3``
-(``VDD``) and ``u_slice0`` (``VSS``), where the sign-off draws each slice's
-current at the middles and ends of its strap pins, at the end of the path
-from the feed points through the M9 and M8 mesh and the via stacks. M8 runs
-1.0 um straps every 4 um a rail over the slices, so a stack of each rail
-stands within 2 um of any point of a slice's strap.
+Both levels met their shares in those runs. The top's worst points lay inside
+``u_slice3`` (``VDD``) and ``u_slice0`` (``VSS``), where the sign-off draws
+each slice's current at the middles and ends of its strap pins, at the end of
+the path from the feed points through the M9 and M8 mesh and the via stacks.
+M8 runs 1.0 um straps every 4 um a rail over the slices, so a stack of each
+rail stands within 2 um of any point of a slice's strap.
 
 
 Port timing
@@ -308,7 +315,7 @@ period. ``make slice-ports`` measures the worst path of each slice port group
 inside the routed slice, counted from the mean arrival at the slice's
 registers, and compares it with the 463.9 ps that the budget and the 25 ps
 uncertainty leave the slice. The figures are from the run record Slice port
-budgets, on the routed slice that sign-off runs 2 and 3 judged.
+budgets, on the routed slice of release 1.1 that sign-off runs 2 and 3 judged.
 
 ====== ========= ============ ============ ==============
 Group  Direction Use SS (ps)  Use FF (ps)  Margin SS (ps)
@@ -471,7 +478,7 @@ and fast (FF), and the modes ``func`` and ``shift``.
      - Abstract of the slice, as the top's flow uses it.
    * - Liberty
      - Timing view at each corner.
-     - Timing view at each corner.
+     - Timing view at each corner, as the top's flow uses it.
    * - netlist
      - Verilog netlist as routed, with scan.
      - Verilog netlist as routed, with scan.
@@ -482,20 +489,25 @@ and fast (FF), and the modes ``func`` and ``shift``.
      - Constraints for ``func`` and ``shift``.
      - Constraints for ``func`` and ``shift``.
 
-The kit has one set of extraction rules, so the SPEF of every corner comes from
-the same extraction. Each timing view is written in a session of its own, from
-the ``func`` constraints without the port driver and on the SPEF handed off
-with it. The top's abstract has its signal pins on M4 to M7, obstructions on
-M1 to M8, and its supply pins on the M9 straps alone. The SDC files source the
-sign-off command's SDC procedures, which must be installed where they are read.
+The SPEF of both levels is extracted from the routed layout by OpenROAD's
+extractor, the one that sign-off runs, with the kit's via resistances. The kit
+has one set of extraction rules, so the SPEF of every corner comes from the
+same extraction. Each timing view is written in a session of its own, from the
+``func`` constraints without the port driver and on the SPEF handed off with
+it. The slice's timing views are written once, from its SPEF, and the top is
+built and signed off with the same views that are handed off. The top's
+abstract has its signal pins on M4 to M7, obstructions on M1 to M8, and its
+supply pins on the M9 straps alone. The SDC files source the sign-off
+command's SDC procedures, which must be installed where they are read.
 
-``make handoff-model-check`` times the top's ports on its own timing view and
-on both levels' netlists with the handed-off SPEF. At SS and FF the two agree
-within 4.5 ps on every port group (run record Hand-off views and the top's
-timing view). The slice's views that the top itself is built with come from
-the router's in-session extraction, which put the top's own view up to 10.3 ps
-away from flat timing when it was used there; the slice's build views were not
-compared. Flat timing on sign-off's own parasitics judges the hierarchy.
+``make slice-view-compare`` fails unless the slice's hand-off views equal its
+build views and every point of them lies within 0.5 ps or 1% of views written
+from sign-off's own extraction. Run on the release 1.1 slice, it found no
+point over that tolerance at SS or FF (run record Slice timing views). ``make handoff-model-check`` times the
+top's ports on its own timing view and on both levels' netlists with the
+handed-off SPEF. On release 1.1 the two agreed within 4.5 ps on every port
+group at SS and FF (run record Hand-off views and the top's timing view).
+Flat timing on sign-off's own parasitics judges the hierarchy.
 
 The queue and tile-store macros have no layout of their own in the kit and
 stay empty cells in the GDS, and their timing rests on the kit's typical,
@@ -514,4 +526,4 @@ database, with an ideal edge at its clock pin, or from its timing views when
 that database is absent. The report is written to
 ``build/zcull/reports/taps.txt``, and the command fails when the tap spread,
 insertion or skew exceeds the specification's limit at either corner. The
-figures in the section Clocks are its output for sign-off run 3.
+figures in the section Clocks are its output for sign-off run 3 of release 1.1.
