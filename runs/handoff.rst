@@ -33,8 +33,8 @@ straps and their cuts before writing. M9 is then left open between the pins, whi
 holds no pin, stays blocked. The straps and the obstruction rectangle reach 0.009 um past the
 north and south die edges, as the straps do in the layout.
 
-The kit has one set of extraction rules, so the three SPEF files of a level are identical. They come
-from the router's extraction and differ from sign-off's own parasitics. The SDC files
+The kit has one set of extraction rules, so the three SPEF files of a level are identical. In this
+set they came from the router's extraction and differed from sign-off's own parasitics. The SDC files
 are the committed mode constraints. They count port budgets from the mean clock arrival through
 ``/opt/signoff/sdc.tcl``, which must be present where they are read. A copy resolved by
 ``write_sdc`` was tried and rejected, because it ties the port driver to the SS library and drops
@@ -80,10 +80,10 @@ The first version of the set timed each view on the router's own extraction hand
 the same session, while flat timing read the SPEF written from that extraction. The router's timer
 places the two about 2% apart, mostly on the clock tree's wires, and the view then launched every
 core-clock output 8 to 10 ps late (up to 10.3 ps at FF on the rasterizer outputs): setup read
-pessimistically and hold optimistically by that much. The hand-off views are now written from the
-SPEF (``flow/views.tcl`` reads it when one is given). The views that the top is built with still
-come from the in-session extraction, because rewriting them would change the top's synthesis
-stamp; flat timing on sign-off's own parasitics is what judges the hierarchy.
+pessimistically and hold optimistically by that much. The hand-off views were then written from
+the SPEF (``flow/views.tcl`` reads it when one is given). The views that the top was built with
+still came from the in-session extraction, because rewriting them would have changed the top's
+synthesis stamp, and flat timing on sign-off's own parasitics judged the hierarchy.
 
 Not checked: the typical corner, the shift mode, the scan, clock and reset ports, the slice's
 views against its own flat timing, and the abstracts in a placement or DRC run at the next level.
@@ -96,3 +96,17 @@ handoff-model-check`` on its layout gave the table above to within 0.1 ps on eve
 same largest difference of 4.5 ps (rasterizer input setup). The slice's views are unchanged. How far
 the slice's build and hand-off views stand from sign-off's own extraction is in the run record Slice
 timing views.
+
+Release 1.2
+-----------
+
+From release 1.2 the SPEF of both levels is written by ``flow/spef.tcl`` with OpenROAD's extractor,
+the one that sign-off runs, from the routed DEF and with the kit's via resistances. The slice's
+build views are written from the slice's SPEF and handed off as they are, so the top is built and
+signed off with the views that are handed off, and the router's extraction no longer enters the
+set. On the release 1.1 slice, ``make slice-view-compare`` found the hand-off views equal to the
+build views, and no point over 0.5 ps and 1% of views written from sign-off's extraction at SS or
+FF (run record Slice timing views).
+
+Not checked for release 1.2: ``make handoff`` and ``make handoff-model-check`` on the release 1.2
+layouts.
