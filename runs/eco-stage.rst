@@ -42,8 +42,8 @@ Case                                         Change                             
 ``eco_slow_path.tcl``                        an ``HB3xp67`` delay cell in front of the        repaired, proof passes
                                              register input with the least setup slack
                                              above 35 ps
-``eco_slow_path_inverted.sed``               the same with an inverter ahead of the delay     repaired, proof fails,
-                                             cell                                             no layout
+``eco_slow_path_inverted.sed``               the same with an inverter in place of the        proof fails, no layout
+                                             delay cell
 ===========================================  ==============================================  ===========================
 
 The change script found ``u_bin_engine.mem_req_addr[9]$_DFFE_PP_/D``, which
@@ -73,9 +73,10 @@ no router or antenna violation. The proof against ``rtl/`` passed. The
 repaired path is now the layout's worst setup path, because the repair aims at
 zero slack and stops there.
 
-In the inverted case the change routed at -67.7 ps and the repair resized both
-new cells (the inverter to SLVT, the delay cell to ``BUFx2_ASAP7_75t_L``) to
-reach +1.2 ps, so the case reached the proof. The proof ended with a
+In the first form of the failing case, with the inverter ahead of the delay
+cell, the change routed at -67.7 ps and the repair resized both new cells (the
+inverter to SLVT, the delay cell to ``BUFx2_ASAP7_75t_L``) to reach +1.2 ps, so
+the case reached the proof. The proof ended with a
 counterexample, and the stage removed its database, DEF and netlist.
 
 Development runs
@@ -109,12 +110,36 @@ proof                             8.9 s
 ``make eco-selftest``             30 to 40 s
 ================================  ============
 
+Release 1.2 top
+===============
+
+On the routed top of release 1.2 (commit e32379f, the layout that sign-off
+judged), ``make eco-selftest`` passed. The change script found
+``u_bin_engine.beat_count[3]$_SDFF_PP0_/D`` at +43.9 ps, the delay cell took
+the path to -99.8 ps, and the repair resized it to ``BUFx3_ASAP7_75t_SL``:
+
+.. code-block:: text
+
+   repair resized 1
+     slow_path_delay_0 HB3xp67_ASAP7_75t_R to BUFx3_ASAP7_75t_SL
+   changed paths routed func setup slow -99.8 ps
+   changed paths final func setup slow 0.0 ps
+   changed paths final func hold fast 82.1 ps
+
+One cell was added, none removed, resized or moved against the start, and two
+nets were rerouted. The proof against ``rtl/`` ended EQUIVALENT. The repair
+stops at zero slack, so the repaired path ends at 0.0 ps.
+
+The first form of the failing case put the inverter ahead of the delay cell.
+On this top that change routed at -113.1 ps, the repair left it there, and the
+stage failed at timing before the proof, so the selftest failed. The case now
+puts the inverter in place of the delay cell: the change routed at +29.7 ps,
+needed no repair, and the proof ended NOT-EQUIVALENT, after which the stage
+removed its layout.
+
 Not run or not shown
 ====================
 
-* The stage was not run on the routed top of release 1.2, which was not built
-  for these runs. The test case finds its endpoint by query, so it needs a
-  register input with 35 ps or more of setup slack at SS on that top.
 * In every run the repair only resized cells. Its removal and insertion of
   buffers, and the hold repair, were allowed but never used.
 * The passing case adds no flop, so its runs did not cover the scan and clock
