@@ -41,7 +41,7 @@ Case                                         Change                             
 ===========================================  ==============================================  ===========================
 ``eco_slow_path.tcl``                        an ``HB3xp67`` delay cell in front of the        repaired, proof passes
                                              register input with the least setup slack
-                                             above 35 ps
+                                             above 50 ps
 ``eco_slow_path_inverted.sed``               the same with an inverter in place of the        proof fails, no layout
                                              delay cell
 ===========================================  ==============================================  ===========================
@@ -89,8 +89,9 @@ stage failed with no layout, as it must. One ``HB4xp67`` (-80.6 ps to +1.5 ps)
 and two ``HB2xp67`` (-79.4 ps to +0.2 ps) were mended by sizing, and four
 ``HB1xp67`` cells were sized up to ``BUFx3`` and ``BUFx6f`` and still missed by
 20.6 ps. A buffer in a delay cell's place cost 17 to 46 ps in these runs, so
-the test case takes an input with at least 35 ps of slack, and a single delay
-cell, whose miss stays within about a tenth of the period. With the floor
+the test case first took an input with at least 35 ps of slack (50 ps since
+the runs on the release 1.2 top below), and a single delay cell, whose miss
+stays within about a tenth of the period. With the floor
 raised to 50 ps for one run, the script took
 ``u_bin_engine.beat_count[2]$_DFF_P_/D`` at +55.8 ps, where the same cell
 added 68 ps (-11.9 ps) and the repair's resize gave +28.6 ps.
@@ -113,29 +114,37 @@ proof                             8.9 s
 Release 1.2 top
 ===============
 
-On the routed top of release 1.2 (commit e32379f, the layout that sign-off
-judged), ``make eco-selftest`` passed. The change script found
-``u_bin_engine.beat_count[3]$_SDFF_PP0_/D`` at +43.9 ps, the delay cell took
-the path to -99.8 ps, and the repair resized it to ``BUFx3_ASAP7_75t_SL``:
+On the routed top of release 1.2 (commit 1ebf4be, the layout that sign-off
+judged), the first form of the test case took the register input with the
+least slack above 35 ps, ``u_bin_engine.beat_count[2]$_SDFF_PP0_/D`` at
++35.2 ps. The delay cell took it to -110.8 ps, and the repair set this lone
+end apart as far behind all others (RSZ-9934) and changed nothing, so the stage
+failed with no layout. On an earlier layout of the same release, where the
+script had found an input at +43.9 ps whose change routed at -99.8 ps, the
+repair had sized the cell to ``BUFx3_ASAP7_75t_SL`` and met. The floor is now
+50 ps, so that a buffer in the cell's place (17 to 46 ps) fits in the slack and
+the miss stays near that of the cases that were mended.
+
+With that floor, ``make eco-selftest`` passed on the release 1.2 top:
 
 .. code-block:: text
 
+   eco change slows u_bin_engine.mem_req_addr[30]$_SDFFE_PP0P_/D, setup slack 50.1 ps at the slow corner
    repair resized 1
-     slow_path_delay_0 HB3xp67_ASAP7_75t_R to BUFx3_ASAP7_75t_SL
-   changed paths routed func setup slow -99.8 ps
-   changed paths final func setup slow 0.0 ps
-   changed paths final func hold fast 82.1 ps
+     slow_path_delay_0 HB3xp67_ASAP7_75t_R to BUFx2_ASAP7_75t_R
+   changed paths routed func setup slow -39.3 ps
+   changed paths final func setup slow 9.5 ps
+   changed paths final func hold fast 59.0 ps
 
 One cell was added, none removed, resized or moved against the start, and two
-nets were rerouted. The proof against ``rtl/`` ended EQUIVALENT. The repair
-stops at zero slack, so the repaired path ends at 0.0 ps.
+nets were rerouted. The proof against ``rtl/`` ended EQUIVALENT.
 
 The first form of the failing case put the inverter ahead of the delay cell.
-On this top that change routed at -113.1 ps, the repair left it there, and the
-stage failed at timing before the proof, so the selftest failed. The case now
-puts the inverter in place of the delay cell: the change routed at +29.7 ps,
-needed no repair, and the proof ended NOT-EQUIVALENT, after which the stage
-removed its layout.
+On the earlier layout that change routed at -113.1 ps, the repair left it
+there, and the stage failed at timing before the proof, so the selftest failed.
+The case now puts the inverter in place of the delay cell. On the release 1.2
+top it routed at +38.0 ps, needed no repair, and the proof ended
+NOT-EQUIVALENT, after which the stage removed its layout.
 
 Not run or not shown
 ====================

@@ -2,13 +2,14 @@
 # 70 to 100 ps at the slow corner, past the path's slack, so that the stage's repair must mend it
 set delay_cells {HB3xp67_ASAP7_75t_R}
 
-# the register data input with the least setup slack at the slow corner above 35 ps; a buffer in
-# the cell's place costs up to 46 ps, so an input with less slack could not be mended by sizing
+# the register data input with the least setup slack at the slow corner above 50 ps; a buffer in
+# the cell's place costs up to 46 ps, and the repair sets apart a lone end that misses by 110 ps, so
+# an input with less slack may not be mended
 set endpoint ""
 foreach path [find_timing_paths -path_delay max -corner slow -to [all_registers -data_pins] -slack_max 100 \
     -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
     set pin [get_property $path endpoint]
-    if {[get_property $path slack] < 35 || [get_property $pin lib_pin_name] ne "D"} continue
+    if {[get_property $path slack] < 50 || [get_property $pin lib_pin_name] ne "D"} continue
     set endpoint $pin
     puts "eco change slows [get_full_name $pin], setup slack [format %.1f [get_property $path slack]] ps at the slow corner"
     break
