@@ -195,7 +195,7 @@ own-checks:
 	  --settings flow/zcull_slice/settings.tcl --lef $(FLOORPLAN_LEFS) || status=1; \
 	$(FLOORPLAN_CHECK) --level zcull --stage legal --def $(TOP_FINAL_DEF) \
 	  --settings flow/zcull/settings.tcl --lef $(FLOORPLAN_LEFS) $(SLICE_VIEWS)/zcull_slice.lef || status=1; \
-	for target in cell-mix-check scan-shift-check reset-x-check reset-x-netlist-check reset-x-netlist-selftest top-taps top-check flat-timing slice-ports eco-selftest; do \
+	for target in cell-mix-check scan-shift-check reset-x-check reset-x-netlist-check reset-x-netlist-selftest request-rule-selftest top-taps top-check flat-timing slice-ports slice-view-compare eco-selftest; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	exit $$status
 
