@@ -41,9 +41,26 @@ ECO stage, slowed path         zcull        ECO stage      -51.9     --        +
                                             changed paths
 ECO stage, slowed path         zcull        ECO stage      +1.8      0         +66.5     0                      0            --
 repaired                                    changed paths
+release 1.2, spine 0.55       zcull        global route   +30.4     0         +5.6      11 edges               --           --
+                                                                                         (free tracks)
+release 1.2, spine 0.65       zcull        placement      -110.4    -11,203   --        failed at the tree's   --           --
+                                                                                         global route
+release 1.2, spine 0.58       zcull        detail route   +55.4     0         +5.2      43 edges at global     0            --
+                                                                                         route (free tracks)
+release 1.2, slice route       zcull_slice  final          +29.0     0         +10.4     0                      0            1,891.2
+release 1.2, top route         zcull        final          +7.0      0         -0.1      0                      0            4,144.9
+release 1.2, slice sign-off    zcull_slice  sign-off       +41.7     0         +10.1     0                      0            1,891.2
+release 1.2, top sign-off      zcull        sign-off       +8.2      0         +2.1      0                      0            4,144.9
+release 1.2, flat timing       both         final          +12.3     0         +2.1      --                     --           --
+ECO stage on release 1.2,      zcull        ECO stage      -39.3     --        +85.8     0                      0            --
+slowed path                                 changed paths
+ECO stage on release 1.2,      zcull        ECO stage      +9.5      0         +59.0     0                      0            --
+repaired                                    changed paths
 ============================== ============ ============== ========= ========= ========= ====================== ============ ==========================
 
-Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. Placement
+Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. The rows of
+a flow stage (route, final) give the flow's own extraction, whose hold at FF sign-off read 2.2 ps
+better on the top of release 1.2. Placement
 slack has ideal clocks. The slice's DRC column counts router markers; sign-off's DRC deck found no
 violation in the classes it judges at either level.
 
@@ -63,6 +80,7 @@ Records
 * Slice timing views
 * Release 1.1
 * ECO stage on a routed top
+* Area recovery for release 1.2
 
 The layout pictures of both levels in this folder are made by ``make run-pictures`` from the
 routed layouts.

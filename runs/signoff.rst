@@ -157,3 +157,31 @@ Two survivors change no output, by the following arguments. They are not proven 
   (review row R2).
 
 The skid buffer's survivors (slice 29 and 101, top 10 and 91) stand in ``signoff/pending``.
+
+Release 1.2
+-----------
+
+The whole runs of release 1.2 (commit 1ebf4be's layouts, recorded with ``--record``) ended SIGNOFF
+PASS at both levels, the slice with 28 checks passed and the top with 29. The skid buffer is not
+built at 64 lanes, so its survivors and the ``skid-buffer`` row are gone, and ``signoff/pending`` is
+empty. The first top run failed two checks on the layout. ``electrical`` found four ports
+(``ras_data[64]``, ``[65]``, ``[67]``, ``[85]``) on logic, because timing repair had folded their
+input buffers into the gates behind them; the top now holds the nets between its ports and their
+buffers. ``crossings`` found ``rst_n`` reaching 440 registers around the synchronizer, through a
+redundant term that synthesis gave the test-mode bypass; the bypass is now an instantiated cell. A
+later run failed ``grid`` on 11,239 fillers that were on no supply net, because the first form of
+the port fix held the supply nets too.
+
+.. code-block:: text
+
+    zcull_slice mutants all: 96.667 % (at least 85), 29 of 30 caught
+    zcull_slice mutants control: 100 % (at least 70), 20 of 20 caught
+    zcull mutants all: 100 % (at least 85), 30 of 30 caught
+    zcull mutants control: 95 % (at least 70), 19 of 20 caught
+    SIGNOFF PASS zcull_slice: 28 passed
+    SIGNOFF PASS zcull: 29 passed
+
+The two survivors are those argued above, drawn under other numbers: slice 6 turns on macro 1's
+read during a spill of another word, and top 103 holds open the clock gate of merge entry 1 of
+slice 1. The argument for the second no longer rests on a review finding, since at 64 lanes the
+slice has no skid buffer that could bunch responses. Neither is proven by a tool.
