@@ -116,12 +116,29 @@ hand-off to sign-off   14.7 / 16.6   36,471 / 41,225   0.00 / 0.00     0 / 0
 The views written from the new SPEF equal, byte for byte, the views written
 from sign-off's SPEF at SS and FF.
 
+Release 1.2
+===========
+
+On the slice of release 1.2, after its whole sign-off, ``make slice-view-compare``
+again found the build and hand-off views identical and no point over the
+tolerance against views written from sign-off's SPEF:
+
+.. code-block:: text
+
+   slow: build and hand-off view against sign-off's extraction
+   points compared 48003, over 0.5 ps and 1%: 0
+   fast: build and hand-off view against sign-off's extraction
+   points compared 49683, over 0.5 ps and 1%: 0
+
+The top of release 1.2 was built and signed off with these views, and its
+timing view agreed with flat timing within 2.6 ps at its ports (``make
+handoff-model-check``).
+
 Not checked
 ===========
 
-The slice's views changed, so the top's synthesis stamp changes and the top
-must be built and signed off again with them; neither that, ``make handoff``
-as a whole nor flat timing was run here. The typical corner was not compared.
+The comparison on the release 1.1 slice was not followed by a top built with
+its views; the top of release 1.2 was. The typical corner was not compared.
 The sign-off folder of the release 1.1 slice was overwritten by a later run
 during this work, so the comparison above read a SPEF extracted again in the
 same way, which had been found equal to the release's ``SS.spef`` but for the
