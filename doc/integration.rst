@@ -13,9 +13,8 @@ and the behaviour in the specification.
 
 Sizes, and places that follow from the flow's rules, are those of the release
 1.2 floorplan, as the specification, section Floorplan, derives them. Other
-figures name the run they come from. Where that is sign-off run 3 of a level
-(run record Sign-off runs), they were measured on the routed layouts of
-release 1.1.
+figures were measured on the routed layouts of the release 1.2 build (commit
+``1ebf4be``), and each names the run that gave it.
 
 
 Pins
@@ -24,11 +23,10 @@ Pins
 Signal pins lie on the west, east and south edges, on M4 and M6 where the edge
 is vertical and on M5 and M7 where it is horizontal. Pins of one layer stand
 at least two track pitches apart. The table gives each group's span along its
-edge. The ``clk`` pin stands where the specification's rule (section Floorplan,
-Top pins) puts it on the release 1.2 outline. The other spans and places were
-measured on the routed top of release 1.1 (sign-off run 3). The order of pins
-within a group is chosen by the pin placer, and the hand-off LEF gives the
-place of every pin.
+edge, as placed in the routed top of the release 1.2 build. The ``clk`` pin
+stands where the specification's rule (section Floorplan, Top pins) puts it.
+The order of pins within a group is chosen by the pin placer, and the hand-off
+LEF gives the place of every pin.
 
 .. list-table::
    :header-rows: 1
@@ -44,13 +42,13 @@ place of every pin.
      - ``ras_*``, at the mouth of the west channel
      - 130
      - M4 (74), M6 (56)
-     - y 70.544 to 77.584
+     - y 68.368 to 75.468
      - 0.096 on M4, 0.128 on M6
    * - east
      - ``shd_*``, at the mouth of the east channel
      - 114
-     - M4 (67), M6 (47)
-     - y 69.900 to 77.584
+     - M4 (68), M6 (46)
+     - y 67.692 to 75.468
      - 0.096 on M4, 0.128 on M6
    * - south
      - ``clk``
@@ -61,21 +59,21 @@ place of every pin.
    * - south
      - ``rst_n``, ``axi_clk``, ``axi_rst_n``
      - 3
-     - M5, M5, M7
-     - x 103.692, 103.596, 109.072
+     - M5, M5, M5
+     - x 103.308, 105.900, 99.948
      -
    * - south
      - AXI4-Lite (106), ``scan_*`` and ``test_mode`` (42), and the memory
        stream's valid and ready signals (4), across the foot of the spine
      - 152
-     - M5 (85), M7 (67)
-     - x 83.916 to 128.460
+     - M5 (86), M7 (66)
+     - x 81.708 to 124.140
      - 0.096 on M5, 0.128 on M7
    * - south
      - memory stream address, length, write flag and data
      - 549
-     - M5 (320), M7 (229)
-     - x 49.808 to 162.540
+     - M5 (322), M7 (227)
+     - x 44.432 to 159.948
      - 0.096 on M5, 0.128 on M7
 
 The track pitch is 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The north
@@ -114,8 +112,8 @@ synchronous paths, so the two clocks must keep this relationship at the pins.
 The chip's tree must treat each clock pin as one sink whose insertion is the
 mean arrival at the block's registers below, because the port budgets count
 from that mean. The figures are those of ``make top-taps`` on the routed top of
-release 1.1 (sign-off run 3), with each slice's own latency taken from its
-routed database.
+the release 1.2 build, with each slice's own latency taken from its routed
+database.
 
 .. list-table::
    :header-rows: 1
@@ -126,35 +124,35 @@ routed database.
      - FF
      - Limit
    * - slice clock pins (taps)
-     - 91.8 to 107.9
-     - 60.0 to 69.9
+     - 95.6 to 112.0
+     - 62.6 to 72.6
      -
    * - tap spread
-     - 0.5
-     - 0.4
+     - 0.3
+     - 0.2
      - 10
-   * - slice registers, 4 x 2,099
-     - 233.8 to 299.2, mean 267.7
-     - 143.1 to 183.6, mean 163.0
+   * - slice registers, 4 x 1,588
+     - 225.5 to 287.3, mean 258.3
+     - 139.3 to 176.1, mean 156.9
      -
-   * - top ``clk`` registers, 6,582
-     - 229.6 to 300.7, mean 261.0
-     - 137.7 to 178.3, mean 155.1
+   * - top ``clk`` registers, 6,583
+     - 226.7 to 308.7, mean 263.3
+     - 135.5 to 185.7, mean 157.1
      -
    * - ``axi_clk`` registers, 164
-     - 248.2 to 289.2, mean 268.4
-     - 138.4 to 160.2, mean 149.1
+     - 255.8 to 300.8, mean 276.4
+     - 142.9 to 167.2, mean 154.0
      -
    * - insertion, latest register
-     - 300.7
-     - 183.6
+     - 308.7
+     - 185.7
      - 595
    * - skew across both levels
-     - 71.1
-     - 46.0
+     - 83.2
+     - 50.2
      - 100
 
-Inside each slice the tree adds a mean of 155.9 ps at SS and 91.0 ps at FF for
+Inside each slice the tree adds a mean of 143.4 ps at SS and 82.7 ps at FF for
 an ideal edge at the slice's clock pin, from the same run.
 
 
@@ -237,9 +235,10 @@ via stacks to the top's M5 straps and to the slices' M5 straps. The block's
 IR-drop budget is counted from those pads, and the chip grid's drop up to them
 is outside it.
 
-The figures below are from sign-off run 3 of each level on release 1.1 (run
-record Sign-off runs), at 0.70 V with the activity of the sustained workload
-and the macros' power estimated as the specification, section Power, gives.
+The figures below are from the sign-off of each level on the release 1.2
+build, at 0.70 V with the activity of the sustained workload and the macros'
+power estimated as the specification, section Power, gives. The top's figures
+count each slice at the power of the slice's own sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -249,11 +248,11 @@ and the macros' power estimated as the specification, section Power, gives.
      - Power (mW)
      - Current per rail (mA)
    * - one slice
-     - 37.3
-     - 53.3
+     - 37.04
+     - 52.9
    * - whole block, four slices included
-     - 189.7
-     - 271, an average of 22.6 a pad
+     - 188.5
+     - 269, an average of 22.4 a pad
 
 The static drop limit is 3% per rail, shared as 0.5% in the slice below its
 strap pins and 2.5% at the top from the feed points down to the slices' strap
@@ -269,23 +268,26 @@ pins. The drops of the two levels add.
      - ``VSS``
    * - slice, below its strap pins
      - 0.5%
-     - 0.22% (1.5 mV)
-     - 0.20% (1.4 mV)
+     - 0.295% (2.07 mV)
+     - 0.279% (1.95 mV)
    * - top, from the feed points to the slices' strap pins
      - 2.5%
-     - 2.18% (15.2 mV)
-     - 1.88% (13.2 mV)
+     - 1.965% (13.75 mV)
+     - 1.675% (11.73 mV)
    * - sum
      - 3%
-     - 2.39% (16.7 mV)
-     - 2.08% (14.6 mV)
+     - 2.260% (15.82 mV)
+     - 1.954% (13.68 mV)
 
 Both levels met their shares in those runs. The top's worst points lay inside
-``u_slice3`` (``VDD``) and ``u_slice0`` (``VSS``), where the sign-off draws
-each slice's current at the middles and ends of its strap pins, at the end of
-the path from the feed points through the M9 and M8 mesh and the via stacks.
-M8 runs 1.0 um straps every 4 um a rail over the slices, so a stack of each
-rail stands within 2 um of any point of a slice's strap.
+``u_slice1`` for ``VDD``, at (152.840, 102.281) um, and inside ``u_slice2`` for
+``VSS``, at (52.837, 40.926) um. There the sign-off draws each slice's current
+at the middles and ends of its strap pins, at the end of the path from the
+feed points through the M9 and M8 mesh and the via stacks. M8 runs 1.0 um
+straps every 4 um a rail over the slices, so a stack of each rail stands within
+2 um of any point of a slice's strap. The slice's own worst points are clock
+leaf buffers near its north edge, at (10.908, 59.130) um for ``VDD`` and
+(30.780, 58.860) um for ``VSS`` in its own frame.
 
 
 Port timing
@@ -314,23 +316,23 @@ Every slice port gives the top 400 ps, and the slice takes the rest of the
 period. ``make slice-ports`` measures the worst path of each slice port group
 inside the routed slice, counted from the mean arrival at the slice's
 registers, and compares it with the 463.9 ps that the budget and the 25 ps
-uncertainty leave the slice. The figures are from the run record Slice port
-budgets, on the routed slice of release 1.1 that sign-off runs 2 and 3 judged.
+uncertainty leave the slice. The figures are its output on the routed slice of
+the release 1.2 build.
 
 ====== ========= ============ ============ ==============
 Group  Direction Use SS (ps)  Use FF (ps)  Margin SS (ps)
 ====== ========= ============ ============ ==============
-req    in        198.3        97.8         +265.6
-req    out       281.2        123.9        +182.7
-rsp    out       352.6        157.9        +111.3
-spill  in        249.1        149.2        +214.8
-spill  out       321.4        142.1        +142.5
-fill   in        313.7        184.8        +150.2
-bin    in        218.5        106.5        +245.4
-bin    out       251.0        114.0        +212.9
-rst_n  in        195.3        95.9         +268.6
-scan   in        204.6        96.4         +259.3
-scan   out       321.5        170.9        +142.4
+req    in        218.1        107.1        +245.8
+req    out       185.6        88.6         +278.3
+rsp    out       280.1        134.7        +183.8
+spill  in        215.3        105.7        +248.6
+spill  out       331.4        148.4        +132.5
+fill   in        218.7        106.7        +245.2
+bin    in        194.1        96.5         +269.8
+bin    out       187.2        90.6         +276.7
+rst_n  in        163.6        78.6         +300.3
+scan   in        178.8        109.6        +285.1
+scan   out       263.7        143.6        +200.2
 ====== ========= ============ ============ ==============
 
 
@@ -502,12 +504,15 @@ command's SDC procedures, which must be installed where they are read.
 
 ``make slice-view-compare`` fails unless the slice's hand-off views equal its
 build views and every point of them lies within 0.5 ps or 1% of views written
-from sign-off's own extraction. Run on the release 1.1 slice, it found no
-point over that tolerance at SS or FF (run record Slice timing views). ``make handoff-model-check`` times the
-top's ports on its own timing view and on both levels' netlists with the
-handed-off SPEF. On release 1.1 the two agreed within 4.5 ps on every port
-group at SS and FF (run record Hand-off views and the top's timing view).
-Flat timing on sign-off's own parasitics judges the hierarchy.
+from sign-off's own extraction. On the slice of the release 1.2 build it found
+no point over that tolerance among 48,003 points at SS and 49,683 at FF.
+``make handoff-model-check`` times the top's ports on its own timing view and
+on both levels' netlists with the handed-off SPEF. On the release 1.2 build
+the two agreed within 2.6 ps on every port group at SS and FF (rasterizer
+input setup at FF and hold at SS), against 4.5 ps on release 1.1. Flat timing
+on sign-off's own parasitics judges the hierarchy. On the release 1.2 build
+its worst slacks over ``func`` and ``shift`` were a setup slack of +12.3 ps at
+SS and a hold slack of +2.1 ps at FF.
 
 The queue and tile-store macros have no layout of their own in the kit and
 stay empty cells in the GDS, and their timing rests on the kit's typical,
@@ -526,4 +531,5 @@ database, with an ideal edge at its clock pin, or from its timing views when
 that database is absent. The report is written to
 ``build/zcull/reports/taps.txt``, and the command fails when the tap spread,
 insertion or skew exceeds the specification's limit at either corner. The
-figures in the section Clocks are its output for sign-off run 3 of release 1.1.
+figures in the section Clocks are its output for the routed top of the release
+1.2 build.

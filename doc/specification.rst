@@ -112,13 +112,13 @@ They are not a plan.
 
 For the whole design as placed, with all levels counted, the statement of work
 estimated about 98,000 cells. With ``LANES`` at 64, the top of its range, the
-routed layouts of release 1.2 hold 83,111 cells besides taps, fillers and the
-20 macros, 14,709 in each slice and 24,275 in the top. The clock tree, repair
+routed layouts of release 1.2 hold 83,029 cells besides taps, fillers and the
+20 macros, 14,709 in each slice and 24,193 in the top. The clock tree, repair
 and hold buffers added after synthesis are a large part of them. Release 1.2
 no longer builds the slice's request skid buffer at 64 lanes (interface
 description, section Slice ports), so each slice has 511 fewer flip-flops and
 four fewer clock gates than in release 1.1. The table gives the counts of
-``make area-scope`` on the release 1.2 build at commit ``e32379f`` against the
+``make area-scope`` on the release 1.2 build at commit ``1ebf4be`` against the
 build of release 1.1. Cell areas are in um\ :sup:`2` and leave out the macros.
 
 .. list-table::
@@ -142,10 +142,10 @@ build of release 1.1. Cell areas are in um\ :sup:`2` and leave out the macros.
      - 14,709 (1,891.2)
    * - top as routed, cells (area)
      - 26,412 (4,382.1)
-     - 24,275 (4,151.1)
+     - 24,193 (4,144.9)
    * - whole design as routed, 4 slices and the top
      - 91,016
-     - 83,111
+     - 83,029
 
 
 Packets
@@ -989,7 +989,10 @@ The 3% per rail of the statement of work is unchanged. The split was first
 the top counted the slices' own power measured 0.22% in the slice below its
 pins and 2.60% at the top down to them, so the split now follows that
 proportion. Each macro is counted at 2 mW, an estimate, and the cells at the
-activity of the sustained workload.
+activity of the sustained workload. In the sign-off of each level on the
+release 1.2 build, ``VDD``, the worse rail, dropped 0.295% in the slice and
+1.965% at the top, 2.260% in all, against 1.954% in all for ``VSS``. The
+integration notes, section Power, give both rails and the worst points.
 
 
 Timing targets and port budgets
@@ -1009,7 +1012,17 @@ cells a level, is counted against the limit before any boundary repair.
 Flat timing with extracted parasitics across both levels must close. The tap
 spread, insertion, skew, utilization, channel widths, SLVT share, hold-buffer
 area and scan chains are measured by the project's scripts, since the
-sign-off command judges one level at a time.
+sign-off command judges one level at a time. The cell-mix check gave the
+following shares on the release 1.2 build, SLVT as a share of cells and hold
+buffers as a share of cell area.
+
+=============================== ============ ==============
+Level                           SLVT         Hold buffers
+=============================== ============ ==============
+slice                           18.2%        4.43%
+top                             5.8%         5.64%
+whole design, 4 slices and top  14.6%        4.86%
+=============================== ============ ==============
 
 Port budgets
 ------------
@@ -1039,9 +1052,19 @@ The top's logic on each side of the boundary, which includes the wire across
 the spine, is given 45% of the period, 0.45 x 888.9 = 400 ps. The slice is
 given the remaining 55% (489 ps) for the path between the pin and its port
 register, which sits at the port. The top's placed and routed distances did not
-call for other figures, since both levels and the flat timing of both met
-setup and hold with these budgets in the release runs of release 1.1 (run
-record Release 1.1), so they stand as first set.
+call for other figures. Both levels and the flat timing across them met setup
+and hold with these budgets in the release runs of release 1.1 (run record
+Release 1.1) and again on the release 1.2 build, so they stand as first set.
+The table gives the worst slacks of the release 1.2 build over ``func`` and
+``shift``.
+
+================================================ =============== ==============
+Run                                              Setup, SS (ps)  Hold, FF (ps)
+================================================ =============== ==============
+release 1.2 build, sign-off of the slice         +41.7           +10.1
+release 1.2 build, sign-off of the top           +8.2            +2.1
+release 1.2 build, flat timing of both levels    +12.3           +2.1
+================================================ =============== ==============
 
 
 Testbench figures
