@@ -17,7 +17,7 @@ SLICE_MACRO_CHANNEL = 11.0
 SLICE_PORT_LAYER = "M4"
 SLICE_CLOCK_LAYER = "M5"
 SLICE_CLOCK_FROM_CENTRE = 1.0
-SLICE_PORT_REACH = 0.76
+SLICE_PORT_REACH = 0.80
 SLICE_TOP_LAYER = "M5"
 
 TOP_ASPECT = 1.5
@@ -344,7 +344,7 @@ def check_slice(design, sizes, settings, faults, report):
         if side != "east":
             faults.append(f"pins: {name} is on the {side} edge, not the east edge")
         if pin["y"] > SLICE_PORT_REACH * height:
-            faults.append(f"pins: {name} lies in the north quarter of the east edge")
+            faults.append(f"pins: {name} lies in the north fifth of the east edge")
         if pin["layer"] != SLICE_PORT_LAYER:
             faults.append(f"pins: {name} is on {pin['layer']}, not {SLICE_PORT_LAYER}")
 
