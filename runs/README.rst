@@ -49,6 +49,9 @@ release 1.2, spine 0.58       zcull        detail route   +55.4     0         +5
                                                                                          route (free tracks)
 release 1.2, slice route       zcull_slice  final          +29.0     0         +10.4     0                      0            1,891.2
 release 1.2, top route         zcull        final          +7.0      0         -0.1      0                      0            4,144.9
+1.2 build, slice sign-off      zcull_slice  sign-off       +41.7     0         +10.1     0                      0            1,891.2
+1.2 build, top sign-off        zcull        sign-off       +8.2      0         +2.1      0                      0            4,144.9
+1.2 build, flat timing         both         final          +12.3     0         +2.1      --                     --           --
 release 1.2, slice sign-off    zcull_slice  sign-off       +41.7     0         +10.1     0                      0            1,891.2
 release 1.2, top sign-off      zcull        sign-off       +8.2      0         +2.1      0                      0            4,144.9
 release 1.2, flat timing       both         final          +12.3     0         +2.1      --                     --           --
@@ -79,6 +82,7 @@ Records
 * ECO of the core reset for release 1.1
 * Slice timing views
 * Release 1.1
+* Release 1.2
 * ECO stage on a routed top
 * Area recovery for release 1.2
 

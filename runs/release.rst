@@ -1,3 +1,70 @@
+Release 1.2
+===========
+
+The release run started from a fresh clone of commit ``1870b7e`` with an empty build folder and the
+lock folder beside the clone::
+
+    git clone ... && ln -s /var/cache/zcull-rel12b/build build
+    make THREADS=4 signoff
+
+It synthesized, laid out and streamed the slice and the top from ``rtl/``, with no patch, ran the
+whole sign-off of the slice and then of the top, the project's own checks and ``make handoff``, and
+ended with exit status 0 after 30 minutes. The routed DEF files of both levels came out byte for
+byte equal to the working layouts of commit 1ebf4be, whose whole sign-off runs are recorded in
+``runs/signoff.csv``. The hand-off manifest names the commit with no local changes::
+
+    SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    commit 1870b7e7fc57c27ea36c7c852df14ef450d79e31
+
+Then ``signoff run --release`` ran at each level in the same clone, each run in its own folder, with
+the release bars and nothing allowed open::
+
+    SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A first release run, from commit ``940adb7``, ended with exit status 2: both sign-offs passed, but
+the project's floorplan check failed eleven slice ports that lay above 76% of the slice's height.
+The port span (two M4 tracks a port with 15% to spare, 47.9 um) reaches 77.7% of the smaller
+slice, so the specification and the check now hold the ports within four fifths of the height.
+Nothing in the layouts changed.
+
+The project's own checks passed on the same layouts: the floorplan checks of both levels, flat
+timing, the tap report, the cell mix, the scan shift over all 20 chains, the four-state reset
+simulation on the RTL and on the routed netlists with its faulty netlist, the request port
+assertion's selftest, the slice ports, the slice view comparison and the ECO stage's selftest, whose
+slowed path was repaired from -39.3 to +9.5 ps and proved, and whose inverted case ended
+``NOT-EQUIVALENT``. A CI run of ``make test`` from another fresh clone of the same commit ended
+with 9 passed, 0 failed, in 13 minutes, beside the release run.
+
+================================ ================ ================ ==================================
+Figure                            Slice            Top              Source
+================================ ================ ================ ==================================
+setup slack, SS (ps)              +41.7            +8.2             sign-off, release run
+hold slack, FF (ps)               +10.1            +2.1             sign-off, release run
+flat timing, SS setup / FF hold   +12.3 / +2.1     both levels      ``make flat-timing``
+static drop VDD / VSS             0.30% / 0.28%    1.96% / 1.68%    sign-off; sums 2.26% / 1.95%
+power at the workload (mW)        37.0             188.5            sign-off
+cells as placed                   14,709           24,193           sign-off; 83,029 in all
+cells after synthesis             12,224           15,403           sign-off
+cell area (um2)                   1,891.2          4,144.9          sign-off
+die area (um2)                    4,906.6          28,234.1         sign-off; goals 5,000 and 29,300
+mutants caught, all / control     29 of 30 / 100%  30 of 30 / 95%   sign-off
+bench: packets per kcycle,        1,000, 11,       1,000, 11,       sign-off, bench runs
+latency, bin switch (cycles)      1,070            1,070
+tap spread SS / FF (ps)           0.3 / 0.2                         ``make top-taps``
+insertion, skew SS (ps)           309, 83                           ``make top-taps``
+SLVT, hold buffers                18.2%, 4.43%     5.8%, 5.64%      ``make cell-mix-check``; whole
+                                                                    14.6%, 4.86%
+slice views against sign-off      0 points over                     ``make slice-view-compare``
+top view against flat timing                       within 2.6 ps    ``make handoff-model-check``
+================================ ================ ================ ==================================
+
+Still open after release 1.2: the top's thin margins (setup +8.2 ps at SS, hold +2.1 ps at FF),
+the two survivors that change no output by argument only, the unbuilt 32-lane slice, and the
+plan's state-loop budget.
+
+
 Release 1.1
 ===========
 

@@ -13,7 +13,7 @@ design is implemented in ASAP7 at 1.125 GHz.
 
 ## Targets and results
 
-Release 1.2 is commit `RELCOMMIT`. It implements both levels again from the RTL, which now holds
+Release 1.2 is commit `1870b7e` (later commits change documents only). It implements both levels again from the RTL, which now holds
 release 1.1's reset fix itself, without the slice's unused request skid buffer and on smaller
 outlines (see Changes since release 1.1). Every figure below comes from its release run
 (`runs/release.rst`): `make signoff` from a fresh clone with an empty build folder, then
@@ -83,7 +83,7 @@ in a clean checkout, as `runs/release.rst` describes for it.
 
 ## Status
 
-Release 1.2 (commit `RELCOMMIT`) is signed off at both levels: the whole sign-off ended SIGNOFF PASS
+Release 1.2 (commit `1870b7e`) is signed off at both levels: the whole sign-off ended SIGNOFF PASS
 for the slice (`signoff/zcull_slice.toml`) and the top (`signoff/zcull.toml`) in the release run,
 and `signoff run --release` ended SIGNOFF PASS at both levels. The project's own checks pass on the
 same layouts, and `make handoff` rebuilt the hand-off views with a manifest that names the commit;
@@ -115,8 +115,8 @@ routed top, with an RTL patch that make applies to a copy where the function cha
 The test command is `make test`, which CI runs through `.ci/run`. It runs sign-off's checks of the
 sources, the bench and its mutants for both levels, the slice's flow through global placement with
 its checks and an equivalence proof, the early sign-off of both levels, and the project's own checks
-with a deliberately faulty input for each. From a fresh clone at commit `RELCOMMIT` it ended with
-CIRESULT. The faulty inputs of the checks that need routed layouts (cell mix, scan shift, flat
+with a deliberately faulty input for each. From a fresh clone at commit `1870b7e` it ended with
+9 passed, 0 failed, in 13 minutes. The faulty inputs of the checks that need routed layouts (cell mix, scan shift, flat
 timing, slice ports, the reset simulation on netlists, the ECO stage) are run by their `-selftest`
 targets outside CI, and those of the last two also by `make signoff`.
 
