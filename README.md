@@ -13,12 +13,12 @@ design is implemented in ASAP7 at 1.125 GHz.
 
 ## Targets and results
 
-Release 1.2 is commit `1870b7e` (later commits change documents only). It implements both levels again from the RTL, which now holds
-release 1.1's reset fix itself, without the slice's unused request skid buffer and on smaller
-outlines (see Changes since release 1.1). Every figure below comes from its release run
-(`runs/release.rst`): `make signoff` from a fresh clone with an empty build folder, then
-`signoff run --release` at both levels. The run behind each figure is named in the last column and
-recorded under `runs/`.
+Release 1.2 is commit `1870b7e` (later commits change documents only). It implements both levels
+again from the RTL, which now holds release 1.1's reset fix itself, without the slice's unused
+request skid buffer and on smaller outlines (see Changes since release 1.1). Every figure below
+comes from its release run (`runs/release.rst`): `make signoff` from a fresh clone with an empty
+build folder, then `signoff run --release` at both levels. The run behind each figure is named in
+the last column and recorded under `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
