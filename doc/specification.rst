@@ -725,8 +725,8 @@ Slice pins
 In its own R0 frame the slice has its 434 signal ports on M4 on its east edge,
 within 47.9 um of the south edge (0.78 to 47.82 um as placed), under four
 fifths of the height, which the floorplan check holds as its limit. That span
-gives each port two M4 tracks with 15% to spare. In every orientation this part of the edge faces the spine near the die
-centre.
+gives each port two M4 tracks with 15% to spare. In every orientation this part
+of the edge faces the spine near the die centre.
 
 The clock pin is on M5 at half the height (y = 30.78 um), on the track nearest
 the centre. The width is an even number of 0.432 um steps plus 0.216 um, so
