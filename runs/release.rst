@@ -60,6 +60,11 @@ slice views against sign-off      0 points over                     ``make slice
 top view against flat timing                       within 2.6 ps    ``make handoff-model-check``
 ================================ ================ ================ ==================================
 
+Release 1.1 was rebuilt once more after this run, from a fresh clone checked out at ``e9fa5f0``
+with no lock folder beside it, as in its own release run. ``make THREADS=4 signoff`` ended with
+exit status 0 after 23 minutes, with SIGNOFF PASS for the slice (28 passed) and for the ECO's top
+(30 passed), and its routed DEF files of both levels equal those of its release run byte for byte.
+
 Still open after release 1.2: the top's thin margins (setup +8.2 ps at SS, hold +2.1 ps at FF),
 the two survivors that change no output by argument only, the unbuilt 32-lane slice, and the
 plan's state-loop budget.
