@@ -6,13 +6,15 @@ related_clocks = [["clk", "axi_clk"]]
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.8889
+# 1.2 GHz speed grade
+period_ns = 0.8333
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
 name = ["axi_clk"]
 modes = ["func"]
-period_ns = 1.7778
+# 600 MHz, synchronous 2:1 with the core clock
+period_ns = 1.6666
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
@@ -79,7 +81,7 @@ max = 14
 figure = "bench_bin_switch_cycles"
 max = 1099
 
-# outline at 56% starting utilization in each slice, without the slices' unused request skid buffer (area recovery)
+# outline at 56% starting utilization in each slice; the 1.2 GHz grade may cost about 5% over release 1.2's 28,234 um2
 [[goal]]
 figure = "die_area_um2"
-max = 29300
+max = 29600

@@ -5,7 +5,8 @@ cells = 44000
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.8889
+# 1.2 GHz speed grade
+period_ns = 0.8333
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
@@ -25,7 +26,7 @@ top_supply_layer = "M5"
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0 }
 
-# outline at 56% starting utilization without the unused request skid buffer (area recovery)
+# outline at 56% starting utilization; the 1.2 GHz grade may cost about 4% over release 1.2's 4,907 um2
 [[goal]]
 figure = "die_area_um2"
-max = 5000
+max = 5100
