@@ -90,7 +90,7 @@ request-rule-selftest:
 	@! cmp -s rtl/zcull_distributor.sv $(RULE_DIR)/zcull_distributor.sv || { echo "the fault matched nothing"; exit 1; }
 	@$(SIM_RUN) zcull_tb --timescale 1ns/1ps $(filter-out rtl/zcull_distributor.sv,$(RTL)) $(RULE_DIR)/zcull_distributor.sv \
 	  rtl/macros/fakeregfile_128x64.v $(RTL_CELL_MODELS) $(wildcard tb/*.sv) \
-	  +test=bin_switch +period_ns=0.8889 > $(RULE_DIR)/bin_switch.log 2>&1; \
+	  +test=bin_switch +period_ns=0.8333 > $(RULE_DIR)/bin_switch.log 2>&1; \
 	  grep -m 1 "request reached the slice during a clear" $(RULE_DIR)/bin_switch.log \
 	  || { echo "no assertion reported the request sent during a clear"; exit 1; }
 	@echo "the slices' request port assertion fires on a send during a clear, as it should"

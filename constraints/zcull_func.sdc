@@ -1,4 +1,4 @@
-set period 888.9
+set period 833.3
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]

@@ -1,4 +1,4 @@
-set period 888.9
+set period 833.3
 set budget 400
 
 create_clock -name clk -period $period [get_ports clk]

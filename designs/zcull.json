@@ -19,8 +19,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "axi_clk", "period_ns": 1.7778, "target_ns": 1.7778}
+    {"port": "clk", "period_ns": 0.8333, "target_ns": 0.8333},
+    {"port": "axi_clk", "period_ns": 1.6666, "target_ns": 1.6666}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],

@@ -12,7 +12,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889}
+    {"port": "clk", "period_ns": 0.8333, "target_ns": 0.8333}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
