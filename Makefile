@@ -85,6 +85,7 @@ $(eval $(call stage,zcull_slice,$(SLICE_DIR),7_cts,flow/zcull_slice/cts.tcl,6_de
 $(eval $(call stage,zcull_slice,$(SLICE_DIR),8_global_route,flow/global_route.tcl,7_cts,7_cts.odb))
 $(eval $(call stage,zcull_slice,$(SLICE_DIR),9_detail_route,flow/detail_route.tcl,8_global_route,8_global_route.odb))
 $(foreach stage,7_cts 8_global_route 9_detail_route,$(SLICE_DIR)/$(stage).stamp): flow/report.tcl
+$(SLICE_DIR)/8_global_route.stamp: flow/path_classes.tcl flow/zcull_slice/path_classes.tcl
 $(SLICE_DIR)/4_place.stamp: flow/zcull_slice/place_guides.tcl
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/9_detail_route.odb
 	@cp $(SLICE_DIR)/9_detail_route.def $(SLICE_DIR)/final.def

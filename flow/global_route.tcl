@@ -2,6 +2,8 @@ set ::clock_tree_built 1
 set corners {slow fast}
 source $::env(FLOW)/open.tcl
 source $::env(FLOW)/report.tcl
+source $::env(FLOW)/path_classes.tcl
+source $::env(FLOW)/$::env(DESIGN)/path_classes.tcl
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
 
@@ -15,6 +17,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_clock global_route_before
 report_slack global_route_before
+report_path_classes global_route_before $path_classes
 
 # scan_en stays free during hold repair, as after the tree
 unset_case_analysis [get_ports $scan_enable]
@@ -41,6 +44,7 @@ set_case_analysis 0 [get_ports $scan_enable]
 estimate_parasitics -global_routing
 report_clock global_route
 report_slack global_route
+report_path_classes global_route $path_classes
 report_thresholds
 
 # detailed routing starts only from timing that is nearly met

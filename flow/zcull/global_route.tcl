@@ -1,6 +1,8 @@
 set ::clock_tree_built 1
 source $::env(FLOW)/zcull/open.tcl
 source $::env(FLOW)/report.tcl
+source $::env(FLOW)/path_classes.tcl
+source $::env(FLOW)/$::env(DESIGN)/path_classes.tcl
 source $::env(LAYOUT_TOOL_SCRIPT)
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
@@ -18,6 +20,7 @@ keep_routes {clock_west_taps clock_east_taps} $tree_layers $tree_match
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_slack global_route_before
+report_path_classes global_route_before $path_classes
 
 # the tree is balanced again on the global routes, which price its long trunk far nearer to the
 # extracted wires than the placement's estimate does
@@ -56,6 +59,7 @@ set_case_analysis 0 [get_ports $scan_enable]
 
 estimate_parasitics -global_routing
 report_slack global_route
+report_path_classes global_route $path_classes
 report_thresholds
 
 # detailed routing starts only from timing that is nearly met
