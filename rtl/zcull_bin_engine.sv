@@ -86,7 +86,7 @@ module zcull_bin_engine (
 
   assign step_completes = step >= 10'd3;
   assign advance = busy && spill_on && step <= LAST_STEP && (!step_completes || reserved < (SPILL_POINTER_BITS + 1)'(SPILL_DEPTH));
-  assign write_accepted = mem_req_valid && mem_req_ready && mem_req_write;
+  assign write_accepted = request_taken && mem_req_write;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -170,6 +170,10 @@ module zcull_bin_engine (
   logic                           load_read;
   logic                           load_write;
   logic                           request_free;
+  logic                           request_taken;
+  logic [1:0]                     request_count;
+  logic                           request_head;
+  logic                           request_tail;
   logic                           read_allowed;
   logic [9:0]                     accepted;
   logic [5:0]                     reads_issued;
@@ -197,8 +201,9 @@ module zcull_bin_engine (
     assign beat[e] = stored;
   end
 
-  // read k waits until the spill beats of its own 16 tiles were accepted
-  assign request_free = !mem_req_valid || mem_req_ready;
+  // read k waits until the spill beats of its own 16 tiles were accepted; a request is loaded
+  // while the request slice has a free entry
+  assign request_free = request_count != 2'd2;
   assign read_allowed = busy && fill_on && reads_issued < READS && (!spill_on || {1'b0, accepted} >= {1'b0, reads_issued + 6'd1, 4'd0});
   assign load_read = request_free && read_allowed;
   assign load_write = request_free && !read_allowed && beat_count != '0;
@@ -242,36 +247,71 @@ module zcull_bin_engine (
     end
   end
 
-  // request register
+  // Request slice: two entries between the request logic and the port. The port shows the entry at
+  // the head; mem_req_ready moves only the head pointer, the count and the valid register, so the
+  // wide entry registers and the request logic's counters load on registered state alone. With one
+  // entry taken and one loaded in the same cycle, the port sends a request every cycle.
+  logic [1:0]        entry_write;
+  logic [1:0][31:0]  entry_addr;
+  logic [1:0][3:0]   entry_len;
+  logic [1:0][255:0] entry_data;
+  logic              request_load;
+
+  assign request_load = load_read || load_write;
+  assign request_taken = mem_req_valid && mem_req_ready;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      request_count <= 2'd0;
+      request_head <= 1'b0;
+      request_tail <= 1'b0;
       mem_req_valid <= 1'b0;
-    end else if (request_free) begin
-      mem_req_valid <= load_read || load_write;
+    end else begin
+      request_count <= request_count + 2'(request_load) - 2'(request_taken);
+      request_head <= request_head ^ request_taken;
+      request_tail <= request_tail ^ request_load;
+      mem_req_valid <= request_count + 2'(request_load) - 2'(request_taken) != 2'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      mem_req_write <= 1'b0;
-      mem_req_addr <= '0;
-      mem_req_len <= '0;
-    end else if (load_read) begin
-      mem_req_write <= 1'b0;
-      mem_req_addr <= read_address;
-      mem_req_len <= 4'd15;
-    end else if (load_write) begin
-      mem_req_write <= 1'b1;
-      mem_req_addr <= write_address;
-      mem_req_len <= 4'd0;
+  for (genvar e = 0; e < 2; e++) begin : g_request
+    logic entry_load;
+    logic data_clock;
+
+    assign entry_load = request_load && request_tail == 1'(e);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        entry_write[e] <= 1'b0;
+        entry_addr[e] <= '0;
+        entry_len[e] <= '0;
+      end else if (entry_load) begin
+        entry_write[e] <= load_write;
+        entry_addr[e] <= load_read ? read_address : write_address;
+        entry_len[e] <= load_read ? 4'd15 : 4'd0;
+      end
     end
+
+    zcull_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_load && load_write),
+      .test_enable(test_mode),
+      .gated_clk(data_clock)
+    );
+
+    logic [255:0] data;
+
+    always_ff @(posedge data_clock) begin
+      data <= beat[beat_read];
+    end
+
+    assign entry_data[e] = data;
   end
 
-  always_ff @(posedge clk) begin
-    if (load_write) begin
-      mem_req_data <= beat[beat_read];
-    end
-  end
+  assign mem_req_write = entry_write[request_head];
+  assign mem_req_addr = entry_addr[request_head];
+  assign mem_req_len = entry_len[request_head];
+  assign mem_req_data = entry_data[request_head];
 
   always_ff @(posedge clk) begin
     if (begin_switch) begin
@@ -442,6 +482,7 @@ module zcull_bin_engine (
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert ($onehot0(completes));
+      assert (mem_req_valid == (request_count != 2'd0));
       assert (!(completes != 4'd0 && beat_count == (SPILL_POINTER_BITS + 1)'(SPILL_DEPTH)));
     end
   end
