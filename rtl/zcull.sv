@@ -127,6 +127,9 @@ module zcull (
   logic [2:0]   dropped;
   logic         merge_push;
   logic [111:0] merge_data;
+  logic         push_valid;
+  logic [111:0] push_data;
+  logic         push_clock;
   logic         output_head_valid;
   logic [111:0] output_head_data;
   logic         output_pop;
@@ -394,14 +397,35 @@ module zcull (
     end
   end
 
+  // push register: the merge's round-robin choice and entry multiplexers end here, so that the
+  // output queue's macros and head register load from registers; one cycle of latency
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= merge_push;
+    end
+  end
+
+  zcull_clock_gate u_push_gate (
+    .clk(clk),
+    .enable(merge_push),
+    .test_enable(test_mode),
+    .gated_clk(push_clock)
+  );
+
+  always_ff @(posedge push_clock) begin
+    push_data <= merge_data;
+  end
+
   // output queue
   zcull_queue #(
     .WIDTH(OUT_WIDTH)
   ) u_output_queue (
     .clk(clk),
     .reset_n(core_reset_n),
-    .push_valid(merge_push),
-    .push_data(merge_data),
+    .push_valid(push_valid),
+    .push_data(push_data),
     .head_valid(output_head_valid),
     .head_data(output_head_data),
     .head_pop(output_pop),
