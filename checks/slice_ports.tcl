@@ -13,10 +13,11 @@ foreach corner $corners {
 read_db $::env(INPUT)
 
 # the constraints give the clock, derates, uncertainty, port environment and the budget of the top's
-# side; read before the tree counts, their port delays count from the ideal edge and are replaced below
+# side of each port group; read before the tree counts, their port delays count from the ideal edge and
+# are replaced below
 read_sdc $::env(SDC)
-if {![info exists ::budget]} {
-    puts "FAIL slice ports: $::env(SDC) sets no port budget"
+if {![info exists ::budgets]} {
+    puts "FAIL slice ports: $::env(SDC) sets no port budgets"
     exit 1
 }
 source $::env(RC_SCRIPT)
@@ -41,9 +42,11 @@ foreach corner $corners {
 }
 
 # port groups as the interface names them; scan_en and test_mode are held by case analysis
+# a port belongs to the first group that names it, so the spill words' valid stands apart from their data
 set groups {
     req {req_*}
     rsp {rsp_*}
+    spill_data_valid {spill_data_valid}
     spill {spill_*}
     fill {fill_*}
     bin {bin_*}
@@ -51,10 +54,13 @@ set groups {
     scan {scan_in* scan_out*}
 }
 set rows {}
+set claimed [dict create]
 foreach {group patterns} $groups {
     set inputs {}
     set outputs {}
     foreach port [get_ports $patterns] {
+        if {[dict exists $claimed [get_full_name $port]]} continue
+        dict set claimed [get_full_name $port] $group
         if {[get_property $port direction] eq "input"} {
             lappend inputs $port
         } else {
@@ -81,6 +87,12 @@ foreach corner $corners {
     set offset [dict get $mean $corner]
     foreach row $rows {
         lassign $row group direction ports
+        if {![dict exists $::budgets ${group}_$direction]} {
+            puts "FAIL slice ports: $::env(SDC) gives no budget for ${group}_$direction"
+            incr failures
+            continue
+        }
+        set budget [dict get $::budgets ${group}_$direction]
         if {$direction eq "in"} {
             set ends [find_timing_paths -from $ports -path_delay max -group_path_count 1 -sort_by_slack -scene $corner]
         } else {
@@ -98,17 +110,16 @@ foreach corner $corners {
             set setup [expr {[$end margin] * 1e12}]
             set capture [expr {[$end target_clk_delay] * 1e12}]
             set used [expr {$arrival + $setup - $capture + $offset}]
-            set margin [expr {$slack - $offset - $::budget}]
+            set margin [expr {$slack - $offset - $budget}]
             set parts [format "port to D %.1f, setup %.1f, clock %+.1f from the mean" $arrival $setup [expr {$capture - $offset}]]
         } else {
             set used [expr {$arrival - $offset}]
-            set margin [expr {$slack + $offset - $::budget}]
+            set margin [expr {$slack + $offset - $budget}]
             set parts [format "clock to port %.1f, less the mean" $arrival]
         }
         puts [format "slice ports %s %s %s: uses %.1f ps (%s), margin %+.1f ps, %s to %s" $corner $group $direction \
             $used $parts $margin [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
-        dict set results $group $direction $corner [list $used $margin [llength $ports]]
-        set share [expr {$used + $margin}]
+        dict set results $group $direction $corner [list $used $margin [llength $ports] $budget]
         if {$margin < 0} {
             puts [format "FAIL slice ports %s %s %s: %.1f ps over the slice's share" $corner $group $direction [expr {-$margin}]]
             incr failures
@@ -121,17 +132,16 @@ if {![dict size $results]} {
     exit 1
 }
 set lines {}
-lappend lines [format "budget %.0f ps for the top's side of each port, period %.1f ps; the slice's share less uncertainty is %.1f ps" \
-    $::budget $period $share]
+lappend lines [format "period %.1f ps; each group's share is the period less the top's budget and 25 ps of uncertainty" $period]
 lappend lines [format "mean clock arrival at the registers %.1f ps SS, %.1f ps FF" [dict get $mean SS] [dict get $mean FF]]
-lappend lines [format "%-6s %-4s %6s %9s %9s %11s %11s" group dir ports "use SS" "use FF" "margin SS" "margin FF"]
+lappend lines [format "%-16s %-4s %6s %7s %7s %9s %9s %11s %11s" group dir ports budget share "use SS" "use FF" "margin SS" "margin FF"]
 dict for {group directions} $results {
     dict for {direction figures} $directions {
         if {![dict exists $figures SS] || ![dict exists $figures FF]} continue
-        lassign [dict get $figures SS] used_slow margin_slow count
+        lassign [dict get $figures SS] used_slow margin_slow count budget
         lassign [dict get $figures FF] used_fast margin_fast
-        lappend lines [format "%-6s %-4s %6d %9.1f %9.1f %+11.1f %+11.1f" $group $direction $count \
-            $used_slow $used_fast $margin_slow $margin_fast]
+        lappend lines [format "%-16s %-4s %6d %7.0f %7.1f %9.1f %9.1f %+11.1f %+11.1f" $group $direction $count \
+            $budget [expr {$period - 25.0 - $budget}] $used_slow $used_fast $margin_slow $margin_fast]
     }
 }
 set file [open $::env(OUTPUT) w]

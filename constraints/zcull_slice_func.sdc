@@ -1,5 +1,21 @@
 set period 833.3
-set budget 400
+# The top's side of each port group and direction, in ps; the slice has the period less this and the
+# uncertainty. Each is the top's measured use plus half of what both levels' measured use left of the
+# period less uncertainty, to 10 ps (specification, Port budgets; make slice-ports shows both uses).
+set budgets {
+    rst_n_in 450
+    req_in 520
+    req_out 420
+    rsp_out 550
+    spill_in 440
+    spill_out 430
+    spill_data_valid_out 570
+    fill_in 480
+    bin_in 470
+    bin_out 360
+    scan_in 400
+    scan_out 400
+}
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
@@ -27,38 +43,42 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # reset register at the port
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -max [dict get $budgets rst_n_in] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # requests from the distributor
 set requests [get_ports {req_valid req_kind* req_tile* req_coverage* req_zmin* req_zmax* req_func* req_tag*}]
-set_input_delay {*}$outside -max $budget $requests
+set_input_delay {*}$outside -max [dict get $budgets req_in] $requests
 set_input_delay {*}$outside -min 0 $requests
-set_output_delay {*}$outside -max $budget [get_ports req_ready]
+set_output_delay {*}$outside -max [dict get $budgets req_out] [get_ports req_ready]
 set_output_delay {*}$outside -min 0 [get_ports req_ready]
 
 # responses to the merge
 set responses [get_ports {rsp_valid rsp_kind* rsp_tile* rsp_mask* rsp_zmin* rsp_func* rsp_tag*}]
-set_output_delay {*}$outside -max $budget $responses
+set_output_delay {*}$outside -max [dict get $budgets rsp_out] $responses
 set_output_delay {*}$outside -min 0 $responses
 
 # spill and fill words
-set words_in [get_ports {spill_valid spill_addr* fill_valid fill_addr* fill_data*}]
-set_input_delay {*}$outside -max $budget $words_in
-set_input_delay {*}$outside -min 0 $words_in
+set spill_in [get_ports {spill_valid spill_addr*}]
+set_input_delay {*}$outside -max [dict get $budgets spill_in] $spill_in
+set_input_delay {*}$outside -min 0 $spill_in
+set fill_in [get_ports {fill_valid fill_addr* fill_data*}]
+set_input_delay {*}$outside -max [dict get $budgets fill_in] $fill_in
+set_input_delay {*}$outside -min 0 $fill_in
 set words_out [get_ports {spill_data_valid spill_data*}]
-set_output_delay {*}$outside -max $budget $words_out
+set_output_delay {*}$outside -max [dict get $budgets spill_out] $words_out
+set_output_delay {*}$outside -max [dict get $budgets spill_data_valid_out] [get_ports spill_data_valid]
 set_output_delay {*}$outside -min 0 $words_out
 
 # bin switch
 set bin_in [get_ports {bin_clear bin_clear_lo* bin_clear_hi* bin_cull_enable}]
-set_input_delay {*}$outside -max $budget $bin_in
+set_input_delay {*}$outside -max [dict get $budgets bin_in] $bin_in
 set_input_delay {*}$outside -min 0 $bin_in
-set_output_delay {*}$outside -max $budget [get_ports bin_busy]
+set_output_delay {*}$outside -max [dict get $budgets bin_out] [get_ports bin_busy]
 set_output_delay {*}$outside -min 0 [get_ports bin_busy]
 
 # scan chain ends
-set_input_delay {*}$outside -max $budget [get_ports scan_in*]
+set_input_delay {*}$outside -max [dict get $budgets scan_in] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$outside -max [dict get $budgets scan_out] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
