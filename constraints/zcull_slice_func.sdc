@@ -1,18 +1,18 @@
 set period 833.3
 # The top's side of each port group and direction, in ps; the slice has the period less this and the
-# uncertainty. Each is the top's measured use plus half of what both levels' measured use left of the
-# period less uncertainty, to 10 ps (specification, Port budgets; make slice-ports shows both uses).
+# uncertainty. Each is the top's measured use plus 20 ps, rounded up to 10 ps, so that the slice keeps
+# the rest (specification, Port budgets; make slice-ports and make top-ports show both uses).
 set budgets {
-    rst_n_in 450
-    req_in 520
-    req_out 420
+    rst_n_in 260
+    req_in 470
+    req_out 230
     rsp_out 550
-    spill_in 440
-    spill_out 430
-    spill_data_valid_out 570
-    fill_in 480
-    bin_in 470
-    bin_out 360
+    spill_in 300
+    spill_out 380
+    spill_data_valid_out 520
+    fill_in 410
+    bin_in 350
+    bin_out 110
     scan_in 400
     scan_out 400
 }
