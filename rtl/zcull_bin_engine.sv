@@ -171,9 +171,7 @@ module zcull_bin_engine (
   logic                           load_write;
   logic                           request_free;
   logic                           request_taken;
-  logic [1:0]                     request_count;
-  logic                           request_head;
-  logic                           request_tail;
+  logic                           skid_valid;
   logic                           read_allowed;
   logic [9:0]                     accepted;
   logic [5:0]                     reads_issued;
@@ -202,8 +200,8 @@ module zcull_bin_engine (
   end
 
   // read k waits until the spill beats of its own 16 tiles were accepted; a request is loaded
-  // while the request slice has a free entry
-  assign request_free = request_count != 2'd2;
+  // while the request slice's skid register is free
+  assign request_free = !skid_valid;
   assign read_allowed = busy && fill_on && reads_issued < READS && (!spill_on || {1'b0, accepted} >= {1'b0, reads_issued + 6'd1, 4'd0});
   assign load_read = request_free && read_allowed;
   assign load_write = request_free && !read_allowed && beat_count != '0;
@@ -247,71 +245,68 @@ module zcull_bin_engine (
     end
   end
 
-  // Request slice: two entries between the request logic and the port. The port shows the entry at
-  // the head; mem_req_ready moves only the head pointer, the count and the valid register, so the
-  // wide entry registers and the request logic's counters load on registered state alone. With one
-  // entry taken and one loaded in the same cycle, the port sends a request every cycle.
-  logic [1:0]        entry_write;
-  logic [1:0][31:0]  entry_addr;
-  logic [1:0][3:0]   entry_len;
-  logic [1:0][255:0] entry_data;
-  logic              request_load;
+  // Request slice: the port register and a skid register behind it. The port is driven from the
+  // port register alone. mem_req_ready reaches only the two registers' clock gate enables and the
+  // valid registers, so the wide registers and the request logic's counters load on registered state
+  // (a free skid register). A request loaded while the port register is free or being taken goes to
+  // the port register, so it reaches the port at the next edge, and one loaded while the port waits
+  // goes to the skid register. The port register takes the skid register's request first.
+  localparam int REQUEST_BITS = 1 + 32 + 4 + 256;
+
+  logic                    request_load;
+  logic                    port_load;
+  logic                    skid_load;
+  logic [REQUEST_BITS-1:0] next_request;
+  logic [REQUEST_BITS-1:0] skid_request;
+  logic [REQUEST_BITS-1:0] port_request;
+  logic                    port_clock;
+  logic                    skid_clock;
 
   assign request_load = load_read || load_write;
   assign request_taken = mem_req_valid && mem_req_ready;
+  assign port_load = (!mem_req_valid || mem_req_ready) && (skid_valid || request_load);
+  assign skid_load = request_load && mem_req_valid && !mem_req_ready;
+  assign next_request = {load_write, load_read ? read_address : write_address, load_read ? 4'd15 : 4'd0, beat[beat_read]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      request_count <= 2'd0;
-      request_head <= 1'b0;
-      request_tail <= 1'b0;
       mem_req_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      request_count <= request_count + 2'(request_load) - 2'(request_taken);
-      request_head <= request_head ^ request_taken;
-      request_tail <= request_tail ^ request_load;
-      mem_req_valid <= request_count + 2'(request_load) - 2'(request_taken) != 2'd0;
-    end
-  end
-
-  for (genvar e = 0; e < 2; e++) begin : g_request
-    logic entry_load;
-    logic data_clock;
-
-    assign entry_load = request_load && request_tail == 1'(e);
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        entry_write[e] <= 1'b0;
-        entry_addr[e] <= '0;
-        entry_len[e] <= '0;
-      end else if (entry_load) begin
-        entry_write[e] <= load_write;
-        entry_addr[e] <= load_read ? read_address : write_address;
-        entry_len[e] <= load_read ? 4'd15 : 4'd0;
+      if (!mem_req_valid || mem_req_ready) begin
+        mem_req_valid <= skid_valid || request_load;
+      end
+      if (skid_valid) begin
+        skid_valid <= !mem_req_ready;
+      end else begin
+        skid_valid <= skid_load;
       end
     end
-
-    zcull_clock_gate u_gate (
-      .clk(clk),
-      .enable(entry_load && load_write),
-      .test_enable(test_mode),
-      .gated_clk(data_clock)
-    );
-
-    logic [255:0] data;
-
-    always_ff @(posedge data_clock) begin
-      data <= beat[beat_read];
-    end
-
-    assign entry_data[e] = data;
   end
 
-  assign mem_req_write = entry_write[request_head];
-  assign mem_req_addr = entry_addr[request_head];
-  assign mem_req_len = entry_len[request_head];
-  assign mem_req_data = entry_data[request_head];
+  zcull_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(test_mode),
+    .gated_clk(skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_request <= next_request;
+  end
+
+  zcull_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_load),
+    .test_enable(test_mode),
+    .gated_clk(port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    port_request <= skid_valid ? skid_request : next_request;
+  end
+
+  assign {mem_req_write, mem_req_addr, mem_req_len, mem_req_data} = port_request;
 
   always_ff @(posedge clk) begin
     if (begin_switch) begin
@@ -482,7 +477,7 @@ module zcull_bin_engine (
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert ($onehot0(completes));
-      assert (mem_req_valid == (request_count != 2'd0));
+      assert (!(skid_valid && !mem_req_valid));
       assert (!(completes != 4'd0 && beat_count == (SPILL_POINTER_BITS + 1)'(SPILL_DEPTH)));
     end
   end
