@@ -432,3 +432,49 @@ A reading of release 1.1 found the cases below, which release 1.2 answers.
        and an assertion in the slice reports such a request.
      - ``make request-rule-selftest``; mutant runs of both levels; run record
        Area recovery.
+
+
+Review of release 1.2
+=====================
+
+A reading of release 1.2 found the cases below, which release 1.3 answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R10
+     - The top met setup at SS by 8.2 ps, on ``mem_req_ready`` into the bin
+       engine's request registers: the port path that sets the unit's speed
+       ran through the load enable of the 256-bit request data register, its
+       address and the request counters.
+     - high
+     - The request register became a port register and a skid register,
+       each behind a clock gate. ``mem_req_ready`` reaches only the two
+       gates' enables and the valid registers, and the request logic loads
+       on registered state. Requests reach the port at the same edge as
+       before.
+     - Run record Speed grade (path classes at global route before and
+       after the change); sign-off of the top at 833.3 ps.
+   * - R11
+     - The top met hold at FF by 2.1 ps, and no record said which path that
+       was or why it was that short.
+     - medium
+     - The worst hold path is named and explained in the run record Speed
+       grade, section Margins. Hold repair at the top keeps a margin of
+       10 ps, which the scan links between the core and the register
+       interface, whose clocks differ by about 24 ps at FF, needed after
+       routing.
+     - Sign-off of the top, hold at FF in both modes; run record Speed
+       grade.
+   * - R12
+     - The README and the release record gave no line or branch coverage.
+     - low
+     - The README and the release record give the coverage that sign-off's
+       coverage check measures at each level in the release run.
+     - Sign-off's coverage check, release run.

@@ -24,7 +24,7 @@ Top ports
      - in
      - 1
      -
-     - Core clock, 1.125 GHz.
+     - Core clock, 1.2 GHz.
    * - ``rst_n``
      - in
      - 1
@@ -34,7 +34,7 @@ Top ports
      - in
      - 1
      -
-     - AXI4-Lite clock, 562.5 MHz, synchronous to ``clk``.
+     - AXI4-Lite clock, 600 MHz, synchronous to ``clk``.
    * - ``axi_rst_n``
      - in
      - 1
@@ -231,7 +231,11 @@ The unit issues requests only during a bin switch. A write request carries one
 for 16 beats (``mem_req_write`` = 0, ``mem_req_len`` = 15), which the far side
 returns on ``mem_rsp`` in request order. The far side returns no beat that was
 not requested. ``mem_rsp_ready`` is high from the first read request of a fill
-until its last beat. The addresses and their order are given in the
+until its last beat. Requests come from a two-entry slice: ``mem_req_valid`` and
+the request fields are driven from registers and a 2:1 multiplexer whose select
+is a register, and ``mem_req_ready`` loads only the slice's pointer, count and
+valid registers inside the unit. A request on the port stays unchanged until it
+is taken. The addresses and their order are given in the
 specification, section Bin switch.
 
 AXI4-Lite

@@ -7,7 +7,7 @@ filbert-zcull is the early depth-cull unit of one GPU raster pipe. It takes one
 covered samples against conservative depth bounds kept for each tile of the
 current 512-tile screen bin, and sends the trimmed coverage mask on to shader
 launch. Samples that would surely fail the late depth test are removed from the
-mask. The unit is built in ASAP7 for a 1.125 GHz core clock.
+mask. The unit is built in ASAP7 for a 1.2 GHz core clock.
 
 The design has two levels. The top level, ``zcull``, holds the queues, the
 distributor, the output merge, the bin engine and the register file, and four
@@ -365,13 +365,17 @@ Edge Register loaded                                 Level
 6    plane test and update result                    zcull_slice
 7    response register                               zcull_slice
 8    merge register                                  zcull
-9    output queue output, bypassed when empty        zcull
-10   output register (``shd_valid`` rises)           zcull
-11   output transfer on ``shd``                      port
+9    push register                                   zcull
+10   output queue output, bypassed when empty        zcull
+11   output register (``shd_valid`` rises)           zcull
+12   output transfer on ``shd``                      port
 ==== =============================================== ============
 
-The latency from input transfer to output transfer is therefore 11 cycles,
-against a limit of 14. Inside the slice a response is sampled by the top five
+The latency from input transfer to output transfer is therefore 12 cycles,
+against a limit of 14. The push register between the merge and the output
+queue was added for the 1.2 GHz grade: the merge's round-robin choice and entry
+multiplexers end there, so that the output queue's macros are written from
+registers (run record Speed grade). Inside the slice a response is sampled by the top five
 edges after the slice sampled its request.
 
 The macro output is registered before use, so the 218 ps read does not lie in
@@ -481,6 +485,15 @@ fill reads the next bin in 32 requests of 16 beats at
 ``W.base + n * 16384 + 512 * k`` for *k* = 0 to 31, and beat *j* of request *k*
 holds tile ``16k + j``.
 
+Requests pass a two-entry request slice at the port. The port shows the entry
+at its head, and ``mem_req_ready`` moves only the slice's head pointer, count
+and valid register, so that the ready input reaches no wide register (run
+record Speed grade). The bin engine loads an entry whenever one is free, at the
+same edge as it loaded the single request register of release 1.2, so a
+request reaches the port at the same edge as before, and the engine may load
+the next request while the one on the port waits. Requests leave in the order
+they were loaded.
+
 When the switch both spills and fills, read request *k* is issued only after
 the spill beats of tiles ``16k`` to ``16k + 15`` have been accepted. Each
 returning beat can then be written at once, so ``mem_rsp_ready`` stays high
@@ -535,8 +548,8 @@ Clocks
 ============= =========== ====================== ==================================
 Clock         Port        Frequency              Relationship
 ============= =========== ====================== ==================================
-clk           ``clk``     1.125 GHz (888.9 ps)   Core logic at both levels.
-axi_clk       ``axi_clk`` 562.5 MHz (1,777.8 ps) Same source as clk, with rising
+clk           ``clk``     1.2 GHz (833.3 ps)     Core logic at both levels.
+axi_clk       ``axi_clk`` 600 MHz (1,666.6 ps)   Same source as clk, with rising
                                                  edges aligned on every second clk
                                                  rising edge.
 shift         both        100 MHz                Scan shift, both ports in phase.
@@ -1036,25 +1049,59 @@ lie within 30 ps of that mean. Minimum delays are 0, inputs are driven by
 ============== ========================================= ========= ============ ===========
 Level          Ports                                     Clock     Budget (ps)  Share
 ============== ========================================= ========= ============ ===========
-zcull          ``ras_*``                                 clk       400          45%
-zcull          ``shd_*``                                 clk       445          50%
-zcull          ``mem_*``                                 clk       485          55%
-zcull          ``axi_*``                                 axi_clk   710          40%
+zcull          ``ras_*``                                 clk       400          48%
+zcull          ``shd_*``                                 clk       445          53%
+zcull          ``mem_*``                                 clk       485          58%
+zcull          ``axi_*``                                 axi_clk   710          43%
 zcull, slice   all ports in ``shift``                    shift     4,000        40%
-zcull_slice    ``req_*``, ``rsp_*``, ``spill_*``,        clk       400          45%
-               ``fill_*``, ``bin_*``, ``rst_n``
+zcull_slice    by port group, table below                clk       110 to 550   13% to 66%
 ============== ========================================= ========= ============ ===========
 
-Each budget applies to inputs and outputs alike. The slice's budget is derived
-from the period. A path across the boundary runs from a register at one level
-to a register at the other, and both count from nearly the same mean arrival.
-The top's logic on each side of the boundary, which includes the wire across
-the spine, is given 45% of the period, 0.45 x 888.9 = 400 ps. The slice is
-given the remaining 55% (489 ps) for the path between the pin and its port
-register, which sits at the port. The top's placed and routed distances did not
-call for other figures. Both levels and the flat timing across them met setup
-and hold with these budgets in the release runs of release 1.1 (run record
-Release 1.1) and again on the release 1.2 build, so they stand as first set.
+The top's budgets are the neighbours' delays that the statement of work gives in
+picoseconds, so they did not move with the clock, and each port path inside the
+unit lost 55.6 ps (111.1 ps on AXI4-Lite) at 1.2 GHz. The slice's budgets are
+split by port group and direction, since the top's logic behind each group
+differs. A path across the boundary runs from a register at one level to a
+register at the other, and both count from nearly the same mean arrival, so the
+top's use and the slice's use of a group must fit in the period less the 25 ps
+of uncertainty, 808.3 ps. Each budget below is the top's use of its side,
+measured by ``make top-ports`` on a routed top of the 1.2 GHz RTL at 833.3 ps
+(run record Speed grade, section Slice port budgets), plus 20 ps and rounded up
+to 10 ps; the slice keeps the rest, since its own paths set the unit's speed.
+The scan ports keep 400 ps, the top's own budget for its scan ports, which the
+slice's scan ports reach through the top's port buffers alone.
+
+================== ========= ============ ============ ============ ============
+Group              Direction Top's use    Budget, top  Slice's      Slice's use
+                             (ps, SS)     side (ps)    share (ps)   (ps, SS)
+================== ========= ============ ============ ============ ============
+``req_*``          in        449.4        470          338.3        225.8
+``req_ready``      out       203.1        230          578.3        178.0
+``rsp_*``          out       527.8        550          258.3        239.1
+``spill_data_valid`` out     495.0        520          288.3        173.0
+``spill_*`` other  in        271.9        300          508.3        208.8
+``spill_data``     out       359.7        380          428.3        317.9
+``fill_*``         in        387.2        410          398.3        234.4
+``bin_*``          in        329.5        350          458.3        196.7
+``bin_busy``       out       88.0         110          698.3        177.4
+``rst_n``          in        234.1        260          548.3        145.8
+``scan_*``         both      --           400          408.3        292.9
+================== ========= ============ ============ ============ ============
+
+Both uses in the table were measured before these budgets were set, the top's on
+that routed top and the slice's on a routed slice built with 400 ps for every
+group (``make slice-ports``). Under the old single budget the top used more than
+its 400 ps on requests, responses and the spill words' valid, where its paths
+cross the spine and had slack to spare; the responses count empty masks and the
+spill valid completes a beat, which is logic behind the pin. The release's own
+figures of both reports are in the run record Speed grade.
+
+There is no multicycle path and no false path between registers of one clock at
+either level. The only timing exceptions are on the asynchronous reset inputs
+``rst_n`` and ``axi_rst_n`` at the top: a maximum delay of one period of their
+clock (``clk`` and ``axi_clk``) to the synchronizer's first stage, without clock
+latency, and no hold check, since the reset is asserted without a clock.
+
 The table gives the worst slacks of the release 1.2 build over ``func`` and
 ``shift``.
 

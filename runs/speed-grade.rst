@@ -1,0 +1,173 @@
+===========================
+Speed grade: 1.2 GHz
+===========================
+
+Release 1.3 is the 1.2 GHz grade of the unit: the core clock at 833.3 ps, the AXI4-Lite clock at
+1,666.6 ps (still synchronous 2:1), the scan shift clock unchanged at 100 MHz. The neighbours' delays
+stay as the statement of work gives them in picoseconds, so every port path's share inside the unit
+shrinks by 55.6 ps (111.1 ps on AXI4-Lite). This record gives where the time went at 833.3 ps before
+any RTL change, the changes that the paths called for, the constraints at the new period, and the
+implementation of both levels.
+
+Where the time goes at 833.3 ps
+===============================
+
+Run: both levels built from release 1.2's RTL (``rtl/`` of commit ``4db718b``) with the 833.3 ps
+constraints of commit ``f39ef2e`` through global route, 4 threads, build folder empty at the start.
+The global route stage (``flow/global_route.tcl``, ``flow/zcull/global_route.tcl``) now writes the
+worst setup path of each class at SS before and after its repair
+(``reports/global_route_before_classes.txt`` and ``reports/global_route_classes.txt``, with the full
+paths beside them), using the classes of ``flow/zcull_slice/path_classes.tcl`` and
+``flow/zcull/path_classes.tcl``. Depth counts the cells between the start and end points (the
+launching register or macro left out, a port's input buffer counted); wire is the interconnect delay
+from each driver to the next input; path is the data path delay, from the launching clock pin or,
+for an input, from the port. Slack is in ps at SS with global-route parasitics.
+
+Slice
+-----
+
+============= ================= ================= ======= ======= ===========================================================
+Class         Slack before      Slack after       Depth   Wire    Worst path after repair
+              repair (ps)       repair (ps)               share
+============= ================= ================= ======= ======= ===========================================================
+state loop    +10.9             +70.0             16      4.8%    ``read_zmax[6]`` to ``update_mask[60]``
+forward       -8.2              +23.8             21      1.8%    ``read_zmin[4]`` to ``forward_union_width[65]``
+macro read    +26.7             +35.6             16      3.3%    macro 0 read data to ``read_width[14]``
+macro write   -92.7             +20.5             19      2.7%    ``read_state[247]`` to macro 2 write data
+req in        +198.8            +162.7            2       17.7%   ``req_coverage[48]`` to its port register
+req_ready out +220.4            +220.8            2       0.5%    ``req_ready`` register to its port
+rsp out       +57.6             +145.6            4       8.5%    ``rsp_mask[63]`` register to its port
+spill in      +191.2            +205.5            1       31.1%   ``spill_addr[1]`` to its port register
+spill out     +18.7             +88.0             2       5.3%    ``spill_data[45]`` register to its port
+fill in       +171.0            +167.9            2       13.9%   ``fill_data[22]`` to its port register
+bin in        +213.4            +193.5            2       9.6%    ``bin_clear_hi[10]`` to its port register
+bin_busy out  +223.0            +223.1            2       0.5%    ``bin_busy`` register to its port
+rst_n in      +246.3            +244.7            4       0.3%    ``rst_n`` to the port reset register
+scan in       +190.5            +164.8            2       20.4%   ``scan_in[0]`` to a chain's first flop
+scan out      +125.4            +117.8            2       7.5%    a chain's last flop to ``scan_out[3]``
+whole slice   -92.7             +20.5             19      2.7%    the macro write above
+============= ================= ================= ======= ======= ===========================================================
+
+The slice's limit is the write-back into the macros, not the state loop: the macros take the next
+state straight from the update cycle's logic, so their write data is the state loop's logic plus the
+macro's 50 ps setup and its doubled derate. Repair at global route brought every class to +20.5 ps or
+better, at the price of SLVT cells (27.6% of the slice's cells, against 18.2% in release 1.2 and the
+limit of 32%). The routed slice of this run ended at +25.9 ps setup at SS and +10.6 ps hold at FF in
+the flow's own timing. Placement met the state loop (+42.8 ps at SS before the tree), so the slice's
+RTL is left as it was.
+
+Top
+---
+
+================= ================= ================= ======= ======= =====================================================================
+Class             Slack before      Slack after       Depth   Wire    Worst path after repair
+                  repair (ps)       repair (ps)               share
+================= ================= ================= ======= ======= =====================================================================
+ras in            +109.8            +116.3            4       8.2%    ``ras_data[86]`` to ``in_data[86]``
+ras_ready out     +157.6            +141.6            3       18.8%   ``ras_ready`` register to its port
+shd_ready in      +43.2             +39.8             7       12.5%   ``shd_ready`` to ``shd_data[99]`` (output register's load)
+shd out           +23.1             +26.0             3       13.8%   ``shd_data[103]`` register to its port
+mem_req_ready in  +3.3              -10.5             9       11.1%   ``mem_req_ready`` to ``u_bin_engine.mem_req_data[64]``
+mem_rsp in        +44.9             +13.8             5       2.6%    ``mem_rsp_data[22]`` to ``u_bin_engine.response_data[22]``
+mem out           +14.9             +27.1             2       9.7%    ``u_bin_engine.mem_req_addr[10]`` to its port
+axi in            +421.8            +407.3            9       9.6%    ``axi_wvalid`` to ``u_registers.write_data[0]``
+axi out           +516.0            +522.0            4       10.7%   ``u_registers.axi_rdata[10]`` to its port
+reset in          +760.8            +644.7            4       0.7%    ``rst_n`` to the synchronizer's first stage (max delay)
+scan in           +79.3             +83.2             1       20.0%   ``scan_in[1]`` to slice 0
+scan out          +35.7             +40.6             1       2.1%    slice 1 to ``scan_out[7]``
+top to slice      +156.4            +154.9            5       5.4%    ``u_distributor.request_coverage[48]`` to slice 3
+slice to top      +95.5             +95.1             13      4.8%    slice 3 to ``u_bin_engine.beat_count[2]``
+queue read        +338.2            +348.3            2       4.6%    output queue macro to ``head_data[1]``
+queue write       +31.5             +8.6              19      3.4%    ``u_merge.count[6]`` to the output queue's high macro
+axi registers     +705.4            +669.3            12      3.5%    ``u_registers.read_index[4]`` to ``axi_rdata[18]``
+axi to core       +208.5            +209.4            9       2.7%    ``u_registers.commit_req`` to ``config_base[25]``
+core to axi       +451.4            +450.5            4       0.3%    ``u_registers.tile_count[19]`` to ``axi_rdata[19]``
+whole top         +3.3              -10.5             9       11.1%   the ``mem_req_ready`` path above
+================= ================= ================= ======= ======= =====================================================================
+
+The slice paths (``top to slice``, ``slice to top``, ``scan out``) start or end inside a slice's
+timing view, so their path delay holds the slice's own part. The top routed from this global route
+ended at -0.2 ps setup at SS and +4.6 ps hold at FF in the flow's timing, so release 1.2's RTL does
+not reach 833.3 ps at the top.
+
+Two classes set the top's speed:
+
+- ``mem_req_ready`` in: the input, with 485 ps of input delay, makes the request register's load
+  enable and fans out to the 256-bit data register, its address and the request counters through
+  five buffers (9 cells, -10.5 ps after repair).
+- Queue write: the merge's counts choose a slice by round robin, the choice selects an entry, and the
+  entry's fields are the output queue's macro write data, which ends in the macro's hold buffers
+  (19 cells, +8.6 ps after repair, the only internal class under +20 ps).
+
+``mem_rsp in`` (+13.8 ps) is not logic: its path is an input buffer and four hold buffers, 180 ps at
+SS, which hold repair put there for FF; it is a hold matter of the port's registers and is treated
+with the top's hold below.
+
+RTL changes
+===========
+
+Each change is made at the cause that the table names; the locked bench passes unchanged at both
+levels in RTL.
+
+1. Request slice in the bin engine (``mem_req_ready`` in). The request register is now a two-entry
+   slice at the port: the port shows the entry at the head, ``mem_req_ready`` moves only the head
+   pointer, the count and the valid register, and the entries and the request logic's counters load
+   on registered state (a free entry). An entry is loaded in the same cycle as the old request
+   register was, so requests leave at the same edge, and a request may be loaded while the one on
+   the port waits. Cost: 293 flip-flops (two 256-bit data entries behind clock gates, address,
+   length and write bit) and the port's 2:1 multiplexers. Commit ``8f2f9d1``.
+2. Push register between the merge and the output queue (queue write). The merge's round-robin
+   choice and entry multiplexers now end at a 113-bit register behind a clock gate, and the output
+   queue's macros and head register load from it. One cycle of latency: the bench measures 12 cycles
+   against the limit of 14, and the bin switch 1,071 cycles against 1,099. Commit ``6a9ea6b``.
+
+With both changes the top at global route (same slice, same constraints) had +40.4 ps setup at SS
+after repair and +7.3 ps hold at FF; every class was at +40.4 ps or better, ``mem_req_ready`` in at
++93.1 ps and queue write at +309.1 ps (it now starts at the distributor). The routed top ended at
++40.1 ps setup and +5.9 ps hold in the flow's timing.
+
+Slice port budgets
+==================
+
+Release 1.2 gave the top 400 ps on its side of every slice port and the slice the rest. At 833.3 ps
+that leaves the slice 408.3 ps, so the split was measured again on both sides. ``make slice-ports``
+measures the slice's use of each port group inside the routed slice, and the new ``make top-ports``
+(``checks/top_ports.tcl``) the top's use of its side on the routed top with its extracted parasitics
+and the slices' views: into a slice, the arrival at the slice's pin past the mean clock arrival at
+the top's registers; out of a slice, the top's logic from the pin to the register, its setup and
+its clock's lead on that mean. ``make top-ports-selftest`` gives the top 300 ps on every group
+(``tests/cases/top_ports_tight.sdc``) and must fail.
+
+Run: the top of commit ``6a9ea6b`` (both RTL changes above) built at 833.3 ps with 400 ps budgets
+around a slice of release 1.2's RTL, to final, then ``make slice-ports`` and ``make top-ports`` on
+the two routed levels, 4 threads. Uses at SS, in ps; the spill words' valid is split from their
+data, since the top's logic behind it differs:
+
+================== ========= ============ ============ ============= ===================
+Group              Direction Top's use    Slice's use  Sum of both   Left of 808.3 ps
+================== ========= ============ ============ ============= ===================
+req                in        449.4        225.8        675.2         133.1
+req_ready          out       203.1        178.0        381.1         427.2
+rsp                out       527.8        239.1        766.9         41.4
+spill_data_valid   out       495.0        173.0        668.0         140.3
+spill              in        271.9        208.8        480.7         327.6
+spill data         out       359.7        317.9        677.6         130.7
+fill               in        387.2        234.4        621.6         186.7
+bin                in        329.5        196.7        526.2         282.1
+bin_busy           out       88.0         177.4        265.4         542.9
+rst_n              in        234.1        145.8        379.9         428.4
+================== ========= ============ ============ ============= ===================
+
+The top used more than 400 ps on three groups, with slack to spare in its own timing (the response
+path, for example, ended +107.6 ps): the requests cross the spine to the far slices through four
+buffers; the responses pass three wire buffers and then the merge's test for an empty mask and its
+count of dropped responses; the spill words' valid completes a beat, and the beat counter's adder
+and the beat registers' clock gates follow it. Every group's two uses fit in 808.3 ps.
+
+A first split gave the top its use plus half of what both uses left. The slice built under it lost
+11.7 ps on its request inputs after detailed routing (+75.5 ps at global route): the port registers
+of ``u_request`` sit 25 um from the east edge, so each input crosses that wire from its port buffer
+and then two hold buffers, which the minimum delay of 0 calls for at FF. The split was changed to the
+top's use plus 20 ps, rounded up to 10 ps, with the rest to the slice (commit ``854b82a``), since the
+slice's own paths set the unit's speed. The specification, section Port budgets, gives the
+resulting budgets and shares.
