@@ -109,22 +109,32 @@ RTL changes
 Each change is made at the cause that the table names; the locked bench passes unchanged at both
 levels in RTL.
 
-1. Request slice in the bin engine (``mem_req_ready`` in). The request register is now a two-entry
-   slice at the port: the port shows the entry at the head, ``mem_req_ready`` moves only the head
-   pointer, the count and the valid register, and the entries and the request logic's counters load
-   on registered state (a free entry). An entry is loaded in the same cycle as the old request
-   register was, so requests leave at the same edge, and a request may be loaded while the one on
-   the port waits. Cost: 293 flip-flops (two 256-bit data entries behind clock gates, address,
-   length and write bit) and the port's 2:1 multiplexers. Commit ``8f2f9d1``.
+1. Request slice in the bin engine (``mem_req_ready`` in). The first form (commit ``8f2f9d1``) was a
+   two-entry slice whose head pointer chose the entry on the port through a 2:1 multiplexer. It took
+   ``mem_req_ready`` off the wide registers, but on the next build the memory stream's output class
+   fell to -10.3 ps at global route (``u_bin_engine.request_head`` to ``mem_req_addr[24]``, 6 cells:
+   the head register's fan-out of 293 multiplexer selects ahead of the port buffer), and
+   ``mem_req_ready`` into the count to +9.2 ps (8 cells). The slice is now a port register and a skid
+   register, each behind a clock gate (commit ``b9dc92f``). The port register drives the port;
+   ``mem_req_ready`` reaches only the two gates' enables, the valid registers and the count of
+   accepted writes, and the request logic loads whenever the skid register is free. A request loaded
+   while the port register is free or being taken goes to the port register, so it reaches the port
+   at the same edge as release 1.2's single request register did, and one loaded while the port
+   waits goes to the skid register, which the port register takes first. Cost: 293 flip-flops (the
+   skid register's 256 data bits, address, length and write bit) and two clock gates.
 2. Push register between the merge and the output queue (queue write). The merge's round-robin
    choice and entry multiplexers now end at a 113-bit register behind a clock gate, and the output
    queue's macros and head register load from it. One cycle of latency: the bench measures 12 cycles
    against the limit of 14, and the bin switch 1,071 cycles against 1,099. Commit ``6a9ea6b``.
 
-With both changes the top at global route (same slice, same constraints) had +40.4 ps setup at SS
-after repair and +7.3 ps hold at FF; every class was at +40.4 ps or better, ``mem_req_ready`` in at
-+93.1 ps and queue write at +309.1 ps (it now starts at the distributor). The routed top ended at
-+40.1 ps setup and +5.9 ps hold in the flow's timing.
+With the first form of the request slice and the push register, the top at global route (same
+slice, same constraints, on an outline of 208.872 x 139.32 um) had +40.4 ps setup at SS after repair
+and +7.3 ps hold at FF; every class was at +40.4 ps or better, ``mem_req_ready`` in at +93.1 ps and
+queue write at +309.1 ps (the class's worst path now ends at the input queue). The routed top ended
+at +40.1 ps setup and +5.9 ps hold in the flow's timing. The next build, with the slice's new
+budgets, a narrower slice and so a narrower die (205.848 x 137.16 um, the spine 57.5% full against
+53.1%), placed the bin engine's request registers farther from the south edge, and the memory
+stream's output class fell to -10.3 ps, which the second form of the request slice answers.
 
 Slice port budgets
 ==================
