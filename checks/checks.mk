@@ -195,7 +195,7 @@ own-checks:
 	  --settings flow/zcull_slice/settings.tcl --lef $(FLOORPLAN_LEFS) || status=1; \
 	$(FLOORPLAN_CHECK) --level zcull --stage legal --def $(TOP_FINAL_DEF) \
 	  --settings flow/zcull/settings.tcl --lef $(FLOORPLAN_LEFS) $(SLICE_VIEWS)/zcull_slice.lef || status=1; \
-	for target in cell-mix-check scan-shift-check reset-x-check reset-x-netlist-check reset-x-netlist-selftest request-rule-selftest top-taps top-check flat-timing slice-ports top-ports slice-view-compare eco-selftest; do \
+	for target in cell-mix-check scan-shift-check reset-x-check reset-x-netlist-check reset-x-netlist-selftest request-rule-selftest top-taps top-check flat-timing top-ports slice-view-compare eco-selftest; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	exit $$status
 
@@ -227,27 +227,27 @@ slice-ports:
 	  grep -h -E "^(slice ports|period|mean|group|req|rsp|spill|fill|bin|rst_n|scan|FAIL|PASS)" $(SLICE_PORTS_DIR)/slice_ports.log; \
 	  [ $$status -eq 0 ] || tail -5 $(SLICE_PORTS_DIR)/slice_ports.log; exit $$status
 
-# the top's use of its side of each slice port group, on the routed top with its parasitics
+# the top's use of its side of each slice port group, on the routed top with its parasitics, beside the
+# slice's own use from slice-ports; a group fails where the two pass the period less uncertainty
 TOP_PORTS_ENV = SS_LIBS="$(SLOW_LIBS)" FF_LIBS="$(FAST_LIBS)" \
   SS_MACRO_LIBS="$(MACRO_LIB) $(SLICE_VIEWS)/zcull_slice_slow.lib" FF_MACRO_LIBS="$(MACRO_LIB) $(SLICE_VIEWS)/zcull_slice_fast.lib" \
-  DESIGN=zcull SETTINGS=flow/zcull/settings.tcl SDC=constraints/zcull_func.sdc
-.PHONY: top-ports
-top-ports: $(RELEASE_TOP_DIR)/final.spef
-	@mkdir -p $(SLICE_PORTS_DIR)
-	@$(TOP_PORTS_ENV) INPUT=$(RELEASE_TOP_DIR)/final.odb SPEF=$(RELEASE_TOP_DIR)/final.spef SLICE_SDC=constraints/zcull_slice_func.sdc \
-	  OUTPUT=$(SLICE_PORTS_DIR)/top_ports.txt $(PNR) checks/top_ports.tcl > $(SLICE_PORTS_DIR)/top_ports.log 2>&1; status=$$?; \
-	  grep -h -E "^(top ports|period|mean|group|req|rsp|spill|fill|bin|rst_n|FAIL|PASS)" $(SLICE_PORTS_DIR)/top_ports.log; \
+  DESIGN=zcull SETTINGS=flow/zcull/settings.tcl SDC=constraints/zcull_func.sdc SLICE_SDC=constraints/zcull_slice_func.sdc \
+  INPUT=$(RELEASE_TOP_DIR)/final.odb SPEF=$(RELEASE_TOP_DIR)/final.spef
+.PHONY: top-ports top-ports-selftest
+top-ports: slice-ports $(RELEASE_TOP_DIR)/final.spef
+	@$(TOP_PORTS_ENV) SLICE_USE=$(SLICE_PORTS_DIR)/slice_ports.txt OUTPUT=$(SLICE_PORTS_DIR)/top_ports.txt \
+	  $(PNR) checks/top_ports.tcl > $(SLICE_PORTS_DIR)/top_ports.log 2>&1; status=$$?; \
+	  grep -h -E "^(top ports|note top|period|mean|group|req|rsp|spill|fill|bin|rst_n|FAIL|PASS)" $(SLICE_PORTS_DIR)/top_ports.log; \
 	  [ $$status -eq 0 ] || tail -5 $(SLICE_PORTS_DIR)/top_ports.log; exit $$status
 
-# budgets of 300 ps for the top's side are shorter than the top's paths to and from the slices, so this must fail
-.PHONY: top-ports-selftest
+# slice uses of 600 ps leave no group room beside the top's paths, so this must fail
 top-ports-selftest: $(RELEASE_TOP_DIR)/final.spef
 	@mkdir -p $(SLICE_PORTS_DIR)
-	@if $(TOP_PORTS_ENV) INPUT=$(RELEASE_TOP_DIR)/final.odb SPEF=$(RELEASE_TOP_DIR)/final.spef SLICE_SDC=tests/cases/top_ports_tight.sdc \
-	  OUTPUT=$(SLICE_PORTS_DIR)/top_ports_tight.txt $(PNR) checks/top_ports.tcl > $(SLICE_PORTS_DIR)/top_ports_tight.log 2>&1; then \
-	  echo "top ports passed budgets shorter than the top's paths"; exit 1; fi
-	@grep -q "^FAIL top ports SS .* over the top's budget" $(SLICE_PORTS_DIR)/top_ports_tight.log
-	@echo "top ports fails under budgets of 300 ps, as it should"
+	@if $(TOP_PORTS_ENV) SLICE_USE=tests/cases/slice_ports_long.txt OUTPUT=$(SLICE_PORTS_DIR)/top_ports_long.txt \
+	  $(PNR) checks/top_ports.tcl > $(SLICE_PORTS_DIR)/top_ports_long.log 2>&1; then \
+	  echo "top ports passed slice uses that leave the top no room"; exit 1; fi
+	@grep -q "^FAIL top ports SS .* more than the period less uncertainty" $(SLICE_PORTS_DIR)/top_ports_long.log
+	@echo "top ports fails on slice uses of 600 ps, as it should"
 
 # budgets of 560 ps for the top's side leave the slice less than its spill and scan paths take, so this must fail
 slice-ports-selftest:

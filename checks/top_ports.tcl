@@ -1,9 +1,12 @@
 # The top's use of its side of each slice port group, on the routed top with its extracted parasitics
-# and the slices' timing views, at SS and FF. Like the budgets it counts from the mean clock arrival at
-# the top's registers. A path into a slice uses the arrival at the slice's pin past that mean; a path
-# out of a slice uses the top's logic from the slice's pin to the register, the register's setup and
-# the amount by which its clock comes earlier than the mean. The budget is the one that the slice's
-# constraints give the top's side of that group.
+# and the slices' timing views, at SS and FF, beside the slice's own use from make slice-ports. Like
+# the budgets it counts from the mean clock arrival at the top's registers. A path into a slice uses
+# the arrival at the slice's pin past that mean; a path out of a slice uses the top's logic from the
+# slice's pin to the register, the register's setup and the amount by which its clock comes earlier
+# than the mean. The slice is built to the share that the budget leaves it; the top is built against
+# the slice's timing views, not against its budget, so its use can pass the budget where the slice
+# leaves room. A group fails when the two uses together pass the period less the uncertainty, and a
+# use over the top's budget is reported.
 if {![file exists $::env(INPUT)]} {
     puts "FAIL top ports: no routed top at $::env(INPUT)"
     exit 1
@@ -16,6 +19,19 @@ if {![regexp {set budgets \{([^\}]*)\}} $text -> budgets] || [catch {dict size $
     puts "FAIL top ports: $::env(SLICE_SDC) sets no port budgets"
     exit 1
 }
+# the slice's use of each group at SS and FF, from the table that make slice-ports writes
+if {![file exists $::env(SLICE_USE)]} {
+    puts "FAIL top ports: no slice port table at $::env(SLICE_USE)"
+    exit 1
+}
+set slice_use [dict create]
+set file [open $::env(SLICE_USE)]
+while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+(in|out)\s+\d+\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+([-0-9.]+)\s} $line -> group direction slow fast]} {
+        dict set slice_use ${group}_$direction [dict create SS $slow FF $fast]
+    }
+}
+close $file
 
 set corners {SS FF}
 define_corners {*}$corners
@@ -138,12 +154,23 @@ foreach corner $corners {
                 continue
             }
             set budget [dict get $budgets ${group}_$direction]
-            set margin [expr {$budget - $worst}]
-            dict set results $group $direction $corner [list $worst $margin $budget]
-            puts [format "top ports %s %s %s: uses %.1f ps, margin %+.1f ps, %s" $corner $group $direction $worst $margin $where]
-            if {$margin < 0} {
-                puts [format "FAIL top ports %s %s %s: %.1f ps over the top's budget" $corner $group $direction [expr {-$margin}]]
+            if {![dict exists $slice_use ${group}_$direction]} {
+                puts "FAIL top ports: $::env(SLICE_USE) gives no use of ${group}_$direction"
                 incr failures
+                continue
+            }
+            set inside [dict get $slice_use ${group}_$direction $corner]
+            set boundary [expr {$period - $uncertainty - $worst - $inside}]
+            dict set results $group $direction $corner [list $worst $inside $boundary $budget]
+            puts [format "top ports %s %s %s: uses %.1f ps of its %.0f ps budget, the slice %.1f ps, boundary margin %+.1f ps, %s" \
+                $corner $group $direction $worst $budget $inside $boundary $where]
+            if {$boundary < 0} {
+                puts [format "FAIL top ports %s %s %s: the two levels take %.1f ps more than the period less uncertainty" \
+                    $corner $group $direction [expr {-$boundary}]]
+                incr failures
+            } elseif {$worst > $budget} {
+                puts [format "note top ports %s %s %s: %.1f ps over the top's budget, within the slice's margin" \
+                    $corner $group $direction [expr {$worst - $budget}]]
             }
         }
     }
@@ -154,15 +181,16 @@ if {![dict size $results]} {
     exit 1
 }
 set lines {}
-lappend lines [format "period %.1f ps; budgets of the top's side from %s" $period $::env(SLICE_SDC)]
+lappend lines [format "period %.1f ps less %.0f ps of uncertainty; budgets of the top's side from %s, the slice's use from %s" $period $uncertainty $::env(SLICE_SDC) $::env(SLICE_USE)]
 lappend lines [format "mean clock arrival at the top's registers %.1f ps SS, %.1f ps FF" [dict get $mean SS] [dict get $mean FF]]
-lappend lines [format "%-16s %-4s %7s %9s %9s %11s %11s" group dir budget "use SS" "use FF" "margin SS" "margin FF"]
+lappend lines [format "%-16s %-4s %7s %9s %9s %9s %9s %11s %11s" group dir budget "top SS" "top FF" "slice SS" "slice FF" "margin SS" "margin FF"]
 dict for {group directions} $results {
     dict for {direction figures} $directions {
         if {![dict exists $figures SS] || ![dict exists $figures FF]} continue
-        lassign [dict get $figures SS] used_slow margin_slow budget
-        lassign [dict get $figures FF] used_fast margin_fast
-        lappend lines [format "%-16s %-4s %7.0f %9.1f %9.1f %+11.1f %+11.1f" $group $direction $budget $used_slow $used_fast $margin_slow $margin_fast]
+        lassign [dict get $figures SS] top_slow slice_slow margin_slow budget
+        lassign [dict get $figures FF] top_fast slice_fast margin_fast
+        lappend lines [format "%-16s %-4s %7.0f %9.1f %9.1f %9.1f %9.1f %+11.1f %+11.1f" $group $direction $budget \
+            $top_slow $top_fast $slice_slow $slice_fast $margin_slow $margin_fast]
     }
 }
 set file [open $::env(OUTPUT) w]
@@ -171,7 +199,7 @@ close $file
 puts [join $lines \n]
 
 if {$failures} {
-    puts "FAIL top ports: $failures groups over the top's budget"
+    puts "FAIL top ports: $failures groups whose two uses pass the period less uncertainty, or missing"
     exit 1
 }
-puts "PASS top ports: every slice port group within the top's budget"
+puts "PASS top ports: every slice port group's two uses fit in the period less uncertainty"
