@@ -12,9 +12,9 @@ must do. The ports and registers are specified in the interface description,
 and the behaviour in the specification.
 
 Sizes, and places that follow from the flow's rules, are those of the release
-1.2 floorplan, as the specification, section Floorplan, derives them. Other
-figures were measured on the routed layouts of the release 1.2 build (commit
-``1ebf4be``), and each names the run that gave it.
+1.3 floorplan, as the specification, section Floorplan, derives them. Other
+figures were measured on the routed layouts of the release 1.3 build (commit
+``6a03e2c``), and each names the run that gave it.
 
 
 Pins
@@ -23,7 +23,7 @@ Pins
 Signal pins lie on the west, east and south edges, on M4 and M6 where the edge
 is vertical and on M5 and M7 where it is horizontal. Pins of one layer stand
 at least two track pitches apart. The table gives each group's span along its
-edge, as placed in the routed top of the release 1.2 build. The ``clk`` pin
+edge, as placed in the routed top of the release 1.3 build. The ``clk`` pin
 stands where the specification's rule (section Floorplan, Top pins) puts it.
 The order of pins within a group is chosen by the pin placer, and the hand-off
 LEF gives the place of every pin.
@@ -47,7 +47,7 @@ LEF gives the place of every pin.
    * - east
      - ``shd_*``, at the mouth of the east channel
      - 114
-     - M4 (68), M6 (46)
+     - M4 (67), M6 (47)
      - y 67.692 to 75.468
      - 0.096 on M4, 0.128 on M6
    * - south
@@ -59,21 +59,21 @@ LEF gives the place of every pin.
    * - south
      - ``rst_n``, ``axi_clk``, ``axi_rst_n``
      - 3
-     - M5, M5, M5
-     - x 103.308, 105.900, 99.948
+     - M5, M5, M7
+     - x 105.900, 102.732, 105.872
      -
    * - south
      - AXI4-Lite (106), ``scan_*`` and ``test_mode`` (42), and the memory
        stream's valid and ready signals (4), across the foot of the spine
      - 152
-     - M5 (86), M7 (66)
-     - x 81.708 to 124.140
+     - M5 (82), M7 (70)
+     - x 80.844 to 125.004
      - 0.096 on M5, 0.128 on M7
    * - south
      - memory stream address, length, write flag and data
      - 549
-     - M5 (322), M7 (227)
-     - x 44.432 to 159.948
+     - M5 (313), M7 (236)
+     - x 43.884 to 162.828
      - 0.096 on M5, 0.128 on M7
 
 The track pitch is 0.048 um on M4 and M5 and 0.064 um on M6 and M7. The north
@@ -84,9 +84,9 @@ of the block on an 8 um pitch a rail. The 26 ``VSS`` straps are centred at
 x = 2 + 8k um for k = 0 to 25, and the 25 ``VDD`` straps at x = 6 + 8k um for
 k = 0 to 24.
 
-Each slice is 79.704 x 61.56 um. In its own frame its 434 signal pins are on
+Each slice is 78.840 x 61.56 um. In its own frame its 434 signal pins are on
 M4 on its east edge from y = 0.78 to 47.82 um, at least 0.096 um apart, its
-clock pin is on M5 at (39.852, 30.78) um, and its supply pins are its M5
+clock pin is on M5 at (39.420, 30.78) um, and its supply pins are its M5
 straps. Slices 0 to 3 are placed north-west R0, north-east MY, south-west MX
 and south-east R180, and every slice pin lies on a track of the top in each
 orientation (``make top-check``).
@@ -112,7 +112,7 @@ synchronous paths, so the two clocks must keep this relationship at the pins.
 The chip's tree must treat each clock pin as one sink whose insertion is the
 mean arrival at the block's registers below, because the port budgets count
 from that mean. The figures are those of ``make top-taps`` on the routed top of
-the release 1.2 build, with each slice's own latency taken from its routed
+the release 1.3 build, with each slice's own latency taken from its routed
 database.
 
 .. list-table::
@@ -124,35 +124,35 @@ database.
      - FF
      - Limit
    * - slice clock pins (taps)
-     - 95.6 to 112.0
-     - 62.6 to 72.6
+     - 91.3 to 107.4
+     - 59.3 to 69.1
      -
    * - tap spread
-     - 0.3
-     - 0.2
+     - 0.6
+     - 0.4
      - 10
    * - slice registers, 4 x 1,588
-     - 225.5 to 287.3, mean 258.3
-     - 139.3 to 176.1, mean 156.9
+     - 230.0 to 287.3, mean 257.7
+     - 137.0 to 176.7, mean 155.8
      -
-   * - top ``clk`` registers, 6,583
-     - 226.7 to 308.7, mean 263.3
-     - 135.5 to 185.7, mean 157.1
+   * - top ``clk`` registers, 6,990
+     - 218.6 to 298.2, mean 255.4
+     - 129.4 to 182.5, mean 151.0
      -
    * - ``axi_clk`` registers, 164
-     - 255.8 to 300.8, mean 276.4
-     - 142.9 to 167.2, mean 154.0
+     - 235.8 to 274.9, mean 255.0
+     - 129.8 to 151.1, mean 140.4
      -
    * - insertion, latest register
-     - 308.7
-     - 185.7
+     - 298.2
+     - 182.5
      - 595
    * - skew across both levels
-     - 83.2
-     - 50.2
+     - 79.6
+     - 53.1
      - 100
 
-Inside each slice the tree adds a mean of 143.4 ps at SS and 82.7 ps at FF for
+Inside each slice the tree adds a mean of 146.9 ps at SS and 84.9 ps at FF for
 an ideal edge at the slice's clock pin, from the same run.
 
 
@@ -235,7 +235,7 @@ via stacks to the top's M5 straps and to the slices' M5 straps. The block's
 IR-drop budget is counted from those pads, and the chip grid's drop up to them
 is outside it.
 
-The figures below are from the sign-off of each level on the release 1.2
+The figures below are from the sign-off of each level on the release 1.3
 build, at 0.70 V with the activity of the sustained workload and the macros'
 power estimated as the specification, section Power, gives. The top's figures
 count each slice at the power of the slice's own sign-off.
@@ -248,11 +248,11 @@ count each slice at the power of the slice's own sign-off.
      - Power (mW)
      - Current per rail (mA)
    * - one slice
-     - 37.04
-     - 52.9
+     - 38.86
+     - 55.5
    * - whole block, four slices included
-     - 188.5
-     - 269, an average of 22.4 a pad
+     - 197.2
+     - 282, an average of 23.5 a pad
 
 The static drop limit is 3% per rail, shared as 0.5% in the slice below its
 strap pins and 2.5% at the top from the feed points down to the slices' strap
@@ -268,26 +268,26 @@ pins. The drops of the two levels add.
      - ``VSS``
    * - slice, below its strap pins
      - 0.5%
-     - 0.295% (2.07 mV)
-     - 0.279% (1.95 mV)
+     - 0.229% (1.60 mV)
+     - 0.233% (1.63 mV)
    * - top, from the feed points to the slices' strap pins
      - 2.5%
-     - 1.965% (13.75 mV)
-     - 1.675% (11.73 mV)
+     - 2.069% (14.5 mV)
+     - 1.757% (12.3 mV)
    * - sum
      - 3%
-     - 2.260% (15.82 mV)
-     - 1.954% (13.68 mV)
+     - 2.298% (16.1 mV)
+     - 1.990% (13.9 mV)
 
 Both levels met their shares in those runs. The top's worst points lay inside
-``u_slice1`` for ``VDD``, at (152.840, 102.281) um, and inside ``u_slice2`` for
-``VSS``, at (52.837, 40.926) um. There the sign-off draws each slice's current
+``u_slice1`` for ``VDD``, at (153.414, 102.281) um, and inside ``u_slice2`` for
+``VSS``, at (52.264, 40.926) um. There the sign-off draws each slice's current
 at the middles and ends of its strap pins, at the end of the path from the
 feed points through the M9 and M8 mesh and the via stacks. M8 runs 1.0 um
 straps every 4 um a rail over the slices, so a stack of each rail stands within
-2 um of any point of a slice's strap. The slice's own worst points are clock
-leaf buffers near its north edge, at (10.908, 59.130) um for ``VDD`` and
-(30.780, 58.860) um for ``VSS`` in its own frame.
+2 um of any point of a slice's strap. The slice's own worst points are a clock
+buffer at (50.139, 53.19) um for ``VDD`` and macro 0 at (4.18, 43.968) um for
+``VSS`` in its own frame.
 
 
 Port timing
@@ -312,28 +312,39 @@ Ports              Clock        Budget each way
 all, in ``shift``  both         4,000 ps
 ================== ============ ==================
 
-Every slice port gives the top 400 ps, and the slice takes the rest of the
-period. ``make slice-ports`` measures the worst path of each slice port group
-inside the routed slice, counted from the mean arrival at the slice's
-registers, and compares it with the 463.9 ps that the budget and the 25 ps
-uncertainty leave the slice. The figures are its output on the routed slice of
-the release 1.2 build.
+The slice's ports have a budget for each port group and direction, the top's
+measured use plus 20 ps, and the slice takes the rest of the period
+(specification, Port budgets). ``make slice-ports`` measures the worst path of
+each group inside the routed slice, counted from the mean arrival at the
+slice's registers, against that share; ``make top-ports`` measures the top's
+use of its side on the routed top and checks that the two uses of each group
+fit in the period less the 25 ps of uncertainty. The figures are their output
+on the routed layouts of the release 1.3 build, at SS.
 
-====== ========= ============ ============ ==============
-Group  Direction Use SS (ps)  Use FF (ps)  Margin SS (ps)
-====== ========= ============ ============ ==============
-req    in        218.1        107.1        +245.8
-req    out       185.6        88.6         +278.3
-rsp    out       280.1        134.7        +183.8
-spill  in        215.3        105.7        +248.6
-spill  out       331.4        148.4        +132.5
-fill   in        218.7        106.7        +245.2
-bin    in        194.1        96.5         +269.8
-bin    out       187.2        90.6         +276.7
-rst_n  in        163.6        78.6         +300.3
-scan   in        178.8        109.6        +285.1
-scan   out       263.7        143.6        +200.2
-====== ========= ============ ============ ==============
+================== ========= =========== ============ ============ ============ ============
+Group              Direction Budget, top Top's use    Slice's      Slice's use  Two uses,
+                             side (ps)   (ps)         share (ps)   (ps)         margin (ps)
+================== ========= =========== ============ ============ ============ ============
+req                in        470         495.5        338.3        266.0        +46.8
+req_ready          out       230         251.4        578.3        170.3        +386.6
+rsp                out       550         524.2        258.3        209.5        +74.6
+spill_data_valid   out       520         547.8        288.3        174.3        +86.2
+spill              in        300         297.4        508.3        224.5        +286.4
+spill data         out       380         380.7        428.3        309.6        +118.0
+fill               in        410         471.9        398.3        291.0        +45.4
+bin                in        350         313.5        458.3        185.6        +309.2
+bin_busy           out       110         102.2        698.3        181.4        +524.7
+rst_n              in        260         271.3        548.3        172.1        +364.9
+scan               in        400         --           408.3        193.0        --
+scan               out       400         --           408.3        237.7        --
+================== ========= =========== ============ ============ ============ ============
+
+The slice stays within its share on every group. The top is built against the
+slices' timing views rather than its budgets, and on six groups it uses more
+than its budget, up to 61.9 ps more on the fill inputs, where the slice leaves
+room; each group's two uses still fit. A slice built to other budgets must be
+judged by ``make top-ports`` on the top built around it. The scan ports are
+judged by the top's own scan port budget.
 
 
 Rasterizer
@@ -504,15 +515,15 @@ command's SDC procedures, which must be installed where they are read.
 
 ``make slice-view-compare`` fails unless the slice's hand-off views equal its
 build views and every point of them lies within 0.5 ps or 1% of views written
-from sign-off's own extraction. On the slice of the release 1.2 build it found
-no point over that tolerance among 48,003 points at SS and 49,683 at FF.
+from sign-off's own extraction. On the slice of the release 1.3 build it found
+no point over that tolerance among 47,165 points at SS and 49,197 at FF.
 ``make handoff-model-check`` times the top's ports on its own timing view and
-on both levels' netlists with the handed-off SPEF. On the release 1.2 build
-the two agreed within 2.6 ps on every port group at SS and FF (rasterizer
-input setup at FF and hold at SS), against 4.5 ps on release 1.1. Flat timing
-on sign-off's own parasitics judges the hierarchy. On the release 1.2 build
-its worst slacks over ``func`` and ``shift`` were a setup slack of +12.3 ps at
-SS and a hold slack of +2.1 ps at FF.
+on both levels' netlists with the handed-off SPEF. On the release 1.3 build
+the two agreed within 3.7 ps on every port group at SS and FF (rasterizer and
+shader input setup at FF), against 2.6 ps on release 1.2. Flat timing on
+sign-off's own parasitics judges the hierarchy. On the release 1.3 build its
+worst slacks over ``func`` and ``shift`` were a setup slack of +16.2 ps at SS
+and a hold slack of +9.7 ps at FF.
 
 The queue and tile-store macros have no layout of their own in the kit and
 stay empty cells in the GDS, and their timing rests on the kit's typical,

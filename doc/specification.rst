@@ -112,40 +112,55 @@ They are not a plan.
 
 For the whole design as placed, with all levels counted, the statement of work
 estimated about 98,000 cells. With ``LANES`` at 64, the top of its range, the
-routed layouts of release 1.2 hold 83,029 cells besides taps, fillers and the
-20 macros, 14,709 in each slice and 24,193 in the top. The clock tree, repair
-and hold buffers added after synthesis are a large part of them. Release 1.2
-no longer builds the slice's request skid buffer at 64 lanes (interface
-description, section Slice ports), so each slice has 511 fewer flip-flops and
-four fewer clock gates than in release 1.1. The table gives the counts of
-``make area-scope`` on the release 1.2 build at commit ``1ebf4be`` against the
-build of release 1.1. Cell areas are in um\ :sup:`2` and leave out the macros.
+routed layouts of release 1.3 hold 85,795 cells besides taps, fillers and the
+20 macros, 14,703 in each slice and 26,983 in the top. The clock tree, repair
+and hold buffers added after synthesis are a large part of them. Since release
+1.2 the slice has no request skid buffer at 64 lanes (interface description,
+section Slice ports).
+
+Release 1.3 adds two registers to the top. The request slice at the memory
+stream port adds a 293-bit skid register and its valid bit, with a clock gate
+for the skid register and one for the port register. A push register of
+113 bits (the 112-bit response and its valid bit), behind one clock gate, lies
+between the output merge and the output queue. The top's synthesis therefore
+has 407 more flip-flops and three more clock gates. The slice's RTL is
+unchanged, and its synthesis at the 833.3 ps clock with the per-group port
+budgets (section Port budgets) came out 330 cells smaller. The table gives the
+counts of ``make area-scope`` on the release 1.3 build (the layouts of commit
+``e3cff79``) against a build of release 1.2 from its release commit
+``1870b7e``. Cell areas are in um\ :sup:`2` and leave out the macros.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Count
-     - Release 1.1
      - Release 1.2
+     - Release 1.3
    * - slice after synthesis, cells (area)
-     - 13,010 (1,751.6)
      - 12,224 (1,570.6)
+     - 11,894 (1,542.2)
    * - slice after synthesis, flip-flops and clock gates
-     - 2,099 and 7
+     - 1,588 and 3
      - 1,588 and 3
    * - top after synthesis, cells (area)
-     - 15,282 (2,830.6)
      - 15,403 (2,834.3)
+     - 16,435 (2,984.6)
+   * - top after synthesis, flip-flops and clock gates
+     - 6,747 and 25
+     - 7,154 and 28
    * - slice as routed, cells (area)
-     - 16,151 (2,157.8)
      - 14,709 (1,891.2)
+     - 14,703 (1,887.9)
    * - top as routed, cells (area)
-     - 26,412 (4,382.1)
      - 24,193 (4,144.9)
+     - 26,983 (4,457.0)
    * - whole design as routed, 4 slices and the top
-     - 91,016
      - 83,029
+     - 85,795
+
+The top as routed has 2,790 more cells than in release 1.2, of which 2,277 are
+buffers and inverters.
 
 
 Packets
@@ -672,25 +687,26 @@ level.
 Floorplan
 =========
 
-The sizes below are derived from the synthesis of release 1.2. A slice
-synthesized to 12,224 cells with 1,570.6 um\ :sup:`2` of cell area, and the top
-to 15,403 cells with 2,834.3 um\ :sup:`2`. The flow derives every size from the
+The sizes below are derived from the synthesis of release 1.3. A slice
+synthesized to 11,894 cells with 1,542.2 um\ :sup:`2` of cell area, and the top
+to 16,435 cells with 2,984.6 um\ :sup:`2`. The flow derives every size from the
 netlist in the same way at each run, and the figures below are those printed by
-the floorplan logs of the release 1.2 build at commit ``e32379f``. The slice
-outline that follows joins the limits when the RTL is frozen.
+the floorplan logs of the release 1.3 build (the layouts of commit
+``e3cff79``). The slice outline that follows joins the limits when the RTL is
+frozen.
 
 Slice
 -----
 
-A slice holds 1,570.6 um\ :sup:`2` of cells and four macros of 8.36 x 33.6 um
+A slice holds 1,542.2 um\ :sup:`2` of cells and four macros of 8.36 x 33.6 um
 (1,123.6 um\ :sup:`2`). At the starting utilization of 56% its core needs
-2,694.2 / 0.56 = 4,811 um\ :sup:`2`. The core is the slice less a row margin
+2,665.8 / 0.56 = 4,760 um\ :sup:`2`. The core is the slice less a row margin
 of 0.54 um at the north and south edges, which leaves room for the vias of the
 outer rails. The aspect follows from the die's 1.5:1 outline as first planned,
 two slices wide plus a 36 um spine and two slices high plus an 8 um channel,
 so that (2w + 36) = 1.5 (2h + 8) and w = 1.5h - 12 um. Solving
-w (h - 1.08) = 4,811 gives h = 61.3 um. The height is rounded to the rule
-below, and the width then follows from the area, 4,811 / 60.48 = 79.5 um,
+w (h - 1.08) = 4,760 gives h = 61.0 um. The height is rounded to the rule
+below, and the width then follows from the area, 4,760 / 60.48 = 78.7 um,
 rounded to its own rule.
 
 A mirrored copy must keep its pins on the top's tracks. The top's M4 tracks
@@ -701,10 +717,10 @@ which is on a track only when the height is 0.024 um more than a multiple of
 With rows of 0.27 um and sites of 0.054 um this gives:
 
 * The height is 0.27 um x (8k + 4). With k = 28 it is 228 rows, 61.56 um.
-* The width is 0.432 um x j + 0.216 um. With j = 184 it is 79.704 um.
+* The width is 0.432 um x j + 0.216 um. With j = 182 it is 78.840 um.
 
-The slice is then 79.704 x 61.56 um, and its core of 79.704 x 60.48 um
-(4,820 um\ :sup:`2`) is 55.9% full. Each slice's origin must lie on a multiple
+The slice is then 78.840 x 61.56 um, and its core of 78.840 x 60.48 um
+(4,768 um\ :sup:`2`) is 55.9% full. Each slice's origin must lie on a multiple
 of 0.048 um in x and in y.
 
 Slice macros
@@ -719,12 +735,13 @@ quarter of the slice's width rounded to 0.432 um. A macro's channel runs from
 its pin edge to the next macro, or to the east edge for the last one. The
 logic region south of the macros reaches the ports.
 
-The channels are at least 11 um wide, and 11.51 um (11.73 um for the last) as
-placed. The plan asked for 14 um, but four macros with 14 um channels need
-4 x (8.36 + 14) = 89.4 um of width and the 56% outline is 79.7 um wide. Two
-macros stacked (67.2 um) exceed the height, and a turned macro would put its
-M4 pins across the layer's direction. The 56% utilization is a target of the
-statement of work, so it is kept and the channels are narrowed.
+The channels are at least 11 um wide, and 11.08 um to 11.51 um as placed
+(11.30 um for the last). The plan asked for 14 um, but four macros with 14 um
+channels need 4 x (8.36 + 14) = 89.4 um of width and the 56% outline is
+78.8 um wide. Two macros stacked (67.2 um) exceed the height, and a turned
+macro would put its M4 pins across the layer's direction. The 56% utilization
+is a target of the statement of work, so it is kept and the channels are
+narrowed.
 
 Every wire into a channel passes its south mouth. A cell placed in a channel
 whose inputs come from outside it therefore costs more tracks at the mouth
@@ -743,7 +760,7 @@ of the edge faces the spine near the die centre.
 
 The clock pin is on M5 at half the height (y = 30.78 um), on the track nearest
 the centre. The width is an even number of 0.432 um steps plus 0.216 um, so
-the centre (x = 39.852 um) lies on an M5 track and the pin stands there. With
+the centre (x = 39.42 um) lies on an M5 track and the pin stands there. With
 an odd number of steps the centre would lie midway between two tracks, where a
 pin breaks the router's rules, and the flow would take the nearest track. A
 mirrored copy keeps the pin on a track of the top because the width is
@@ -753,51 +770,52 @@ have their clock pins one above the other, at their centres.
 Die
 ---
 
-The top's cells (2,834 um\ :sup:`2`) and its four queue macros
-(1,124 um\ :sup:`2`) need 6,824 um\ :sup:`2` at a utilization of 58% in the
+The top's cells (2,985 um\ :sup:`2`) and its four queue macros
+(1,124 um\ :sup:`2`) need 7,083 um\ :sup:`2` at a utilization of 58% in the
 spine. A 1.5:1 die built from the slice outline and an 8 um channel alone
-leaves a spine of 37.3 um and about 4,900 um\ :sup:`2`, which would be 81%
+leaves a spine of 39.1 um and about 5,100 um\ :sup:`2`, which would be 80%
 full before scan insertion and about 90% after. The die therefore gets a strip
 of rows along its south edge, under slices 2 and 3, where the south-edge pins
 enter. The strip makes the die taller, and each um of height widens the spine
 by 1.5 um at 1.5:1. The die must be a whole number of rows high, with the
 north slices' origins on the 0.048 um grid, which allows strips of 1.68, 3.84,
-6 and 8.16 um. They give 5,478, 6,179, 6,937 and 7,638 um\ :sup:`2`, so the
+6 and 8.16 um. They give 5,705, 6,406, 7,164 and 7,865 um\ :sup:`2`, so the
 smallest strip that gives the room is 6 um.
 
 ============== ============================ =====================================
 Item           Size (um)                    Derivation
 ============== ============================ =====================================
-slice          79.704 x 61.56               above
+slice          78.840 x 61.56               above
 channel        8.04 between the north and   8 um rounded up so that the north
                south slice of each column   slices' origins lie on the 0.048 um
                                             grid, at most 10 um, no rows
 south strip    141 x 6, centred on the      the south-edge pins at 0.2 um each,
                spine                        rows only
-spine          46.44 x 137.16, x from       1.5 x die height less two slice
-               79.704 to 126.144            widths, rounded to the site and track
+spine          48.168 x 137.16, x from      1.5 x die height less two slice
+               78.840 to 127.008            widths, rounded to the site and track
                                             grid
-die            205.848 x 137.16             2 x 79.704 + 46.44 by
+die            205.848 x 137.16             2 x 78.840 + 48.168 by
                                             2 x 61.56 + 8.04 + 6, ratio 1.5008
 ============== ============================ =====================================
 
-The spine and the strip give 6,937 um\ :sup:`2` for the top's
-3,958 um\ :sup:`2`, 57.1%. Rows lie only in the spine and the strip, clear of
+The spine and the strip give 7,164 um\ :sup:`2` for the top's
+4,108 um\ :sup:`2`, 57.3%. Rows lie only in the spine and the strip, clear of
 the queue macros' halos. Nothing is placed over the slices or in the channels
 between them, and the strip ends short of the die's corners so that the
 placer does not draw the rasterizer and shader-launch logic there.
 
 The spine utilization (the top's setting ``spine_utilization``) is the most of
 the spine and the strip that the top may fill, and the flow takes the smallest
-strip that keeps under it. At 55%, the setting of release 1.1, the release 1.2
-netlists need 7,196 um\ :sup:`2`, just more than the 6 um strip gives, so the
-die takes the 8.16 um strip and the top fills 51.8% of it. At 65% the flow
-takes the 3.84 um strip, the top fills 64%, and the spine beside the output
-queue cannot carry the wires that pass it. At 58% the 6 um strip is taken.
-Every setting from 57.1% to 64% gives the same die for these netlists, and 58%
-keeps the top well below the fill that failed. The table gives trial runs of
-the top's flow on the release 1.2 netlists at the three settings. The layout
-of release 1.2 at commit ``e32379f``, at 58%, finished detailed routing with no
+strip that keeps under it. The setting of 58% was chosen from trial runs of
+the top's flow on the release 1.2 netlists, with release 1.2's slice of
+79.704 x 61.56 um. At 55%, the setting of release 1.1, those netlists needed
+7,196 um\ :sup:`2`, just more than the 6 um strip gave (6,937 um\ :sup:`2`),
+so the die took the 8.16 um strip and the top filled 51.8% of it. At 65% the
+flow took the 3.84 um strip, the top filled 64%, and the spine beside the
+output queue could not carry the wires that pass it. Every setting from 57.1%
+to 64% gave the same die for those netlists, and 58% keeps the top well below
+the fill that failed. The table gives the three trials. The layout of
+release 1.2 at commit ``e32379f``, at 58%, finished detailed routing with no
 violations.
 
 =========== ================== ============ ================ ======================================
@@ -815,6 +833,14 @@ Setting     Die (um)           Strip (um)   Spine and strip  Result
                                                              140% demand near (106, 60) um
 =========== ================== ============ ================ ======================================
 
+The trials were not repeated on the release 1.3 netlists. For them the flow's
+rule gives the following strips, which no run has tested. At 55% the top needs
+7,469 um\ :sup:`2` and takes the 8.16 um strip, which it fills to 52.2%. At
+65% it needs 6,320 um\ :sup:`2` and takes the 3.84 um strip, which it fills to
+64.1%, about the fill of the trial that failed. Every setting from 57.4% to
+64.1% gives the 6 um strip and the die of release 1.2. The layout of
+release 1.3, at 58%, finished detailed routing with no violations.
+
 Slices are placed as follows, so that the ports of all four face the spine near
 the die centre.
 
@@ -822,9 +848,9 @@ the die centre.
 Slice   Position     Orientation  Origin (um)
 ======= ============ ============ ====================
 0       north-west   R0           (0, 75.6)
-1       north-east   MY           (126.144, 75.6)
+1       north-east   MY           (127.008, 75.6)
 2       south-west   MX           (0, 6)
-3       south-east   R180         (126.144, 6)
+3       south-east   R180         (127.008, 6)
 ======= ============ ============ ====================
 
 Top macros
@@ -839,15 +865,15 @@ The output queue's pair stands on the east side, from the south strip to just
 north of the centre, in orientation R0 with its pins facing west. Between each
 stack and the slices behind it lies an 8.04 um column of logic that takes those
 slices' ports on M4, because only M6 crosses a macro. On the pin side of each
-stack 28 um of the spine's width is left for logic.
+stack 29.8 um of the spine's width is left for logic.
 
 ================== ============ ====================
 Macro              Orientation  Origin (um)
 ================== ============ ====================
-input queue, low   MY           (87.744, 102.528)
-input queue, high  MY           (87.744, 67.92)
-output queue, low  R0           (109.752, 7.008)
-output queue, high R0           (109.752, 41.616)
+input queue, low   MY           (86.88, 102.528)
+input queue, high  MY           (86.88, 67.92)
+output queue, low  R0           (110.616, 7.008)
+output queue, high R0           (110.616, 41.616)
 ================== ============ ====================
 
 The output queue's macros stand half a track (0.024 um) off the 0.048 um grid.
@@ -895,28 +921,29 @@ Clock tree
 
 One scripted H-tree carries ``clk`` from its port to the four slice clock pins,
 which the script finds by query on the port's net. The port is on M7 at the
-foot of the spine. The slice pins stand in two columns, at x = 39.852 um and
-x = 165.996 um, with y = 36.78 um and 106.38 um. The tree's axis is therefore
+foot of the spine. The slice pins stand in two columns, at x = 39.42 um and
+x = 166.428 um, with y = 36.78 um and 106.38 um. The tree's axis is therefore
 the die's centre line (x = 102.924 um), and its arms run on the row nearest
-halfway between the north and south pins. The places below are those of the
-release 1.2 build at commit ``e32379f``.
+halfway between the north and south pins. The places below are the centres of
+the buffers in the release 1.3 build (the layouts of commit ``e3cff79``).
 
 ================ ========================= ===========================================
 Buffer           Place (um)                Drives
 ================ ========================= ===========================================
-root             at the port               the trunk, on M7 north along the axis
+root             (102.87, 0.675), at the   the trunk, on M7 north along the axis
+                 port
 centre           (102.924, 71.685)         the arms, and the top's register
                                            branch
-west and east    (83.754, 71.685) and      the two slice clock pins of their column,
-arm ends         (122.148, 71.685)         over taps on M6 and M7 through the channel
+west and east    (82.89, 71.685) and       the two slice clock pins of their column,
+arm ends         (123.012, 71.685)         over taps on M6 and M7 through the channel
 ================ ========================= ===========================================
 
 The arm buffers stand in the spine's logic columns behind the queue macros,
-the same distance west and east of the axis to within a site, and the east
-one is a mirror of the west one. The trunk, the arms and the taps keep to M6
-and M7 at double spacing, because they are long enough that a detour or a
-neighbour would show in the tap spread. The taps of the two arms are kept to
-one length.
+the same distance west and east of the axis to within a site (20.034 um and
+20.088 um), and the east one is a mirror of the west one. The trunk, the arms
+and the taps keep to M6 and M7 at double spacing, because they are long enough
+that a detour or a neighbour would show in the tap spread. The taps of the two
+arms are kept to one length.
 
 The top's own registers and clock gates are clocked from a branch of the
 centre buffer, through a branch buffer beside it and a tree built below it.
@@ -1026,16 +1053,20 @@ Flat timing with extracted parasitics across both levels must close. The tap
 spread, insertion, skew, utilization, channel widths, SLVT share, hold-buffer
 area and scan chains are measured by the project's scripts, since the
 sign-off command judges one level at a time. The cell-mix check gave the
-following shares on the release 1.2 build, SLVT as a share of cells and hold
+following shares on the release 1.3 build, SLVT as a share of cells and hold
 buffers as a share of cell area.
 
 =============================== ============ ==============
 Level                           SLVT         Hold buffers
 =============================== ============ ==============
-slice                           18.2%        4.43%
-top                             5.8%         5.64%
-whole design, 4 slices and top  14.6%        4.86%
+slice                           17.7%        5.28%
+top                             3.6%         8.77%
+whole design, 4 slices and top  13.3%        6.58%
 =============================== ============ ==============
+
+The top's hold repair keeps a margin of 10 ps, since scan links between
+registers whose clocks differ by 24 to 33 ps at FF lost 3 to 6.5 ps of a 5 ps
+margin to routing and extraction (run record Speed grade, section Margins).
 
 Port budgets
 ------------
@@ -1071,22 +1102,22 @@ to 10 ps; the slice keeps the rest, since its own paths set the unit's speed.
 The scan ports keep 400 ps, the top's own budget for its scan ports, which the
 slice's scan ports reach through the top's port buffers alone.
 
-================== ========= ============ ============ ============ ============
-Group              Direction Top's use    Budget, top  Slice's      Slice's use
-                             (ps, SS)     side (ps)    share (ps)   (ps, SS)
-================== ========= ============ ============ ============ ============
-``req_*``          in        449.4        470          338.3        225.8
-``req_ready``      out       203.1        230          578.3        178.0
-``rsp_*``          out       527.8        550          258.3        239.1
-``spill_data_valid`` out     495.0        520          288.3        173.0
-``spill_*`` other  in        271.9        300          508.3        208.8
-``spill_data``     out       359.7        380          428.3        317.9
-``fill_*``         in        387.2        410          398.3        234.4
-``bin_*``          in        329.5        350          458.3        196.7
-``bin_busy``       out       88.0         110          698.3        177.4
-``rst_n``          in        234.1        260          548.3        145.8
-``scan_*``         both      --           400          408.3        292.9
-================== ========= ============ ============ ============ ============
+==================== ========= ============ ============ ============ ============
+Group                Direction Top's use    Budget, top  Slice's      Slice's use
+                               (ps, SS)     side (ps)    share (ps)   (ps, SS)
+==================== ========= ============ ============ ============ ============
+``req_*``            in        449.4        470          338.3        225.8
+``req_ready``        out       203.1        230          578.3        178.0
+``rsp_*``            out       527.8        550          258.3        239.1
+``spill_data_valid`` out       495.0        520          288.3        173.0
+``spill_*`` other    in        271.9        300          508.3        208.8
+``spill_data``       out       359.7        380          428.3        317.9
+``fill_*``           in        387.2        410          398.3        234.4
+``bin_*``            in        329.5        350          458.3        196.7
+``bin_busy``         out       88.0         110          698.3        177.4
+``rst_n``            in        234.1        260          548.3        145.8
+``scan_*``           both      --           400          408.3        292.9
+==================== ========= ============ ============ ============ ============
 
 Both uses in the table were measured before these budgets were set, the top's on
 that routed top and the slice's on a routed slice built with 400 ps for every
@@ -1102,15 +1133,15 @@ either level. The only timing exceptions are on the asynchronous reset inputs
 clock (``clk`` and ``axi_clk``) to the synchronizer's first stage, without clock
 latency, and no hold check, since the reset is asserted without a clock.
 
-The table gives the worst slacks of the release 1.2 build over ``func`` and
+The table gives the worst slacks of the release 1.3 build over ``func`` and
 ``shift``.
 
 ================================================ =============== ==============
 Run                                              Setup, SS (ps)  Hold, FF (ps)
 ================================================ =============== ==============
-release 1.2 build, sign-off of the slice         +41.7           +10.1
-release 1.2 build, sign-off of the top           +8.2            +2.1
-release 1.2 build, flat timing of both levels    +12.3           +2.1
+release 1.3 build, sign-off of the slice         +22.6           +8.1
+release 1.3 build, sign-off of the top           +19.4           +8.8
+release 1.3 build, flat timing of both levels    +16.2           +9.7
 ================================================ =============== ==============
 
 

@@ -41,11 +41,11 @@ ECO stage, slowed path         zcull        ECO stage      -51.9     --        +
                                             changed paths
 ECO stage, slowed path         zcull        ECO stage      +1.8      0         +66.5     0                      0            --
 repaired                                    changed paths
-release 1.2, spine 0.55       zcull        global route   +30.4     0         +5.6      11 edges               --           --
+release 1.2, spine 0.55        zcull        global route   +30.4     0         +5.6      11 edges               --           --
                                                                                          (free tracks)
-release 1.2, spine 0.65       zcull        placement      -110.4    -11,203   --        failed at the tree's   --           --
+release 1.2, spine 0.65        zcull        placement      -110.4    -11,203   --        failed at the tree's   --           --
                                                                                          global route
-release 1.2, spine 0.58       zcull        detail route   +55.4     0         +5.2      43 edges at global     0            --
+release 1.2, spine 0.58        zcull        detail route   +55.4     0         +5.2      43 edges at global     0            --
                                                                                          route (free tracks)
 release 1.2, slice route       zcull_slice  final          +29.0     0         +10.4     0                      0            1,891.2
 release 1.2, top route         zcull        final          +7.0      0         -0.1      0                      0            4,144.9
@@ -59,6 +59,20 @@ ECO stage on release 1.2,      zcull        ECO stage      -39.3     --        +
 slowed path                                 changed paths
 ECO stage on release 1.2,      zcull        ECO stage      +9.5      0         +59.0     0                      0            --
 repaired                                    changed paths
+1.2 RTL at 833.3 ps, slice     zcull_slice  global route   +20.5     0         +10.5     0                      --           --
+1.2 RTL at 833.3 ps, top       zcull        detail route   -0.2      -0.2      +4.6      0                      0            --
+request slice 1, push reg.     zcull        detail route   +40.1     0         +5.9      0                      0            --
+budgets 1, slice               zcull_slice  detail route   -11.7     -11.7     +6.2      0                      0            --
+budgets 2, slice               zcull_slice  final          +8.0      0         +6.2      0                      0            1,887.9
+budgets 2, top                 zcull        final          +5.1      0         -0.4      0                      0            --
+budgets 2, top sign-off        zcull        sign-off       +23.1     0         -1.5      0                      0            --
+(slack only)
+request slice 2, hold 10 ps    zcull        final          -2.0      -2.0      +7.2      0                      0            4,457.0
+1.3 build, slice sign-off      zcull_slice  sign-off       +22.6     0         +8.1      0                      0            1,887.9
+1.3 build, top sign-off        zcull        sign-off       +19.4     0         +8.8      0                      0            4,457.0
+1.3 build, flat timing         both         final          +16.2     0         +9.7      --                     --           --
+release 1.2 rebuilt            both         sign-off       +41.7,    0         +10.1,    0                      0            1,891.2,
+                                                           +8.2                +2.1                                          4,144.9
 ============================== ============ ============== ========= ========= ========= ====================== ============ ==========================
 
 Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. The rows of
@@ -85,6 +99,7 @@ Records
 * Release 1.2
 * ECO stage on a routed top
 * Area recovery for release 1.2
+* Speed grade: 1.2 GHz
 
 The layout pictures of both levels in this folder are made by ``make run-pictures`` from the
 routed layouts.

@@ -185,3 +185,40 @@ The two survivors are those argued above, drawn under other numbers: slice 6 tur
 read during a spill of another word, and top 103 holds open the clock gate of merge entry 1 of
 slice 1. The argument for the second no longer rests on a review finding, since at 64 lanes the
 slice has no skid buffer that could bunch responses. Neither is proven by a tool.
+
+Release 1.3
+-----------
+
+The whole runs of the 1.2 GHz build (the layouts of commit ``e3cff79``, recorded with ``--record``)
+ended SIGNOFF PASS at both levels, the slice with 28 checks passed and the top with 29. A run of the
+top's timing checks alone on the layout before it (hold margin 5 ps) had failed hold by 1.5 ps at FF
+and 0.9 ps at TT, in both modes, on a scan link from the core to the register interface (run record
+Speed grade, section Margins)::
+
+    FAIL  slack        32 of 36 items passed, 341 s
+            fail hold/func/FF: -0.001541 ns (at least 0), u_bin_engine.bin_clear_hi[5]$_SDFFE_PP1P_/QN
+                to u_registers.clear_hi[4]$_SDFFE_PP1P_/SI; 1 of 15644 endpoints miss
+
+The recorded runs:
+
+.. code-block:: text
+
+    zcull_slice setup/func/SS 0.022639 ns, u_plane_update.read_state[82]$_DFF_P_/QN to
+        u_tile_store.g_word[3].u_sram.u_macro/wdata_in[11]
+    zcull_slice hold/func/FF 0.008131 ns, req_zmax[9] to u_request.port_packet[30]$_DFF_P_/D
+    zcull setup/func/SS 0.019367 ns, mem_req_ready to u_bin_engine.write_counted$_SDFF_PP0_/D
+    zcull hold/func/FF 0.008784 ns, ras_data[71] to in_data[71]$_DFFE_PP_/D
+    zcull_slice mutants all: 96.667 % (at least 85), 29 of 30 caught
+    zcull mutants all: 100 % (at least 85), 30 of 30 caught
+    zcull mutants control: 95 % (at least 70), 19 of 20 caught
+    zcull coverage lines: 99.4 % (at least 90), 663 of 667 covered
+    zcull coverage branches: 99.254 % (at least 90), 266 of 268 covered
+    zcull_slice coverage lines: 100 % (at least 90), 192 of 192 covered
+    SIGNOFF PASS zcull_slice: 28 passed
+    SIGNOFF PASS zcull: 29 passed
+
+The survivors are the two of release 1.2, slice 6 and top 103, under the same numbers. The four
+uncovered lines of the top lie in the register file's commit handshake (``rtl/zcull_registers.sv``,
+lines 162 to 169): a commit written while an earlier one still waits for its acknowledge, and one
+written while the acknowledge is still high, are kept for later, and no bench case writes commits
+that close together.

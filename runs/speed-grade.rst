@@ -181,3 +181,153 @@ and then two hold buffers, which the minimum delay of 0 calls for at FF. The spl
 top's use plus 20 ps, rounded up to 10 ps, with the rest to the slice (commit ``854b82a``), since the
 slice's own paths set the unit's speed. The specification, section Port budgets, gives the
 resulting budgets and shares.
+
+Implementation
+==============
+
+Both levels were implemented again from the RTL of commit ``b9dc92f`` with the constraints, flow
+and sign-off configuration of commit ``e3cff79`` (4 threads, build folder empty at the start for the
+slice, the top rebuilt from synthesis). The hold repair margin of the top rose from 5 to 10 ps
+(section Margins); nothing else in the flow changed.
+
+=============================== ================================= =================================
+Figure                          Slice                             Top
+=============================== ================================= =================================
+synthesis                       11,894 cells, 1,542.2 um2         16,435 cells, 2,984.6 um2
+outline                         78.840 x 61.560 um, 4,853.4 um2,  205.848 x 137.160 um (1.5008:1),
+                                55.9% starting utilization        28,234.1 um2; channels 8.04 um,
+                                                                  spine 57.3% full
+placement, setup at SS          +35.8 ps                          +59.6 ps
+global route, after repair      +2.6 ps SS, +10.0 ps FF hold      +9.7 ps SS, +10.2 ps FF hold
+routed (flow's own timing)      +8.0 ps SS, +6.2 ps FF hold       -2.0 ps SS, +7.2 ps FF hold
+sign-off                        +22.6 ps SS, +8.1 ps FF hold      +19.4 ps SS, +8.8 ps FF hold
+cells as placed                 14,703                            26,983
+=============================== ================================= =================================
+
+The slice's outline came out 0.864 um narrower than release 1.2's from the new synthesis at the
+same utilization. The die came out at release 1.2's size with the same 6 um south strip, so the spine
+is 1.728 um wider (48.168 um) and takes the top's larger netlist at 57.3%. The slice's classes after repair at global route were: state loop +63.6,
+forward +4.6, macro read +12.0, macro write +12.0 and responses out +2.6 ps (the new 258.3 ps
+share); the top's: ``mem_req_ready`` in +9.7 (3 cells, into the skid register's clock gate, whose
+clock comes before the registers' by the gated branch), ``mem_rsp`` in +16.5, shader outputs +18.2,
+memory outputs +20.0 (4 cells from the port register), shader ready in +25.6, scan out +32.1, AXI4-Lite
+to core +60.7 ps, and every other class above +90 ps.
+
+The whole sign-off of each level ended SIGNOFF PASS and was recorded (``runs/signoff.csv``): the
+slice with 28 checks passed and the top with 29, the figures written by the record check. The top's
+worst setup path at SS runs from ``mem_req_ready`` to the count of accepted writes
+(``u_bin_engine.write_counted``), the slice's from ``u_plane_update.read_state[82]`` into macro 3's
+write data.
+
+Margins
+=======
+
+========================== ============= ============= ==============================================================
+Level                      Setup, SS     Hold, FF      Worst hold path at FF
+========================== ============= ============= ==============================================================
+slice                      +22.6 ps      +8.1 ps       ``req_zmax[9]`` to its port register ``u_request.port_packet[30]``
+top                        +19.4 ps      +8.8 ps       ``ras_data[71]`` to its input register ``in_data[71]``
+========================== ============= ============= ==============================================================
+
+The shortest hold paths at both levels are now port inputs. A port's minimum input delay is 0 from
+the mean clock arrival, taken at the register nearest the mean in every corner; at FF the launch uses
+that register's early arrival and the capture the input register's late arrival with 5% more delay,
+so a register on the same leaf needs some 20 ps of path, plus 8 ps of uncertainty. The input buffer
+and the register's own wire give that, and hold repair pads the rest to its margin.
+
+Release 1.2's +2.1 ps at FF (the release 1.2 build of this session, below) was a scan link inside the
+bin engine, from ``u_bin_engine.g_fill[2].words[1]`` to the scan input of
+``u_bin_engine.g_beat[2].stored[204]``: two register groups behind different clock gates, whose
+capture clock arrived 32.5 ps after the launch clock at FF (146.8 ps against 179.3 ps, the capture
+branch one buffer deeper), with nothing on the link but the wire from the flop's output to the next
+scan input. Hold repair at the top had a margin of 5 ps at global route, and routing and extraction
+took 3 ps of it. The first 1.2 GHz top, with the same margin, had a link of the same kind, from the
+core's ``u_bin_engine.bin_clear_hi[5]`` to the register interface's ``u_registers.clear_hi[4]``, whose
+``axi_clk`` arrived 24 ps later at FF: it ended 0.4 ps short in the flow and 1.5 ps short in
+sign-off (``hold/func/FF`` and ``hold/shift/FF``). The margin is now 10 ps (commit ``e3cff79``), which
+pads these links at no cost to setup, since a scan link, timed in both modes, has no logic and
+hundreds of ps of setup slack. Hold was not traded for setup: the flow repairs hold with this margin after each setup
+repair, and setup rose from +8.2 to +19.4 ps at the top while hold rose from +2.1 to +8.8 ps.
+
+Scope against release 1.2
+=========================
+
+Run: ``make area-scope`` (``checks/cell_kinds.py``) with the build of this record's implementation
+against a build of release 1.2 made in this session from a fresh clone of its release commit
+``1870b7e`` (``make THREADS=4 signoff``, exit 0; section Release 1.2 rebuilt). Physical cells (taps
+and fillers) and macros are left out; area in um2.
+
+=========================== ===================== ===================== =====================
+Slice                       Release 1.2           1.2 GHz               Change
+=========================== ===================== ===================== =====================
+synthesis: flip-flops       1,588 (463.1)         1,588 (463.5)         0 (+0.4)
+synthesis: clock gates      3 (0.8)               3 (0.8)               0
+synthesis: buffers, inv.    2,425 (109.8)         2,311 (105.5)         -114 (-4.3)
+synthesis: other logic      8,208 (996.9)         7,992 (972.4)         -216 (-24.5)
+synthesis: all              12,224 (1,570.6)      11,894 (1,542.2)      -330 (-28.4)
+placed: buffers, inv.       4,657 (293.9)         4,855 (313.7)         +198 (+19.7)
+placed: other logic         8,461 (1,012.7)       8,257 (989.8)         -204 (-22.9)
+placed: all                 14,709 (1,891.2)      14,703 (1,887.9)      -6 (-3.3)
+=========================== ===================== ===================== =====================
+
+=========================== ===================== ===================== =====================
+Top                         Release 1.2           1.2 GHz               Change
+=========================== ===================== ===================== =====================
+synthesis: flip-flops       6,747 (1,967.5)       7,154 (2,086.1)       +407 (+118.7)
+synthesis: clock gates      25 (6.6)              28 (7.3)              +3 (+0.8)
+synthesis: buffers, inv.    2,982 (132.4)         3,502 (157.0)         +520 (+24.6)
+synthesis: other logic      5,649 (727.9)         5,751 (734.1)         +102 (+6.2)
+synthesis: all              15,403 (2,834.3)      16,435 (2,984.6)      +1,032 (+150.3)
+placed: flip-flops          6,747 (2,467.0)       7,154 (2,618.7)       +407 (+151.7)
+placed: buffers, inv.       11,459 (914.6)        13,736 (1,065.4)      +2,277 (+150.9)
+placed: other logic         5,962 (748.8)         6,065 (755.4)         +103 (+6.6)
+placed: all                 24,193 (4,144.9)      26,983 (4,457.0)      +2,790 (+312.1)
+=========================== ===================== ===================== =====================
+
+================================= ========================= =========================
+Figure                            Release 1.2               1.2 GHz
+================================= ========================= =========================
+cells as placed, whole unit       83,029                    85,795
+SLVT share of cells               18.2% / 5.8% / 14.6%      17.7% / 3.6% / 13.3%
+(slice / top / whole)
+hold buffers, share of cell area  4.43% / 5.64% / 4.86%     5.28% / 8.77% / 6.58%
+slice outline                     79.704 x 61.56 um,        78.840 x 61.56 um,
+                                  4,906.6 um2               4,853.4 um2 (goal 5,100)
+die                               205.848 x 137.16 um,      205.848 x 137.16 um,
+                                  28,234.1 um2              28,234.1 um2 (goal 29,600)
+power at the workload             188.5 mW (37.04 a slice)  197.2 mW (38.86 a slice)
+static drop VDD / VSS, slice      0.30% / 0.28%             0.23% / 0.23%
+static drop VDD / VSS, top        1.96% / 1.68%             2.07% / 1.76%
+static drop VDD / VSS, sums       2.26% / 1.95%             2.30% / 1.99%
+================================= ========================= =========================
+
+SLVT shares and hold buffers come from ``make cell-mix-check``; power and drop from sign-off's power
+and drop checks (power at TT over the bench's workload, at 833.3 ps now); cells and area from
+``make area-scope``.
+
+What grew, and why:
+
+- The top's flip-flops, +407: the request slice's skid register (256 data bits, 32 address bits, the
+  length and the write bit, 293 in all), the push register (112 data bits and its valid) and the
+  skid register's valid; its three clock gates are the skid, port and push gates.
+- The top's buffers as placed, +2,277 (+150.9 um2): hold buffers, 4,911 of them (391.1 um2), up with
+  the hold margin of 10 ps, most on scan links; the rest is repair at the shorter period.
+- Power, +8.7 mW (+4.6%): the same workload at a clock 6.7% faster. Each slice takes 1.8 mW more, of
+  which 1.5 mW in its macros (34.4 mW of its 38.9, against 32.9 of 37.0), and the top's own share,
+  the total less four slices, 1.5 mW more (41.8 against 40.3 mW).
+- The top's drop, +0.11 points: the slices draw about 5% more current, through the same grid.
+
+What shrank: the slice's synthesis (-330 cells, -28.4 um2) and so its outline, by 0.864 um in width at
+the same utilization. The slice's placed cells hold nearly level (-6), with more buffers from repair
+at the tighter period and less logic. The SLVT share fell at both levels (slice 17.7% against
+18.2%, top 3.6% against 5.8%); the change was not traced cell by cell.
+
+Release 1.2 rebuilt
+===================
+
+Release 1.2 was built once more in this session from a fresh clone checked out at ``1870b7e``, with
+no lock folder beside it, since the lock now holds the 1.2 GHz limits. ``make THREADS=4 signoff``
+ended with exit status 0, with SIGNOFF PASS for the slice (28 passed) and the top (29 passed), lock
+not applicable. Its figures equal those of its release run: setup +41.7 ps (slice) and +8.2 ps (top)
+at SS, hold +10.1 ps and +2.1 ps at FF, 12,224 and 15,403 cells after synthesis, 14,709 and 24,193
+as placed, 188.49 mW, flat timing +12.3 ps setup at SS and +2.1 ps hold at FF.
