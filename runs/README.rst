@@ -73,6 +73,9 @@ request slice 2, hold 10 ps    zcull        final          -2.0      -2.0      +
 1.3 build, flat timing         both         final          +16.2     0         +9.7      --                     --           --
 release 1.2 rebuilt            both         sign-off       +41.7,    0         +10.1,    0                      0            1,891.2,
                                                            +8.2                +2.1                                          4,144.9
+release 1.3, slice sign-off    zcull_slice  sign-off       +22.6     0         +8.1      0                      0            1,887.9
+release 1.3, top sign-off      zcull        sign-off       +19.4     0         +8.8      0                      0            4,457.0
+release 1.3, flat timing       both         final          +16.2     0         +9.7      --                     --           --
 ============================== ============ ============== ========= ========= ========= ====================== ============ ==========================
 
 Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. The rows of
@@ -100,6 +103,7 @@ Records
 * ECO stage on a routed top
 * Area recovery for release 1.2
 * Speed grade: 1.2 GHz
+* Release 1.3
 
 The layout pictures of both levels in this folder are made by ``make run-pictures`` from the
 routed layouts.

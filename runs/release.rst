@@ -1,3 +1,80 @@
+Release 1.3
+===========
+
+The release run started from a fresh clone of commit ``6a03e2c`` with an empty build folder and the
+lock folder beside the clone::
+
+    git clone ... && ln -s /var/cache/zcull-rel13/build build
+    make THREADS=4 signoff
+
+It synthesized, laid out and streamed the slice and the top from ``rtl/`` at 833.3 ps, ran the whole
+sign-off of the slice and then of the top, the project's own checks and ``make handoff``, and ended
+with exit status 0 after 65 minutes, with a CI run and the slice's release run beside it for part of
+the time. The routed DEF and GDS files of both levels came out byte for byte equal to the working
+layouts whose whole sign-off runs are recorded in ``runs/signoff.csv``. The hand-off manifest names
+the commit with no local changes::
+
+    SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    commit 6a03e2c92ecec4746c74c251919619fd1c8e29b8
+
+Then ``signoff run --release`` ran at each level in the same clone, each run in its own folder, with
+the release bars and nothing allowed open::
+
+    SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks passed on the same layouts: the floorplan checks of both levels, flat
+timing, the tap report, the cell mix, the scan shift over all 20 chains, the four-state reset
+simulation on the RTL and on the routed netlists with its faulty netlist, the request port
+assertion's selftest, the slice's and the top's port reports, the slice view comparison (0 points
+over the tolerance among 47,165 at SS and 49,197 at FF) and the ECO stage's selftest, whose slowed
+path (``u_distributor.outstanding[6]``, +50.4 ps before the change) fell to -23.8 ps, was repaired
+by one resized cell to +17.5 ps and proved, and whose inverted case ended ``NOT-EQUIVALENT``. A CI
+run of ``make test`` from another fresh clone of the same commit ended with 9 passed, 0 failed, in
+25 minutes, beside the release run. ``make handoff-model-check``, run in the release clone after the
+release run, found the top's timing view within 3.7 ps of flat timing on every port group at SS and
+FF.
+
+================================ ================ ================ ==================================
+Figure                            Slice            Top              Source
+================================ ================ ================ ==================================
+setup slack, SS (ps)              +22.6            +19.4            sign-off, release run
+hold slack, FF (ps)               +8.1             +8.8             sign-off, release run
+flat timing, SS setup / FF hold   +16.2 / +9.7     both levels      ``make flat-timing``
+static drop VDD / VSS             0.23% / 0.23%    2.07% / 1.76%    sign-off; sums 2.30% / 1.99%
+power at the workload (mW)        38.9             197.2            sign-off
+line / branch coverage            100% / 100%      99.4% / 99.3%    sign-off (663 of 667 lines,
+                                                                    266 of 268 branches at the top)
+cells as placed                   14,703           26,983           sign-off; 85,795 in all
+cells after synthesis             11,894           16,435           sign-off
+cell area (um2)                   1,887.9          4,457.0          sign-off
+die area (um2)                    4,853.4          28,234.1         sign-off; goals 5,100 and 29,600
+mutants caught, all / control     29 of 30 / 100%  30 of 30 / 95%   sign-off
+bench: packets per kcycle,        1,000, 12,       1,000, 12,       sign-off, bench runs
+latency, bin switch (cycles)      1,071            1,071
+tap spread SS / FF (ps)           0.6 / 0.4                         ``make top-taps``
+insertion, skew SS (ps)           298, 80                           ``make top-taps``
+SLVT, hold buffers                17.7%, 5.28%     3.6%, 8.77%      ``make cell-mix-check``; whole
+                                                                    13.3%, 6.58%
+slice views against sign-off      0 points over                     ``make slice-view-compare``
+top view against flat timing                       within 3.7 ps    ``make handoff-model-check``
+slice port groups                 least +48.8 ps   two uses, least  ``make slice-ports top-ports``
+                                  (responses)      +45.4 ps (fill)
+================================ ================ ================ ==================================
+
+Release 1.2 was built once more in this release's work, from a fresh clone checked out at
+``1870b7e`` with no lock folder beside it, since the lock now holds the 1.2 GHz limits.
+``make THREADS=4 signoff`` ended with exit status 0, with SIGNOFF PASS for the slice (28 passed) and
+the top (29 passed), and its sign-off figures equal those of its release run (run record Speed
+grade, section Release 1.2 rebuilt).
+
+Still open after release 1.3: the top's use of six slice port groups over the budgets it was derived
+from (each group's two uses fit in the period), the top's hold-buffer share of 8.77% against 10%,
+the two survivors that change no output by argument only, the unbuilt 32-lane slice, and the plan's
+state-loop budget.
+
+
 Release 1.2
 ===========
 
