@@ -3,7 +3,7 @@ filbert-zcull
 =============
 
 filbert-zcull is a multisample depth-bounds early-cull unit for one GPU raster
-pipe, built as a top level with four hardened slices in ASAP7 at 1.125 GHz.
+pipe, built as a top level with four hardened slices in ASAP7 at 1.2 GHz.
 
 * `Specification <specification.html>`_ defines the design: packets, tile
   state, the cull rule, pipeline, bin switch, clocks and resets, scan,

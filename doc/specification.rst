@@ -533,9 +533,10 @@ at both ends would add about 40 cycles, about 544 + *L* + 40 cycles in all.
 At *L* = 200 that is about 784 cycles, and it needs 13 reads outstanding.
 
 The far side's limit on outstanding reads sets the time instead. The bin engine
-drives the request channel from one register and gives a read that is due
-precedence over the spill writes, so a read that the far side holds back also
-holds back the writes behind it. With a limit of *R* reads outstanding, read
+drives the request channel from its request slice, whose requests leave in the
+order they were loaded, and gives a read that is due precedence over the spill
+writes, so a read that the far side holds back also holds back the writes
+behind it. With a limit of *R* reads outstanding, read
 *k* cannot be issued before read *k* - *R* has returned its last beat,
 *L* + 16 cycles after it was issued. The testbench memory has *L* = 200 and
 *R* = 8, which allows at most 8 x 16 beats every 216 cycles, or 0.59 beats a
