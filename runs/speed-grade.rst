@@ -312,7 +312,7 @@ What grew, and why:
   skid register's valid; its three clock gates are the skid, port and push gates.
 - The top's buffers as placed, +2,277 (+150.9 um2): the hold buffers went from 2,978 (233.8 um2) to
   4,911 (391.1 um2) with the hold margin of 10 ps (``make cell-mix-check`` on both builds), and the
-  other buffers and inverters fell by the difference.
+  other buffers and inverters rose by 344 in number and fell by 6.4 um2 in area.
 - Power, +8.7 mW (+4.6%): the same workload at a clock 6.7% faster. Each slice takes 1.8 mW more, of
   which 1.5 mW in its macros (34.4 mW of its 38.9, against 32.9 of 37.0), and the top's own share,
   the total less four slices, 1.5 mW more (41.8 against 40.3 mW).
