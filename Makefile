@@ -18,7 +18,7 @@ export TRACKS_SCRIPT = $(KIT)/openRoad/make_tracks.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all ci clean-slice \
-  slice-synth slice-floorplan slice-power slice-scan-swap slice-place-global slice-scan-stitch slice-place \
+  slice-synth slice-floorplan slice-power slice-scan-swap slice-place-global slice-scan-stitch slice-spares slice-place \
   slice-check slice-equiv slice-ci slice-early slice-views slice-picture
 
 all: slice-place
@@ -39,7 +39,7 @@ $(2)/$(3).odb: $(2)/$(3).stamp $(2)/$(6)
 	@mkdir -p $$(@D)/logs
 	@DESIGN=$(1) SETTINGS=flow/$(1)/settings.tcl INPUT=$(2)/$(6) OUTPUT=$$@ \
 	  $$(PNR) $(4) > $$(@D)/logs/$(3).log 2>&1 || { tail -20 $$(@D)/logs/$(3).log; exit 1; }
-	@grep -h -E "^(outline|channel|scan|clock|WNS|TNS|hold|SLVT|antenna|route)" $$(@D)/logs/$(3).log || true
+	@grep -h -E "^(outline|channel|scan|spares|clock|WNS|TNS|hold|SLVT|antenna|route)" $$(@D)/logs/$(3).log || true
 endef
 
 define layout_stages
@@ -48,7 +48,9 @@ $(eval $(call stage,$(1),$(2),2_power,flow/$(1)/power.tcl,1_floorplan,1_floorpla
 $(eval $(call stage,$(1),$(2),3_scan_swap,flow/scan_swap.tcl,2_power,2_power.odb))
 $(eval $(call stage,$(1),$(2),4_place,flow/place.tcl,3_scan_swap,3_scan_swap.odb))
 $(eval $(call stage,$(1),$(2),5_scan_stitch,flow/scan_stitch.tcl,4_place,4_place.odb))
-$(eval $(call stage,$(1),$(2),6_detail_place,flow/detail_place.tcl,5_scan_stitch,5_scan_stitch.odb))
+$(eval $(call stage,$(1),$(2),5_spares,flow/spares.tcl,5_scan_stitch,5_scan_stitch.odb))
+$(eval $(call stage,$(1),$(2),6_detail_place,flow/detail_place.tcl,5_spares,5_spares.odb))
+$(2)/5_spares.stamp: flow/spare_plan.tcl
 endef
 
 # synthesis: level, level folder, black boxes, their views, and the RTL if not the committed one
@@ -78,6 +80,7 @@ slice-power: $(SLICE_DIR)/2_power.odb
 slice-scan-swap: $(SLICE_DIR)/3_scan_swap.odb
 slice-place-global: $(SLICE_DIR)/4_place.odb
 slice-scan-stitch: $(SLICE_DIR)/5_scan_stitch.odb
+slice-spares: $(SLICE_DIR)/5_spares.odb
 slice-place: $(SLICE_DIR)/6_detail_place.odb
 
 # clock tree, routing and the final database

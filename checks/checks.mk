@@ -257,3 +257,28 @@ slice-ports-selftest:
 	  echo "slice ports passed a budget that leaves the slice too little"; exit 1; fi
 	@grep -q "^FAIL slice ports SS .* over the slice's share" $(SLICE_PORTS_DIR)/slice_ports_tight.log
 	@echo "slice ports fails under budgets of 560 ps, as it should"
+
+# every spare as placed, with its pins, in each level's routed DEF, netlist and stream, and in the hand-off
+.PHONY: spares-check spares-selftest handoff-spares-check
+SPARES_CHECK = $(PYTHON) checks/spares_check.py --lef $(CELL_LEFS)
+spares-check: $(SLICE_DIR)/final.gds $(RELEASE_TOP_DIR)/final.gds
+	@$(SPARES_CHECK) --list $(SLICE_DIR)/reports/spares.txt --top zcull_slice \
+	  --def $(SLICE_DIR)/final.def --verilog $(SLICE_DIR)/final.v --gds $(SLICE_DIR)/final.gds
+	@$(SPARES_CHECK) --list $(RELEASE_TOP_DIR)/reports/spares.txt --top zcull \
+	  --def $(RELEASE_TOP_DIR)/final.def --verilog $(RELEASE_TOP_DIR)/final.v --gds $(RELEASE_TOP_DIR)/final.gds
+handoff-spares-check: $(HANDOFF_DIR)/manifest.txt
+	@$(SPARES_CHECK) --list $(SLICE_DIR)/reports/spares.txt --top zcull_slice --def $(HANDOFF_DIR)/zcull_slice.def \
+	  --verilog $(HANDOFF_DIR)/zcull_slice.v --gds $(HANDOFF_DIR)/zcull_slice.gds
+	@$(SPARES_CHECK) --list $(RELEASE_TOP_DIR)/reports/spares.txt --top zcull --def $(HANDOFF_DIR)/zcull.def \
+	  --verilog $(HANDOFF_DIR)/zcull.v --gds $(HANDOFF_DIR)/zcull.gds
+
+# the same check on a slice DEF with one spare moved, one taken out and one input cut from its tie
+spares-selftest: $(SLICE_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	@sed -f tests/cases/spares_faults.sed $(SLICE_DIR)/final.def > $(CHECKS_DIR)/spares_faulty.def
+	@if $(SPARES_CHECK) --list $(SLICE_DIR)/reports/spares.txt --top zcull_slice \
+	  --def $(CHECKS_DIR)/spares_faulty.def > $(CHECKS_DIR)/spares_faulty.log; then \
+	  echo "the spare check passed a faulty slice"; exit 1; fi
+	@for fault in "spare_g00_dff_0 at" "no spare_g01_xor2_0" "spare_g02_nand2_1/A on no net"; do \
+	  grep -qF "$$fault" $(CHECKS_DIR)/spares_faulty.log || { echo "the spare check missed: $$fault"; exit 1; }; done
+	@echo "the spare check fails on the faulty slice, as it should"

@@ -1036,6 +1036,113 @@ release 1.2 build, ``VDD``, the worse rail, dropped 0.295% in the slice and
 integration notes, section Power, give both rails and the worst points.
 
 
+Spare cells
+===========
+
+Both levels carry a pool of spare cells from release 1.4, so that a later
+revision of the function can be made in the metal layers alone, with every
+cell of the base layers where it stands. The spares are placed by the flow
+after global placement, in groups spread over the placed logic, and are kept
+unconnected apart from their ties until a change uses them.
+
+Kinds
+-----
+
+The kinds are the gates that a small fix of this design takes. Release 1.1's
+reset fix, the one measured case, needed a flip-flop, an AND-OR gate and two
+inverters. Each group holds the following cells.
+
+====== ====================== ===== ====== ==========================================
+Kind   Cell                   Count Vt     Use
+====== ====================== ===== ====== ==========================================
+inv2   ``INVx2``              2     SLVT   inversion, select complement
+inv4   ``INVx4``              1     SLVT   inversion of a loaded net
+buf2   ``BUFx2``              1     SLVT   buffering, a new branch of a net
+buf4   ``BUFx4``              1     SLVT   buffering of a long or loaded net
+delay  ``HB4xp67``            2     RVT    hold delay on a new short path
+nand2  ``NAND2x1``            2     SLVT   gating, enables
+nor2   ``NOR2x1``             2     SLVT   gating, resets held low
+aoi21  ``AOI21x1``            1     RVT    AND-OR terms, set and hold
+oai21  ``OAI21x1``            1     RVT    OR-AND terms
+aoi22  ``AOI22x1``            1     RVT    two-term selection
+oai22  ``OAI22x1``            1     RVT    two-term selection
+xor2   ``XOR2x1``             1     RVT    compare, parity, polarity
+xnor2  ``XNOR2x1``            1     RVT    compare
+mux2   ``AO22x1``             1     RVT    2:1 multiplexer
+dff    ``SDFHx1``             1     RVT    one bit of state
+tiehi  ``TIEHIx1``            1     RVT    a new constant one
+tielo  ``TIELOx1``            1     RVT    a new constant zero
+====== ====================== ===== ====== ==========================================
+
+The kit holds no multiplexer cell, so the 2:1 multiplexer spare is an
+``AO22x1`` whose select and its complement come from a spare inverter, as
+synthesis builds its own multiplexers from AND-OR gates. The flip-flop is the
+kind that the design uses for nearly every register (``SDFHx1`` in RVT).
+
+A metal-only change cannot swap a cell's threshold, so the flavour of each
+spare is fixed at placement. The inverters, buffers, NAND2 and NOR2 are SLVT,
+because a change on a path with little slack most often adds one of these, and
+only the fastest flavour leaves room for it. The complex gates, the flip-flop
+and the ties are RVT, like most of the logic that they would join, and the
+delay cells are RVT because a hold fix wants the most delay for its area. The
+SLVT spares, 9 of the 22 cells of a group, count in the SLVT share of
+each level.
+
+Groups
+------
+
+The groups are derived by the flow from the placed logic of each level, after
+global placement. The core is cut into square tiles, and every tile that
+holds at least 200 logic cells gets a group at the centre of its logic. Every
+logic cell that is then further than the level's reach from a group, in
+Manhattan distance, gets a further group at the centre of the uncovered logic
+around the furthest one, until none is left. The group's cells are placed on
+the free sites nearest its centre, clear of taps and of the macros' halos,
+widest first.
+
+=========== ========== ========== ======= ============= ===============
+Level       Tile (um)  Reach (um) Groups  Spare cells   Share of area
+=========== ========== ========== ======= ============= ===============
+slice       20         20         13      273           1.77%
+top         24         24         29      609           1.71%
+=========== ========== ========== ======= ============= ===============
+
+In the slice the groups lie among the logic around and between the four
+macros. At the top they cover the spine, on both sides of the queue macros,
+and the south strip, which is where all of the top's rows lie. The share is
+that of the standard-cell area at the stage, with the groups' own tie cells.
+The reach keeps every spare within one tile of any cell that a change could
+touch, and the pool size follows from it. One group is enough for a change of
+the size of release 1.1's fix, and a larger change can draw on the
+neighbouring groups. The pool costs less than 2% of the cell area, so the
+outlines derived from synthesis are kept.
+
+Connection
+----------
+
+Every input of a group's spares, the flip-flop's data, scan-enable and scan
+inputs among them, is held low by one tie cell of the group's own
+(``spare_gNN_tie`` on net ``spare_gNN_low``). Outputs stay open. A spare is
+named ``spare_gNN_KIND_I``, so that it can be found by name in the database,
+the netlist, the DEF and the stream. The spares, their ties and the tie nets
+are dont-touch, so repair, buffering and removal leave them alone. The
+flip-flops are not dont-touch, because the clock tree builder stops at a
+held sink.
+
+The spare flip-flop's clock pin is on the ``clk`` tree, on a leaf like any
+other register. A change that uses it therefore needs no clock wiring, and
+the tree has been balanced with its load. The flip-flop has no reset pin, like
+every scan flip-flop of the kit, so a reset is built into its data path with
+a spare gate. It sits in no scan chain. A change that needs the new register
+under test reconnects its scan input and output into the nearest chain link,
+which is a metal change too, and otherwise states that the register is left
+out of scan. A flip-flop in the ``axi_clk`` domain is made by moving the
+clock pin to a leaf of that tree.
+
+Taps are placed before the spares, and the spares are placed clear of them.
+Fill is inserted after routing around the spares like any other cell, and a
+metal-only change keeps it where it is. The flow inserts no decap cells.
+
 Timing targets and port budgets
 ===============================
 

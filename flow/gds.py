@@ -21,6 +21,8 @@ technology.load(arguments.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = arguments.lef
 options.lefdef_config.read_lef_with_def = False
+# instance names go with the references as property 1, so that a cell such as a spare can be found by name
+options.lefdef_config.instance_property_name = 1
 
 layout = db.Layout()
 layout.read(arguments.def_file, options)

@@ -16,6 +16,10 @@ $(HANDOFF_DIR)/$(1).v: $(2)/final.v $(2)/final.odb
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
+$(HANDOFF_DIR)/$(1).def: $(2)/final.def $(2)/final.odb
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)_$(mode).sdc): $(HANDOFF_DIR)/$(1)_%.sdc: constraints/$(1)_%.sdc
 	@mkdir -p $$(@D)
 	@cp $$< $$@
@@ -58,7 +62,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/zcull_$(corner).lib): $(HANDO
 	  $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/zcull_view_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/zcull_view_$*.log; exit 1; }
 
 # every file with its size and checksum, and the commit that the tree stood at
-HANDOFF_FILES = $(foreach level,zcull zcull_slice,$(level).gds $(level).lef $(level).v \
+HANDOFF_FILES = $(foreach level,zcull zcull_slice,$(level).gds $(level).lef $(level).v $(level).def \
   $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
 $(HANDOFF_DIR)/manifest.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) FORCE

@@ -1,4 +1,4 @@
-.PHONY: clean-top top-synth top-floorplan top-power top-scan-swap top-place-global top-scan-stitch top-place \
+.PHONY: clean-top top-synth top-floorplan top-power top-scan-swap top-place-global top-scan-stitch top-spares top-place \
   top-check top-picture top-final-picture top-early top-cts top-global-route top-route top-final top-taps top-gds \
   top-signoff
 
@@ -15,6 +15,7 @@ top-power: $(TOP_DIR)/2_power.odb
 top-scan-swap: $(TOP_DIR)/3_scan_swap.odb
 top-place-global: $(TOP_DIR)/4_place.odb
 top-scan-stitch: $(TOP_DIR)/5_scan_stitch.odb
+top-spares: $(TOP_DIR)/5_spares.odb
 top-place: $(TOP_DIR)/6_detail_place.odb
 
 # from the tree on, both corners are timed, each with the slices' own view of it

@@ -95,3 +95,8 @@ set route_clock_layers M6-M7
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3 M6 0.05 M7 0.2}
 set route_setup_floor -18.0
 set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+
+# spares
+set spare_pitch 24.0
+set spare_min_cells 200
+set spare_reach 24.0

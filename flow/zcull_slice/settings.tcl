@@ -60,3 +60,8 @@ set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.3}
 # global routes read 20 to 45 ps slower than extraction on this kit, so 2% of the period is left to the router
 set route_setup_floor -18.0
 set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+
+# spares
+set spare_pitch 20.0
+set spare_min_cells 200
+set spare_reach 20.0
