@@ -230,13 +230,63 @@ The unit issues requests only during a bin switch. A write request carries one
 256-bit beat (``mem_req_write`` = 1, ``mem_req_len`` = 0). A read request asks
 for 16 beats (``mem_req_write`` = 0, ``mem_req_len`` = 15), which the far side
 returns on ``mem_rsp`` in request order. The far side returns no beat that was
-not requested. ``mem_rsp_ready`` is high from the first read request of a fill
-until its last beat. Requests come from a two-entry slice: ``mem_req_valid`` and
-the request fields are driven from registers and a 2:1 multiplexer whose select
-is a register, and ``mem_req_ready`` loads only the slice's pointer, count and
-valid registers inside the unit. A request on the port stays unchanged until it
-is taken. The addresses and their order are given in the
-specification, section Bin switch.
+not requested. The addresses and their order are given in the specification,
+section Bin switch.
+
+Requests leave through a request slice of two registers, a port register and a
+skid register behind it. Each holds a whole request of 293 bits (write flag,
+address, length and data) behind its own clock gate, and each has a valid bit.
+``mem_req_valid`` is the port register's valid bit, and the request fields are
+driven from the port register alone. ``mem_req_ready`` reaches only the enables
+of the two clock gates, the two valid bits and a one-bit register through which
+taken writes are counted a cycle later.
+
+The bin engine loads a request only while the skid register is empty, and a
+read that is due is loaded ahead of the write beats that wait. A request loaded
+at an edge at which the port holds no request, or at which its request is
+taken, goes to the port register and is on the port from that edge. A request
+loaded while the port's request waits goes to the skid register. At the edge at
+which the port's request is taken, the port register takes the skid register's
+request and ``mem_req_valid`` stays high. The skid register is then empty, and
+the engine can load the next request at the following edge. Requests leave in
+the order they were loaded.
+
+While ``mem_req_ready`` is high, a request can be taken at each edge and the
+skid register stays empty. While it is low, the request on the port and
+``mem_req_valid`` hold, at most one more request enters the skid register, and
+the engine loads nothing further until that request has moved to the port. The
+skid register adds no gap, so while the engine has requests to send, one is
+taken at each edge at which ``mem_req_ready`` is high, however it toggles.
+
+A core reset clears both valid bits. The two registers that hold the request
+fields are not reset, so the fields are not defined while ``mem_req_valid`` is
+low, and in simulation they are unknown until the first request is loaded.
+
+The table counts edges from the edge of the cause, which is edge 0. A load
+comes later than the table gives while the skid register is full or, for a
+write, while a read is due or earlier writes wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cause at edge 0
+     - Request
+   * - ``mem_rsp_ready`` rises at the start of a switch that fills without a
+       spill.
+     - Read 0 is on the port from edge 1.
+   * - The top samples the last of a tile's four spill words
+       (``spill_data_valid`` high with the fourth word).
+     - The tile's write is loaded at edge 1.
+   * - The write of tile 16\ *k* + 15 is taken, in a switch that spills and
+       fills.
+     - Read *k* is loaded at edge 2, because taken writes are counted a cycle
+       late.
+
+``mem_rsp_ready`` rises at the edge at which a switch that reads memory begins,
+before its first read request, and falls at the edge at which the fill's 512th
+beat is taken. It is low at all other times and does not fall during a fill, so
+each beat is taken at the edge at which it is offered.
 
 AXI4-Lite
 ---------
