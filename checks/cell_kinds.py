@@ -14,12 +14,15 @@ KINDS = [
     ("buffers and inverters", re.compile(r"^(BUF|INV|HB)")),
     ("physical", re.compile(r"^(TAPCELL|FILLER|DECAP)")),
     ("macros", re.compile(r"^(fakeregfile|zcull_slice)")),
+    ("spares", re.compile(r"^spare:")),
 ]
 INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$.\[\]]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "wire", "inout", "assign", "endmodule", "reg"}
 
 
 def kind_of(master):
+    if master.startswith("spare:"):
+        return "spares"
     for kind, pattern in KINDS:
         if pattern.search(master):
             return kind
@@ -42,16 +45,20 @@ def masters_of_netlist(path, module):
     return masters
 
 
+# spare cells are counted apart, under their own kind
 def masters_of_def(path):
-    return [component["master"] for component in read_def(path)["components"].values()]
+    components = read_def(path)["components"]
+    return [("spare:" if name.startswith("spare_") else "") + component["master"]
+            for name, component in components.items()]
 
 
 def tally(masters, sizes):
     table = {}
     for master in masters:
-        if master not in sizes:
-            sys.exit(f"no size for {master}")
-        width, height = sizes[master]
+        cell = master.removeprefix("spare:")
+        if cell not in sizes:
+            sys.exit(f"no size for {cell}")
+        width, height = sizes[cell]
         count, area = table.get(kind_of(master), (0, 0.0))
         table[kind_of(master)] = (count + 1, area + width * height)
     return table
@@ -73,8 +80,8 @@ def main():
         for kind in [name for name, _ in KINDS] + ["other logic"]:
             count, area = table.get(kind, (0, 0.0))
             print(f"{label}\t{kind}\t{count}\t{area:.3f}")
-        logic = [value for kind, value in table.items() if kind not in ("physical", "macros")]
-        print(f"{label}\tcells without physical and macros\t{sum(c for c, _ in logic)}\t{sum(a for _, a in logic):.3f}")
+        logic = [value for kind, value in table.items() if kind not in ("physical", "macros", "spares")]
+        print(f"{label}\tcells without physical, macros and spares\t{sum(c for c, _ in logic)}\t{sum(a for _, a in logic):.3f}")
 
 
 if __name__ == "__main__":

@@ -500,14 +500,15 @@ fill reads the next bin in 32 requests of 16 beats at
 ``W.base + n * 16384 + 512 * k`` for *k* = 0 to 31, and beat *j* of request *k*
 holds tile ``16k + j``.
 
-Requests pass a two-entry request slice at the port. The port shows the entry
-at its head, and ``mem_req_ready`` moves only the slice's head pointer, count
-and valid register, so that the ready input reaches no wide register (run
-record Speed grade). The bin engine loads an entry whenever one is free, at the
-same edge as it loaded the single request register of release 1.2, so a
-request reaches the port at the same edge as before, and the engine may load
-the next request while the one on the port waits. Requests leave in the order
-they were loaded.
+Requests pass a request slice of two registers at the port, a port register
+that drives every request field and ``mem_req_valid``, and a skid register
+behind it. ``mem_req_ready`` reaches only the two registers' clock-gate
+enables, their valid bits and the one-bit count of taken writes, so the ready
+input reaches no wide register (run record Speed grade). A request reaches the
+port at the edge at which it is loaded when the port is empty or its request is
+taken, and otherwise waits one edge in the skid register. Requests leave in the
+order they were loaded. The interface description, section Memory stream,
+gives the handshake edge by edge.
 
 When the switch both spills and fills, read request *k* is issued only after
 the spill beats of tiles ``16k`` to ``16k + 15`` have been accepted. Each
