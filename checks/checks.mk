@@ -228,7 +228,8 @@ slice-ports:
 	  [ $$status -eq 0 ] || tail -5 $(SLICE_PORTS_DIR)/slice_ports.log; exit $$status
 
 # the top's use of its side of each slice port group, on the routed top with its parasitics, beside the
-# slice's own use from slice-ports; a group fails where the two pass the period less uncertainty
+# slice's own use from slice-ports; a group fails where the two pass the period less uncertainty, or
+# where the top's use passes its budget
 TOP_PORTS_ENV = SS_LIBS="$(SLOW_LIBS)" FF_LIBS="$(FAST_LIBS)" \
   SS_MACRO_LIBS="$(MACRO_LIB) $(SLICE_VIEWS)/zcull_slice_slow.lib" FF_MACRO_LIBS="$(MACRO_LIB) $(SLICE_VIEWS)/zcull_slice_fast.lib" \
   DESIGN=zcull SETTINGS=flow/zcull/settings.tcl SDC=constraints/zcull_func.sdc SLICE_SDC=constraints/zcull_slice_func.sdc \
@@ -237,10 +238,11 @@ TOP_PORTS_ENV = SS_LIBS="$(SLOW_LIBS)" FF_LIBS="$(FAST_LIBS)" \
 top-ports: slice-ports $(RELEASE_TOP_DIR)/final.spef
 	@$(TOP_PORTS_ENV) SLICE_USE=$(SLICE_PORTS_DIR)/slice_ports.txt OUTPUT=$(SLICE_PORTS_DIR)/top_ports.txt \
 	  $(PNR) checks/top_ports.tcl > $(SLICE_PORTS_DIR)/top_ports.log 2>&1; status=$$?; \
-	  grep -h -E "^(top ports|note top|period|mean|group|req|rsp|spill|fill|bin|rst_n|FAIL|PASS)" $(SLICE_PORTS_DIR)/top_ports.log; \
+	  grep -h -E "^(top ports|period|mean|group|req|rsp|spill|fill|bin|rst_n|FAIL|PASS)" $(SLICE_PORTS_DIR)/top_ports.log; \
 	  [ $$status -eq 0 ] || tail -5 $(SLICE_PORTS_DIR)/top_ports.log; exit $$status
 
-# slice uses of 600 ps leave no group room beside the top's paths, so this must fail
+# slice uses of 600 ps leave no group room beside the top's paths, and budgets of 300 ps are less than
+# the top's paths take beside slice uses of 100 ps; each must fail
 top-ports-selftest: $(RELEASE_TOP_DIR)/final.spef
 	@mkdir -p $(SLICE_PORTS_DIR)
 	@if $(TOP_PORTS_ENV) SLICE_USE=tests/cases/slice_ports_long.txt OUTPUT=$(SLICE_PORTS_DIR)/top_ports_long.txt \
@@ -248,6 +250,13 @@ top-ports-selftest: $(RELEASE_TOP_DIR)/final.spef
 	  echo "top ports passed slice uses that leave the top no room"; exit 1; fi
 	@grep -q "^FAIL top ports SS .* more than the period less uncertainty" $(SLICE_PORTS_DIR)/top_ports_long.log
 	@echo "top ports fails on slice uses of 600 ps, as it should"
+	@if $(TOP_PORTS_ENV) SLICE_SDC=tests/cases/top_ports_tight.sdc SLICE_USE=tests/cases/top_ports_slice_short.txt \
+	  OUTPUT=$(SLICE_PORTS_DIR)/top_ports_tight.txt $(PNR) checks/top_ports.tcl > $(SLICE_PORTS_DIR)/top_ports_tight.log 2>&1; then \
+	  echo "top ports passed a top that uses more than its budgets of 300 ps"; exit 1; fi
+	@grep -q "^FAIL top ports SS .* over its budget" $(SLICE_PORTS_DIR)/top_ports_tight.log
+	@! grep -q "more than the period less uncertainty" $(SLICE_PORTS_DIR)/top_ports_tight.log \
+	  || { echo "slice uses of 100 ps should leave every group room in the period"; exit 1; }
+	@echo "top ports fails on a top over its budgets of 300 ps, as it should"
 
 # budgets of 560 ps for the top's side leave the slice less than its spill and scan paths take, so this must fail
 slice-ports-selftest:

@@ -3,10 +3,8 @@
 # the budgets it counts from the mean clock arrival at the top's registers. A path into a slice uses
 # the arrival at the slice's pin past that mean; a path out of a slice uses the top's logic from the
 # slice's pin to the register, the register's setup and the amount by which its clock comes earlier
-# than the mean. The slice is built to the share that the budget leaves it; the top is built against
-# the slice's timing views, not against its budget, so its use can pass the budget where the slice
-# leaves room. A group fails when the two uses together pass the period less the uncertainty, and a
-# use over the top's budget is reported.
+# than the mean. A group fails when the two uses together pass the period less the uncertainty, or
+# when the top's use passes its budget, since the slice may use all of the rest.
 if {![file exists $::env(INPUT)]} {
     puts "FAIL top ports: no routed top at $::env(INPUT)"
     exit 1
@@ -168,9 +166,11 @@ foreach corner $corners {
                 puts [format "FAIL top ports %s %s %s: the two levels take %.1f ps more than the period less uncertainty" \
                     $corner $group $direction [expr {-$boundary}]]
                 incr failures
-            } elseif {$worst > $budget} {
-                puts [format "note top ports %s %s %s: %.1f ps over the top's budget, within the slice's margin" \
+            }
+            if {$worst > $budget} {
+                puts [format "FAIL top ports %s %s %s: the top uses %.1f ps over its budget" \
                     $corner $group $direction [expr {$worst - $budget}]]
+                incr failures
             }
         }
     }
@@ -183,14 +183,14 @@ if {![dict size $results]} {
 set lines {}
 lappend lines [format "period %.1f ps less %.0f ps of uncertainty; budgets of the top's side from %s, the slice's use from %s" $period $uncertainty $::env(SLICE_SDC) $::env(SLICE_USE)]
 lappend lines [format "mean clock arrival at the top's registers %.1f ps SS, %.1f ps FF" [dict get $mean SS] [dict get $mean FF]]
-lappend lines [format "%-16s %-4s %7s %9s %9s %9s %9s %11s %11s" group dir budget "top SS" "top FF" "slice SS" "slice FF" "margin SS" "margin FF"]
+lappend lines [format "%-16s %-4s %7s %9s %9s %9s %9s %11s %11s %11s" group dir budget "top SS" "top FF" "slice SS" "slice FF" "margin SS" "margin FF" "top left"]
 dict for {group directions} $results {
     dict for {direction figures} $directions {
         if {![dict exists $figures SS] || ![dict exists $figures FF]} continue
         lassign [dict get $figures SS] top_slow slice_slow margin_slow budget
         lassign [dict get $figures FF] top_fast slice_fast margin_fast
-        lappend lines [format "%-16s %-4s %7.0f %9.1f %9.1f %9.1f %9.1f %+11.1f %+11.1f" $group $direction $budget \
-            $top_slow $top_fast $slice_slow $slice_fast $margin_slow $margin_fast]
+        lappend lines [format "%-16s %-4s %7.0f %9.1f %9.1f %9.1f %9.1f %+11.1f %+11.1f %+11.1f" $group $direction $budget \
+            $top_slow $top_fast $slice_slow $slice_fast $margin_slow $margin_fast [expr {$budget - max($top_slow, $top_fast)}]]
     }
 }
 set file [open $::env(OUTPUT) w]
@@ -199,7 +199,7 @@ close $file
 puts [join $lines \n]
 
 if {$failures} {
-    puts "FAIL top ports: $failures groups whose two uses pass the period less uncertainty, or missing"
+    puts "FAIL top ports: $failures faults, groups whose two uses pass the period less uncertainty or whose top use passes its budget, or missing"
     exit 1
 }
-puts "PASS top ports: every slice port group's two uses fit in the period less uncertainty"
+puts "PASS top ports: every slice port group's two uses fit in the period less uncertainty, and the top's use in its budget"

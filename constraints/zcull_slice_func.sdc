@@ -1,18 +1,19 @@
 set period 833.3
 # The top's side of each port group and direction, in ps; the slice has the period less this and the
-# uncertainty. Each is the top's measured use plus 20 ps, rounded up to 10 ps, so that the slice keeps
-# the rest (specification, Port budgets; make slice-ports and make top-ports show both uses).
+# uncertainty. Each level's use of a group at release 1.3 is kept, and what the two leave of the period
+# less uncertainty is split evenly between them, to 5 ps (specification, Port budgets). The scan ports
+# keep the top's own scan budget.
 set budgets {
-    rst_n_in 260
-    req_in 470
-    req_out 230
-    rsp_out 550
-    spill_in 300
-    spill_out 380
-    spill_data_valid_out 520
-    fill_in 410
-    bin_in 350
-    bin_out 110
+    rst_n_in 455
+    req_in 520
+    req_out 445
+    rsp_out 560
+    spill_in 440
+    spill_out 440
+    spill_data_valid_out 590
+    fill_in 495
+    bin_in 470
+    bin_out 365
     scan_in 400
     scan_out 400
 }

@@ -1194,7 +1194,7 @@ zcull          ``shd_*``                                 clk       445          
 zcull          ``mem_*``                                 clk       485          58%
 zcull          ``axi_*``                                 axi_clk   710          43%
 zcull, slice   all ports in ``shift``                    shift     4,000        40%
-zcull_slice    by port group, table below                clk       110 to 550   13% to 66%
+zcull_slice    by port group, table below                clk       365 to 590   44% to 71%
 ============== ========================================= ========= ============ ===========
 
 The top's budgets are the neighbours' delays that the statement of work gives in
@@ -1204,37 +1204,56 @@ split by port group and direction, since the top's logic behind each group
 differs. A path across the boundary runs from a register at one level to a
 register at the other, and both count from nearly the same mean arrival, so the
 top's use and the slice's use of a group must fit in the period less the 25 ps
-of uncertainty, 808.3 ps. Each budget below is the top's use of its side,
-measured by ``make top-ports`` on a routed top of the 1.2 GHz RTL at 833.3 ps
-(run record Speed grade, section Slice port budgets), plus 20 ps and rounded up
-to 10 ps; the slice keeps the rest, since its own paths set the unit's speed.
-The scan ports keep 400 ps, the top's own budget for its scan ports, which the
-slice's scan ports reach through the top's port buffers alone.
+of uncertainty, 808.3 ps.
 
-==================== ========= ============ ============ ============ ============
-Group                Direction Top's use    Budget, top  Slice's      Slice's use
-                               (ps, SS)     side (ps)    share (ps)   (ps, SS)
-==================== ========= ============ ============ ============ ============
-``req_*``            in        449.4        470          338.3        225.8
-``req_ready``        out       203.1        230          578.3        178.0
-``rsp_*``            out       527.8        550          258.3        239.1
-``spill_data_valid`` out       495.0        520          288.3        173.0
-``spill_*`` other    in        271.9        300          508.3        208.8
-``spill_data``       out       359.7        380          428.3        317.9
-``fill_*``           in        387.2        410          398.3        234.4
-``bin_*``            in        329.5        350          458.3        196.7
-``bin_busy``         out       88.0         110          698.3        177.4
-``rst_n``            in        234.1        260          548.3        145.8
-``scan_*``           both      --           400          408.3        292.9
-==================== ========= ============ ============ ============ ============
+Each budget is derived from both uses at SS on the release 1.3 layouts, the
+top's from ``make top-ports`` and the slice's from ``make slice-ports``. What the
+two uses leave of 808.3 ps is the spare. Half of it is added to the top's use,
+and the sum is rounded to 5 ps to give the budget. The slice's share is 808.3 ps
+less the budget. Each level therefore keeps at least 22 ps on every group,
+because either level can be rebuilt alone, and between the speed grade's first
+build and the release the top's uses moved by up to 85 ps and the slice's by up
+to 57 ps (run record Speed grade, section Slice port budgets). The scan ports
+keep 400 ps, the top's own budget for its scan ports, which the slice's scan
+ports reach through the top's port buffers alone.
 
-Both uses in the table were measured before these budgets were set, the top's on
-that routed top and the slice's on a routed slice built with 400 ps for every
-group (``make slice-ports``). Under the old single budget the top used more than
-its 400 ps on requests, responses and the spill words' valid, where its paths
-cross the spine and had slack to spare; the responses count empty masks and the
-spill valid completes a beat, which is logic behind the pin. The release's own
-figures of both reports are in the run record Speed grade.
+==================== ========= ========= ========= ======== ======== ========= =========
+Group                Direction Top's use Slice's   Spare    Split    Budget,   Slice's
+                               (ps)      use (ps)  (ps)     (ps)     top (ps)  share (ps)
+==================== ========= ========= ========= ======== ======== ========= =========
+``req_*``            in        495.5     266.0     46.8     23.4     520       288.3
+``req_ready``        out       251.4     170.3     386.6    193.3    445       363.3
+``rsp_*``            out       524.2     209.5     74.6     37.3     560       248.3
+``spill_data_valid`` out       547.8     174.3     86.2     43.1     590       218.3
+``spill_*`` other    in        297.4     224.5     286.4    143.2    440       368.3
+``spill_data``       out       380.7     309.6     118.0    59.0     440       368.3
+``fill_*``           in        471.9     291.0     45.4     22.7     495       313.3
+``bin_*``            in        313.5     185.6     309.2    154.6    470       338.3
+``bin_busy``         out       102.2     181.4     524.7    262.4    365       443.3
+``rst_n``            in        271.3     172.1     364.9    182.5    455       353.3
+``scan_*``           in, out   --        237.7     --       --       400       408.3
+==================== ========= ========= ========= ======== ======== ========= =========
+
+Each level is held to its own side. The slice's constraints carry the budgets,
+so its own sign-off times each group against its share. The top is built against
+the slices' timing views, which give the slice's real use and would let the top
+take whatever the slice leaves. The top's layout flow therefore times every
+slice port pin at the slice's full share, so that repair closes the top within
+its budget. Each input pin gets a setup check of the share less the slice's own
+clock latency, and each output pin a delay from the slice's clock pin of the
+share plus that latency. The latency is the mean of the shortest and longest
+clock paths in the slice's view, the figure to which the tree balances the top's
+registers. The flow's count and that of ``make top-ports`` therefore differ only
+by the tree's balance error and by the clock pins' slew, which each stage reads
+before it has parasitics. On the release floorplan the two counts agreed within
+4 ps at global route, the flow's being the tighter. Hold checks keep the views'
+figures, and sign-off, flat timing and the project's checks read the views
+alone. ``make top-ports`` fails a group where the two uses pass 808.3 ps,
+or where the top's use passes its budget.
+
+Release 1.3 set each budget to the top's use on an earlier top plus 20 ps, and
+nothing held the top to it. Its routed top used more than its budget on six
+groups, by up to 61.9 ps on the fill inputs, which the budgets above now cover.
 
 There is no multicycle path and no false path between registers of one clock at
 either level. The only timing exceptions are on the asynchronous reset inputs

@@ -37,6 +37,7 @@ $(ECO_DIR)/%: export EDIT_TOOL_SCRIPT = tools/edits.tcl
 # the change on the routed top, then the proof that the changed netlist is the reference RTL; the
 # stage writes its layout only when the changed paths meet timing, and a failed proof removes it
 ECO_STAGE_INPUTS = flow/zcull/eco.tcl $(ECO_CHANGE) $(ECO_RTL) flow/open.tcl flow/zcull/open.tcl \
+  flow/zcull/port_budgets.tcl constraints/zcull_slice_func.sdc \
   flow/zcull/settings.tcl flow/report.tcl tools/layout.tcl tools/edits.tcl tools/equiv.mk tools/equiv_zcull.yaml flow/kit.mk
 ECO_LAYOUT = $(addprefix $(ECO_DIR)/10_eco.,odb def v)
 $(ECO_DIR)/10_eco.stamp: $(ECO_START).stamp $(ECO_STAGE_INPUTS) FORCE

@@ -13,3 +13,4 @@ read_db $::env(INPUT)
 read_sdc $::env(SDC)
 source $::env(RC_SCRIPT)
 set_dont_use $::env(LAYOUT_DONT_USE)
+source $::env(FLOW)/zcull/port_budgets.tcl

@@ -27,7 +27,7 @@ $(eval $(call stage,zcull,$(TOP_DIR),7_cts,flow/zcull/cts.tcl,6_detail_place,6_d
 $(eval $(call stage,zcull,$(TOP_DIR),8_global_route,flow/zcull/global_route.tcl,7_cts,7_cts.odb))
 $(eval $(call stage,zcull,$(TOP_DIR),9_detail_route,flow/zcull/detail_route.tcl,8_global_route,8_global_route.odb))
 $(foreach stage,7_cts 8_global_route 9_detail_route,$(TOP_DIR)/$(stage).stamp): \
-  flow/report.tcl flow/zcull/open.tcl flow/zcull/clock.tcl tools/layout.tcl
+  flow/report.tcl flow/zcull/open.tcl flow/zcull/clock.tcl flow/zcull/port_budgets.tcl constraints/zcull_slice_func.sdc tools/layout.tcl
 $(TOP_DIR)/8_global_route.stamp: flow/path_classes.tcl flow/zcull/path_classes.tcl
 $(TOP_DIR)/final.odb: $(TOP_DIR)/9_detail_route.odb
 	@cp $(TOP_DIR)/9_detail_route.def $(TOP_DIR)/final.def
