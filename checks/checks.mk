@@ -291,3 +291,14 @@ spares-selftest: $(SLICE_DIR)/final.odb
 	@for fault in "spare_g00_dff_0 at" "no spare_g01_xor2_0" "spare_g02_nand2_1/A on no net"; do \
 	  grep -qF "$$fault" $(CHECKS_DIR)/spares_faulty.log || { echo "the spare check missed: $$fault"; exit 1; }; done
 	@echo "the spare check fails on the faulty slice, as it should"
+
+# the routed top's hold buffers by the class of the path that each one pads, with their area and endpoints
+HOLD_CLASSES_INPUT ?= $(RELEASE_TOP_DIR)/final.odb
+HOLD_CLASSES_SPEF ?= $(RELEASE_TOP_DIR)/final.spef
+.PHONY: top-hold-classes
+top-hold-classes: $(HOLD_CLASSES_SPEF)
+	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
+	@INPUT=$(HOLD_CLASSES_INPUT) SPEF=$(HOLD_CLASSES_SPEF) OUTPUT=$(TOP_DIR)/reports/hold_classes.txt $(TOP_CORNERS) \
+	  $(PNR) checks/hold_classes.tcl > $(TOP_DIR)/logs/hold_classes.log 2>&1; status=$$?; \
+	  grep -h -E "^(hold classes|FAIL|PASS)" $(TOP_DIR)/logs/hold_classes.log | sed 's/^hold classes //'; \
+	  [ $$status -eq 0 ] || tail -5 $(TOP_DIR)/logs/hold_classes.log; exit $$status

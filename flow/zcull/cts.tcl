@@ -257,6 +257,129 @@ dict for {name iterms} $macros {
 }
 global_connect
 
+# the stitch orders flops by place alone, so most links joined flops behind different clock gates,
+# whose clocks share only the trunk, and hold repair padded them. The chains are stitched again here
+# leaf by leaf, with the leaves of one gate together and each leaf's flops in the stitch's serpentine,
+# and keep their ports and lengths.
+proc clock_branch {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {[string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "clock_core" || $input eq "NULL"} {
+            return [$inst getName]
+        }
+        set net [$input getNet]
+    }
+}
+
+proc serpentine {entries} {
+    return [lsort -integer -index 0 [lsort -integer -index 1 $entries]]
+}
+
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+set band [expr {round($scan_band * $dbu)}]
+set branches [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set row [expr {(([$box yMin] + [$box yMax]) / 2) / $band}]
+    set leaf [[$inst findITerm CLK] getNet]
+    dict lappend branches [clock_branch $leaf] [list $row [expr {$row % 2 ? -$x : $x}] [$leaf getName] $inst]
+}
+set order {}
+dict for {branch entries} $branches {
+    set entries [serpentine $entries]
+    set leaves [dict create]
+    foreach entry $entries {
+        dict lappend leaves [lindex $entry 2] $entry
+    }
+    lappend order [list {*}[lrange [lindex $entries 0] 0 1] [concat {*}[dict values $leaves]]]
+}
+set flops [concat {*}[lmap entry [serpentine $order] { lindex $entry 2 }]]
+set count [llength $flops]
+
+# chain ends: the net behind each scan input's buffers, and the first buffer ahead of each scan output
+proc sinks {net} {
+    set result {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend result $iterm
+        }
+    }
+    return $result
+}
+set starts {}
+set ends {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set index [expr {$scan_first_port + $chain}]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    while {[llength [set loads [sinks $net]]] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    lappend starts [$net getName]
+    set inst [[[[$block findBTerm "scan_out\[$index\]"] getNet] getFirstOutput] getInst]
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength [sinks $net]] != 1} break
+        set inst [$driver getInst]
+    }
+    lappend ends [$inst findITerm A]
+}
+
+# the old links come out, with the buffers and nets that served them alone
+set loose {}
+foreach entry $flops {
+    set iterm [[lindex $entry 3] findITerm SI]
+    lappend loose [[$iterm getNet] getName]
+    $iterm disconnect
+}
+foreach iterm $ends {
+    lappend loose [[$iterm getNet] getName]
+    $iterm disconnect
+}
+set removed 0
+while {[llength $loose]} {
+    set net [$block findNet [lindex $loose 0]]
+    set loose [lrange $loose 1 end]
+    if {$net eq "NULL" || [$net getName] in $starts || [llength [$net getBTerms]] || [llength [sinks $net]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        set inst [$driver getInst]
+        lappend loose [[[$inst findITerm A] getNet] getName]
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    odb::dbNet_destroy $net
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [$block findNet [lindex $starts $chain]]
+    set first [expr {$chain * $count / $scan_chains}]
+    set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+    foreach entry [lrange $flops $first $last] {
+        set inst [lindex $entry 3]
+        [$inst findITerm SI] connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block scan_[$inst getName]]
+            $output connect $net
+        }
+    }
+    [lindex $ends $chain] connect $net
+    puts "scan chain [expr {$scan_first_port + $chain}]: [expr {$last - $first + 1}] flops"
+}
+puts "scan restitched over [dict size $branches] clock branches, $removed link buffers removed"
+
 # port budgets count from the registers' mean arrival from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

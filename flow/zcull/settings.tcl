@@ -83,8 +83,7 @@ set clock_leaf_span 20
 set axi_clock_port axi_clk
 # At 5 ps a scan link from a core register to a register interface register, whose clock comes
 # 24 ps later at FF, ended 0.4 ps short after routing and 1.5 ps short in sign-off (1.2 GHz build);
-# 10 ps covers what routing and extraction take from the repair's figure. At 10 ps some 900 more
-# scan links that met hold by 5 to 10 ps are padded, which costs area but no functional setup.
+# 10 ps covers what routing and extraction take from the repair's figure.
 set hold_margin 10
 set reset_ports {rst_n clk axi_rst_n axi_clk}
 
