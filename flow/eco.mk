@@ -71,3 +71,90 @@ eco-selftest: $(ECO_START).odb
 	@$(call eco_refuted,$(ECO_BAD_DIR)/proof) || { tail -5 $(ECO_BAD_DIR)/selftest.log; echo "the inverted case failed before its proof"; exit 1; }
 	@! ls $(ECO_BAD_DIR)/10_eco.* 2>/dev/null | grep -v stamp || { echo "the failed ECO left its layout"; exit 1; }
 	@echo "the ECO stage repairs and proves a slowed path, and refuses the inverted one"
+
+.PHONY: metal-eco metal-eco-signoff metal-eco-selftest
+
+# a metal-only change on the routed top with spares: the change script (METAL_CHANGE) may only
+# reconnect pins of placed cells and spares, and the reference RTL is patched by METAL_PATCH
+METAL_DIR ?= build/zcull_metal
+METAL_CHANGE ?=
+METAL_PATCH ?=
+METAL_START ?= $(TOP_DIR)/9_detail_route
+
+ifneq ($(METAL_PATCH),)
+METAL_SOURCES = $(METAL_DIR)/src
+METAL_RTL = $(addprefix $(METAL_SOURCES)/,$(RTL))
+$(METAL_SOURCES)/sources.stamp: $(METAL_PATCH) $(RTL) FORCE
+	$(stamp)
+$(METAL_SOURCES)/applied: $(METAL_SOURCES)/sources.stamp
+	@rm -rf $(METAL_SOURCES)/rtl
+	@cp -r rtl $(METAL_SOURCES)/
+	@patch -p1 -s -d $(METAL_SOURCES) < $(METAL_PATCH)
+	@touch $@
+$(METAL_RTL): $(METAL_SOURCES)/applied
+	@true
+else
+METAL_RTL = $(RTL)
+endif
+
+$(METAL_DIR)/%: export SDC = constraints/zcull_func.sdc
+$(METAL_DIR)/%: export MACRO_LEFS = $(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef
+$(METAL_DIR)/%: export MACRO_LIBS = $(MACRO_LIB) $(SLICE_VIEWS)/zcull_slice_slow.lib
+$(METAL_DIR)/%: export SLOW_MACRO_LIBS = $(MACRO_LIB) $(TOP_SLICE_VIEWS)/zcull_slice_slow.lib
+$(METAL_DIR)/%: export FAST_MACRO_LIBS = $(MACRO_LIB) $(TOP_SLICE_VIEWS)/zcull_slice_fast.lib
+
+# the stage refuses a change that touches any instance before it routes, routes only the changed nets,
+# and writes its layout when no other wire moved and the changed paths meet timing; a failed proof
+# removes the layout
+METAL_STAGE_INPUTS = flow/zcull/eco_metal.tcl $(METAL_CHANGE) $(METAL_RTL) flow/zcull/open.tcl \
+  flow/zcull/port_budgets.tcl constraints/zcull_slice_func.sdc flow/zcull/settings.tcl flow/report.tcl \
+  tools/equiv.mk tools/equiv_zcull.yaml flow/kit.mk
+METAL_LAYOUT = $(addprefix $(METAL_DIR)/10_metal.,odb def v)
+$(METAL_DIR)/10_metal.stamp: $(METAL_START).stamp $(METAL_STAGE_INPUTS) FORCE
+	$(stamp)
+$(METAL_DIR)/10_metal.odb: $(METAL_DIR)/10_metal.stamp $(METAL_START).odb
+	@test -n "$(METAL_CHANGE)" || { echo "give the change script as METAL_CHANGE"; exit 1; }
+	@echo "zcull: metal-only ECO $(METAL_CHANGE)$(if $(METAL_PATCH), with $(METAL_PATCH))"
+	@rm -f $(METAL_LAYOUT)
+	@mkdir -p $(@D)/logs
+	@DESIGN=zcull SETTINGS=flow/zcull/settings.tcl INPUT=$(METAL_START).odb OUTPUT=$@ CHANGE=$(METAL_CHANGE) \
+	  $(PNR) flow/zcull/eco_metal.tcl > $(@D)/logs/10_metal.log 2>&1 \
+	  || { grep -h "^metal refused" $(@D)/logs/10_metal.log; tail -5 $(@D)/logs/10_metal.log; exit 1; }
+	@grep -h -E "^(metal|WNS|TNS|hold|route)" $(@D)/logs/10_metal.log
+	$(call eco_proof,$(@D)/10_metal.v,$(@D)/proof,$(METAL_RTL),$(TOP_DIR)/stages,$(METAL_LAYOUT))
+metal-eco: $(METAL_DIR)/10_metal.odb
+
+# sign-off of the changed top against its start, for the frozen layers and timing
+metal-eco-signoff: $(METAL_DIR)/10_metal.odb
+	signoff run signoff/zcull_metal.toml -D metal=$(METAL_DIR) -D start=$(METAL_START) \
+	  --only frozen,timing --out $(METAL_DIR)/signoff -j 4
+
+# three cases on the stage: a status bit built from spares, which must pass the proof and sign-off's
+# frozen and timing checks; the same with one new cell, which must be refused before routing; and the
+# same with one wrong connection, which must fail at the proof and leave no layout
+METAL_CASE = tests/cases/metal_eco_change.tcl
+METAL_CASE_PATCH = tests/cases/metal_eco_change.patch
+METAL_NEW_CELL_DIR = build/zcull_metal_new_cell
+METAL_WRONG_PIN_DIR = build/zcull_metal_wrong_pin
+metal-eco-selftest: $(METAL_START).odb
+	@$(MAKE) --no-print-directory METAL_CHANGE=$(METAL_CASE) METAL_PATCH=$(METAL_CASE_PATCH) metal-eco-signoff
+	@rm -rf $(METAL_NEW_CELL_DIR) && mkdir -p $(METAL_NEW_CELL_DIR)
+	@sed -f tests/cases/metal_eco_new_cell.sed $(METAL_CASE) > $(METAL_NEW_CELL_DIR)/change.tcl
+	@! cmp -s $(METAL_CASE) $(METAL_NEW_CELL_DIR)/change.tcl || { echo "the new cell case equals the passing one"; exit 1; }
+	@if $(MAKE) --no-print-directory METAL_DIR=$(METAL_NEW_CELL_DIR) METAL_CHANGE=$(METAL_NEW_CELL_DIR)/change.tcl \
+	  METAL_PATCH=$(METAL_CASE_PATCH) $(METAL_NEW_CELL_DIR)/10_metal.odb > $(METAL_NEW_CELL_DIR)/selftest.log 2>&1; then \
+	  echo "the metal-only stage took a change that adds a cell"; exit 1; fi
+	@grep -q "^metal refused: added " $(METAL_NEW_CELL_DIR)/logs/10_metal.log \
+	  || { tail -5 $(METAL_NEW_CELL_DIR)/selftest.log; echo "the new cell case failed without the refusal"; exit 1; }
+	@! grep -E "DRT-|route violations" $(METAL_NEW_CELL_DIR)/logs/10_metal.log || { echo "the refused change was routed"; exit 1; }
+	@! ls $(METAL_NEW_CELL_DIR)/10_metal.* 2>/dev/null | grep -v stamp || { echo "the refused change left a layout"; exit 1; }
+	@rm -rf $(METAL_WRONG_PIN_DIR) && mkdir -p $(METAL_WRONG_PIN_DIR)
+	@sed -f tests/cases/metal_eco_wrong_pin.sed $(METAL_CASE) > $(METAL_WRONG_PIN_DIR)/change.tcl
+	@! cmp -s $(METAL_CASE) $(METAL_WRONG_PIN_DIR)/change.tcl || { echo "the wrong pin case equals the passing one"; exit 1; }
+	@if $(MAKE) --no-print-directory METAL_DIR=$(METAL_WRONG_PIN_DIR) METAL_CHANGE=$(METAL_WRONG_PIN_DIR)/change.tcl \
+	  METAL_PATCH=$(METAL_CASE_PATCH) $(METAL_WRONG_PIN_DIR)/10_metal.odb > $(METAL_WRONG_PIN_DIR)/selftest.log 2>&1; then \
+	  echo "the metal-only stage passed a change that is not the patched RTL"; exit 1; fi
+	@$(call eco_refuted,$(METAL_WRONG_PIN_DIR)/proof) \
+	  || { tail -5 $(METAL_WRONG_PIN_DIR)/selftest.log; echo "the wrong pin case failed before its proof"; exit 1; }
+	@! ls $(METAL_WRONG_PIN_DIR)/10_metal.* 2>/dev/null | grep -v stamp || { echo "the failed change left its layout"; exit 1; }
+	@echo "the metal-only stage builds a status bit from spares, refuses a new cell and a wrong connection"
