@@ -33,7 +33,7 @@ early-ci: $(SLICE_DIR)/5_scan_stitch.odb $(TOP_DIR)/synth.v
 	signoff run signoff/zcull_slice.toml --early $(SLICE_DIR)/5_scan_stitch.def --out $(CHECKS_DIR)/early_zcull_slice
 	signoff run signoff/zcull.toml --early $(TOP_DIR)/synth.v --out $(CHECKS_DIR)/early_zcull
 
-TEST_TARGETS = tools-check bench-ci slice-ci slice-floorplan-check floorplan-check-selftest \
+TEST_TARGETS = tools-check bench-ci slice-ci slice-spares slice-floorplan-check floorplan-check-selftest \
   reset-x-check reset-x-selftest request-rule-selftest early-ci
 test:
 	@passed=0; failed=0; \
@@ -195,7 +195,7 @@ own-checks:
 	  --settings flow/zcull_slice/settings.tcl --lef $(FLOORPLAN_LEFS) || status=1; \
 	$(FLOORPLAN_CHECK) --level zcull --stage legal --def $(TOP_FINAL_DEF) \
 	  --settings flow/zcull/settings.tcl --lef $(FLOORPLAN_LEFS) $(SLICE_VIEWS)/zcull_slice.lef || status=1; \
-	for target in cell-mix-check scan-shift-check reset-x-check reset-x-netlist-check reset-x-netlist-selftest request-rule-selftest top-taps top-check flat-timing top-ports slice-view-compare eco-selftest; do \
+	for target in cell-mix-check scan-shift-check reset-x-check reset-x-netlist-check reset-x-netlist-selftest request-rule-selftest top-taps top-check flat-timing top-ports slice-view-compare eco-selftest metal-eco-selftest spares-check spares-selftest top-hold-classes; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	exit $$status
 
@@ -205,6 +205,7 @@ signoff:
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-spares-check || status=1; \
 	exit $$status
 
 # the layout pictures kept under runs/, made from the routed layouts
@@ -215,6 +216,10 @@ run-pictures: $(SLICE_DIR)/final.odb $(RELEASE_TOP_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen WIDTH=800 INPUT=$(RELEASE_TOP_DIR)/final.def OUTPUT=runs/zcull.png \
 	  MACRO_LEFS="$(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef" \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(CHECKS_DIR)/picture_top.log 2>&1
+	$(PYTHON) flow/spares_picture.py --def $(SLICE_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEF) \
+	  --output runs/zcull_slice_spares.png
+	$(PYTHON) flow/spares_picture.py --def $(RELEASE_TOP_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEF) \
+	  $(SLICE_VIEWS)/zcull_slice.lef --output runs/zcull_spares.png
 
 # each slice port group's worst path inside the routed slice, against the share that the top's budget leaves it
 SLICE_PORTS_DIR = build/slice_ports

@@ -2,20 +2,32 @@
 # 70 to 100 ps at the slow corner, past the path's slack, so that the stage's repair must mend it
 set delay_cells {HB3xp67_ASAP7_75t_R}
 
-# the register data input with the least setup slack at the slow corner above 50 ps; a buffer in
-# the cell's place costs up to 46 ps, and the repair sets apart a lone end that misses by 110 ps, so
-# an input with less slack may not be mended
+# registers whose output reaches shader launch, so that a wrong change at their input shows at a
+# port soon in any traffic; elsewhere the proof may find no trace in its runs and not decide it
+set port_registers [dict create]
+foreach port [get_ports shd_*] {
+    foreach start [get_fanin -to $port -startpoints_only -flat] {
+        if {[get_property $start direction] eq "input" && [llength [get_cells -quiet -of_objects $start]]} {
+            dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+        }
+    }
+}
+
+# the data input of such a register with the least setup slack at the slow corner above 50 ps; a buffer
+# in the cell's place costs up to 46 ps, and the repair sets apart a lone end that misses by 110 ps,
+# so an input with less slack may not be mended
 set endpoint ""
 foreach path [find_timing_paths -path_delay max -corner slow -to [all_registers -data_pins] -slack_max 100 \
     -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
     set pin [get_property $path endpoint]
     if {[get_property $path slack] < 50 || [get_property $pin lib_pin_name] ne "D"} continue
+    if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} continue
     set endpoint $pin
     puts "eco change slows [get_full_name $pin], setup slack [format %.1f [get_property $path slack]] ps at the slow corner"
     break
 }
 if {$endpoint eq ""} {
-    error "no register data input with the slack to spare"
+    error "no data input of a register before shader launch with the slack to spare"
 }
 
 # the chain between the data net and the register
