@@ -275,6 +275,7 @@ slice-ports-selftest:
 # every spare as placed, with its pins, in each level's routed DEF, netlist and stream, and in the hand-off
 .PHONY: spares-check spares-selftest handoff-spares-check
 SPARES_CHECK = $(PYTHON) checks/spares_check.py --lef $(CELL_LEFS)
+HANDOFF_DIR ?= build/handoff
 spares-check: $(SLICE_DIR)/final.gds $(RELEASE_TOP_DIR)/final.gds
 	@$(SPARES_CHECK) --list $(SLICE_DIR)/reports/spares.txt --top zcull_slice \
 	  --def $(SLICE_DIR)/final.def --verilog $(SLICE_DIR)/final.v --gds $(SLICE_DIR)/final.gds
