@@ -426,7 +426,8 @@ def check_chains(design, faults, report, first_input):
     report.append(f"scan chains {lengths}")
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f"chains: lengths {lengths} are not balanced")
-    own = {name for name in flops if not name.startswith("u_slice")}
+    # spare flip-flops stay out of the chains until a change uses them (specification, Spare cells)
+    own = {name for name in flops if not name.startswith(("u_slice", "spare_"))}
     missing = own - seen
     if missing:
         faults.append(f"chains: {len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
