@@ -478,3 +478,75 @@ A reading of release 1.2 found the cases below, which release 1.3 answers.
      - The README and the release record give the coverage that sign-off's
        coverage check measures at each level in the release run.
      - Sign-off's coverage check, release run.
+
+
+Review of release 1.3
+=====================
+
+A reading of release 1.3 against its RTL and its own reports found the cases
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R13
+     - The interface description, section Memory stream, still described the
+       first form of the bin engine's request slice, with two entries behind
+       a 2:1 multiplexer whose select was a register and ``mem_req_ready``
+       moving a pointer and a count. The slice had been rebuilt as a port
+       register and a skid register (R10). The same section gave
+       ``mem_rsp_ready`` as rising with the first read request of a fill,
+       while it rises at the edge at which the switch begins.
+     - medium
+     - The section states what the RTL builds: the port register alone
+       drives the request fields and ``mem_req_valid``, ``mem_req_ready``
+       reaches only the two clock-gate enables, the two valid bits and the
+       one-bit count of taken writes, a request moves from the skid
+       register to the port at the edge at which the port's request is
+       taken, and the edges from each cause to its request. The
+       specification's section Memory traffic says the same.
+     - Each statement traced to the bin engine's RTL. The handshake with
+       request and response gaps is exercised by the bench's
+       ``+test=bin_switch``, ``+test=backpressure`` and ``+test=review``
+       in sign-off's bench check, release run.
+   * - R14
+     - At release the top used more than its side of six slice port groups
+       (fill inputs 471.9 ps of 410, spill-word valid +27.8 ps, requests
+       +25.5, request ready +21.4, reset +11.3, spill words +0.7), because
+       the top was built against the slices' real timing views. The slice's
+       constraints gave it up to 61.9 ps that the top did not leave, so a
+       slice change that met its own sign-off could have broken the chip's
+       flat timing.
+     - high
+     - The budgets are derived again from both levels' uses at release 1.3,
+       with what the two leave split evenly (specification, Port budgets).
+       The top's layout flow now times each slice pin against the slice's
+       full share instead of its real use, so repair holds the top to its
+       own side. ``make top-ports`` fails a group whose top use passes its
+       budget.
+     - ``make slice-ports top-ports`` on the release layouts;
+       ``make top-ports-selftest`` with ``tests/cases/top_ports_tight.sdc``
+       and ``tests/cases/top_ports_slice_short.txt`` (a top over budgets of
+       300 ps), which must fail; on release 1.3's layouts the check fails on
+       exactly the six groups above.
+   * - R15
+     - The top's 4,911 hold buffers (8.77% of its cell area against 10%)
+       were not accounted for by path class.
+     - medium
+     - ``make top-hold-classes`` counts them by the class of the path that
+       each one pads. On release 1.3, 3,297 padded scan links: the chains
+       were stitched by place alone and joined flip-flops behind different
+       clock gates, whose clocks share only the trunk and arrive up to
+       171 ps apart at FF. The tree stage now stitches the top's chains
+       again by clock gate and leaf, with the same ports and lengths, and
+       the hold margin of 10 ps is kept.
+     - ``make top-hold-classes`` before and after (run record Spare cells,
+       section Hold buffers); the failure on a top timed without the
+       slices' views (69 buffers unclassified); ``make scan-shift-check``
+       over all 20 chains; sign-off of the top, hold at FF.

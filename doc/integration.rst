@@ -312,40 +312,39 @@ Ports              Clock        Budget each way
 all, in ``shift``  both         4,000 ps
 ================== ============ ==================
 
-The slice's ports have a budget for each port group and direction, the top's
-measured use plus 20 ps, and the slice takes the rest of the period
-(specification, Port budgets). ``make slice-ports`` measures the worst path of
-each group inside the routed slice, counted from the mean arrival at the
-slice's registers, against that share; ``make top-ports`` measures the top's
-use of its side on the routed top and checks that the two uses of each group
-fit in the period less the 25 ps of uncertainty. The figures are their output
-on the routed layouts of the release 1.3 build, at SS.
+The slice's ports have a budget for each port group and direction, derived
+from both levels' uses at release 1.3 with what the two leave split evenly, and
+the slice takes the rest of the period (specification, Port budgets). The top's
+layout flow times each slice pin against the slice's full share, so the top is
+built within its own side. ``make slice-ports`` measures the worst path of each
+group inside the routed slice, counted from the mean arrival at the slice's
+registers, against that share; ``make top-ports`` measures the top's use of its
+side on the routed top, and fails a group whose top use passes its budget or
+whose two uses pass the period less the 25 ps of uncertainty. The figures are
+their output on the routed layouts of release 1.4, at SS.
 
 ================== ========= =========== ============ ============ ============ ============
 Group              Direction Budget, top Top's use    Slice's      Slice's use  Two uses,
                              side (ps)   (ps)         share (ps)   (ps)         margin (ps)
 ================== ========= =========== ============ ============ ============ ============
-req                in        470         495.5        338.3        266.0        +46.8
-req_ready          out       230         251.4        578.3        170.3        +386.6
-rsp                out       550         524.2        258.3        209.5        +74.6
-spill_data_valid   out       520         547.8        288.3        174.3        +86.2
-spill              in        300         297.4        508.3        224.5        +286.4
-spill data         out       380         380.7        428.3        309.6        +118.0
-fill               in        410         471.9        398.3        291.0        +45.4
-bin                in        350         313.5        458.3        185.6        +309.2
-bin_busy           out       110         102.2        698.3        181.4        +524.7
-rst_n              in        260         271.3        548.3        172.1        +364.9
-scan               in        400         --           408.3        193.0        --
-scan               out       400         --           408.3        237.7        --
+req                in        520         411.5        288.3        202.7        +194.1
+req_ready          out       445         242.7        363.3        184.7        +380.9
+rsp                out       560         489.5        248.3        198.2        +120.6
+spill_data_valid   out       590         499.2        218.3        135.4        +173.7
+spill              in        440         308.5        368.3        223.4        +276.4
+spill data         out       440         363.2        368.3        297.3        +147.8
+fill               in        495         370.9        313.3        207.0        +230.4
+bin                in        470         378.3        338.3        179.0        +251.0
+bin_busy           out       365         131.5        443.3        180.6        +496.2
+rst_n              in        455         286.9        353.3        148.3        +373.1
+scan               in        400         --           408.3        155.2        --
+scan               out       400         --           408.3        274.3        --
 ================== ========= =========== ============ ============ ============ ============
 
-The slice stays within its share on every group. The top is built against the
-slices' timing views rather than its budgets, and on six groups it uses more
-than its budget, up to 61.9 ps more on the fill inputs, where the slice leaves
-room; each group's two uses still fit. A slice built to other budgets must be
-judged by ``make top-ports`` on the top built around it. The scan ports are
-judged by the top's own scan port budget.
-
+Each level stays within its own side of every group. A slice built again must
+meet its own sign-off, which holds it to its share, and a top built again is
+judged by ``make top-ports``. The scan ports are judged by the top's own scan
+port budget.
 
 Rasterizer
 ==========
@@ -495,6 +494,9 @@ and fast (FF), and the modes ``func`` and ``shift``.
    * - netlist
      - Verilog netlist as routed, with scan.
      - Verilog netlist as routed, with scan.
+   * - DEF
+     - Routed layout of the top, spares included.
+     - Routed layout of the slice, spares included.
    * - SPEF
      - Extracted parasitics at each corner.
      - Extracted parasitics at each corner.
@@ -515,20 +517,47 @@ command's SDC procedures, which must be installed where they are read.
 
 ``make slice-view-compare`` fails unless the slice's hand-off views equal its
 build views and every point of them lies within 0.5 ps or 1% of views written
-from sign-off's own extraction. On the slice of the release 1.3 build it found
-no point over that tolerance among 47,165 points at SS and 49,197 at FF.
+from sign-off's own extraction. On the slice of release 1.4 it found no point
+over that tolerance among 47,914 points at SS and 49,966 at FF.
 ``make handoff-model-check`` times the top's ports on its own timing view and
-on both levels' netlists with the handed-off SPEF. On the release 1.3 build
-the two agreed within 3.7 ps on every port group at SS and FF (rasterizer and
-shader input setup at FF), against 2.6 ps on release 1.2. Flat timing on
-sign-off's own parasitics judges the hierarchy. On the release 1.3 build its
-worst slacks over ``func`` and ``shift`` were a setup slack of +16.2 ps at SS
-and a hold slack of +9.7 ps at FF.
+on both levels' netlists with the handed-off SPEF. On the release 1.4 build
+the two agreed within 4.0 ps on every port group at SS and FF. Flat timing on
+sign-off's own parasitics judges the hierarchy. On the release 1.4 build its
+worst slacks over ``func`` and ``shift`` were a setup slack of +10.7 ps at SS
+and a hold slack of +9.5 ps at FF.
+
+Every spare cell of both levels is in the hand-off netlist and DEF under its
+own name, and in the GDS with its name as property 1 of the reference.
+``make handoff-spares-check`` finds each one with its master, place and pins.
 
 The queue and tile-store macros have no layout of their own in the kit and
 stay empty cells in the GDS, and their timing rests on the kit's typical,
 abstract model, so timing figures that depend on them are estimates.
 
+
+Spare cells and metal-only changes
+==================================
+
+Both levels carry spare cells in groups spread over their logic
+(specification, section Spare cells). A spare is named ``spare_gNN_KIND_I``,
+its inputs are on its group's tie net ``spare_gNN_low`` and its outputs are
+open. The spare flip-flop is clocked by ``clk`` and is in no scan chain.
+``build/zcull/reports/spares.txt`` and ``build/zcull_slice/reports/spares.txt``
+list every spare with its kind, group and place.
+
+A metal-only change of the top is made by ``make metal-eco
+METAL_CHANGE=SCRIPT METAL_PATCH=PATCH`` on the routed top. The change script
+finds its objects by query, takes spares by kind nearest the pins that they
+serve (``take_spare``) and may only reconnect pins and tie them low. The stage
+refuses any change to an instance, fill or taps before routing, routes the
+changed nets alone with every other net held, times every path through a
+changed net at SS and FF without repair, and proves the changed netlist
+against the patched RTL. A change that needs hold delay takes a spare delay
+cell or buffer. ``make metal-eco-signoff`` then runs sign-off's frozen and
+timing checks against the base's routed layout. A change that uses the spare
+flip-flop for state under test must also reconnect it into a chain link. A
+metal-only change of the slice master needs a stage of its own and a new
+slice abstract, and is not provided.
 
 Tap report
 ==========

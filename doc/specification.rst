@@ -112,55 +112,53 @@ They are not a plan.
 
 For the whole design as placed, with all levels counted, the statement of work
 estimated about 98,000 cells. With ``LANES`` at 64, the top of its range, the
-routed layouts of release 1.3 hold 85,795 cells besides taps, fillers and the
-20 macros, 14,703 in each slice and 26,983 in the top. The clock tree, repair
+routed layouts of release 1.4 hold 83,105 cells besides taps, fillers and the
+20 macros, 14,622 in each slice and 24,617 in the top, the spare cells included
+(286 a slice and 638 at the top, with their tie cells). The clock tree, repair
 and hold buffers added after synthesis are a large part of them. Since release
 1.2 the slice has no request skid buffer at 64 lanes (interface description,
 section Slice ports).
 
-Release 1.3 adds two registers to the top. The request slice at the memory
-stream port adds a 293-bit skid register and its valid bit, with a clock gate
-for the skid register and one for the port register. A push register of
-113 bits (the 112-bit response and its valid bit), behind one clock gate, lies
-between the output merge and the output queue. The top's synthesis therefore
-has 407 more flip-flops and three more clock gates. The slice's RTL is
-unchanged, and its synthesis at the 833.3 ps clock with the per-group port
-budgets (section Port budgets) came out 330 cells smaller. The table gives the
-counts of ``make area-scope`` on the release 1.3 build (the layouts of commit
-``e3cff79``) against a build of release 1.2 from its release commit
-``1870b7e``. Cell areas are in um\ :sup:`2` and leave out the macros.
+Release 1.3 added two registers to the top, the memory stream's request slice
+and a push register before the output queue. Release 1.4 changes no RTL. Its
+synthesis differs from release 1.3's only through the slice's new port budgets
+(section Port budgets), and its layouts through the spares, the top's
+re-stitched scan chains and the top's layout against its own side of the slice
+budgets. The table gives the counts of ``make area-scope`` on the release 1.4
+build against the release run of release 1.3. Cell areas are in
+um\ :sup:`2` and leave out the macros; as routed, the spares are counted apart.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Count
-     - Release 1.2
      - Release 1.3
+     - Release 1.4
    * - slice after synthesis, cells (area)
-     - 12,224 (1,570.6)
      - 11,894 (1,542.2)
-   * - slice after synthesis, flip-flops and clock gates
-     - 1,588 and 3
-     - 1,588 and 3
+     - 12,000 (1,551.9)
    * - top after synthesis, cells (area)
-     - 15,403 (2,834.3)
      - 16,435 (2,984.6)
-   * - top after synthesis, flip-flops and clock gates
-     - 6,747 and 25
-     - 7,154 and 28
-   * - slice as routed, cells (area)
-     - 14,709 (1,891.2)
+     - 16,427 (2,989.4)
+   * - slice as routed, cells (area), spares apart
      - 14,703 (1,887.9)
-   * - top as routed, cells (area)
-     - 24,193 (4,144.9)
+     - 14,336 (1,861.1)
+   * - slice spares with their ties, cells (area)
+     - --
+     - 286 (31.7)
+   * - top as routed, cells (area), spares apart
      - 26,983 (4,457.0)
+     - 23,979 (4,226.0)
+   * - top spares with their ties, cells (area)
+     - --
+     - 638 (70.6)
    * - whole design as routed, 4 slices and the top
-     - 83,029
      - 85,795
+     - 83,105
 
-The top as routed has 2,790 more cells than in release 1.2, of which 2,277 are
-buffers and inverters.
+The top as routed has 3,004 fewer cells besides its spares than in release 1.3,
+mostly hold buffers (4,911 then, 1,807 now).
 
 
 Packets
@@ -694,7 +692,10 @@ synthesized to 11,894 cells with 1,542.2 um\ :sup:`2` of cell area, and the top
 to 16,435 cells with 2,984.6 um\ :sup:`2`. The flow derives every size from the
 netlist in the same way at each run, and the figures below are those printed by
 the floorplan logs of the release 1.3 build (the layouts of commit
-``e3cff79``). The slice outline that follows joins the limits when the RTL is
+``e3cff79``). Release 1.4's synthesis (12,000 cells and 1,551.9 um\ :sup:`2` in
+a slice, 16,427 cells and 2,989.4 um\ :sup:`2` at the top) gives the same
+outlines, at 56.1% starting utilization in the slice and 57.4% in the spine and
+strip. The slice outline that follows joins the limits when the RTL is
 frozen.
 
 Slice
@@ -1104,12 +1105,14 @@ widest first.
 =========== ========== ========== ======= ============= ===============
 Level       Tile (um)  Reach (um) Groups  Spare cells   Share of area
 =========== ========== ========== ======= ============= ===============
-slice       20         20         13      273           1.77%
-top         24         24         29      609           1.71%
+slice       20         20         13      273           1.76%
+top         24         24         29      609           1.72%
 =========== ========== ========== ======= ============= ===============
 
-In the slice the groups lie among the logic around and between the four
-macros. At the top they cover the spine, on both sides of the queue macros,
+On the release 1.4 build the farthest logic cell lay 19.9 um from its nearest
+group in the slice and 24.0 um at the top, and half of all logic cells lay
+within 9.2 um. In the slice the groups lie among the logic around and between
+the four macros. At the top they cover the spine, on both sides of the queue macros,
 and the south strip, which is where all of the top's rows lie. The share is
 that of the standard-cell area at the stage, with the groups' own tie cells.
 The reach keeps every spare within one tile of any cell that a change could
@@ -1162,20 +1165,23 @@ Flat timing with extracted parasitics across both levels must close. The tap
 spread, insertion, skew, utilization, channel widths, SLVT share, hold-buffer
 area and scan chains are measured by the project's scripts, since the
 sign-off command judges one level at a time. The cell-mix check gave the
-following shares on the release 1.3 build, SLVT as a share of cells and hold
-buffers as a share of cell area.
+following shares on the release 1.4 build, SLVT as a share of cells and hold
+buffers as a share of cell area, the spares counted among the cells.
 
 =============================== ============ ==============
 Level                           SLVT         Hold buffers
 =============================== ============ ==============
-slice                           17.7%        5.28%
-top                             3.6%         8.77%
-whole design, 4 slices and top  13.3%        6.58%
+slice                           21.4%        3.33%
+top                             5.2%         3.62%
+whole design, 4 slices and top  16.6%        3.43%
 =============================== ============ ==============
 
 The top's hold repair keeps a margin of 10 ps, since scan links between
 registers whose clocks differ by 24 to 33 ps at FF lost 3 to 6.5 ps of a 5 ps
 margin to routing and extraction (run record Speed grade, section Margins).
+Since release 1.4 the top's chains are stitched again by clock gate and leaf
+after the tree, so few scan links need padding (run record Spare cells, section
+Hold buffers).
 
 Port budgets
 ------------
@@ -1261,15 +1267,14 @@ either level. The only timing exceptions are on the asynchronous reset inputs
 clock (``clk`` and ``axi_clk``) to the synchronizer's first stage, without clock
 latency, and no hold check, since the reset is asserted without a clock.
 
-The table gives the worst slacks of the release 1.3 build over ``func`` and
-``shift``.
+The table gives the worst slacks of release 1.4 over ``func`` and ``shift``.
 
 ================================================ =============== ==============
 Run                                              Setup, SS (ps)  Hold, FF (ps)
 ================================================ =============== ==============
-release 1.3 build, sign-off of the slice         +22.6           +8.1
-release 1.3 build, sign-off of the top           +19.4           +8.8
-release 1.3 build, flat timing of both levels    +16.2           +9.7
+release 1.4, sign-off of the slice               +31.9           +9.4
+release 1.4, sign-off of the top                 +20.1           +10.5
+release 1.4, flat timing of both levels          +10.7           +9.5
 ================================================ =============== ==============
 
 

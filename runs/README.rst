@@ -76,6 +76,18 @@ release 1.2 rebuilt            both         sign-off       +41.7,    0         +
 release 1.3, slice sign-off    zcull_slice  sign-off       +22.6     0         +8.1      0                      0            1,887.9
 release 1.3, top sign-off      zcull        sign-off       +19.4     0         +8.8      0                      0            4,457.0
 release 1.3, flat timing       both         final          +16.2     0         +9.7      --                     --           --
+spares, first top              zcull        global route   --        --        --        146% near (122, 65),   --           --
+                                                                                         stopped
+budgets and spares, top        zcull        final          +13.7     0         +10.4     0                      0            --
+1.4 build, slice route         zcull_slice  final          +22.9     0         +9.7      0                      0            1,892.7
+1.4 build, top route           zcull        final          +9.6      0         +10.9     0                      0            4,296.6
+1.4 build, slice sign-off      zcull_slice  sign-off       +31.9     0         +9.4      0                      0            1,892.7
+1.4 build, top sign-off        zcull        sign-off       +20.1     0         +10.5     0                      0            4,296.6
+1.4 build, flat timing         both         final          +10.7     0         +9.5      --                     --           --
+metal-only change, case (a)    zcull        ECO stage      +121.7    0         +29.5     0                      0            --
+                                            changed paths
+release 1.3 rebuilt            both         sign-off       +22.6,    0         +8.1,     0                      0            1,887.9,
+                                                           +19.4               +8.8                                          4,457.0
 ============================== ============ ============== ========= ========= ========= ====================== ============ ==========================
 
 Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. The rows of
@@ -104,6 +116,8 @@ Records
 * Area recovery for release 1.2
 * Speed grade: 1.2 GHz
 * Release 1.3
+* Spare cells and metal-only ECO
+* Release 1.4
 
 The layout pictures of both levels in this folder are made by ``make run-pictures`` from the
 routed layouts.

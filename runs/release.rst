@@ -1,3 +1,92 @@
+Release 1.4
+===========
+
+The release run started from a fresh clone of commit ``df0aa17`` with an empty build folder and the
+lock folder beside the clone::
+
+    git clone ... && ln -s /var/cache/zcull-rel14/build build
+    make THREADS=4 signoff
+
+It synthesized, laid out and streamed the slice and the top from ``rtl/``, with the spare stage at
+both levels, ran the whole sign-off of the slice and then of the top, the project's own checks with
+the metal-only stage's three cases, ``make handoff`` and the hand-off's spare check, and ended with
+exit status 0 after 75 minutes, with a CI run beside it for part of the time. The routed DEF
+and GDS files of both levels came out byte for byte equal to the working layouts whose whole sign-off
+runs are recorded in ``runs/signoff.csv``. The hand-off manifest names the commit with no local
+changes::
+
+    SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    commit df0aa17493470f565b87b07bb0cc628a4293070a
+
+Then ``signoff run --release`` ran at each level in the same clone, each run in its own folder, with
+the release bars and nothing allowed open::
+
+    SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A first release run, from commit ``07f25a5``, ended with exit status 2 after 80 minutes: both
+sign-offs passed, with the same layouts, but the project's floorplan check failed both levels
+because its chain rule counted the spare flip-flops (13 in the slice, 29 at the top) as scan flops
+on no chain. The spares stay out of the chains by plan, so the check now leaves them out of that rule.
+Nothing in the layouts changed.
+
+The project's own checks passed on the same layouts: the floorplan checks of both levels, flat
+timing, the tap report, the cell mix, the scan shift over all 20 chains, the four-state reset
+simulation on the RTL and on the routed netlists with its faulty netlist, the request port
+assertion's selftest, the slice's and the top's port reports, the slice view comparison, the ECO
+stage's selftest, the metal-only stage's three cases, the spare check of both levels with its
+faulty DEF, the top's hold buffers by class, and the spare check of the hand-off. A CI run of
+``make test`` from another fresh clone of the same commit ended with 10 passed, 0 failed, in 21
+minutes, beside the release run. ``make handoff-model-check``, run in the release clone after the release run, found
+the top's timing view within 4.0 ps of flat timing on every port group at SS and FF.
+
+================================ ================ ================ ==================================
+Figure                            Slice            Top              Source
+================================ ================ ================ ==================================
+setup slack, SS (ps)              +31.9            +20.1            sign-off, release run
+hold slack, FF (ps)               +9.4             +10.5            sign-off, release run
+flat timing, SS setup / FF hold   +10.7 / +9.5     both levels      ``make flat-timing``
+static drop VDD / VSS             0.27% / 0.37%    2.07% / 1.76%    sign-off; sums 2.34% / 2.13%
+power at the workload (mW)        38.9             197.5            sign-off
+line / branch coverage            100% / 100%      99.4% / 99.3%    sign-off (663 of 667 lines,
+                                                                    266 of 268 branches at the top)
+cells as placed                   14,622           24,617           sign-off; 83,105 in all, spares
+                                                                    included
+spares with their ties            286 in 13        638 in 29        ``make spares-check``
+                                  groups           groups
+cells after synthesis             12,000           16,427           sign-off
+cell area (um2)                   1,892.7          4,296.6          sign-off
+die area (um2)                    4,853.4          28,234.1         sign-off; goals 5,100 and 29,600
+mutants caught, all / control     29 of 30 / 100%  30 of 30 / 95%   sign-off
+bench: packets per kcycle,        1,000, 12,       1,000, 12,       sign-off, bench runs
+latency, bin switch (cycles)      1,071            1,071
+tap spread SS / FF (ps)           0.6 / 0.5                         ``make top-taps``
+insertion, skew SS (ps)           287, 67                           ``make top-taps``
+SLVT, hold buffers                21.4%, 3.33%     5.2%, 3.62%      ``make cell-mix-check``; whole
+                                                                    16.6%, 3.43%
+slice views against sign-off      0 points over                     ``make slice-view-compare``
+top view against flat timing                       within 4.0 ps    ``make handoff-model-check``
+slice port groups                 least +50.1 ps   least +70.5 ps   ``make slice-ports top-ports``,
+                                  within share     within budget    both on the responses
+metal-only change, case (a)                        0 cells added,   ``make metal-eco-selftest``
+                                                   removed,
+                                                   resized or
+                                                   moved; 17 nets
+                                                   rerouted
+================================ ================ ================ ==================================
+
+Release 1.3 was built once more in this release's work, from a fresh clone checked out at
+``6a03e2c`` with the lock folder beside it. ``make THREADS=4 signoff`` ended with exit status 0
+after 74 minutes, with SIGNOFF PASS for the slice (29 passed) and the top (30 passed), its sign-off
+figures equal to those of its release run, and the DEF and GDS files of both levels byte for byte
+equal to them.
+
+Still open after release 1.4: no metal-only stage for the slice master, the memory response inputs
+as the largest class of the top's hold buffers, the two survivors that change no output by argument
+only, the unbuilt 32-lane slice, and the plan's state-loop budget.
+
+
 Release 1.3
 ===========
 

@@ -186,6 +186,38 @@ read during a spill of another word, and top 103 holds open the clock gate of me
 slice 1. The argument for the second no longer rests on a review finding, since at 64 lanes the
 slice has no skid buffer that could bunch responses. Neither is proven by a tool.
 
+Release 1.4
+-----------
+
+The whole runs of release 1.4's build, with the spares, the new slice port budgets and the top's
+re-stitched chains, recorded with ``--record``, ended SIGNOFF PASS at both levels, the slice with 28
+checks passed and the top with 29. Sign-off's structure, equivalence and RTL checks needed no entry
+for the spares. A first top run from another output folder failed only ``levels`` (the slice's own
+run was not in its folder) and ``record`` (the figures of release 1.3).
+
+.. code-block:: text
+
+    zcull_slice setup/func/SS 0.031881 ns, u_tile_store.g_word[1].u_sram.u_macro/rdata_out[17] to
+        u_plane_update.read_width[49]$_DFF_P_/D
+    zcull_slice hold/func/FF 0.009437 ns, spill_data[55]$_DFFE_PP_/QN to
+        u_plane_update.update_mask[51]$_DFF_P_/SI
+    zcull setup/func/SS 0.020136 ns, u_bin_engine.write_address[5]$_DFFE_PP_/QN to
+        u_bin_engine.write_address[31]$_DFFE_PP_/D
+    zcull hold/func/FF 0.010536 ns, shd_data[56]$_DFFE_PP_/QN to shd_data[48]$_DFFE_PP_/SI
+    zcull_slice mutants all: 96.667 % (at least 85), 29 of 30 caught
+    zcull mutants all: 100 % (at least 85), 30 of 30 caught
+    zcull mutants control: 95 % (at least 70), 19 of 20 caught
+    zcull coverage lines: 99.4 % (at least 90), 663 of 667 covered
+    zcull coverage branches: 99.254 % (at least 90), 266 of 268 covered
+    zcull_slice coverage lines: 100 % (at least 90), 192 of 192 covered
+    SIGNOFF PASS zcull_slice: 28 passed
+    SIGNOFF PASS zcull: 29 passed
+
+The survivors are again slice 6 and top 103, and the uncovered lines of the top are those of release
+1.3. The metal-only change of the stage's selftest is judged apart, by ``--only frozen,timing`` on
+``signoff/zcull_metal.toml`` (run record Spare cells and metal-only ECO).
+
+
 Release 1.3
 -----------
 
