@@ -1278,6 +1278,77 @@ release 1.4, flat timing of both levels          +10.7           +9.5
 ================================================ =============== ==============
 
 
+Metal revision of release 1.5
+=============================
+
+Release 1.5 changes the function of release 1.4 in the top's metal and via
+layers alone. The slice master and every base layer of the top are release
+1.4's, cell for cell and place for place; the change reconnects spare cells,
+placed cells and the spares' tie nets. The interface description, section
+Metal revision of release 1.5, gives the outcome at the ports; this section
+gives how it is built.
+
+Function
+--------
+
+* ``ID`` reads 0x5A430002, so that software can tell the revision from
+  release 1.4 (0x5A430001).
+* ``STATUS[6]``, idle, is a new core register. Its next value is 1 when the
+  core is out of reset, the input register and the input queue hold no
+  packet (no entry stored, none read from the macros and none at the head),
+  the distributor counts no packet, ``shd_valid`` is low and no commit is
+  pending (the commit request and the remembered commit both low); otherwise
+  0. The distributor's count of packets that will need a place in the output
+  queue covers every packet from the head of the input queue to the output
+  register, a bin packet and its switch included: it rises when the
+  distributor takes a packet, falls when the merge drops a response (one
+  cycle late, through the drop register) and when a packet enters the
+  output register. The output skid entry is full only while ``shd_valid`` is
+  high, so ``shd_valid`` covers both output registers.
+
+The RTL of release 1.4 stays in the repository as it is; the revision's RTL is
+that RTL with the revision's patch, which adds an ``empty`` output to the
+queue and to the distributor, the idle register in the register block, and
+the new ``ID`` value. The bench of the revision is the locked bench with its
+own patch.
+
+Built on spares
+---------------
+
+The change is a script run by the metal-only mode of the top's ECO stage on
+release 1.4's routed top. It finds every object that it connects by query:
+the registers by name, the read data registers of ``STATUS`` bit 6 and of
+``ID`` bits 0 and 1, the term of the read multiplexer that selects ``STATUS``
+(the gate beside ``held_valid`` in bit 4's cone, as in the stage's case (a)),
+the reset of the AXI domain at its synchronizer's output cell and the core's
+reset at the output of the gate that joins its three terms. The new logic
+takes only spares: a flip-flop for the idle register, stored inverted
+because ``SDFHx1`` has only ``QN``, an AND tree of the idle condition from
+the registers' ``QN`` outputs, a decode of read index 0 from the read index
+registers for ``ID``, and the gates that join each new term to its read data
+register ahead of the register's enable. The spares that each part took are
+listed in the run record Metal revision.
+
+The idle register is stitched into the scan chain link nearest to it: its
+scan input takes the link's driver, its output drives the next flip-flop's
+scan input, and its scan enable is the chain's, so the chain grows by one
+flip-flop and full scan is kept. Its reset is in its data path (the core's
+reset is one term of the AND), so it is known after every reset.
+
+Revision field for the next base
+--------------------------------
+
+Release 1.4 has no cell that holds its identification: synthesis folded the
+constant into the read multiplexer of ``ID``, so the revision's new value took
+spares and a decode of the read index. The next base release keeps a revision
+field that a metal change can alter without spares: ``ID[3:0]`` is driven by
+four tie cells, each a ``TIEHIx1`` beside a ``TIELOx1``, kept by synthesis and
+placed as fixed cells beside the read data registers, with each bit's net
+brought up to every metal layer through a via stack in a reserved column, so
+that a revision can swap a bit from one tie to the other on any one metal or
+via layer. The read multiplexer takes the four nets as data inputs, never as
+constants.
+
 Testbench figures
 =================
 
