@@ -170,3 +170,4 @@ include flow/eco.mk
 include checks/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
+include flow/revision.mk

@@ -1,0 +1,55 @@
+.PHONY: revision-sources revision revision-signoff
+
+# the metal revision of release 1.5: the RTL and bench patches of eco/ applied to copies, the change
+# script run by the metal-only stage on the routed top, and the revised top's own views
+REV_DIR ?= build/zcull_rev
+REV_SOURCES = $(REV_DIR)/src
+REV_RTL = $(addprefix $(REV_SOURCES)/,$(RTL))
+REV_BENCH = $(addprefix $(REV_SOURCES)/,$(wildcard tb/*.sv))
+REV_CHANGE = eco/change.tcl
+
+$(REV_SOURCES)/sources.stamp: eco/rtl.patch eco/tb.patch $(RTL) $(wildcard tb/*.sv) FORCE
+	$(stamp)
+$(REV_SOURCES)/applied: $(REV_SOURCES)/sources.stamp
+	@rm -rf $(REV_SOURCES)/rtl $(REV_SOURCES)/tb
+	@cp -r rtl tb $(REV_SOURCES)/
+	@patch -p1 -s -d $(REV_SOURCES) < eco/rtl.patch
+	@if [ -s eco/tb.patch ]; then patch -p1 -s -d $(REV_SOURCES) < eco/tb.patch; fi
+	@touch $@
+$(REV_RTL) $(REV_BENCH): $(REV_SOURCES)/applied
+	@true
+revision-sources: $(REV_SOURCES)/applied
+
+# synthesis of the revised RTL, the reference of sign-off's equivalence check
+$(REV_DIR)/%: export SDC = constraints/zcull_func.sdc
+$(REV_DIR)/%: export MACRO_LEFS = $(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef
+$(REV_DIR)/%: export MACRO_LIBS = $(MACRO_LIB) $(SLICE_VIEWS)/zcull_slice_slow.lib
+$(eval $(call synthesis,zcull,$(REV_DIR),zcull_slice,$(SLICE_VIEW_FILES),$(REV_RTL)))
+
+# the change on release 1.4's routed top, proved against the revised RTL
+$(REV_DIR)/10_metal.odb: $(REV_SOURCES)/applied $(REV_CHANGE) $(TOP_DIR)/9_detail_route.odb FORCE
+	@$(MAKE) --no-print-directory METAL_DIR=$(REV_DIR) METAL_CHANGE=$(REV_CHANGE) METAL_PATCH= \
+	  METAL_RTL="$(REV_RTL)" METAL_START=$(TOP_DIR)/9_detail_route $@
+$(REV_DIR)/final.odb: $(REV_DIR)/10_metal.odb
+	@cp $(REV_DIR)/10_metal.def $(REV_DIR)/final.def
+	@cp $(REV_DIR)/10_metal.v $(REV_DIR)/final.v
+	@cp $< $@
+$(REV_DIR)/final.def $(REV_DIR)/final.v: $(REV_DIR)/final.odb
+revision: $(REV_DIR)/final.odb
+
+$(REV_DIR)/final.gds: $(REV_DIR)/final.odb $(SLICE_DIR)/final.gds flow/gds.py
+	@echo "zcull revision: GDS"
+	@$(PYTHON) flow/gds.py --def $(REV_DIR)/final.def --top zcull --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(abspath $(SLICE_VIEWS)/zcull_slice.lef) --cells $(CELL_GDS) \
+	  --blocks $(SLICE_DIR)/final.gds --allow-empty 'fakeregfile_.*' $@ \
+	  > $(REV_DIR)/logs/gds.log 2>&1 || { tail -20 $(REV_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(REV_DIR)/logs/gds.log
+
+$(REV_DIR)/final.spef: $(REV_DIR)/final.def $(SLICE_VIEWS)/zcull_slice.lef flow/spef.tcl
+	@echo "zcull revision: parasitics"
+	@INPUT=$< OUTPUT=$@ MACRO_LEFS="$(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef" LIBS="$(SLOW_LIBS)" RULES=$(RC_RULES) \
+	  $(EXTRACT) flow/spef.tcl > $(REV_DIR)/logs/spef.log 2>&1 || { tail -20 $(REV_DIR)/logs/spef.log; exit 1; }
+
+# the whole sign-off of the revision, against release 1.4's routed top
+revision-signoff: $(REV_DIR)/final.gds $(REV_DIR)/synth.v $(REV_RTL) $(REV_BENCH)
+	signoff run signoff/zcull_rev.toml --out $(REV_DIR)/signoff -j 8
