@@ -303,8 +303,8 @@ HOLD_CLASSES_INPUT ?= $(RELEASE_TOP_DIR)/final.odb
 HOLD_CLASSES_SPEF ?= $(RELEASE_TOP_DIR)/final.spef
 .PHONY: top-hold-classes
 top-hold-classes: $(HOLD_CLASSES_SPEF)
-	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
-	@INPUT=$(HOLD_CLASSES_INPUT) SPEF=$(HOLD_CLASSES_SPEF) OUTPUT=$(TOP_DIR)/reports/hold_classes.txt $(TOP_CORNERS) \
-	  $(PNR) checks/hold_classes.tcl > $(TOP_DIR)/logs/hold_classes.log 2>&1; status=$$?; \
-	  grep -h -E "^(hold classes|FAIL|PASS)" $(TOP_DIR)/logs/hold_classes.log | sed 's/^hold classes //'; \
-	  [ $$status -eq 0 ] || tail -5 $(TOP_DIR)/logs/hold_classes.log; exit $$status
+	@mkdir -p $(TOP_OUT)/reports $(TOP_OUT)/logs
+	@INPUT=$(HOLD_CLASSES_INPUT) SPEF=$(HOLD_CLASSES_SPEF) OUTPUT=$(TOP_OUT)/reports/hold_classes.txt $(TOP_CORNERS) \
+	  $(PNR) checks/hold_classes.tcl > $(TOP_OUT)/logs/hold_classes.log 2>&1; status=$$?; \
+	  grep -h -E "^(hold classes|FAIL|PASS)" $(TOP_OUT)/logs/hold_classes.log | sed 's/^hold classes //'; \
+	  [ $$status -eq 0 ] || tail -5 $(TOP_OUT)/logs/hold_classes.log; exit $$status

@@ -26,14 +26,15 @@ $(REV_DIR)/%: export MACRO_LEFS = $(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef
 $(REV_DIR)/%: export MACRO_LIBS = $(MACRO_LIB) $(SLICE_VIEWS)/zcull_slice_slow.lib
 $(eval $(call synthesis,zcull,$(REV_DIR),zcull_slice,$(SLICE_VIEW_FILES),$(REV_RTL)))
 
-# the change on release 1.4's routed top, proved against the revised RTL
-$(REV_DIR)/10_metal.odb: $(REV_SOURCES)/applied $(REV_CHANGE) $(TOP_DIR)/9_detail_route.odb FORCE
+# the change on release 1.4's routed top, proved against the revised RTL; the metal-only stage
+# reruns only when its inputs change
+.PHONY: revision-stage
+revision-stage: $(REV_SOURCES)/applied $(REV_CHANGE)
 	@$(MAKE) --no-print-directory METAL_DIR=$(REV_DIR) METAL_CHANGE=$(REV_CHANGE) METAL_PATCH= \
-	  METAL_RTL="$(REV_RTL)" METAL_START=$(TOP_DIR)/9_detail_route $@
-$(REV_DIR)/final.odb: $(REV_DIR)/10_metal.odb
-	@cp $(REV_DIR)/10_metal.def $(REV_DIR)/final.def
-	@cp $(REV_DIR)/10_metal.v $(REV_DIR)/final.v
-	@cp $< $@
+	  METAL_RTL="$(REV_RTL)" METAL_START=$(TOP_DIR)/9_detail_route $(REV_DIR)/10_metal.odb
+$(REV_DIR)/final.odb: revision-stage
+	@if ! cmp -s $(REV_DIR)/10_metal.odb $@; then cp $(REV_DIR)/10_metal.def $(REV_DIR)/final.def; \
+	  cp $(REV_DIR)/10_metal.v $(REV_DIR)/final.v; cp $(REV_DIR)/10_metal.odb $@; fi
 $(REV_DIR)/final.def $(REV_DIR)/final.v: $(REV_DIR)/final.odb
 revision: $(REV_DIR)/final.odb
 
@@ -53,3 +54,26 @@ $(REV_DIR)/final.spef: $(REV_DIR)/final.def $(SLICE_VIEWS)/zcull_slice.lef flow/
 # the whole sign-off of the revision, against release 1.4's routed top
 revision-signoff: $(REV_DIR)/final.gds $(REV_DIR)/synth.v $(REV_RTL) $(REV_BENCH)
 	signoff run signoff/zcull_rev.toml --out $(REV_DIR)/signoff -j 8
+
+# the project's own checks on the revision: the release 1.4 checks of the top, run on the revised top
+# with release 1.4's slice, and the four-state reset check on the revised RTL
+REV_CHECKS_DIR = build/checks_rev
+REV_ON = RELEASE_TOP_DIR=$(REV_DIR) TOP_OUT=$(REV_DIR) CHECKS_DIR=$(REV_CHECKS_DIR) \
+  SLICE_PORTS_DIR=build/slice_ports_rev HOLD_CLASSES_INPUT=$(REV_DIR)/final.odb HOLD_CLASSES_SPEF=$(REV_DIR)/final.spef
+REV_TOP_CHECKS = cell-mix-check scan-shift-check reset-x-netlist-check top-taps flat-timing top-ports top-hold-classes
+.PHONY: revision-reset-x-check revision-checks
+revision-reset-x-check: $(REV_SOURCES)/applied
+	@mkdir -p $(REV_CHECKS_DIR)
+	$(SIM_RUN) zcull_reset_x_tb $(REV_RTL) rtl/macros/fakeregfile_128x64.v $(RTL_CELL_MODELS) tests/zcull_reset_x_tb.sv \
+	  > $(REV_CHECKS_DIR)/reset_x.log 2>&1 || { tail -5 $(REV_CHECKS_DIR)/reset_x.log; exit 1; }
+	@grep -h "no control output is unknown" $(REV_CHECKS_DIR)/reset_x.log
+
+revision-checks: $(REV_DIR)/final.odb $(REV_DIR)/final.spef
+	@status=0; \
+	$(FLOORPLAN_CHECK) --level zcull --stage legal --def $(REV_DIR)/final.def \
+	  --settings flow/zcull/settings.tcl --lef $(FLOORPLAN_LEFS) $(SLICE_VIEWS)/zcull_slice.lef || status=1; \
+	for target in $(REV_TOP_CHECKS); do \
+	  $(MAKE) --no-print-directory $(REV_ON) $$target || { echo "$$target failed on the revision"; status=1; }; done; \
+	for target in revision-reset-x-check; do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
+	exit $$status

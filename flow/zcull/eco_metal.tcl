@@ -73,7 +73,6 @@ proc pin_point {pin} {
 # tie net and must each be connected again, to logic or with tie_low
 set taken {}
 proc take_spare {kind near} {
-    set block [ord::get_db_block]
     set xs {}
     set ys {}
     foreach pin $near {
@@ -83,10 +82,16 @@ proc take_spare {kind near} {
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    return [take_spare_at [list $kind] $x $y]
+}
+
+# the free spare of any of some kinds nearest to a point, in database units
+proc take_spare_at {kinds x y} {
+    set block [ord::get_db_block]
     set best ""
     foreach inst [$block getInsts] {
-        if {![regexp "^spare_(g\[0-9\]+)_${kind}_\[0-9\]+\$" [$inst getName] -> group]} continue
-        if {[$inst getName] in $::taken} continue
+        if {![regexp {^spare_(g[0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> group kind]} continue
+        if {$kind ni $kinds || [$inst getName] in $::taken} continue
         set free 1
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm isClocked]} continue
@@ -103,7 +108,7 @@ proc take_spare {kind near} {
         }
     }
     if {$best eq ""} {
-        error "no free spare of kind $kind"
+        error "no free spare of kind [join $kinds {, }]"
     }
     lassign $best length inst group
     $inst setDoNotTouch 0

@@ -46,22 +46,23 @@ TOP_CORNERS = DESIGN=zcull SETTINGS=flow/zcull/settings.tcl SDC=constraints/zcul
   SLOW_MACRO_LIBS="$(MACRO_LIB) $(TOP_SLICE_VIEWS)/zcull_slice_slow.lib" \
   FAST_MACRO_LIBS="$(MACRO_LIB) $(TOP_SLICE_VIEWS)/zcull_slice_fast.lib"
 TAPS_INPUT ?= $(TOP_DIR)/final.odb
+TOP_OUT ?= $(TOP_DIR)
 TAP_SPREAD_PS ?= 10
 INSERTION_PS ?= 595
 SKEW_PS ?= 100
 top-taps: $(TAPS_INPUT)
-	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
-	@rm -f $(TOP_DIR)/reports/slice_latency.txt
+	@mkdir -p $(TOP_OUT)/reports $(TOP_OUT)/logs
+	@rm -f $(TOP_OUT)/reports/slice_latency.txt
 	@if [ -f $(SLICE_DIR)/final.odb ]; then \
 	  DESIGN=zcull_slice SETTINGS=flow/zcull_slice/settings.tcl INPUT=$(SLICE_DIR)/final.odb \
-	  SDC=$(SLICE_VIEWS)/views.sdc MACRO_LIBS="$(MACRO_LIB)" OUTPUT=$(TOP_DIR)/reports/slice_latency.txt \
-	  $(PNR) flow/zcull/slice_latency.tcl > $(TOP_DIR)/logs/slice_latency.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/logs/slice_latency.log; exit 1; }; fi
-	@INPUT=$(TAPS_INPUT) OUTPUT=$(TOP_DIR)/reports/taps.txt $(TOP_CORNERS) \
-	  SLICE_LATENCY=$(TOP_DIR)/reports/slice_latency.txt TAP_SPREAD_PS=$(TAP_SPREAD_PS) \
+	  SDC=$(SLICE_VIEWS)/views.sdc MACRO_LIBS="$(MACRO_LIB)" OUTPUT=$(TOP_OUT)/reports/slice_latency.txt \
+	  $(PNR) flow/zcull/slice_latency.tcl > $(TOP_OUT)/logs/slice_latency.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/slice_latency.log; exit 1; }; fi
+	@INPUT=$(TAPS_INPUT) OUTPUT=$(TOP_OUT)/reports/taps.txt $(TOP_CORNERS) \
+	  SLICE_LATENCY=$(TOP_OUT)/reports/slice_latency.txt TAP_SPREAD_PS=$(TAP_SPREAD_PS) \
 	  INSERTION_PS=$(INSERTION_PS) SKEW_PS=$(SKEW_PS) \
-	  $(PNR) flow/zcull/tap_report.tcl > $(TOP_DIR)/logs/taps.log 2>&1; status=$$?; \
-	  grep -h -E "^(tap|insertion|skew|slice|top|interface|FAIL|PASS)" $(TOP_DIR)/logs/taps.log; exit $$status
+	  $(PNR) flow/zcull/tap_report.tcl > $(TOP_OUT)/logs/taps.log 2>&1; status=$$?; \
+	  grep -h -E "^(tap|insertion|skew|slice|top|interface|FAIL|PASS)" $(TOP_OUT)/logs/taps.log; exit $$status
 
 # the globally placed and stitched top, and every slice pin on the top's tracks
 TOP_ENV = DESIGN=zcull SETTINGS=flow/zcull/settings.tcl SDC=constraints/zcull_func.sdc \
