@@ -77,3 +77,11 @@ revision-checks: $(REV_DIR)/final.odb $(REV_DIR)/final.spef
 	for target in revision-reset-x-check; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	exit $$status
+
+# the paths through the nets that the change touched, in each mode at both corners
+.PHONY: revision-changed-paths
+revision-changed-paths: $(REV_DIR)/final.odb $(REV_DIR)/final.spef
+	@status=0; for mode in func shift; do \
+	  INPUT=$(REV_DIR)/final.odb SPEF=$(REV_DIR)/final.spef SCOPE=$(REV_DIR)/reports/metal_scope.txt MODE=$$mode OUTPUT=$(REV_DIR)/logs/changed_paths \
+	  $(TOP_CORNERS) SDC=constraints/zcull_$$mode.sdc $(PNR) checks/changed_paths.tcl > $(REV_DIR)/logs/changed_paths_$$mode.log 2>&1 \
+	  || status=1; grep -h "^changed paths\|^FAIL" $(REV_DIR)/logs/changed_paths_$$mode.log || status=1; done; exit $$status
