@@ -85,3 +85,17 @@ revision-changed-paths: $(REV_DIR)/final.odb $(REV_DIR)/final.spef
 	  INPUT=$(REV_DIR)/final.odb SPEF=$(REV_DIR)/final.spef SCOPE=$(REV_DIR)/reports/metal_scope.txt MODE=$$mode OUTPUT=$(REV_DIR)/logs/changed_paths \
 	  $(TOP_CORNERS) SDC=constraints/zcull_$$mode.sdc $(PNR) checks/changed_paths.tcl > $(REV_DIR)/logs/changed_paths_$$mode.log 2>&1 \
 	  || status=1; grep -h "^changed paths\|^FAIL" $(REV_DIR)/logs/changed_paths_$$mode.log || status=1; done; exit $$status
+
+# the same timing under a setup uncertainty of 300 ps must fail
+.PHONY: revision-changed-paths-selftest
+revision-changed-paths-selftest: $(REV_DIR)/final.odb $(REV_DIR)/final.spef
+	@mkdir -p $(REV_DIR)/tight
+	@{ cat constraints/zcull_func.sdc; grep -v "^source constraints" tests/cases/flat_timing_tight.sdc; } > $(REV_DIR)/tight/zcull_func.sdc
+	@cp constraints/zcull_slice_func.sdc $(REV_DIR)/tight/
+	@if INPUT=$(REV_DIR)/final.odb SPEF=$(REV_DIR)/final.spef SCOPE=$(REV_DIR)/reports/metal_scope.txt MODE=func \
+	  OUTPUT=$(REV_DIR)/logs/changed_paths $(TOP_CORNERS) SDC=$(REV_DIR)/tight/zcull_func.sdc \
+	  $(PNR) checks/changed_paths.tcl > $(REV_DIR)/logs/changed_paths_tight.log 2>&1; then \
+	  echo "changed paths passed under a setup uncertainty of 300 ps"; exit 1; fi
+	@grep -q "^changed paths func slow setup: worst -" $(REV_DIR)/logs/changed_paths_tight.log \
+	  || { tail -3 $(REV_DIR)/logs/changed_paths_tight.log; exit 1; }
+	@echo "changed paths fails under a setup uncertainty of 300 ps, as it should"
