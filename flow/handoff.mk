@@ -2,64 +2,69 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_SCRATCH ?= build/handoff_scratch
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
-HANDOFF_LOGS = $(HANDOFF_SCRATCH)/logs
 
 .PHONY: handoff handoff-model-check
 
-# layout, netlist, parasitics and constraints of one level: level, level folder
+# layout, netlist, parasitics and constraints of one level: level, level folder, hand-off folder
 define handoff_level
-$(HANDOFF_DIR)/$(1).gds: $(2)/final.gds
+$(3)/$(1).gds: $(2)/final.gds
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
-$(HANDOFF_DIR)/$(1).v: $(2)/final.v $(2)/final.odb
+$(3)/$(1).v: $(2)/final.v $(2)/final.odb
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
-$(HANDOFF_DIR)/$(1).def: $(2)/final.def $(2)/final.odb
+$(3)/$(1).def: $(2)/final.def $(2)/final.odb
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)_$(mode).sdc): $(HANDOFF_DIR)/$(1)_%.sdc: constraints/$(1)_%.sdc
+$(foreach mode,$(HANDOFF_MODES),$(3)/$(1)_$(mode).sdc): $(3)/$(1)_%.sdc: constraints/$(1)_%.sdc
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
 # the kit has one set of extraction rules, so one extraction serves every corner; it is the one that
 # the level's timing views were written from
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)_$(corner).spef): $(2)/final.spef
+$(foreach corner,$(HANDOFF_CORNERS),$(3)/$(1)_$(corner).spef): $(2)/final.spef
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 endef
-$(eval $(call handoff_level,zcull,$(RELEASE_TOP_DIR)))
-$(eval $(call handoff_level,zcull_slice,$(SLICE_DIR)))
+$(eval $(call handoff_level,zcull,$(RELEASE_TOP_DIR),$(HANDOFF_DIR)))
+$(eval $(call handoff_level,zcull_slice,$(SLICE_DIR),$(HANDOFF_DIR)))
 
-# the slice's abstract and timing views are the ones the top was built with
-$(HANDOFF_DIR)/zcull_slice.lef: $(SLICE_VIEWS)/zcull_slice.lef
-	@mkdir -p $(@D)
-	@cp $< $@
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/zcull_slice_$(corner).lib): $(HANDOFF_DIR)/zcull_slice_%.lib: $(SLICE_VIEWS)/zcull_slice_%.lib
-	@mkdir -p $(@D)
-	@cp $< $@
+# the slice's abstract and timing views are the ones the top was built with: hand-off folder
+define handoff_slice_views
+$(1)/zcull_slice.lef: $(SLICE_VIEWS)/zcull_slice.lef
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+$(foreach corner,$(HANDOFF_CORNERS),$(1)/zcull_slice_$(corner).lib): $(1)/zcull_slice_%.lib: $(SLICE_VIEWS)/zcull_slice_%.lib
+	@mkdir -p $$(@D)
+	@cp $$< $$@
+endef
 
-# abstract of the top, with its supply pins on the M9 straps alone
-$(HANDOFF_DIR)/zcull.lef: $(RELEASE_TOP_DIR)/final.odb flow/zcull/abstract.tcl
+# abstract of the top, with its supply pins on the M9 straps alone, and its timing views, one corner a
+# session with the slices' view of the same corner, from constraints without the port driver, which the
+# view would otherwise count into every arc: top folder, hand-off folder, scratch folder
+define handoff_top_views
+$(2)/zcull.lef: $(1)/final.odb flow/zcull/abstract.tcl
 	@echo "zcull: abstract"
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	@INPUT=$< OUTPUT=$@ $(PNR) flow/zcull/abstract.tcl > $(HANDOFF_LOGS)/zcull_abstract.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/zcull_abstract.log; exit 1; }
+	@mkdir -p $$(@D) $(3)/logs
+	@INPUT=$$< OUTPUT=$$@ $$(PNR) flow/zcull/abstract.tcl > $(3)/logs/zcull_abstract.log 2>&1 \
+	  || { tail -20 $(3)/logs/zcull_abstract.log; exit 1; }
 
-# timing views of the top, one corner a session with the slices' view of the same corner, from
-# constraints without the port driver, which the view would otherwise count into every arc
-$(HANDOFF_SCRATCH)/zcull_views.sdc: constraints/zcull_func.sdc
-	@mkdir -p $(@D)
-	@sed -e '/set_driving_cell/d' $< > $@
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/zcull_$(corner).lib): $(HANDOFF_DIR)/zcull_%.lib: \
-  $(RELEASE_TOP_DIR)/final.odb $(RELEASE_TOP_DIR)/final.spef $(HANDOFF_DIR)/zcull_slice_%.lib $(HANDOFF_SCRATCH)/zcull_views.sdc flow/views.tcl
-	@echo "zcull: $* view"
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	@DESIGN=zcull SETTINGS=flow/zcull/settings.tcl INPUT=$< OUTPUT=$@ SDC=$(HANDOFF_SCRATCH)/zcull_views.sdc SPEF=$(RELEASE_TOP_DIR)/final.spef \
-	  MACRO_LIBS="$(MACRO_LIB) $(HANDOFF_DIR)/zcull_slice_$*.lib" CORNER=$* CORNER_LIBS="$(CORNER_LIBS_$*)" \
-	  $(PNR) flow/views.tcl > $(HANDOFF_LOGS)/zcull_view_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/zcull_view_$*.log; exit 1; }
+$(3)/zcull_views.sdc: constraints/zcull_func.sdc
+	@mkdir -p $$(@D)
+	@sed -e '/set_driving_cell/d' $$< > $$@
+$(foreach corner,$(HANDOFF_CORNERS),$(2)/zcull_$(corner).lib): $(2)/zcull_%.lib: \
+  $(1)/final.odb $(1)/final.spef $(2)/zcull_slice_%.lib $(3)/zcull_views.sdc flow/views.tcl
+	@echo "zcull: $$* view"
+	@mkdir -p $$(@D) $(3)/logs
+	@DESIGN=zcull SETTINGS=flow/zcull/settings.tcl INPUT=$$< OUTPUT=$$@ SDC=$(3)/zcull_views.sdc SPEF=$(1)/final.spef \
+	  MACRO_LIBS="$$(MACRO_LIB) $(2)/zcull_slice_$$*.lib" CORNER=$$* CORNER_LIBS="$$(CORNER_LIBS_$$*)" \
+	  $$(PNR) flow/views.tcl > $(3)/logs/zcull_view_$$*.log 2>&1 || { tail -20 $(3)/logs/zcull_view_$$*.log; exit 1; }
+endef
+$(eval $(call handoff_slice_views,$(HANDOFF_DIR)))
+$(eval $(call handoff_top_views,$(RELEASE_TOP_DIR),$(HANDOFF_DIR),$(HANDOFF_SCRATCH)))
 
 # every file with its size and checksum, and the commit that the tree stood at
 HANDOFF_FILES = $(foreach level,zcull zcull_slice,$(level).gds $(level).lef $(level).v $(level).def \
