@@ -1,0 +1,34 @@
+.PHONY: revision-handoff
+
+# hand-off of the revision: the revised top's files and views beside the slice's, made by the rules of
+# release 1.4's hand-off
+REV_HANDOFF_DIR ?= build/handoff_rev
+REV_HANDOFF_SCRATCH ?= build/handoff_rev_scratch
+REV_BASE_RELEASE = 1.4
+REV_BASE_COMMIT = df0aa17
+$(eval $(call handoff_level,zcull,$(REV_DIR),$(REV_HANDOFF_DIR)))
+$(eval $(call handoff_level,zcull_slice,$(SLICE_DIR),$(REV_HANDOFF_DIR)))
+$(eval $(call handoff_slice_views,$(REV_HANDOFF_DIR)))
+$(eval $(call handoff_top_views,$(REV_DIR),$(REV_HANDOFF_DIR),$(REV_HANDOFF_SCRATCH)))
+
+# every file with its size and checksum, and whether it is release 1.4's file of the same name in
+# this build's hand-off; a base file that is missing stops the rule
+$(REV_HANDOFF_DIR)/manifest.txt: $(addprefix $(REV_HANDOFF_DIR)/,$(HANDOFF_FILES)) FORCE
+	@for file in manifest.txt $(HANDOFF_FILES); do \
+	  [ -f $(HANDOFF_DIR)/$$file ] || { echo "no $(HANDOFF_DIR)/$$file to compare with, make handoff writes it"; exit 1; }; done
+	@base=$$(git rev-parse --verify -q "$(REV_BASE_COMMIT)^{commit}") || { echo "no commit $(REV_BASE_COMMIT)"; exit 1; }; \
+	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) || exit 1; \
+	{ echo "base release $(REV_BASE_RELEASE) commit $$base"; \
+	  echo "base hand-off $(HANDOFF_DIR), $$(head -1 $(HANDOFF_DIR)/manifest.txt)"; \
+	  echo "revision commit $$commit$${changes:+ with local changes}"; \
+	  printf '%-24s %10s %-64s %s\n' file bytes sha256 "release $(REV_BASE_RELEASE)"; \
+	  for file in $(HANDOFF_FILES); do \
+	    if cmp -s $(REV_HANDOFF_DIR)/$$file $(HANDOFF_DIR)/$$file; then same=equal; else same=differs; fi; \
+	    printf '%-24s %10s %s %s\n' $$file $$(stat -c %s $(REV_HANDOFF_DIR)/$$file) \
+	      $$(sha256sum $(REV_HANDOFF_DIR)/$$file | cut -d' ' -f1) $$same; \
+	  done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@head -3 $@
+	@awk 'NR > 4 { count[$$4]++ } END { printf "%d files equal to release $(REV_BASE_RELEASE), %d differ\n", count["equal"], count["differs"] }' $@
+
+revision-handoff: $(REV_HANDOFF_DIR)/manifest.txt
