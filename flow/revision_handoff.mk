@@ -1,4 +1,4 @@
-.PHONY: revision-handoff
+.PHONY: revision-handoff revision-layers revision-layers-selftest
 
 # hand-off of the revision: the revised top's files and views beside the slice's, made by the rules of
 # release 1.4's hand-off
@@ -32,3 +32,27 @@ $(REV_HANDOFF_DIR)/manifest.txt: $(addprefix $(REV_HANDOFF_DIR)/,$(HANDOFF_FILES
 	@awk 'NR > 4 { count[$$4]++ } END { printf "%d files equal to release $(REV_BASE_RELEASE), %d differ\n", count["equal"], count["differs"] }' $@
 
 revision-handoff: $(REV_HANDOFF_DIR)/manifest.txt
+
+# mask layers of the revised top against release 1.4's, which may differ in metal and via layers alone
+LAYER_COMPARE = $(PYTHON) checks/layer_compare.py --tech $(KIT)/KLayout/asap7.lyt --top zcull --base $(TOP_DIR)/final.gds
+revision-layers: $(REV_DIR)/final.gds $(TOP_DIR)/final.gds
+	@mkdir -p $(REV_DIR)/reports $(REV_DIR)/logs
+	@$(LAYER_COMPARE) --revision $(REV_DIR)/final.gds --output $(REV_DIR)/reports/layers.txt \
+	  > $(REV_DIR)/logs/layers.log 2>&1; status=$$?; \
+	  grep -h -E "differs|^metal layers|^PASS|^FAIL" $(REV_DIR)/reports/layers.txt || tail -5 $(REV_DIR)/logs/layers.log; \
+	  exit $$status
+
+# the revised stream with one square of active area added must fail on that layer alone, and a stream
+# that can't be read must fail
+LAYERS_FAULT_DIR = $(CHECKS_DIR)/revision_layers
+revision-layers-selftest: $(REV_DIR)/final.gds $(TOP_DIR)/final.gds
+	@rm -rf $(LAYERS_FAULT_DIR) && mkdir -p $(LAYERS_FAULT_DIR)
+	@$(PYTHON) tests/cases/revision_layers_fault.py $(REV_DIR)/final.gds $(LAYERS_FAULT_DIR)/faulty.gds
+	@if $(LAYER_COMPARE) --revision $(LAYERS_FAULT_DIR)/faulty.gds --output $(LAYERS_FAULT_DIR)/faulty.txt \
+	  > $(LAYERS_FAULT_DIR)/faulty.log 2>&1; then echo "the layer comparison passed active area in a metal revision"; exit 1; fi
+	@grep -qxE "FAIL base layers differ: 11/0 Active[^,]*" $(LAYERS_FAULT_DIR)/faulty.txt \
+	  || { tail -3 $(LAYERS_FAULT_DIR)/faulty.log; echo "the layer comparison did not name the active layer alone"; exit 1; }
+	@if $(LAYER_COMPARE) --revision $(LAYERS_FAULT_DIR)/missing.gds --output $(LAYERS_FAULT_DIR)/missing.txt \
+	  > $(LAYERS_FAULT_DIR)/missing.log 2>&1; then echo "the layer comparison passed a stream it could not read"; exit 1; fi
+	@grep -q "^FAIL can't read" $(LAYERS_FAULT_DIR)/missing.txt || { echo "the unreadable stream failed for another cause"; exit 1; }
+	@echo "the layer comparison fails on active area added to the revision and on a missing stream, as it should"
