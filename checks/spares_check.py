@@ -11,6 +11,7 @@ parser.add_argument("--verilog", nargs="*", default=[])
 parser.add_argument("--gds", nargs="*", default=[])
 parser.add_argument("--top", required=True)
 parser.add_argument("--clock", default="clk")
+parser.add_argument("--used")
 arguments = parser.parse_args()
 
 faults = []
@@ -26,6 +27,27 @@ with open(arguments.list) as listing:
         spares[name] = dict(kind=kind, group=group, master=master, x=float(x), y=float(y))
 if not spares:
     sys.exit(f"FAULT {arguments.list} lists no spare")
+
+# spares that a metal change took, from its scope report, which keep their master and place
+used = set()
+if arguments.used:
+    with open(arguments.used) as scope:
+        for line in scope:
+            if not line.startswith("spare "):
+                continue
+            match = re.fullmatch(r"spare (\S+) (\S+) at (\S+) (\S+), .*", line.strip())
+            if not match:
+                sys.exit(f"FAULT {arguments.used}: can't read: {line.strip()}")
+            name, master, x, y = match.groups()
+            used.add(name)
+            if name not in spares:
+                faults.append(f"{arguments.used}: {name} is not in the list")
+                continue
+            if master != spares[name]["master"]:
+                faults.append(f"{arguments.used}: {name} is {master}, listed as {spares[name]['master']}")
+            if abs(float(x) - spares[name]["x"]) > 0.001 or abs(float(y) - spares[name]["y"]) > 0.001:
+                faults.append(f"{arguments.used}: {name} at ({x}, {y}), placed at ({spares[name]['x']}, {spares[name]['y']})")
+    print(f"{arguments.used}: {len(used)} spares used by the change")
 
 # pin directions and outlines of the masters
 directions = defaultdict(dict)
@@ -58,6 +80,10 @@ def judge(source, name, master, pins):
     low = f"spare_{spare['group']}_low"
     for pin, direction in directions[master].items():
         net = pins.get(pin)
+        if name in used:
+            if direction == "INPUT" and not net:
+                faults.append(f"{source}: {name}/{pin} of a used spare on no net")
+            continue
         if direction == "INPUT":
             wanted = "a clock net" if pin == "CLK" else low
             good = net and (net != low and arguments.clock in net if pin == "CLK" else net == low)
@@ -75,7 +101,8 @@ def report(source, found):
         faults.append(f"{source}: no {name}")
     by_kind = Counter(spares[name]["kind"] for name in found & set(spares))
     groups = len({spares[name]["group"] for name in found & set(spares)})
-    print(f"{source}: {len(found & set(spares))} of {len(spares)} spares in {groups} groups, "
+    print(f"{source}: {len(found & set(spares))} of {len(spares)} spares in {groups} groups"
+          + (f" ({len(found & used)} used)" if used else "") + ", "
           + " ".join(f"{kind} {count}" for kind, count in sorted(by_kind.items())))
 
 

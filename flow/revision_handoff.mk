@@ -1,4 +1,4 @@
-.PHONY: revision-handoff revision-layers revision-layers-selftest
+.PHONY: revision-handoff revision-layers revision-layers-selftest revision-spares-check revision-spares-selftest
 
 # hand-off of the revision: the revised top's files and views beside the slice's, made by the rules of
 # release 1.4's hand-off
@@ -56,3 +56,31 @@ revision-layers-selftest: $(REV_DIR)/final.gds $(TOP_DIR)/final.gds
 	  > $(LAYERS_FAULT_DIR)/missing.log 2>&1; then echo "the layer comparison passed a stream it could not read"; exit 1; fi
 	@grep -q "^FAIL can't read" $(LAYERS_FAULT_DIR)/missing.txt || { echo "the unreadable stream failed for another cause"; exit 1; }
 	@echo "the layer comparison fails on active area added to the revision and on a missing stream, as it should"
+
+# every spare of both levels in the revision and its hand-off; those that the change used keep their
+# name, master and place, and the rest are still tied and open
+REV_SPARES_CHECK = $(SPARES_CHECK) --list $(TOP_DIR)/reports/spares.txt --used $(REV_DIR)/reports/metal_scope.txt --top zcull
+revision-spares-check: $(REV_DIR)/final.gds $(REV_HANDOFF_DIR)/manifest.txt
+	@$(REV_SPARES_CHECK) --def $(REV_DIR)/final.def --verilog $(REV_DIR)/final.v --gds $(REV_DIR)/final.gds
+	@$(REV_SPARES_CHECK) --def $(REV_HANDOFF_DIR)/zcull.def --verilog $(REV_HANDOFF_DIR)/zcull.v --gds $(REV_HANDOFF_DIR)/zcull.gds
+	@$(SPARES_CHECK) --list $(SLICE_DIR)/reports/spares.txt --top zcull_slice --def $(REV_HANDOFF_DIR)/zcull_slice.def \
+	  --verilog $(REV_HANDOFF_DIR)/zcull_slice.v --gds $(REV_HANDOFF_DIR)/zcull_slice.gds
+
+# the revised DEF must fail without the list of used spares, and with it once a used spare has moved
+SPARES_FAULT_DIR = $(CHECKS_DIR)/revision_spares
+revision-spares-selftest: $(REV_DIR)/final.odb
+	@rm -rf $(SPARES_FAULT_DIR) && mkdir -p $(SPARES_FAULT_DIR)
+	@spare=$$(awk '$$1 == "spare" { print $$2; exit }' $(REV_DIR)/reports/metal_scope.txt); \
+	test -n "$$spare" || { echo "the change used no spare"; exit 1; }; \
+	if $(SPARES_CHECK) --list $(TOP_DIR)/reports/spares.txt --top zcull --def $(REV_DIR)/final.def \
+	  > $(SPARES_FAULT_DIR)/unlisted.log; then echo "the spare check passed used spares as tied ones"; exit 1; fi; \
+	grep -q "^FAULT .* $$spare/" $(SPARES_FAULT_DIR)/unlisted.log || { echo "the spare check missed the use of $$spare"; exit 1; }; \
+	sed "s/USED_SPARE/$$spare/" tests/cases/revision_spare_moved.sed > $(SPARES_FAULT_DIR)/moved.sed; \
+	sed -f $(SPARES_FAULT_DIR)/moved.sed $(REV_DIR)/final.def > $(SPARES_FAULT_DIR)/moved.def; \
+	! cmp -s $(REV_DIR)/final.def $(SPARES_FAULT_DIR)/moved.def || { echo "the fault matched nothing"; exit 1; }; \
+	if $(REV_SPARES_CHECK) --def $(SPARES_FAULT_DIR)/moved.def > $(SPARES_FAULT_DIR)/moved.log; then \
+	  echo "the spare check passed a used spare that moved"; exit 1; fi; \
+	grep -qF "FAULT $(SPARES_FAULT_DIR)/moved.def: $$spare at" $(SPARES_FAULT_DIR)/moved.log \
+	  && grep -qx "spares FAIL: 1 faults" $(SPARES_FAULT_DIR)/moved.log \
+	  || { cat $(SPARES_FAULT_DIR)/moved.log; echo "the spare check did not fail on $$spare alone"; exit 1; }; \
+	echo "the spare check fails on $$spare moved and on used spares taken as tied, as it should"
