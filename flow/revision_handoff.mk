@@ -1,4 +1,5 @@
-.PHONY: revision-handoff revision-layers revision-layers-selftest revision-spares-check revision-spares-selftest
+.PHONY: revision-handoff revision-layers revision-layers-selftest revision-spares-check revision-spares-selftest \
+  revision-picture
 
 # hand-off of the revision: the revised top's files and views beside the slice's, made by the rules of
 # release 1.4's hand-off
@@ -84,3 +85,9 @@ revision-spares-selftest: $(REV_DIR)/final.odb
 	  && grep -qx "spares FAIL: 1 faults" $(SPARES_FAULT_DIR)/moved.log \
 	  || { cat $(SPARES_FAULT_DIR)/moved.log; echo "the spare check did not fail on $$spare alone"; exit 1; }; \
 	echo "the spare check fails on $$spare moved and on used spares taken as tied, as it should"
+
+# the revised top with the changed nets and the spares that the change used
+revision-picture: $(REV_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/revision_picture.py --def $(REV_DIR)/final.def \
+	  --lef $(CELL_LEFS) $(MACRO_LEF) $(SLICE_VIEWS)/zcull_slice.lef --scope $(REV_DIR)/reports/metal_scope.txt \
+	  --output runs/zcull_revision.png
