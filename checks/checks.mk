@@ -206,6 +206,10 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-spares-check || status=1; \
+	$(MAKE) --no-print-directory revision-signoff || status=1; \
+	$(MAKE) --no-print-directory revision-checks || status=1; \
+	$(MAKE) --no-print-directory revision-handoff || status=1; \
+	$(MAKE) --no-print-directory revision-spares-check || status=1; \
 	exit $$status
 
 # the layout pictures kept under runs/, made from the routed layouts

@@ -61,6 +61,8 @@ REV_CHECKS_DIR = build/checks_rev
 REV_ON = RELEASE_TOP_DIR=$(REV_DIR) TOP_OUT=$(REV_DIR) CHECKS_DIR=$(REV_CHECKS_DIR) \
   SLICE_PORTS_DIR=build/slice_ports_rev HOLD_CLASSES_INPUT=$(REV_DIR)/final.odb HOLD_CLASSES_SPEF=$(REV_DIR)/final.spef
 REV_TOP_CHECKS = cell-mix-check scan-shift-check reset-x-netlist-check top-taps flat-timing top-ports top-hold-classes
+REV_OWN_CHECKS = revision-reset-x-check revision-changed-paths revision-changed-paths-selftest revision-layers \
+  revision-layers-selftest revision-spares-selftest revision-bench-check revision-mutants revision-mutants-selftest
 .PHONY: revision-reset-x-check revision-checks
 revision-reset-x-check: $(REV_SOURCES)/applied
 	@mkdir -p $(REV_CHECKS_DIR)
@@ -74,7 +76,7 @@ revision-checks: $(REV_DIR)/final.odb $(REV_DIR)/final.spef
 	  --settings flow/zcull/settings.tcl --lef $(FLOORPLAN_LEFS) $(SLICE_VIEWS)/zcull_slice.lef || status=1; \
 	for target in $(REV_TOP_CHECKS); do \
 	  $(MAKE) --no-print-directory $(REV_ON) $$target || { echo "$$target failed on the revision"; status=1; }; done; \
-	for target in revision-reset-x-check; do \
+	for target in $(REV_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	exit $$status
 
