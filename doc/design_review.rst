@@ -550,3 +550,76 @@ below.
        section Hold buffers); the failure on a top timed without the
        slices' views (69 buffers unclassified); ``make scan-shift-check``
        over all 20 chains; sign-off of the top, hold at FF.
+
+
+Review of release 1.4
+=====================
+
+A reading of release 1.4 against its reports and its metal-only stage found
+the cases below. Release 1.5, a metal revision of release 1.4, answers R16 to
+R18. R19 lies in the base layers and stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R16
+     - The metal-only stage's result had never been signed off whole. Its
+       sign-off ran only the frozen and timing checks and ended SIGNOFF
+       PARTIAL, so no metal-changed layout of this design had been through
+       DRC, LVS, antennas, the power grid, the bench on its netlist or the
+       other checks, though incremental routing beside held wires is where
+       new spacing and antenna faults appear.
+     - high
+     - Release 1.5 is a real revision, signed off whole with its own
+       configuration (``signoff/zcull_rev.toml``), whose ``[frozen]`` table
+       holds it to release 1.4's routed top.
+     - The revision's whole sign-off in the release run; run record Metal
+       revision.
+   * - R17
+     - A spare flip-flop used by a change stays out of scan, as in the
+       stage's case (a) (``STATUS`` bit 5), so a revision made that way
+       loses full scan on every new register. The chain check would not
+       notice, because it shifts only the chains that exist.
+     - medium
+     - The revision's change script stitches each new register into the
+       nearest scan chain link by metal: its scan input from that link's
+       driver, its output to the next flip-flop's scan input and its scan
+       enable from the chain's.
+     - ``make scan-shift-check`` on the revision's netlist, through every
+       chain at its new length; the chain lengths before and after are in
+       the run record Metal revision.
+   * - R18
+     - Synthesis folded ``ID`` into the read multiplexer and left no
+       revision cell that a metal change can move, so telling a revision
+       from its base costs spares and a decode.
+     - low
+     - The revision decodes read index 0 from spares and changes ``ID``
+       bits 0 and 1. The spares that it took are listed in the run record
+       Metal revision. For the next base, a revision field built from tie
+       cells that a change of any one signal layer can alter (specification,
+       section Metal revision of release 1.5, Revision field for the next
+       base).
+     - The bench's revision run reads 0x5A430002 on the revision's RTL and
+       routed netlist, and fails on release 1.4.
+   * - R19
+     - The largest class of the top's hold buffers, 968 (2.07% of its cell
+       area), pads the 256 memory response data inputs. A minimum input
+       delay of 0, referred to a register's early clock at 139.7 ps, meets
+       the response registers' late clock at 167.2 ps on average. Their
+       branch gives only 4.1 ps of that difference, the 5% derate on the
+       insertion 23.4 ps. With 8 ps of uncertainty and 7.3 ps of library
+       hold the data needs 42.8 ps, and the input buffer gives 17.3 ps.
+       The buffers pad about 26 ps more than the routed top needs and take
+       117 to 192 ps of setup at SS.
+     - medium
+     - Open: not changed in a metal revision. For the next base, a minimum
+       input delay taken from the far side's real minimum clock-to-output
+       and its clock, stated in the interface. At 42.5 ps no bit needs a
+       buffer for the 10 ps margin, which saves all 968 (89.0 um\ :sup:`2`).
+     - ``make top-hold-classes``; run record Memory response hold.

@@ -118,6 +118,7 @@ Records
 * Release 1.3
 * Spare cells and metal-only ECO
 * Release 1.4
+* Memory response hold
 
 The layout pictures of both levels in this folder are made by ``make run-pictures`` from the
 routed layouts.
