@@ -1340,14 +1340,45 @@ Revision field for the next base
 
 Release 1.4 has no cell that holds its identification: synthesis folded the
 constant into the read multiplexer of ``ID``, so the revision's new value took
-spares and a decode of the read index. The next base release keeps a revision
-field that a metal change can alter without spares: ``ID[3:0]`` is driven by
-four tie cells, each a ``TIEHIx1`` beside a ``TIELOx1``, kept by synthesis and
-placed as fixed cells beside the read data registers, with each bit's net
-brought up to every metal layer through a via stack in a reserved column, so
-that a revision can swap a bit from one tie to the other on any one metal or
-via layer. The read multiplexer takes the four nets as data inputs, never as
-constants.
+spares and a decode of the read index. The next base release keeps
+``ID[3:0]`` as a revision field that a change of any one signal layer of the
+top (M2 to M7) can alter, without spares. M1 holds the cells' pins, and M8
+and M9 hold only the power mesh.
+
+Each bit has its own pair of tie cells, a ``TIEHIx1`` and a ``TIELOx1`` side
+by side. Each is one row high and three sites wide (0.162 x 0.27 um) with its
+output on M1, so a bit takes 0.087 um\ :sup:`2` of cells. The pair is
+instantiated in a wrapper that synthesis keeps, as the clock gates are, so the
+read multiplexer takes the bit as a data input, never as a constant. The four
+pairs are placed as fixed cells beside the read data registers of
+``ID[3:0]``.
+
+A via stack that brings only the bit's net up to every layer does not give
+this. The bit's net touches one tie's net at one layer, and a change of
+another layer cannot undo that contact, so both constants must be carried
+up together and the choice made again on every layer. Both tie outputs
+therefore run up through M2 to M7 in a ladder that crosses them, or not, on
+each layer. On a layer the two constants run on two parallel tracks in the
+layer's preferred direction. On the layer above, one constant's track crosses
+both of them near one end and the other's near the other end, and each of the
+four crossings keeps a via and a landing pad on the lower layer. Each track
+runs from where its constant arrives to the pad at one end, the two tracks to
+opposite ends, so redrawing both tracks of one layer to their other ends
+swaps the constants above it. The vias and the other layers stay as they are,
+and every shape keeps to its layer's preferred direction. Each layer's tracks
+lie outside those of the layer two below, so the ladder grows by two tracks
+every second layer, to eight tracks each way on M6 and M7, under 1 um on a
+side with the pads. On M7 the crossing leads down instead, to two M6 tracks outside the
+ladder, and the multiplexer's input is taken from one of them through a stack
+beside the ladder. No other net may cross a ladder's area on M2 to M7.
+
+In the netlist a swap only moves the multiplexer's input from one tie's net
+to the other's. The metal-only stage draws the ladder's tracks on the chosen
+layer as fixed wires of the two nets, and the revision's proof and LVS cover
+the rest. A change of a via layer alone cannot alter the field, nor can a
+change of M1, M8 or M9. The next base must show, on a copy of its routed top,
+that redrawing each layer of each bit alone flips that bit in LVS and in a
+gate-level read of ``ID``.
 
 Testbench figures
 =================
