@@ -352,6 +352,11 @@ branch's latency in data delay. A cure would move the clock of those registers o
 minimum delay, which are not changed in this release. The slice-output and queue-input classes
 grew (69 to 207 and 441 to 562 buffers); their cause was not traced.
 
+A later measurement on this release's routed top (run record Memory response hold) found the
+branch to be a small part of the cause: the response registers' clock arrives 4.1 ps after the
+mean at FF, and most of the required delay comes from the derate on the clock insertion against an
+input delay of 0. The paragraph above is kept as it was written.
+
 Scope against release 1.3
 =========================
 
