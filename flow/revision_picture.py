@@ -52,7 +52,7 @@ kinds = ["die", "logic", "block", "spare", "wire", "used", "mark"]
 layers = {name: layout.layer(number, 0) for number, name in enumerate(kinds, 1)}
 top.shapes(layers["die"]).insert(db.DBox(*die))
 
-# cells and blocks dimmed, spares of the pool a little warmer, used spares red with a ring and their kind
+# cells and blocks dimmed, spares of the pool a little warmer, used spares red with a ring and their group's count
 placed = {}
 for name, master, x, y, orient in re.findall(
         r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M):
@@ -82,12 +82,20 @@ for name, box in sorted(placed.items(), key=lambda item: (item[1].left, item[1].
     for cluster in clusters:
         if cluster[0].enlarged(3, 3).overlaps(box):
             cluster[0] += box
-            cluster[1].append(name.split("_")[2])
+            cluster[1].append(name.split("_")[1])
             break
     else:
-        clusters.append([box, [name.split("_")[2]]])
+        clusters.append([box, [name.split("_")[1]]])
+middle = sum(box.center().x for box, labels in clusters) / len(clusters)
 for box, labels in clusters:
-    top.shapes(layers["mark"]).insert(db.DText(" ".join(labels), db.DTrans(box.right + 4.5, box.center().y)))
+    groups = sorted(set(labels))
+    text = ", ".join(f"{group}: {labels.count(group)}" for group in groups)
+    if box.center().x < middle:
+        label = db.DText(text, db.DTrans(box.left - 4.5, box.center().y))
+        label.halign = db.HAlign.HAlignRight
+    else:
+        label = db.DText(text, db.DTrans(box.right + 4.5, box.center().y))
+    top.shapes(layers["mark"]).insert(label)
 
 # wires of the changed nets, drawn wider than they are so that they show at this scale
 drawn = set()
