@@ -559,6 +559,47 @@ flip-flop for state under test must also reconnect it into a chain link. A
 metal-only change of the slice master needs a stage of its own and a new
 slice abstract, and is not provided.
 
+Release 1.5, a metal revision
+=============================
+
+Release 1.5 is release 1.4 with the top's metal and via layers changed. An
+integrator who has release 1.4 in place sees three changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Change
+   * - ``ID``
+     - Reads 0x5A430002 (release 1.4: 0x5A430001). Software that must tell
+       the releases apart reads ``ID``.
+   * - ``STATUS[6]``
+     - Idle: 1 while no accepted packet is in the unit, no bin switch runs and
+       no commit is pending (interface description, section Metal revision of
+       release 1.5). It reads 0 in release 1.4. Software can poll it, in place
+       of counting responses, before it reads the counters or changes the
+       configuration, and it is 0 in every read in which ``STATUS[0]`` is 1.
+   * - Masks
+     - The top's M1 to M7 and V1 to V6 change, 13 masks; every base layer,
+       V0, M8 and M9 and the slice master are release 1.4's (``make
+       revision-layers`` on the release build). M1 changes only under the
+       landing pads of new or removed V1 vias.
+
+Nothing else changes at a port: pins, their order and shapes, the outline,
+the power grid and the slice's views are release 1.4's, and the top's abstract
+is byte-equal to release 1.4's. The top's netlist, DEF, stream, SPEF and timing
+views differ. ``make revision-handoff`` writes the revision's hand-off to
+``build/handoff_rev/`` with a manifest that names release 1.4's commit and the
+revision's, and marks each file equal to release 1.4's or not.
+
+The revision adds one flip-flop, the idle register, on a spare. It sits in
+the top's chain on ``scan_in[18]``/``scan_out[18]`` between the scan link that
+the change found nearest to it, so that chain grows from 1,788 to 1,789
+flip-flops and its output changes polarity; the other 19 chains are as in
+release 1.4. A test program for release 1.4 must take the new length of that
+chain.
+
 Tap report
 ==========
 
