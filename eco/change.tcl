@@ -50,6 +50,9 @@ proc gate {function a b point} {
         not {
             set kinds {inv2 inv4 xnor2}
         }
+        buffer {
+            set kinds {buf4 buf2}
+        }
     }
     set cell [take_spare_at $kinds {*}$point]
     set kind [lindex [split [get_full_name $cell] _] 2]
@@ -99,6 +102,9 @@ proc gate {function a b point} {
             tie_low [pin_of $cell B2]
         }
         not/inv2 - not/inv4 {
+            connect_pin $a [pin_of $cell A]
+        }
+        buffer/buf4 - buffer/buf2 {
             connect_pin $a [pin_of $cell A]
         }
         not/xnor2 {
@@ -325,13 +331,21 @@ connect_pin $read_inverted [pin_of $read_gate Y]
 lappend used [list "status read" [get_full_name $read_gate] [get_full_name $read_inverted]]
 connect_pin [gate not $read_inverted {} $point] [pin_of $read_data(6) D]
 
-# the ID load: a read loads (read held, no read data waiting, AXI domain out of reset) at read index 0
-set terms [list [net_of [pin_of $read_held QN]] 0 [net_of [pin_of $read_valid QN]] 1 \
-    [tap $axi_reset [pin_point [pin_of $read_data(0) D]]] 1]
+# the ID load: a read loads (read held, no read data waiting, AXI domain out of reset) at read index 0;
+# it is decoded beside the read index registers and buffered up to the read data registers, which
+# stand some 120 um away
+set points {}
+foreach cell $read_index {
+    lappend points [pin_point [pin_of $cell QN]]
+}
+set index_point [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+set terms [list [net_of [pin_of $read_held QN]] 0 [net_of [pin_of $read_valid QN]] 1 [tap $axi_reset $index_point] 1]
 foreach cell $read_index {
     lappend terms [net_of [pin_of $cell QN]] 1
 }
 set id_load [all_of $terms 1]
+set id_load [gate buffer $id_load {} [driver_point $id_load]]
 
 # ID bit 1 rises and bit 0 falls under it, ahead of each register's enable
 set old [net_of [pin_of $read_data(1) D]]
