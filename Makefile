@@ -171,3 +171,4 @@ include checks/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
 include flow/revision.mk
+include checks/revision_bench.mk
