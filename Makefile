@@ -172,3 +172,4 @@ include tools/equiv.mk
 include flow/handoff.mk
 include flow/revision.mk
 include flow/revision_handoff.mk
+include checks/revision_bench.mk
