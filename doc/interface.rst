@@ -790,9 +790,11 @@ register loaded at the ``clk`` edge in between.
        at edge 5 and later return 1, also while ``STATUS[2]`` stays 0 during
        the slices' clear, unless a commit is pending: a commit written before
        or during the reset is taken at edge 4, and the bit then rises as for
-       a commit taken. A read presented in the first cycle after the reset
-       ends has its ``axi_rvalid`` rise at edge 5 or later and returns 1
-       with no commit pending.
+       a commit taken. The AXI domain is not reset with the core, so a read
+       can complete while the core leaves reset: one whose ``axi_rvalid``
+       rises at edge 4 returns 0. A read presented in the first cycle after
+       the core has left reset (after edge 3) has its ``axi_rvalid`` rise at
+       edge 6 or later and returns 1 with no commit pending.
    * - AXI reset (``axi_rst_n``)
      - No read is answered (the readies are low). The core is not affected
        and the bit follows the unit; the reset clears a pending commit, so
