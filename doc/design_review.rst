@@ -591,8 +591,8 @@ R18. R19 lies in the base layers and stays open.
        nearest scan chain link by metal: its scan input from that link's
        driver, its output to the next flip-flop's scan input and its scan
        enable from the chain's.
-     - ``make scan-shift-check`` on the revision's netlist, through every
-       chain at its new length; the chain lengths before and after are in
+     - The scan shift simulation on the revision's netlist, through every
+       chain at its new length (``make revision-checks``); the chain lengths before and after are in
        the run record Metal revision.
    * - R18
      - Synthesis folded ``ID`` into the read multiplexer and left no

@@ -88,6 +88,16 @@ metal-only change, case (a)    zcull        ECO stage      +121.7    0         +
                                             changed paths
 release 1.3 rebuilt            both         sign-off       +22.6,    0         +8.1,     0                      0            1,887.9,
                                                            +19.4               +8.8                                          4,457.0
+revision 1, stage              zcull (rev.) ECO stage      +7.5      0         +22.5     0                      0            --
+                                            changed paths
+revision 2, stage              zcull (rev.) ECO stage      +11.8     0         +22.5     0                      0            --
+                                            changed paths
+revision 2, partial sign-off   zcull (rev.) sign-off       +20.1     0         +10.5     0                      0            4,296.6
+                                            (no bench)
+revision 3, stage              zcull (rev.) ECO stage      +12.0     0         +22.5     0                      0            --
+                                            changed paths
+revision 3, sign-off           zcull (rev.) sign-off       +20.1     0         +10.5     0                      0            4,296.6
+revision 3, flat timing        both         final          +9.3      0         +9.5      --                     --           --
 ============================== ============ ============== ========= ========= ========= ====================== ============ ==========================
 
 Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. The rows of
@@ -119,6 +129,8 @@ Records
 * Spare cells and metal-only ECO
 * Release 1.4
 * Memory response hold
+* Metal revision
+* Release 1.5
 
 The layout pictures of both levels in this folder are made by ``make run-pictures`` from the
-routed layouts.
+routed layouts, and the revision's by ``make revision-picture``.

@@ -254,3 +254,36 @@ uncovered lines of the top lie in the register file's commit handshake (``rtl/zc
 lines 162 to 169): a commit written while an earlier one still waits for its acknowledge, and one
 written while the acknowledge is still high, are kept for later, and no bench case writes commits
 that close together.
+
+
+Release 1.5, the metal revision
+-------------------------------
+
+The revision is signed off whole by ``signoff/zcull_rev.toml``: the same locked limits as the top,
+the revised RTL and bench from ``build/zcull_rev/src/``, synthesis of the revised RTL as the
+reference of the equivalence check, and a ``[frozen]`` table against release 1.4's routed top with
+goals of no cell added, removed, resized or moved. A first run without the bench's patch
+(``--only logic,timing,layout,decks,project``) failed the electrical check on three pins of the
+``ID`` load (slew 337.3 ps against 320 at SS) and power and drop, whose workload read the new
+``ID`` with the locked bench; the change was mended (run record Metal revision). The whole run
+on the mended layout, recorded with ``--record``, passed 30 checks:
+
+.. code-block:: text
+
+    zcull_rev setup/func/SS 0.020109 ns, u_bin_engine.write_address[5]$_DFFE_PP_/QN to
+        u_bin_engine.write_address[31]$_DFFE_PP_/D
+    zcull_rev hold/func/FF 0.010536 ns, shd_data[56]$_DFFE_PP_/QN to shd_data[48]$_DFFE_PP_/SI
+    frozen ports, pins, pin_order, outline, placement, base_layers, clock_tree: 0 changes each
+    goals cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (at most 0); 94 nets rerouted
+    zcull_rev mutants all: 100 % (at least 85), 30 of 30 caught
+    zcull_rev mutants control: 95 % (at least 70), 19 of 20 caught
+    zcull_rev coverage lines: 99.703 % (at least 90), 671 of 673 covered
+    zcull_rev coverage branches: 99.63 % (at least 90), 269 of 270 covered
+    SIGNOFF PASS zcull_rev: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The worst paths are release 1.4's own. The survivor is top 103 again. None of the 50 drawn mutants
+lies in the revision's new lines, so ``make revision-mutants`` adds 22 mutants of them by hand, and
+the new runs catch all 22. Two more, which drop the input queue's read and stored-count terms from
+the idle condition, are left out of that list: whenever those terms hold, the queue's head or the
+distributor's count already holds a packet, so no port can show them. This is argued from the
+queue's RTL and not proven by a tool.
