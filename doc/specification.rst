@@ -1324,9 +1324,10 @@ the reset of the AXI domain at its synchronizer's output cell and the core's
 reset at the output of the gate that joins its three terms. The new logic
 takes only spares: a flip-flop for the idle register, stored inverted
 because ``SDFHx1`` has only ``QN``, an AND tree of the idle condition from
-the registers' ``QN`` outputs, a decode of read index 0 from the read index
-registers for ``ID``, and the gates that join each new term to its read data
-register ahead of the register's enable. The spares that each part took are
+the registers' ``QN`` outputs, a decode of read index 0 beside the read index
+registers for ``ID``, driven about 120 um to the read data registers by a spare
+``BUFx4``, and the gates that join each new term to its read data register
+ahead of the register's enable. The change takes 43 of the top's 609 spares. The spares that each part took are
 listed in the run record Metal revision.
 
 The idle register is stitched into the scan chain link nearest to it: its
