@@ -132,6 +132,36 @@ shift      +5,089.8     +54.7        +5,538.8     +22.2
 The worst setup path is release 1.4's own from ``in_valid`` into the tile counter, whose flip-flop
 now also drives one spare input. No path needed a delay cell for hold.
 
+Sign-off
+========
+
+The whole sign-off of the revision (``signoff/zcull_rev.toml``, recorded with ``--record``) passed
+30 checks. Its frozen check held the revised top to release 1.4's routed DEF:
+
+.. code-block:: text
+
+   frozen ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes,
+       placement 0 changes, base_layers 0 changes, clock_tree 0 changes
+   goals cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (at most 0)
+   nets_rerouted 94
+
+Against release 1.4's sign-off of the same top:
+
+=============================== ============ ============
+Figure                          Release 1.4  Release 1.5
+=============================== ============ ============
+setup, SS (ps)                  +20.1        +20.1
+hold, FF (ps)                   +10.5        +10.5
+power at the workload (mW)      197.460      197.465
+switching power (mW)            3.287        3.292
+leakage (mW)                    0.5427       0.5427
+drop VDD / VSS                  2.071 / 1.756 % 2.072 / 1.756 %
+wire (um)                       329,642      330,659
+=============================== ============ ============
+
+The new nets add 1,017 um of wire by sign-off's count and 5 uW of switching power. The idle
+register and its tree switch with the traffic; the spares were already leaking in release 1.4.
+
 Attempts that failed
 ====================
 
