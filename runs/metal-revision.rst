@@ -147,17 +147,17 @@ The whole sign-off of the revision (``signoff/zcull_rev.toml``, recorded with ``
 
 Against release 1.4's sign-off of the same top:
 
-=============================== ============ ============
-Figure                          Release 1.4  Release 1.5
-=============================== ============ ============
-setup, SS (ps)                  +20.1        +20.1
-hold, FF (ps)                   +10.5        +10.5
-power at the workload (mW)      197.460      197.465
-switching power (mW)            3.287        3.292
-leakage (mW)                    0.5427       0.5427
-drop VDD / VSS                  2.071 / 1.756 % 2.072 / 1.756 %
-wire (um)                       329,642      330,659
-=============================== ============ ============
+=============================== ================ ================
+Figure                          Release 1.4      Release 1.5
+=============================== ================ ================
+setup, SS (ps)                  +20.1            +20.1
+hold, FF (ps)                   +10.5            +10.5
+power at the workload (mW)      197.460          197.465
+switching power (mW)            3.287            3.292
+leakage (mW)                    0.5427           0.5427
+drop VDD / VSS                  2.071 / 1.756 %  2.072 / 1.756 %
+wire (um)                       329,642          330,659
+=============================== ================ ================
 
 The new nets add 1,017 um of wire by sign-off's count and 5 uW of switching power. The idle
 register and its tree switch with the traffic; the spares were already leaking in release 1.4.
