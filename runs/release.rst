@@ -1,3 +1,84 @@
+Release 1.5
+===========
+
+The release run started from a fresh clone of commit ``cc632df`` with an empty build folder and the
+lock folder beside the clone::
+
+    git clone ... && ln -s /var/cache/zcull-rel15/build build
+    make THREADS=4 signoff
+
+It built release 1.4's slice and top from ``rtl/`` and ran their whole sign-off, the project's own
+checks with the metal-only stage's three cases, ``make handoff`` and the hand-off's spare check, as
+in release 1.4. It then applied ``eco/rtl.patch`` and ``eco/tb.patch`` to copies, ran
+``eco/change.tcl`` through the metal-only stage on release 1.4's routed top (proof EQUIVALENT),
+synthesized the revised RTL as the reference of sign-off's equivalence check, ran the revision's
+whole sign-off, its own checks, its hand-off and its spare check, and ended with exit status 0 after
+96 minutes, with a CI run beside it for the first 22. The routed DEF and GDS of the slice and of
+release 1.4's top came out byte for byte equal to release 1.4's release run, and those of the
+revision to the working layouts whose whole sign-off is recorded in ``runs/signoff.csv``::
+
+    SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS zcull_rev: 31 passed; not applicable: antenna, rebuilt, faults
+
+Then ``signoff run --release`` ran for the slice, release 1.4's top and the revision in the same
+clone, each in its own folder::
+
+    SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    RELEASE_REV_LINE
+
+The revision's own checks passed on its layout: the floorplan check, the cell mix, the scan shift
+over all 20 chains at their new lengths, the four-state reset on its routed netlist and on the
+revised RTL, the tap report, flat timing over the revised top and the four slices, the slice's and
+the top's port reports, the hold classes, the changed paths in both modes with their selftest, the
+mask layers with their selftest, the spare check's selftest, the new bench runs against release 1.4
+and the 22 mutants of the new logic with their selftest. The revision's hand-off manifest names
+release 1.4's commit and the revision's, and marks 15 of its 24 files equal to release 1.4's
+hand-off, which this run rebuilt byte for byte equal to release 1.4's own. A CI run of ``make test``
+from another fresh clone of the same commit, with ``HOME`` unset, ended with 11 passed, 0 failed,
+in 22 minutes.
+
+================================ ================ ================ ==================================
+Figure                            Release 1.4 top  Release 1.5      Source
+================================ ================ ================ ==================================
+setup slack, SS (ps)              +20.1            +20.1            sign-off, release run
+hold slack, FF (ps)               +10.5            +10.5            sign-off, release run
+flat timing, SS setup / FF hold   +10.7 / +9.5     +9.3 / +9.5      ``make flat-timing``,
+                                                                    ``make revision-checks``
+changed paths, SS setup /                          +20.3 / +22.2    ``make revision-changed-paths``
+FF hold (ps)
+static drop VDD / VSS             2.07% / 1.76%    2.07% / 1.76%    sign-off; sums 2.34% / 2.13%
+power at the workload (mW)        197.5            197.5            sign-off
+line / branch coverage            99.4% / 99.3%    99.7% / 99.6%    sign-off (671 of 673 lines,
+                                                                    269 of 270 branches)
+mutants caught, all / control     30 of 30 / 95%   30 of 30 / 95%   sign-off; 22 of 22 by hand in the
+                                                                    new logic
+bench: packets per kcycle,        1,000, 12,       1,000, 12,       sign-off, bench runs
+latency, bin switch (cycles)      1,071            1,071
+cells as placed                   24,617           24,617           sign-off; 43 spares in use
+frozen against release 1.4                         0 changes        sign-off's frozen check and goals
+                                                   in 7 kinds;
+                                                   0 cells added,
+                                                   removed,
+                                                   resized, moved
+nets rerouted                                      94               the metal-only stage
+masks                                              M1 to M7,        ``make revision-layers``
+                                                   V1 to V6
+scan chains                       1,788 and 1,789  chain 18 1,789   ``make revision-checks``
+tap spread SS / FF (ps)           0.6 / 0.5        0.6 / 0.5        ``make top-taps``
+insertion, skew SS (ps)           287, 67          291, 69          ``make top-taps``, tap report
+SLVT, hold buffers (top)          5.2%, 3.62%      5.2%, 3.62%      ``make cell-mix-check``
+slice port groups, top least      +70.5 ps         +69.2 ps         ``make top-ports``
+================================ ================ ================ ==================================
+
+Release 1.4's figures in the first column are those of its own release run; this run gave the same
+for the base top. The tap report read the base top at 287.4 ps of insertion and 66.8 ps of skew at
+SS, and the revision at 290.5 and 68.6 ps, with the same clock tree (the frozen check holds it). Its
+extraction finds the revision's new wires beside the clock nets: the taps arrive 0.5 ps later and the
+register interface's registers, among which the revision's wires run, up to 4.1 ps later. Sign-off's
+hold and setup at the top did not move.
+
 Release 1.4
 ===========
 
