@@ -26,7 +26,7 @@ clone, each in its own folder::
 
     SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    RELEASE_REV_LINE
+    SIGNOFF PASS zcull_rev: 31 passed; not applicable: antenna, rebuilt, faults
 
 The revision's own checks passed on its layout: the floorplan check, the cell mix, the scan shift
 over all 20 chains at their new lengths, the four-state reset on its routed netlist and on the
