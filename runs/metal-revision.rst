@@ -33,7 +33,7 @@ the AO22. A term on a net with under 150 ps of setup slack gets its gate beside 
    metal nets rerouted 94
    metal nets disturbed 0
    route violations 0
-   Verdict: EQUIVALENT
+   proof against the revised RTL: EQUIVALENT
 
 The stage held every other routed net as special wiring while it routed the 94 changed nets, and
 no other net's wiring changed. The proof against the revised RTL passed, with registers free (the
