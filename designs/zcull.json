@@ -11,6 +11,7 @@
     "rtl/zcull_queue.sv",
     "rtl/zcull_registers.sv",
     "rtl/zcull_reset_sync.sv",
+    "rtl/zcull_revision_field.sv",
     "rtl/zcull_slice.sv",
     "rtl/zcull_slice_request.sv",
     "rtl/zcull_slice_response.sv",

@@ -24,6 +24,7 @@
       "rtl/zcull_merge.sv",
       "rtl/zcull_queue.sv",
       "rtl/zcull_registers.sv",
+      "rtl/zcull_revision_field.sv",
       "rtl/zcull_reset_sync.sv",
       "tb/zcull_model.sv",
       "tb/zcull_stimulus.sv",

@@ -117,6 +117,8 @@ module zcull (
   logic         in_valid;
   logic [127:0] in_data;
   logic         input_almost_full;
+  logic         input_empty;
+  logic         distributor_empty;
   logic         input_head_valid;
   logic [127:0] input_head_data;
   logic         input_pop;
@@ -181,7 +183,8 @@ module zcull (
     .head_valid(input_head_valid),
     .head_data(input_head_data),
     .head_pop(input_pop),
-    .almost_full(input_almost_full)
+    .almost_full(input_almost_full),
+    .empty(input_empty)
   );
 
   // distributor
@@ -211,7 +214,8 @@ module zcull (
     .switch_fill(switch_fill),
     .switch_tag(switch_tag),
     .switch_done(switch_done),
-    .busy_copy(busy_copy)
+    .busy_copy(busy_copy),
+    .empty(distributor_empty)
   );
 
   // slices
@@ -429,7 +433,8 @@ module zcull (
     .head_valid(output_head_valid),
     .head_data(output_head_data),
     .head_pop(output_pop),
-    .almost_full()
+    .almost_full(),
+    .empty()
   );
 
   // output register with a skid entry, so the queue never sees shd_ready
@@ -537,7 +542,8 @@ module zcull (
     .held_valid(held_valid),
     .held_bin(held_bin),
     .tile_accepted(in_valid && in_data[IN_KIND_LSB +: 2] != KIND_BIN),
-    .tiles_culled(dropped)
+    .tiles_culled(dropped),
+    .unit_empty(!in_valid && input_empty && distributor_empty && !shd_valid)
   );
 
 endmodule

@@ -32,7 +32,8 @@ module zcull_distributor (
   output logic         switch_fill,
   output logic [17:0]  switch_tag,
   input  logic         switch_done,
-  output logic [3:0]   busy_copy
+  output logic [3:0]   busy_copy,
+  output logic         empty
 );
 
   import zcull_pkg::*;
@@ -62,6 +63,9 @@ module zcull_distributor (
   assign send = head_valid && !head_is_bin && !switch_active && room && ready_copy[head_slice];
   assign hand_off = head_valid && head_is_bin && !switch_active && room && idle;
   assign head_pop = send || hand_off;
+
+  // every packet taken from the head has been dropped or has reached the output register
+  assign empty = outstanding == 8'd0;
 
   // slice status copies
   always_ff @(posedge clk) begin

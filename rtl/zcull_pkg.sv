@@ -91,6 +91,6 @@ package zcull_pkg;
   endfunction
 
   // register file
-  localparam logic [31:0] REGISTER_ID = 32'h5A43_0001;
+  localparam logic [31:0] REGISTER_ID = 32'h5A43_0003;
 
 endpackage

@@ -9,7 +9,8 @@ module zcull_queue #(
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
   input  logic             head_pop,
-  output logic             almost_full
+  output logic             almost_full,
+  output logic             empty
 );
 
   import zcull_pkg::*;
@@ -70,6 +71,9 @@ module zcull_queue #(
       assert (!(write_enable && stored_count == 8'(QUEUE_ENTRIES)));
     end
   end
+
+  // no entry stored, on its way from the macros or at the head
+  assign empty = !head_valid && !read_pending && stored_count == 8'd0;
 
   // head register
   always_ff @(posedge clk) begin

@@ -36,7 +36,8 @@ module zcull_registers (
   input  logic        held_valid,
   input  logic [11:0] held_bin,
   input  logic        tile_accepted,
-  input  logic [2:0]  tiles_culled
+  input  logic [2:0]  tiles_culled,
+  input  logic        unit_empty
 );
 
   import zcull_pkg::*;
@@ -64,6 +65,7 @@ module zcull_registers (
   // core counters
   logic [31:0] tile_count;
   logic [31:0] cull_count;
+  logic        idle;
 
   // write channel
   logic        address_held;
@@ -176,13 +178,19 @@ module zcull_registers (
   logic [9:0] read_index;
   logic       read_now;
   logic [31:0] read_value;
+  logic [3:0]  revision;
+
+  // the revision field comes from tie cells, so that a change of one metal layer can alter it
+  zcull_revision_field #(.VALUE(REGISTER_ID[3:0])) u_revision_field (
+    .value(revision)
+  );
 
   assign read_now = read_held && !axi_rvalid;
 
   always_comb begin
     read_value = 32'd0;
     case (read_index)
-      ADDRESS_ID: read_value = REGISTER_ID;
+      ADDRESS_ID: read_value = {REGISTER_ID[31:4], revision};
       ADDRESS_CONFIG: read_value[0] = cull_enable;
       ADDRESS_BASE: read_value[31:5] = base;
       ADDRESS_CLEAR: read_value = {clear_hi, clear_lo};
@@ -193,6 +201,7 @@ module zcull_registers (
         read_value[2] = core_ready;
         read_value[3] = switch_busy;
         read_value[4] = held_valid;
+        read_value[6] = idle;
         read_value[27:16] = held_bin;
       end
       ADDRESS_TILE_COUNT: read_value = tile_count;
@@ -246,6 +255,15 @@ module zcull_registers (
       config_clear_lo <= clear_lo;
       config_clear_hi <= clear_hi;
       config_cull_enable <= cull_enable;
+    end
+  end
+
+  // idle: no packet in the unit and no commit pending, as it stood at the previous clk edge
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= unit_empty && !commit_req && !commit_again;
     end
   end
 
