@@ -170,6 +170,3 @@ include flow/eco.mk
 include checks/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
-include flow/revision.mk
-include flow/revision_handoff.mk
-include checks/revision_bench.mk

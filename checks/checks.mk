@@ -28,19 +28,13 @@ bench-ci:
 	signoff run signoff/zcull_slice.toml --only $(BENCH_CHECKS) -j 8 --out $(CHECKS_DIR)/bench_zcull_slice
 	signoff run signoff/zcull.toml --only $(BENCH_CHECKS) -j 8 --out $(CHECKS_DIR)/bench_zcull
 
-# the revision's sources and bench, and its own runs against release 1.4's RTL
-.PHONY: revision-bench-ci
-revision-bench-ci: revision-sources
-	signoff run signoff/zcull_rev.toml --only lock,design,bench -j 8 --out $(CHECKS_DIR)/bench_zcull_rev
-	$(MAKE) --no-print-directory revision-bench-check
-
 # constraints and taps before routing, at each level
 early-ci: $(SLICE_DIR)/5_scan_stitch.odb $(TOP_DIR)/synth.v
 	signoff run signoff/zcull_slice.toml --early $(SLICE_DIR)/5_scan_stitch.def --out $(CHECKS_DIR)/early_zcull_slice
 	signoff run signoff/zcull.toml --early $(TOP_DIR)/synth.v --out $(CHECKS_DIR)/early_zcull
 
 TEST_TARGETS = tools-check bench-ci slice-ci slice-spares slice-floorplan-check floorplan-check-selftest \
-  reset-x-check reset-x-selftest request-rule-selftest early-ci revision-bench-ci
+  reset-x-check reset-x-selftest request-rule-selftest early-ci
 test:
 	@passed=0; failed=0; \
 	for target in $(TEST_TARGETS); do \
@@ -212,10 +206,6 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-spares-check || status=1; \
-	$(MAKE) --no-print-directory revision-signoff || status=1; \
-	$(MAKE) --no-print-directory revision-checks || status=1; \
-	$(MAKE) --no-print-directory revision-handoff || status=1; \
-	$(MAKE) --no-print-directory revision-spares-check || status=1; \
 	exit $$status
 
 # the layout pictures kept under runs/, made from the routed layouts
