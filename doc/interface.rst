@@ -323,8 +323,8 @@ All registers are 32 bits wide on ``axi_clk``.
    * - 0x000
      - ``ID``
      - RO
-     - [31:0] identification
-     - 0x5A430001
+     - [31:4] identification, [3:0] revision field
+     - 0x5A430003
    * - 0x004
      - ``CONFIG``
      - RW
@@ -387,6 +387,10 @@ All registers are 32 bits wide on ``axi_clk``.
    * - [4]
      - held valid
      - The held identity is valid.
+   * - [6]
+     - idle
+     - No accepted packet is in the unit and no commit is pending (section
+       Idle bit below).
    * - [27:16]
      - held bin
      - Bin number of the held identity, meaningful only while [4] is 1.
@@ -409,6 +413,117 @@ configuration as they stand when the core takes it, and the working
 configuration applies from the next bin switch that starts after that. The
 handshake behind ``COMMIT`` is described in the specification, section Clocks,
 resets and modes.
+
+Identification
+--------------
+
+``ID`` names the release. Its bits [3:0] are the revision field, which a
+change of any one of the top's signal layers M2 to M7 can alter without a new
+base (specification, section Revision field). A metal revision of this base
+takes the next value of the field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Release
+     - ``ID``
+     - Base layers
+   * - 1.0 to 1.4
+     - 0x5A430001
+     - each its own
+   * - 1.5
+     - 0x5A430002
+     - release 1.4's (metal revision on spare cells)
+   * - 1.6
+     - 0x5A430003
+     - its own
+
+Release 1.5 added ``STATUS[6]`` and its ``ID`` on the spare cells of release
+1.4's base, by the top's metal and via layers alone. Release 1.6 carries both
+in its RTL and base layers, with the edges given below unchanged.
+
+Idle bit
+--------
+
+``STATUS[6]``, idle, is 1 while no accepted packet is left in the unit (every
+tile and bin packet accepted on ``ras`` has left on ``shd`` or been dropped),
+no bin switch is running and no commit is pending; it is 0 otherwise. A bin
+switch runs only while its bin packet is in the unit, so a switch holds the bit
+at 0 from the acceptance of its bin packet until its marker leaves. Packets
+lost to a core reset count as gone.
+
+The bit is a core register, loaded at every ``clk`` edge with the idle
+condition of the state just before that edge; a read returns it as it stands
+just before the edge at which ``axi_rvalid`` rises (section AXI4-Lite). The
+table counts ``clk`` edges from the event, which is edge 0. A read "at edge
+*n*" is a read whose ``axi_rvalid`` rises at edge *n*; reads at earlier edges
+return the bit as it was before the event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Event at edge 0
+     - Reads that show it
+   * - A tile or bin packet is accepted on ``ras`` (``ras_valid`` and
+       ``ras_ready`` high at edge 0).
+     - 0 at edge 2 and later, while any packet is in the unit.
+   * - The last packet in the unit leaves on ``shd`` (``shd_valid`` and
+       ``shd_ready`` high at edge 0), and no commit is pending.
+     - 1 at edge 2 and later, until the next packet or commit.
+   * - The last packet in the unit is dropped: edge 0 is the edge at which
+       the merge takes its slice's response, edge 8 after its acceptance in
+       the table of the specification's section Pipeline and latency; no
+       commit is pending.
+     - 1 at edge 3 and later. A lone tile packet accepted at edge *a* in an
+       idle unit and dropped reads 0 from edge *a* + 2 to *a* + 10 and 1
+       from *a* + 11; one that is kept reads 1 from *a* + 14 when
+       ``shd_ready`` is high.
+   * - A bin switch starts or ends.
+     - No change of its own: the bit is already 0 from the acceptance of the
+       bin packet, and rises as above once the marker has left.
+   * - A COMMIT write takes effect (``axi_bvalid`` rises at edge 0).
+     - 0 at edge 2 and later, that is in every read accepted in a later
+       cycle than the write; a read accepted in the same cycle returns the
+       value from before the write.
+   * - The commit is taken: with the core out of reset and no handshake
+       running, the core takes it at edge 1 and the request falls at edge 2.
+     - 1 at edge 4 and later (the second ``axi_clk`` edge after the write)
+       when nothing else holds it at 0.
+
+In every read, ``STATUS[6]`` is 0 when ``STATUS[0]`` is 1, since both come
+from the same commit request: ``STATUS[0]`` as it stood at the last
+``axi_clk`` edge before the read's edge, and ``STATUS[6]`` from the idle
+register loaded at the ``clk`` edge in between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Reset alone
+     - During the reset
+     - First read after it ends
+   * - Core reset (``rst_n`` low at edge 0 and after)
+     - Cleared with the other core bits of ``STATUS``: 0 at edge 3 and later
+       while the core is in reset.
+     - The reset empties the unit. With ``rst_n`` high again at edge 0, the
+       core leaves reset after edge 3 and the bit loads 1 at edge 4, so reads
+       at edge 5 and later return 1, also while ``STATUS[2]`` stays 0 during
+       the slices' clear, unless a commit is pending: a commit written before
+       or during the reset is taken at edge 4, and the bit then rises as for
+       a commit taken. The AXI domain is not reset with the core, so a read
+       can complete while the core leaves reset: one whose ``axi_rvalid``
+       rises at edge 4 returns 0. A read presented in the first cycle after
+       the core has left reset (after edge 3) has its ``axi_rvalid`` rise at
+       edge 6 or later and returns 1 with no commit pending.
+   * - AXI reset (``axi_rst_n``)
+     - No read is answered (the readies are low). The core is not affected
+       and the bit follows the unit; the reset clears a pending commit, so
+       the bit is 0 only for packets in the unit.
+     - A read presented in the first cycle after the reset ends returns 1
+       if no packet is in the unit and 0 if one is; the commit pending
+       before the reset is gone.
 
 
 Slice ports
@@ -692,113 +807,3 @@ Where requests meet
        needs ``axi_wstrb[0]``.
    * - Spill or fill port use while requests are in flight in a slice.
      - Never done. The distributor holds requests during a switch.
-
-
-Metal revision of release 1.5
-=============================
-
-Release 1.5 is a metal revision of release 1.4: the same base layers with
-two changes made on spare cells by the top's metal and via layers alone. They
-are the only changes at any port or register; every other statement of this
-description holds for both releases. The RTL of release 1.4 stays as it was,
-and the revision's RTL is that RTL with the revision's patch applied
-(specification, section Metal revision of release 1.5).
-
-Identification
---------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - Release
-     - ``ID``
-     - Base layers
-   * - 1.0 to 1.4
-     - 0x5A430001
-     - each its own
-   * - 1.5
-     - 0x5A430002
-     - release 1.4's
-
-Idle bit
---------
-
-``STATUS[6]``, idle, is 1 while no accepted packet is left in the unit (every
-tile and bin packet accepted on ``ras`` has left on ``shd`` or been dropped),
-no bin switch is running and no commit is pending; it is 0 otherwise. A bin
-switch runs only while its bin packet is in the unit, so a switch holds the bit
-at 0 from the acceptance of its bin packet until its marker leaves. Packets
-lost to a core reset count as gone.
-
-The bit is a core register, loaded at every ``clk`` edge with the idle
-condition of the state just before that edge; a read returns it as it stands
-just before the edge at which ``axi_rvalid`` rises (section AXI4-Lite). The
-table counts ``clk`` edges from the event, which is edge 0. A read "at edge
-*n*" is a read whose ``axi_rvalid`` rises at edge *n*; reads at earlier edges
-return the bit as it was before the event.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 56
-
-   * - Event at edge 0
-     - Reads that show it
-   * - A tile or bin packet is accepted on ``ras`` (``ras_valid`` and
-       ``ras_ready`` high at edge 0).
-     - 0 at edge 2 and later, while any packet is in the unit.
-   * - The last packet in the unit leaves on ``shd`` (``shd_valid`` and
-       ``shd_ready`` high at edge 0), and no commit is pending.
-     - 1 at edge 2 and later, until the next packet or commit.
-   * - The last packet in the unit is dropped: edge 0 is the edge at which
-       the merge takes its slice's response, edge 8 after its acceptance in
-       the table of the specification's section Pipeline and latency; no
-       commit is pending.
-     - 1 at edge 3 and later. A lone tile packet accepted at edge *a* in an
-       idle unit and dropped reads 0 from edge *a* + 2 to *a* + 10 and 1
-       from *a* + 11; one that is kept reads 1 from *a* + 14 when
-       ``shd_ready`` is high.
-   * - A bin switch starts or ends.
-     - No change of its own: the bit is already 0 from the acceptance of the
-       bin packet, and rises as above once the marker has left.
-   * - A COMMIT write takes effect (``axi_bvalid`` rises at edge 0).
-     - 0 at edge 2 and later, that is in every read accepted in a later
-       cycle than the write; a read accepted in the same cycle returns the
-       value from before the write.
-   * - The commit is taken: with the core out of reset and no handshake
-       running, the core takes it at edge 1 and the request falls at edge 2.
-     - 1 at edge 4 and later (the second ``axi_clk`` edge after the write)
-       when nothing else holds it at 0.
-
-In every read, ``STATUS[6]`` is 0 when ``STATUS[0]`` is 1, since both come
-from the same commit request: ``STATUS[0]`` as it stood at the last
-``axi_clk`` edge before the read's edge, and ``STATUS[6]`` from the idle
-register loaded at the ``clk`` edge in between.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 39 39
-
-   * - Reset alone
-     - During the reset
-     - First read after it ends
-   * - Core reset (``rst_n`` low at edge 0 and after)
-     - Cleared with the other core bits of ``STATUS``: 0 at edge 3 and later
-       while the core is in reset.
-     - The reset empties the unit. With ``rst_n`` high again at edge 0, the
-       core leaves reset after edge 3 and the bit loads 1 at edge 4, so reads
-       at edge 5 and later return 1, also while ``STATUS[2]`` stays 0 during
-       the slices' clear, unless a commit is pending: a commit written before
-       or during the reset is taken at edge 4, and the bit then rises as for
-       a commit taken. The AXI domain is not reset with the core, so a read
-       can complete while the core leaves reset: one whose ``axi_rvalid``
-       rises at edge 4 returns 0. A read presented in the first cycle after
-       the core has left reset (after edge 3) has its ``axi_rvalid`` rise at
-       edge 6 or later and returns 1 with no commit pending.
-   * - AXI reset (``axi_rst_n``)
-     - No read is answered (the readies are low). The core is not affected
-       and the bit follows the unit; the reset clears a pending commit, so
-       the bit is 0 only for packets in the unit.
-     - A read presented in the first cycle after the reset ends returns 1
-       if no packet is in the unit and 0 if one is; the commit pending
-       before the reset is gone.

@@ -464,6 +464,37 @@ in the core domain.
 A switch uses *W* as it stands when the switch starts. A commit taken during a
 switch applies from the next switch on.
 
+Idle and identification
+-----------------------
+
+``STATUS[6]``, idle, is a core register. Its next value is 1 when the core
+is out of reset, the input register and the input queue hold no packet (no
+entry stored, none read from the macros and none at the head), the
+distributor counts no packet, ``shd_valid`` is low and no commit is pending
+(the commit request and the remembered commit both low); otherwise 0. The
+distributor's count of packets that will need a place in the output queue
+covers every packet from the head of the input queue to the output register,
+a bin packet and its switch included: it rises when the distributor takes a
+packet, falls when the merge drops a response (one cycle late, through the
+drop register) and when a packet enters the output register. The output skid
+entry is full only while ``shd_valid`` is high, so ``shd_valid`` covers both
+output registers. The edges at which a read shows each change are given in
+the interface description, section Idle bit.
+
+Two terms of the input queue, an entry read from the macros and not yet at
+the head (read pending) and a stored entry (stored count), cannot be observed
+at the ports. Whenever either holds, the queue's head is valid or the
+distributor counts a packet, because an entry is read from the macros only
+after the head has been taken by the distributor, and the distributor counts
+that packet until it leaves or is dropped. The terms are kept, so that the
+queue's ``empty`` means what it says without relying on the distributor's
+count, at the cost of a few gates. The testbench asserts the implication in
+every cycle of every run at RTL.
+
+``ID`` reads 0x5A430003. Its bits [31:4] are a constant of the read
+multiplexer, and bits [3:0] are the revision field (section Revision field),
+value 3 in this base.
+
 Decision
 --------
 
@@ -1281,36 +1312,22 @@ release 1.4, flat timing of both levels          +10.7           +9.5
 Metal revision of release 1.5
 =============================
 
-Release 1.5 changes the function of release 1.4 in the top's metal and via
+Release 1.5 changed the function of release 1.4 in the top's metal and via
 layers alone. The slice master and every base layer of the top are release
 1.4's, cell for cell and place for place; the change reconnects spare cells,
-placed cells and the spares' tie nets. The interface description, section
-Metal revision of release 1.5, gives the outcome at the ports; this section
-gives how it is built.
+placed cells and the spares' tie nets. The interface description, sections
+Identification and Idle bit, gives the outcome at the ports; this section
+gives how it was built.
 
 Function
 --------
 
-* ``ID`` reads 0x5A430002, so that software can tell the revision from
-  release 1.4 (0x5A430001).
-* ``STATUS[6]``, idle, is a new core register. Its next value is 1 when the
-  core is out of reset, the input register and the input queue hold no
-  packet (no entry stored, none read from the macros and none at the head),
-  the distributor counts no packet, ``shd_valid`` is low and no commit is
-  pending (the commit request and the remembered commit both low); otherwise
-  0. The distributor's count of packets that will need a place in the output
-  queue covers every packet from the head of the input queue to the output
-  register, a bin packet and its switch included: it rises when the
-  distributor takes a packet, falls when the merge drops a response (one
-  cycle late, through the drop register) and when a packet enters the
-  output register. The output skid entry is full only while ``shd_valid`` is
-  high, so ``shd_valid`` covers both output registers.
-
-The RTL of release 1.4 stays in the repository as it is; the revision's RTL is
-that RTL with the revision's patch, which adds an ``empty`` output to the
-queue and to the distributor, the idle register in the register block, and
-the new ``ID`` value. The bench of the revision is the locked bench with its
-own patch.
+``ID`` reads 0x5A430002 in release 1.5, and ``STATUS[6]`` is the idle bit of
+section Idle and identification. Release 1.5 is built from its own commit,
+whose RTL is release 1.4's with the revision's patch, which adds an ``empty``
+output to the queue and to the distributor, the idle register in the register
+block and the new ``ID`` value, and whose bench is release 1.4's with its own
+patch. Release 1.6 carries the same function in its RTL.
 
 Built on spares
 ---------------
@@ -1336,8 +1353,8 @@ scan input, and its scan enable is the chain's, so the chain grows by one
 flip-flop and full scan is kept. Its reset is in its data path (the core's
 reset is one term of the AND), so it is known after every reset.
 
-Revision field for the next base
---------------------------------
+Revision field
+--------------
 
 Release 1.4 has no cell that holds its identification: synthesis folded the
 constant into the read multiplexer of ``ID``, so the revision's new value took
