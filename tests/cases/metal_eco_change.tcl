@@ -11,39 +11,50 @@ if {[llength $skid] != 1 || [llength $commit_ack] != 1 || [llength $config_valid
     error "the output skid, commit and read data registers are not found by name"
 }
 
-# the load term of STATUS bit 4: the gate in the cone of read data bit 4 that takes held_valid
-# (true, through buffers and inverters), and the pin beside held_valid in its AND group
-set held_valid_net [net_of [pin_of [get_cells {u_bin_engine.held_valid$*}] QN]]
-set bit4_cone [get_fanin -to [pin_of [get_cells {u_registers.axi_rdata\[4\]$*}] D] -only_cells]
-set status_term ""
-set nets [list $held_valid_net 1]
-while {[llength $nets] > 0} {
-    set nets [lassign $nets net inverted]
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        set lib_cell [get_property $cell liberty_cell]
-        if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
-            lappend nets [net_of [get_pins -of_objects $cell -filter "direction == output"]] \
-                [expr {$inverted ^ [get_property $lib_cell is_inverter]}]
-        } elseif {$cell in $bit4_cone && ![string match *DFF* [get_property $cell ref_name]]} {
-            if {$inverted} {
-                error "held_valid reaches the read multiplexer inverted at [get_full_name $load]"
+# the load term of STATUS: the gate in the cone of a STATUS bit's read data register that takes the
+# bit's register (true, through buffers and inverters), and the one pin beside it in its AND group;
+# the first of these bits whose gate has such a pair serves, since synthesis groups them differently
+proc status_load_term {register bit} {
+    set register_net [net_of [pin_of [get_cells $register] QN]]
+    set cone [get_fanin -to [pin_of [get_cells "u_registers.axi_rdata\\\[$bit\\\]\$*"] D] -only_cells]
+    set nets [list $register_net 1]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net inverted]
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set lib_cell [get_property $cell liberty_cell]
+            if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+                lappend nets [net_of [get_pins -of_objects $cell -filter "direction == output"]] \
+                    [expr {$inverted ^ [get_property $lib_cell is_inverter]}]
+            } elseif {$cell in $cone && ![string match *DFF* [get_property $cell ref_name]] && !$inverted} {
+                set name [get_property $load lib_pin_name]
+                set partners [get_pins -of_objects $cell -filter "direction == input"]
+                set partners [lsearch -all -inline -not -exact [lmap pin $partners {
+                    expr {[string index [get_property $pin lib_pin_name] 0] eq [string index $name 0] ? $pin : ""}
+                }] ""]
+                set partners [lsearch -all -inline -not -exact $partners $load]
+                if {[llength $partners] == 1} {
+                    return [net_of [lindex $partners 0]]
+                }
+                puts "metal change: bit $bit enters [get_full_name $cell] in a group of [expr {[llength $partners] + 1}] pins"
             }
-            set name [get_property $load lib_pin_name]
-            set partners [get_pins -of_objects $cell -filter "direction == input"]
-            set partners [lsearch -all -inline -not -exact [lmap pin $partners {
-                expr {[string index [get_property $pin lib_pin_name] 0] eq [string index $name 0] ? $pin : ""}
-            }] ""]
-            set partners [lsearch -all -inline -not -exact $partners $load]
-            if {[llength $partners] != 1} {
-                error "held_valid enters [get_full_name $cell] in a group of [expr {[llength $partners] + 1}] pins"
-            }
-            set status_term [net_of [lindex $partners 0]]
         }
+    }
+    return ""
+}
+
+set status_term ""
+foreach {register bit} {{u_bin_engine.held_valid$*} 4 {u_bin_engine.switch_busy$*} 3 {u_registers.config_valid$*} 1} {
+    if {[llength [get_cells $register]] != 1} {
+        continue
+    }
+    set status_term [status_load_term $register $bit]
+    if {$status_term ne ""} {
+        break
     }
 }
 if {$status_term eq ""} {
-    error "no gate of the STATUS read takes held_valid"
+    error "no gate of the STATUS read takes a STATUS bit beside one select pin"
 }
 puts "metal change: STATUS load term [get_full_name $status_term]"
 
