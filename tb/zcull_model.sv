@@ -571,6 +571,128 @@ package zcull_model_pkg;
 
   endclass
 
+  // Packets in the unit for the idle bit STATUS[6]. The idle register loads at each clk edge the state
+  // that the edge before left, so a read shows that state two edges before its data rises. A drop's
+  // own edge is seen at the ports only for a packet that enters an empty unit, so other drops are
+  // not known to have left until a later packet leaves on shd or the unit settles.
+  class zcull_idle_model;
+
+    localparam int HISTORY = 64;
+    localparam int DROP_EDGES = 9;
+    localparam int SETTLE_EDGES = 16;
+
+    zcull_model model;
+    longint resident[int];
+    bit unresolved[int];
+    int unresolved_count;
+    longint newest_unresolved;
+    longint drops[$];
+    bit drop_exact[$];
+    int empty_after[HISTORY];
+    bit reset_at[HISTORY];
+    bit [4:0] reset_low;
+    longint last_event;
+
+    function new(zcull_model reference);
+      model = reference;
+      reset_low = '1;
+      last_event = 0;
+      clear();
+      for (int k = 0; k < HISTORY; k++) begin
+        empty_after[k] = -1;
+        reset_at[k] = 1;
+      end
+    endfunction
+
+    function void clear();
+      resident.delete();
+      unresolved.delete();
+      unresolved_count = 0;
+      newest_unresolved = 0;
+      drops.delete();
+      drop_exact.delete();
+    endfunction
+
+    // events at one clk edge, as sampled just before it; drop is 1, 0, or -1 when not known
+    function void clock_edge(longint edge_index, bit pin_low, bit accepted, int accepted_tag, int accepted_drop,
+                             bit left, int left_tag);
+      longint left_accepted;
+      longint newest;
+      int state;
+
+      // the core is in reset from the second to the fourth edge after one with rst_n low, because
+      // the top holds its reset until the slices' copies have left it
+      reset_low = {reset_low[3:0], pin_low};
+      reset_at[edge_index % HISTORY] = |reset_low[4:2];
+      if (reset_at[edge_index % HISTORY])
+        clear();
+
+      // departures, and the drops that must have gone before them
+      if (left) begin
+        last_event = edge_index;
+        if (resident.exists(left_tag)) begin
+          left_accepted = resident[left_tag];
+          resident.delete(left_tag);
+          if (unresolved.exists(left_tag)) begin
+            unresolved.delete(left_tag);
+            unresolved_count--;
+          end
+          while (drops.size() > 0 && drops[0] < left_accepted) begin
+            void'(drops.pop_front());
+            void'(drop_exact.pop_front());
+          end
+        end
+      end
+      while (drops.size() > 0 && drop_exact[0] && edge_index >= drops[0] + DROP_EDGES) begin
+        void'(drops.pop_front());
+        void'(drop_exact.pop_front());
+      end
+
+      // drops left over once nothing else is expected
+      newest = (drops.size() > 0 && drops[$] > newest_unresolved) ? drops[$] : newest_unresolved;
+      if (resident.num() == unresolved_count && (unresolved_count > 0 || drops.size() > 0)
+          && edge_index >= newest + DROP_EDGES
+          && edge_index >= last_event + SETTLE_EDGES + drops.size() + unresolved_count
+          && model.inputs.size() == 0 && model.outstanding_outputs() == 0)
+        clear();
+
+      if (accepted) begin
+        last_event = edge_index;
+        if (accepted_drop == 1) begin
+          drop_exact.push_back(resident.num() == 0 && drops.size() == 0);
+          drops.push_back(edge_index);
+        end else begin
+          resident[accepted_tag] = edge_index;
+          if (accepted_drop < 0) begin
+            unresolved[accepted_tag] = 1;
+            unresolved_count++;
+            newest_unresolved = edge_index;
+          end
+        end
+      end
+
+      if (resident.num() > unresolved_count)
+        state = 0;
+      else if (unresolved_count > 0 && edge_index < newest_unresolved + DROP_EDGES)
+        state = 0;
+      else if (drops.size() > 0 && edge_index < drops[$] + DROP_EDGES)
+        state = 0;
+      else if (unresolved_count > 0 || drops.size() > 0)
+        state = -1;
+      else
+        state = 1;
+      empty_after[edge_index % HISTORY] = state;
+    endfunction
+
+    // the bit in a read whose data rises at edge n, with that read's commit pending bit
+    function int read_value(longint n, bit commit_pending);
+      if (reset_at[(n - 1) % HISTORY] || commit_pending)
+        return 0;
+      return empty_after[(n - 2) % HISTORY];
+    endfunction
+
+  endclass
+
   // hand-worked cases
   function automatic int self_check();
     int failures;
