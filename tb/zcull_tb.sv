@@ -31,6 +31,9 @@ module zcull_tb;
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
 
+  // a layout whose revision field was changed in metal is read with +id=HEX
+  bit [31:0] id_expected;
+
   // clocks
   real period_ns;
   logic clk;
@@ -611,7 +614,7 @@ module zcull_tb;
   endtask
 
   task automatic check_register_file();
-    check_register(REG_ID, ID_VALUE);
+    check_register(REG_ID, id_expected);
     check_register(REG_CONFIG, shadow_config & 32'h1);
     check_register(REG_BASE, shadow_base & 32'hFFFF_FFE0);
     check_register(REG_CLEAR, shadow_clear);
@@ -677,7 +680,7 @@ module zcull_tb;
     rst_n = 1;
     axi_rst_n = 1;
     wait_ready();
-    check_register(REG_ID, ID_VALUE);
+    check_register(REG_ID, id_expected);
     check_register(REG_CONFIG, 32'h0);
     check_register(REG_BASE, 32'h0);
     check_register(REG_CLEAR, 32'hFFFF_FFFF);
@@ -726,7 +729,7 @@ module zcull_tb;
     shadow_clear = 32'hFFFF_FFFF;
     axi_read(REG_ID, data);
     checks++;
-    if (data !== ID_VALUE)
+    if (data !== id_expected)
       fail($sformatf("ID reads %h in the first access after an AXI reset", data));
     check_register_file();
   endtask
@@ -1116,7 +1119,7 @@ module zcull_tb;
   // register shadow
   function automatic bit register_known(bit [11:0] address, output bit [31:0] value);
     case ({address[11:2], 2'b00})
-      REG_ID: value = ID_VALUE;
+      REG_ID: value = id_expected;
       REG_CONFIG: value = shadow_config & 32'h1;
       REG_BASE: value = shadow_base & 32'hFFFF_FFE0;
       REG_CLEAR: value = shadow_clear;
@@ -1323,7 +1326,7 @@ module zcull_tb;
     axi_write(REG_COMMIT, 32'h1, 4'b1110);
     check_register(REG_COMMIT, 32'h0);
     check_register(REG_STATUS, 32'h0, 32'h1);
-    check_register(12'h001, ID_VALUE);
+    check_register(12'h001, id_expected);
     check_register(12'h017, {4'd0, model.held_bin, 16'h0016}, 32'h0FFF_001F);
 
     register_traffic(120);
@@ -2194,8 +2197,8 @@ module zcull_tb;
       idle_check("rst_n rising, first read", read, core_rise_edge, (read.edge_index - core_rise_edge) >= 5 ? 1 : 0);
       axi_read(REG_ID, data);
       checks++;
-      if (data !== ID_VALUE)
-        fail($sformatf("ID reads %h after a core reset, expected %h", data, ID_VALUE));
+      if (data !== id_expected)
+        fail($sformatf("ID reads %h after a core reset, expected %h", data, id_expected));
       wait_ready();
     end
     idle_require("rst_n rising, first read", 4, 5);
@@ -2211,8 +2214,8 @@ module zcull_tb;
       idle_at_rest("in the first read after an AXI reset at rest");
       axi_read(REG_ID, data);
       checks++;
-      if (data !== ID_VALUE)
-        fail($sformatf("ID reads %h after an AXI reset, expected %h", data, ID_VALUE));
+      if (data !== id_expected)
+        fail($sformatf("ID reads %h after an AXI reset, expected %h", data, id_expected));
     end
   endtask
 
@@ -2353,17 +2356,17 @@ module zcull_tb;
     for (int offset = 0; offset < 4; offset++) begin
       axi_read(REG_ID | 12'(offset), data);
       checks++;
-      if (data !== ID_VALUE)
-        fail($sformatf("ID reads %h, expected %h", data, ID_VALUE));
+      if (data !== id_expected)
+        fail($sformatf("ID reads %h, expected %h", data, id_expected));
     end
     fork
-      axi_write(REG_ID, ~ID_VALUE);
+      axi_write(REG_ID, ~id_expected);
       axi_read(REG_ID, data);
     join
     checks++;
-    if (data !== ID_VALUE)
-      fail($sformatf("ID reads %h beside a write to it, expected %h", data, ID_VALUE));
-    check_register(REG_ID, ID_VALUE);
+    if (data !== id_expected)
+      fail($sformatf("ID reads %h beside a write to it, expected %h", data, id_expected));
+    check_register(REG_ID, id_expected);
 
     revision_core_resets();
     revision_first_reads();
@@ -2436,6 +2439,9 @@ module zcull_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    id_expected = ID_VALUE;
+    if ($value$plusargs("id=%h", id_expected))
+      $display("expected ID %h, from +id", id_expected);
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
 
