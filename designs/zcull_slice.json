@@ -47,7 +47,9 @@
       "+test=resets",
       "+test=review",
       "+test=review2",
-      "+test=short_resets"
+      "+test=short_resets",
+      "+test=idle",
+      "+test=revision"
     ]
   },
   "spec": "doc/specification.rst",
