@@ -1,0 +1,1 @@
+s/if (take_read || bypass) begin/if (bypass) begin/
