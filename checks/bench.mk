@@ -13,17 +13,21 @@ HELD_SIM = $(SIM_RUN) zcull_tb --timescale 1ns/1ps
 
 .PHONY: idle-assert-check idle-assert-selftest
 
-# every run of the design file on rtl/, with the assertion checked at every clk edge after the first reset
+# every run of the design file on rtl/, with the assertion checked at every clk edge after the first
+# reset; some run must reach an edge with the head empty, or the count's half of it goes untested
 idle-assert-check:
 	@test -n "$(HELD_RUNS)" || { echo "no runs read from $(HELD_DESIGN)"; exit 1; }
 	@mkdir -p $(HELD_DIR)
-	@status=0; for run in $(HELD_RUNS); do \
+	@status=0; by_count=0; for run in $(HELD_RUNS); do \
 	  arguments=$$(echo $$run | tr , ' '); log=$(HELD_DIR)/$$(echo $$run | tr -d + | tr =, _-).log; \
 	  if $(HELD_SIM) $(RTL) $(HELD_MODELS) $(HELD_BENCH) $$arguments $(HELD_PERIOD) > $$log 2>&1 \
 	    && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL\|held packet not shown" $$log \
 	    && grep -q "^held packets: [1-9][0-9]* clk edges checked" $$log; then \
 	    echo "$$arguments: $$(grep -h '^held packets:' $$log)"; \
+	    by_count=$$((by_count + $$(sed -n 's/^held packets: .* \([0-9]*\) of them with an empty head$$/\1/p' $$log))); \
 	  else echo "$$arguments fails: $$log"; status=1; fi; done; \
+	[ $$status -ne 0 ] || [ $$by_count -gt 0 ] \
+	  || { echo "no run reached an edge at which only the distributor's count shows the held packet"; status=1; }; \
 	exit $$status
 
 # one run on a queue whose reads from its macros never load its head must fire the assertion

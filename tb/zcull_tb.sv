@@ -2069,6 +2069,23 @@ module zcull_tb;
     idle_at_rest("after a switch with spill and fill");
   endtask
 
+  // A bin packet that waits exactly one cycle at the input queue's head, with a tile accepted right
+  // behind it, leaves the head empty while that tile is read from the macros, so only the
+  // distributor's count shows a packet. The delay is swept to land on that cycle.
+  task automatic idle_bin_behind_tile();
+    bit [11:0] bin;
+    bin = 12'd40;
+    for (int delay = 0; delay <= 12; delay++) begin
+      wait_idle();
+      send(tile_packet(KIND_TILE_NOWRITE, 9'(delay + 60), '1, 16'h0000, 16'hFFFF, FUNC_ALWAYS));
+      wait_cycles(delay);
+      send_bin(bin, 0, 0);
+      bin++;
+      send(tile_packet(KIND_TILE_NOWRITE, 9'(delay + 80), '1, 16'h0000, 16'hFFFF, FUNC_ALWAYS));
+    end
+    wait_idle();
+  endtask
+
   // commit writes at rest, with the read moved across the write's response
   task automatic idle_commits();
     status_read_t read;
@@ -2137,6 +2154,7 @@ module zcull_tb;
     idle_release(1, -4, 2);
     idle_release(6, -2, 8);
     idle_switches();
+    idle_bin_behind_tile();
     idle_commits();
     spill_check(12'd3);
   endtask
