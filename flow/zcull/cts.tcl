@@ -403,15 +403,16 @@ global_route -end_incremental
 read_sdc $::env(SDC)
 estimate_parasitics -global_routing
 
-# scan_en is left free so that the shift paths get their hold repair too, and test_mode for the
-# design repair alone, since case analysis would leave its net to the clock gates unbuffered
+# test_mode and scan_en are left free for the design repair, since case analysis would leave their
+# nets to the clock gates and scan multiplexers unbuffered. Hold is repaired once, at global route:
+# a repair here padded to this stage's estimate, and the next stage padded the same paths again by
+# whole buffers where its own estimate, after the tree's second balance, read them a few ps tighter.
 unset_case_analysis [get_ports $scan_enable]
 unset_case_analysis [get_ports $test_enable]
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports $test_enable]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement

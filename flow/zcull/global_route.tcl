@@ -32,19 +32,19 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 read_sdc $::env(SDC)
 estimate_parasitics -global_routing
 
-# scan_en stays free during hold repair, as after the tree, and test_mode during the design repair
-# alone, since case analysis would leave its net to the clock gates unbuffered
+# scan_en stays free during hold repair, so that the shift paths get it too, and test_mode during the
+# design repair alone, since case analysis would leave its net to the clock gates unbuffered
 unset_case_analysis [get_ports $scan_enable]
 unset_case_analysis [get_ports $test_enable]
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports $test_enable]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 
-# shift mode times the reset pins for hold as inputs of the tester's clocks, which the functional
-# constraints leave out, so their paths get that check and a repair of their own before the
-# constraints are read again
+# Shift mode times the reset pins for hold as inputs of the tester's clocks, which the functional
+# constraints leave out, so their paths join the one hold repair. Every call of the repair pads
+# anew the ends that meet the margin narrowly, so a second call for these few ports alone had added
+# a whole buffer to many other paths.
 foreach {port clock} $reset_ports {
     unset_path_exceptions -hold -from [get_ports $port]
     set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
