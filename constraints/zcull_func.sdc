@@ -30,10 +30,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
-# A sender that launches from a flip-flop of the kit, clocked no earlier than the reference register,
-# changes an input no sooner than the kit's least clock-to-output at FF (DFFHQNx1, SLVT, CLK to QN,
-# 22.3 ps at the first slew and load) times the early derate of 0.95
-set register_launch 21
+# Every input's minimum delay is 0, the specification's limit: a sender may change an input at the
+# reference register's clock arrival. A sender's flip-flop of the kit gives at least 21 ps more
+# (DFFHQNx1 SLVT at FF, CLK to QN 22.3 ps at the least slew and load, early derate 0.95), which the
+# unit does not count on.
 
 # resets are asserted asynchronously and reach only the first synchronizer stage here
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
@@ -47,15 +47,13 @@ set_false_path -hold -from [get_ports axi_rst_n]
 # rasterizer
 set ras_in [get_ports {ras_valid ras_data*}]
 set_input_delay {*}$core -max 400 $ras_in
-# rasterizer output flip-flops
-set_input_delay {*}$core -min $register_launch $ras_in
+set_input_delay {*}$core -min 0 $ras_in
 set_output_delay {*}$core -max 400 [get_ports ras_ready]
 set_output_delay {*}$core -min 0 [get_ports ras_ready]
 
 # shader launch
 set_input_delay {*}$core -max 445 [get_ports shd_ready]
-# shader launch ready flip-flop
-set_input_delay {*}$core -min $register_launch [get_ports shd_ready]
+set_input_delay {*}$core -min 0 [get_ports shd_ready]
 set shd_out [get_ports {shd_valid shd_data*}]
 set_output_delay {*}$core -max 445 $shd_out
 set_output_delay {*}$core -min 0 $shd_out
@@ -63,8 +61,7 @@ set_output_delay {*}$core -min 0 $shd_out
 # memory stream
 set mem_in [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data*}]
 set_input_delay {*}$core -max 485 $mem_in
-# the fabric's response and ready flip-flops
-set_input_delay {*}$core -min $register_launch $mem_in
+set_input_delay {*}$core -min 0 $mem_in
 set mem_out [get_ports {mem_req_valid mem_req_write mem_req_addr* mem_req_len* mem_req_data* mem_rsp_ready}]
 set_output_delay {*}$core -max 485 $mem_out
 set_output_delay {*}$core -min 0 $mem_out
@@ -72,15 +69,13 @@ set_output_delay {*}$core -min 0 $mem_out
 # register interface
 set axi_in [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set_input_delay {*}$axi -max 710 $axi_in
-# the register master's flip-flops on axi_clk
-set_input_delay {*}$axi -min $register_launch $axi_in
+set_input_delay {*}$axi -min 0 $axi_in
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
 set_output_delay {*}$axi -max 710 $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
 
 # scan chain ends
 set_input_delay {*}$core -max 400 [get_ports scan_in*]
-# the chip's test access may feed a chain straight from a pad, so no launch delay is promised
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 400 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

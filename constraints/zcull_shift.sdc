@@ -31,18 +31,12 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
-# A neighbouring unit shifts on the same clock and drives the functional inputs from its own flip-flops,
-# so they keep the functional minimum: the kit's least clock-to-output at FF (DFFHQNx1, SLVT, CLK to QN,
-# 22.3 ps at the first slew and load) times the early derate of 0.95
-set register_launch 21
+# every input's minimum delay is 0, the specification's limit, as in the functional mode
 
 # tester on the core clock
 set core_in [get_ports {rst_n scan_in* ras_valid ras_data* shd_ready mem_req_ready mem_rsp_valid mem_rsp_data*}]
 set_input_delay {*}$core -max $budget $core_in
-# resets and chain inputs come from the chip's test access, which promises no launch delay
-set_input_delay {*}$core -min 0 [get_ports {rst_n scan_in*}]
-# neighbours' flip-flops
-set_input_delay {*}$core -min $register_launch [get_ports {ras_valid ras_data* shd_ready mem_req_ready mem_rsp_valid mem_rsp_data*}]
+set_input_delay {*}$core -min 0 $core_in
 set core_out [get_ports {scan_out* ras_ready shd_valid shd_data* mem_req_valid mem_req_write mem_req_addr* mem_req_len* mem_req_data* mem_rsp_ready}]
 set_output_delay {*}$core -max $budget $core_out
 set_output_delay {*}$core -min 0 $core_out
@@ -50,10 +44,7 @@ set_output_delay {*}$core -min 0 $core_out
 # tester on the register interface clock
 set axi_in [get_ports {axi_rst_n axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set_input_delay {*}$axi -max $budget $axi_in
-# reset from the chip's test access
-set_input_delay {*}$axi -min 0 [get_ports axi_rst_n]
-# the register master's flip-flops
-set_input_delay {*}$axi -min $register_launch [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
+set_input_delay {*}$axi -min 0 $axi_in
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
 set_output_delay {*}$axi -max $budget $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
