@@ -299,9 +299,8 @@ as the sign-off SDC procedure ``at_mean_arrival`` sets them, so the clock's
 insertion delay is not part of them. The logic outside each port must meet the
 remaining share of the period when launched or captured at that same mean
 arrival. Inputs are assumed to be driven by ``BUFx2_ASAP7_75t_L`` and outputs
-to drive 5 fF. Minimum output delays are 0. Minimum input delays are given in
-the interface description, section Minimum input delays, and are described
-below.
+to drive 5 fF. Minimum port delays are 0 (interface description, section
+Minimum input delays).
 
 ================== ============ ==================
 Ports              Clock        Budget each way
@@ -351,23 +350,15 @@ port budget.
 Minimum input delays
 --------------------
 
-The unit is signed off with a minimum input delay of 21 ps on every functional
-input, in both modes, counted from the early clock arrival at its reference
-register. This is a requirement on the sending side, and the unit has no hold
-padding of its own for it. The chip meets it where each sender launches from a
-flip-flop of the kit whose clock arrives no earlier than the unit's reference
-register, and drives the port through wires and buffers only. Where the chip's
-tree clocks a sender earlier than that, the difference must be added as hold
-delay on the chip's side of the port, and flat timing of the chip with both
-ends' trees shows it. The scan inputs and resets are signed off with a minimum
-delay of 0.
-
-The figure comes from the kit's Liberty tables at the fast corner: the least
-clock-to-output of a rising-edge flip-flop at the first table point of clock
-slew and load is 22.3 ps (``DFFHQNx1_ASAP7_75t_SL``, ``CLK`` to ``QN``), and the
-constraints' early cell derate of 0.95 makes it 21.1 ps. A sender built in
-another kit or with a latch or a clock-gating cell at the port must give its
-own least figure.
+The unit is signed off with a minimum input delay of 0 on every input, in both
+modes, counted from the early clock arrival at its reference register, and
+pads its own inputs for hold against it. The chip needs no hold delay on its
+side of a port where the sender's data changes no earlier than the unit's
+reference register is clocked. Where the chip's tree clocks a sender earlier
+than that, the difference must be added on the chip's side of the port, and
+flat timing of the chip with both ends' trees shows it. A sender that launches
+from a flip-flop of the kit gives at least 21 ps of margin beyond the figure
+(interface description, section Minimum input delays).
 
 Rasterizer
 ==========

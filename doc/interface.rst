@@ -202,36 +202,33 @@ except where a valid/ready handshake needs otherwise.
 Minimum input delays
 --------------------
 
-Every synchronous input must hold its previous value for a minimum time after
-the rising edge of its clock. The time counts from the edge's early arrival at
-the reference register, which is the register of ``zcull`` whose clock arrives
-nearest the mean arrival of the unit's registers (the sign-off SDC procedure
-``at_mean_arrival``), at the fast corner. The sending side meets the figure
-when it launches the input from a flip-flop of the ASAP7 kit whose clock
-arrives no earlier than the reference register's, with nothing between that
-flip-flop and the port that could be faster than a wire. A sender whose clock
-arrives earlier must add the difference on its own side.
+Every synchronous input is signed off with a minimum input delay of 0, in
+both modes: the unit holds an input that changes at the rising edge's early
+arrival at the reference register, which is the register of ``zcull`` whose
+clock arrives nearest the mean arrival of the unit's registers (the sign-off
+SDC procedure ``at_mean_arrival``), at the fast corner. The sending side
+meets this when its input changes no earlier than that arrival, and asks
+nothing further of the sender's clock-to-output.
 
-=========================================== =========== ========== ======= =========================
-Inputs                                      Clock       Functional Shift   Sender
-=========================================== =========== ========== ======= =========================
-``ras_valid``, ``ras_data``                 ``clk``     21 ps      21 ps   rasterizer
-``shd_ready``                               ``clk``     21 ps      21 ps   shader launch
-``mem_req_ready``, ``mem_rsp_*``            ``clk``     21 ps      21 ps   memory fabric
-``axi_*`` inputs but ``axi_rst_n``          ``axi_clk`` 21 ps      21 ps   register master
-``scan_in``                                 ``clk``     0          0       chip test access
-``rst_n``, ``axi_rst_n``                    own clock   none       0       chip reset, test access
-=========================================== =========== ========== ======= =========================
+=========================================== =========== ========== =======
+Inputs                                      Clock       Functional Shift
+=========================================== =========== ========== =======
+``ras_valid``, ``ras_data``                 ``clk``     0          0
+``shd_ready``                               ``clk``     0          0
+``mem_req_ready``, ``mem_rsp_*``            ``clk``     0          0
+``axi_*`` inputs but ``axi_rst_n``          ``axi_clk`` 0          0
+``scan_in``                                 ``clk``     0          0
+``rst_n``, ``axi_rst_n``                    own clock   none       0
+=========================================== =========== ========== =======
 
-The figure of 21 ps is the least clock-to-output of the kit's rising-edge
-flip-flops at the fast corner, taken from the Liberty tables at their first
-clock slew (5 ps) and load (0.72 fF), times the early derate of 0.95 that the
-constraints apply to cells. The least is ``DFFHQNx1_ASAP7_75t_SL`` from ``CLK``
-to ``QN`` falling, 22.3 ps, which gives 21.1 ps. In shift mode the functional
-inputs come from the neighbouring units' flip-flops, which shift on the same
-clock, so they keep the figure. The scan inputs and resets may come straight
-from a pad of the chip's test access, so no delay is asked of them. The resets
-are asynchronous in functional mode and have no hold check there.
+The figure is the specification's limit for every input. A sender that
+launches from a flip-flop of the ASAP7 kit, clocked no earlier than the
+reference register, gives at least 21 ps more: the least clock-to-output of
+the kit's rising-edge flip-flops at the fast corner is 22.3 ps
+(``DFFHQNx1_ASAP7_75t_SL``, ``CLK`` to ``QN`` falling, at the first table
+point of clock slew and load), 21.1 ps with the early derate of 0.95. The
+unit does not count on that margin. The resets are asynchronous in
+functional mode and have no hold check there.
 
 
 Links
