@@ -7,8 +7,7 @@ HELD_DIR = $(CHECKS_DIR)/held_packets
 HELD_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(HELD_DESIGN)"))["bench"]["files"]))') $(HELD_CHECKER)
 HELD_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("$(HELD_DESIGN)"))["bench"]["plusargs"]))')
 HELD_PERIOD := +period_ns=$(shell python3 -c 'import json; print(json.load(open("$(HELD_DESIGN)"))["clocks"][0]["period_ns"])')
-HELD_MODELS = rtl/macros/fakeregfile_128x64.v $(RTL_CELL_MODELS) \
-  $(KIT)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+HELD_MODELS = rtl/macros/fakeregfile_128x64.v $(RTL_CELL_MODELS)
 HELD_SIM = $(SIM_RUN) zcull_tb --timescale 1ns/1ps
 
 .PHONY: idle-assert-check idle-assert-selftest

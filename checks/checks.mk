@@ -34,7 +34,7 @@ early-ci: $(SLICE_DIR)/5_scan_stitch.odb $(TOP_DIR)/synth.v
 	signoff run signoff/zcull.toml --early $(TOP_DIR)/synth.v --out $(CHECKS_DIR)/early_zcull
 
 TEST_TARGETS = tools-check bench-ci slice-ci slice-spares slice-floorplan-check floorplan-check-selftest \
-  reset-x-check reset-x-selftest request-rule-selftest early-ci
+  reset-x-check reset-x-selftest request-rule-selftest early-ci idle-assert-check idle-assert-selftest
 test:
 	@passed=0; failed=0; \
 	for target in $(TEST_TARGETS); do \
@@ -43,8 +43,9 @@ test:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # four-state simulation: no control output is unknown after reset, with every data input unknown
-# models of the kit cells that the RTL instantiates (clock gate, reset bypass)
-RTL_CELL_MODELS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+# models of the kit cells that the RTL instantiates (clock gate, reset bypass, revision field)
+RTL_CELL_MODELS = $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+  $(KIT)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 RESET_X_FILES = $(RTL) rtl/macros/fakeregfile_128x64.v $(RTL_CELL_MODELS) tests/zcull_reset_x_tb.sv
 .PHONY: reset-x-check reset-x-selftest
 reset-x-check:
@@ -195,7 +196,7 @@ own-checks:
 	  --settings flow/zcull_slice/settings.tcl --lef $(FLOORPLAN_LEFS) || status=1; \
 	$(FLOORPLAN_CHECK) --level zcull --stage legal --def $(TOP_FINAL_DEF) \
 	  --settings flow/zcull/settings.tcl --lef $(FLOORPLAN_LEFS) $(SLICE_VIEWS)/zcull_slice.lef || status=1; \
-	for target in cell-mix-check scan-shift-check reset-x-check reset-x-netlist-check reset-x-netlist-selftest request-rule-selftest top-taps top-check flat-timing top-ports slice-view-compare eco-selftest metal-eco-selftest spares-check spares-selftest top-hold-classes; do \
+	for target in cell-mix-check scan-shift-check reset-x-check reset-x-netlist-check reset-x-netlist-selftest request-rule-selftest idle-assert-check idle-assert-selftest top-taps top-check flat-timing top-ports slice-view-compare eco-selftest metal-eco-selftest spares-check spares-selftest top-hold-classes; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	exit $$status
 
