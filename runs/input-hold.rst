@@ -166,6 +166,71 @@ its parasitics, electrical, slack, corners, clocks, constrained and exceptions c
 check fails: the locked port limits allow a minimum input delay of at most 0 on every input, so
 the 21 ps figures stand only once those limits give them.
 
+Early clock tap of the response registers
+=========================================
+
+With the minimum input delays back at 0, the memory response class is again the largest on the top
+(753 of 1,305 hold buffers, ``make top-hold-classes``), and skew across both levels is 82.4 ps at SS
+(``make top-taps``, top registers 213.8 to 296.3 ps). The response registers are clocked through
+``u_response_gate``, which a leaf buffer of the register tree (``BUFx8``, beside the gate) drives
+alone, under the level-two buffer ``clkbuf_2_0__f_clock_registers``.
+
+The earlier tap, with the gate hung on the net above its leaf buffer, was built again from the same
+placed top. It gives 106.3 ps of skew at SS. The response registers become the earliest of the top
+(early arrival 193.6 ps, 25.9 ps before their own 219.5 ps and 20 ps before the former earliest,
+a spare flop and ``g_beat[4]`` at 213.7 ps). The latest stay the bin engine's read and write
+addresses and a spare flop behind ``clkbuf_leaf_124_clock_registers``, which hang under the same
+level-two buffer and came 3.4 ps later (299.7 ps) with the gate's pin on its net. The skew therefore
+allows the response registers about 18 ps of advance at SS for 95 ps.
+
+The tap now in the tree stage finds the gate from the response registers' clock pins, gives its leaf
+buffer a ``BUFx6f`` of the SLVT flavor and the gate's nine leaves their SLVT twins. The response
+registers come 17.1 ps earlier at SS (early 202.4 ps at least) and 11.5 ps earlier at FF (late
+151.2 ps at most). On the routed top this takes about 14 ps from each bit's padding need for the
+margin (35.6 to 21.9 ps on average), but hold repair at global route padded the bits nearly as
+before, so they are left well over the margin.
+
+The base is commit ``ba5529f``, built with ``make THREADS=4 build/zcull/final.odb``. The earlier
+tap, the tap and a smaller one (the leaf buffer alone) were each built from the base's placed top by
+the same stage scripts, and all four were measured with ``make top-hold-classes`` and ``make
+top-taps``. Arrivals of the response registers are timed from the routed top's SPEF:
+
+========================================= ============= ============== ============= =============
+Figure                                    base          gate above     leaf buffer   tap
+                                                        its leaf       alone
+========================================= ============= ============== ============= =============
+response registers, early at SS (ps)      219.5         193.6          --            202.4
+top registers at SS (ps)                  213.8-296.3   192.6-298.9    209.2-295.8   201.4-292.2
+skew across both levels, SS / FF (ps)     82.4 / 46.7   106.3 / 57.8   86.6 / 47.3   90.8 / 51.4
+setup at global route's first estimate   +11.9         +5.9           +0.4          +0.2
+cells resized by setup repair             0             1,026          625           317
+memory response in                        753           505            742           725
+queue macro inputs                        419           536            612           631
+slice outputs                             77            266            346           325
+register to register                      0             101            84            71
+all hold buffers                          1,305         1,472          1,853         1,812
+========================================= ============= ============== ============= =============
+
+Tap spread stays at 0.5 ps or less and insertion under 300 ps in every build. Each tap lowers the
+top's mean arrival at SS by 0.7 to 3.2 ps, and the port budgets, which count from the mean, move
+with it. Setup at global route then falls
+under what setup repair keeps in hand (output ports ``shd_data`` and ``mem_req_addr``, and
+``mem_req_ready`` to the port gate), the repair resizes and re-thresholds hundreds of cells, and
+hold repair adds 400 to 560 buffers on classes that the tap does not touch. After routing, those
+buffers' paths hold by 28 to 50 ps on average by class, against 22 to 32 ps in the base. In the tap's build, hold repair also
+stopped short on a few response bits (RSZ-0064) and finished them in a second pass.
+
+Sign-off's timing of the tap's build (``signoff run signoff/zcull.toml --only timing``) gives
+setup +21.6 ps at SS and hold +9.2 ps at FF in func, and setup +5,227 ps at SS and hold +9.2 ps at
+FF in shift. The worst hold ends are a scan link (``u_bin_engine.fill_left[5]``) and a queue macro
+input, not the response registers. The response data inputs have setup +70.8 / +108.8 / +128.5 ps
+at SS (least, mean, most) and hold +18.4 / +25.7 / +41.1 ps at FF.
+
+No advance found here lowers the top's hold buffers within the clock limits. An advance that the
+skew allows takes little from the response class, because the repair's estimate pads the bits by
+whole buffers as before, and any shift of the top's mean costs more in the other classes than it
+saves.
+
 Not run or not shown
 ====================
 
@@ -180,3 +245,7 @@ Not run or not shown
 * Power was not measured: sign-off's power run stops on the workload bench, which still expects
   the release 1.5 ID (``register 000 reads 5a430003, expected 5a430001``).
 * Flat timing over the top and the slices was not run on the new top.
+* The tap's base build was not timed by sign-off, so its sign-off figures have no comparison here.
+  The base's response data setup was not read from sign-off.
+* The class counts of the tap builds differ from the base by more than the tap can explain, so
+  the spread that setup repair alone gives between two builds was not measured.
