@@ -222,7 +222,8 @@ stopped short on a few response bits (RSZ-0064) and finished them in a second pa
 
 Sign-off's timing of the tap's build (``signoff run signoff/zcull.toml --only timing``) gives
 setup +21.6 ps at SS and hold +9.2 ps at FF in func, and setup +5,227 ps at SS and hold +9.2 ps at
-FF in shift. The worst hold ends are a scan link (``u_bin_engine.fill_left[5]``) and a queue macro
+FF in shift, and passes its parasitics, electrical, corners, slack, exceptions, constrained, clocks
+and sdc checks. The worst hold ends are a scan link (``u_bin_engine.fill_left[5]``) and a queue macro
 input, not the response registers. The response data inputs have setup +70.8 / +108.8 / +128.5 ps
 at SS (least, mean, most) and hold +18.4 / +25.7 / +41.1 ps at FF.
 
