@@ -5,7 +5,7 @@
 ECO_DIR ?= build/zcull_eco
 ECO_CHANGE ?=
 ECO_PATCH ?=
-ECO_START = $(TOP_DIR)/9_detail_route
+ECO_START = $(TOP_DIR)/10_hold
 
 # the reference RTL, patched in a copy when a patch is given
 ifneq ($(ECO_PATCH),)
@@ -79,7 +79,7 @@ eco-selftest: $(ECO_START).odb
 METAL_DIR ?= build/zcull_metal
 METAL_CHANGE ?=
 METAL_PATCH ?=
-METAL_START ?= $(TOP_DIR)/9_detail_route
+METAL_START ?= $(TOP_DIR)/10_hold
 
 ifneq ($(METAL_PATCH),)
 METAL_SOURCES = $(METAL_DIR)/src

@@ -29,15 +29,20 @@ $(eval $(call stage,zcull,$(TOP_DIR),9_detail_route,flow/zcull/detail_route.tcl,
 $(foreach stage,7_cts 8_global_route 9_detail_route,$(TOP_DIR)/$(stage).stamp): \
   flow/report.tcl flow/zcull/open.tcl flow/zcull/clock.tcl flow/zcull/port_budgets.tcl constraints/zcull_slice_func.sdc tools/layout.tcl
 $(TOP_DIR)/8_global_route.stamp: flow/path_classes.tcl flow/zcull/path_classes.tcl
-$(TOP_DIR)/final.odb: $(TOP_DIR)/9_detail_route.odb
-	@cp $(TOP_DIR)/9_detail_route.def $(TOP_DIR)/final.def
-	@cp $(TOP_DIR)/9_detail_route.v $(TOP_DIR)/final.v
+$(TOP_DIR)/%: export EDIT_TOOL_SCRIPT = tools/edits.tcl
+$(eval $(call stage,zcull,$(TOP_DIR),10_hold,flow/zcull/hold_eco.tcl,9_detail_route,9_detail_route.odb))
+$(TOP_DIR)/10_hold.stamp: flow/report.tcl flow/zcull/open.tcl flow/zcull/clock.tcl flow/zcull/port_budgets.tcl \
+  constraints/zcull_slice_func.sdc tools/layout.tcl tools/edits.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/10_hold.odb
+	@cp $(TOP_DIR)/10_hold.def $(TOP_DIR)/final.def
+	@cp $(TOP_DIR)/10_hold.v $(TOP_DIR)/final.v
 	@cp $< $@
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 
 top-cts: $(TOP_DIR)/7_cts.odb
 top-global-route: $(TOP_DIR)/8_global_route.odb
 top-route: $(TOP_DIR)/9_detail_route.odb
+top-hold: $(TOP_DIR)/10_hold.odb
 top-final: $(TOP_DIR)/final.odb
 
 # arrival at the slices' clock pins, insertion and skew over both levels, held to the specification's
