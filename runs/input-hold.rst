@@ -2,11 +2,33 @@
 Input hold and hold repair
 ==========================
 
-Release 1.6 gives every synchronous input a designed minimum delay, and the layout flow repairs
-hold once instead of three times. Together they take the top's hold buffers from 1,889 to 1,290
-(`make top-hold-classes` on the release 1.6 RTL, both layouts built from the same synthesis), and
-the memory response class from 916 to 453. Release 1.5's base top had 1,807, of which 968 on the
-memory response inputs. The measured cause of that class is in the record Memory response hold.
+Three fixes of the memory response hold class were built on the release 1.6 RTL. Only the third
+stands in release 1.6:
+
+============================================ ============ ============ =========================================
+Attempt                                      memory       top hold     Outcome
+                                             response     buffers
+============================================ ============ ============ =========================================
+before: release 1.5's constraints and flow   916          1,889        --
+minimum input delays of 21 ps, one repair    453          1,290        fails sign-off's sdc check: the
+                                                                       specification's port limits set every
+                                                                       input's minimum at most 0; taken out
+early clock tap (17.1 ps at SS), one repair  725          1,812        keeps the clock limits, adds buffers in
+                                                                       other classes; taken out
+minimum delays of 0, one repair              753          1,305        kept, with the routed hold stage below
+============================================ ============ ============ =========================================
+
+With hold repaired once, at global route, routing left the queue macro inputs at +0.7 ps of hold
+in sign-off's timing (``push_data[83]`` to the output queue's write data, ``--only timing``). The
+top therefore gained a routed hold stage (``10_hold``), which repairs hold on the routed
+extraction with every placed cell locked and a margin of 5 ps, since the extraction leaves only
+its difference from sign-off's to cover. On the same build it inserted 214 buffers and left
+sign-off's timing at setup +17.3 ps SS and hold +9.7 ps FF, with DRC, LVS and routing passing
+(``signoff run signoff/zcull.toml --only timing,drc,lvs,routing``). The release run's figures are
+in the run record Next base.
+
+The sections below record the first attempt as it was built, then the trace of the repair, then
+the early tap.
 
 Minimum input delays
 ====================
@@ -243,9 +265,8 @@ Not run or not shown
 * The split of the saving between the input delays and the single repair was not measured on its
   own layout.
 * The chip's side of the minimum input delays is a requirement only; no sender was built.
-* Power was not measured: sign-off's power run stops on the workload bench, which still expects
-  the release 1.5 ID (``register 000 reads 5a430003, expected 5a430001``).
-* Flat timing over the top and the slices was not run on the new top.
+* Power and flat timing were not measured on these working builds; the release run's figures are in
+  the run record Next base.
 * The tap's base build was not timed by sign-off, so its sign-off figures have no comparison here.
   The base's response data setup was not read from sign-off.
 * The class counts of the tap builds differ from the base by more than the tap can explain, so
