@@ -173,3 +173,4 @@ include flow/handoff.mk
 include flow/revision.mk
 include flow/revision_handoff.mk
 include checks/revision_bench.mk
+include flow/field.mk

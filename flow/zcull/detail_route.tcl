@@ -36,6 +36,8 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_
 # the kit's LEF has no antenna rules and no diode cell, so the router's own bridges are all the repair there is
 puts "antenna violations [check_antennas -report_file $reports/antennas.txt]"
 
+source $::env(FLOW)/zcull/revision_field.tcl
+release_revision_field
 filler_placement $filler_cells
 global_connect
 check_placement

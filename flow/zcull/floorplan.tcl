@@ -230,5 +230,9 @@ place_pin -pin_name $clock_port -layer $clock_layer -location [list [um $clock_x
     -pin_size [list [um $pin_width] [um [expr {8 * $pin_width}]]]
 place_pins -hor_layers $edge_hor_layers -ver_layers $edge_ver_layers -exclude top:*
 
+# revision field: fixed cells, their ladders and the keep-outs around them
+source $::env(FLOW)/zcull/revision_field.tcl
+place_revision_field
+
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def

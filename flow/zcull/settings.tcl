@@ -99,3 +99,21 @@ set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILL
 set spare_pitch 24.0
 set spare_min_cells 200
 set spare_reach 24.0
+
+# revision field
+set field_instance u_registers.u_revision_field
+set field_bits 4
+set field_ports {axi_rdata[0] axi_rdata[1] axi_rdata[2] axi_rdata[3]}
+set field_registers u_registers.axi_rdata
+# end-to-end space of each layer, between a track's end and the pad at its unused end: M4 to M7 keep
+# 0.048 um clear beyond a line end
+set field_end_space {M2 0.031 M3 0.031 M4 0.048 M5 0.048 M6 0.048 M7 0.048}
+# pads at the unused ends are drawn long enough for each layer's minimum area
+set field_pad_length {M2 0.054 M3 0.054 M4 0.096 M5 0.096 M6 0.072 M7 0.072}
+set field_via_enclosure 0.005
+# the obstructions over a ladder leave this much room around its own shapes, which is the space to a
+# wide shape on M4 to M7
+set field_obstruction_space {M2 0.036 M3 0.036 M4 0.072 M5 0.072 M6 0.072 M7 0.072}
+# M5 wider than 0.025 um needs 0.072 um of space, and the straps are 0.12 um
+set field_strap_clearance 0.072
+set field_keepout 0.162
