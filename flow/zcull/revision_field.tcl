@@ -305,8 +305,7 @@ proc field_boxes {shapes layer} {
 }
 
 # An area less some boxes widened by a space, as rectangles: the edges cut the area into a grid, whose
-# free cells are joined along x and then along y. The router keeps its own space to the rectangles, and
-# the room left around the boxes is too narrow for any wire.
+# free cells are joined along x and then along y.
 proc field_free {area boxes space} {
     lassign $area x1 y1 x2 y2
     set grown {}
@@ -359,6 +358,35 @@ proc field_free {area boxes space} {
         lappend rectangles [list [lindex $span 0] $start [lindex $span 1] $last]
     }
     return $rectangles
+}
+
+# A track with the ladder's own tracks on both sides one pitch away is left open by the rectangles
+# above, and a wire could run along it across the whole area; each such track gets a strip of its
+# own, carried past the area by the end space so that its ends stay clear of the ladder's line ends.
+proc field_corridors {area boxes layer} {
+    lassign $area x1 y1 x2 y2
+    set axis [expr {[field_direction $layer] eq "H" ? "y" : "x"}]
+    set grid [field_grid $layer $axis]
+    set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+    set half [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 2}]
+    set reach [field_dbu [dict get $::field_end_space $layer]]
+    set used {}
+    foreach box $boxes {
+        lassign $box u1 v1 u2 v2
+        lappend used [expr {$axis eq "y" ? ($v1 + $v2) / 2 : ($u1 + $u2) / 2}]
+    }
+    set used [lsort -integer -unique $used]
+    set strips {}
+    foreach track $used {
+        set middle [expr {$track + $pitch}]
+        if {$middle in $used || [expr {$track + 2 * $pitch}] ni $used} continue
+        if {$axis eq "y"} {
+            lappend strips [list [expr {$x1 - $reach}] [expr {$middle - $half}] [expr {$x2 + $reach}] [expr {$middle + $half}]]
+        } else {
+            lappend strips [list [expr {$middle - $half}] [expr {$y1 - $reach}] [expr {$middle + $half}] [expr {$y2 + $reach}]]
+        }
+    }
+    return $strips
 }
 
 # the shapes replace whatever special wires the two tie nets held
@@ -503,7 +531,6 @@ proc place_revision_field {} {
 
     set fixed [lsearch -all -inline -not -exact [lmap inst [$block getInsts] { expr {[$inst isFixed] ? $inst : ""} }] ""]
     set placed {}
-    set summary {}
     for {set bit 0} {$bit < $::field_bits} {incr bit} {
         set cells [field_cells $bit]
         set high [dict get $cells high]
@@ -522,49 +549,49 @@ proc place_revision_field {} {
         set band_low [expr {$gap * $pitch + $pair_high + $clear}]
         set band_high [expr {($gap + 1) * $pitch + $pair_low - $clear}]
         set chosen ""
-        foreach step {0 1 -1 2 -2} {
-        if {$chosen ne ""} break
-        set tie_y [expr {$anchor_row_y + $step * [[[lindex $ties 0] getMaster] getHeight]}]
-        for {set x [expr {$site_width * ($band_low / $site_width - 8)}]} {$x < $band_high} {incr x $site_width} {
-            field_set [lindex $ties 0] $x $tie_y
-            field_set [lindex $ties 1] [expr {$x + [[[lindex $ties 0] getMaster] getWidth]}] $tie_y
-            set geometry [field_geometry $cells 0]
-            lassign [dict get $geometry stack] stack_x stack_y
+        foreach row_step {0 1 -1 2 -2} {
+            if {$chosen ne ""} break
+            set tie_y [expr {$anchor_row_y + $row_step * [[[lindex $ties 0] getMaster] getHeight]}]
+            for {set x [expr {$site_width * ($band_low / $site_width - 8)}]} {$x < $band_high} {incr x $site_width} {
+                field_set [lindex $ties 0] $x $tie_y
+                field_set [lindex $ties 1] [expr {$x + [[[lindex $ties 0] getMaster] getWidth]}] $tie_y
+                set geometry [field_geometry $cells 0]
+                lassign [dict get $geometry stack] stack_x stack_y
 
-            # the buffer two rows down, its input strip on the M3 track nearest the stack
-            set buffer_row ""
-            set buffer_row [lindex [field_row [expr {$stack_y - [field_dbu 0.2]}]] 0]
-            if {$buffer_row eq ""} continue
-            set buffer_y [[$buffer_row getBBox] yMin]
-            set best ""
-            for {set step -3} {$step <= 3} {incr step} {
-                set buffer_x [expr {$site_width * (($stack_x - $site_width / 2) / $site_width + $step)}]
-                field_set $buffer $buffer_x $buffer_y
-                set strip [field_strip [field_pin $buffer A]]
-                set input_x [expr {([lindex $strip 0] + [lindex $strip 2]) / 2}]
-                if {$input_x != [field_snap M3 x $input_x down]} continue
-                if {$best eq "" || abs($input_x - $stack_x) < [lindex $best 0]} {
-                    set best [list [expr {abs($input_x - $stack_x)}] $buffer_x]
+                # the buffer in the row under the stack, its input strip on the M3 track nearest the stack
+                set buffer_row [lindex [field_row [expr {$stack_y - [field_dbu 0.2]}]] 0]
+                if {$buffer_row eq ""} continue
+                set buffer_y [[$buffer_row getBBox] yMin]
+                set best ""
+                for {set shift -3} {$shift <= 3} {incr shift} {
+                    set buffer_x [expr {$site_width * (($stack_x - $site_width / 2) / $site_width + $shift)}]
+                    field_set $buffer $buffer_x $buffer_y
+                    set strip [field_strip [field_pin $buffer A]]
+                    set input_x [expr {([lindex $strip 0] + [lindex $strip 2]) / 2}]
+                    if {$input_x != [field_snap M3 x $input_x down]} continue
+                    if {$best eq "" || abs($input_x - $stack_x) < [lindex $best 0]} {
+                        set best [list [expr {abs($input_x - $stack_x)}] $buffer_x]
+                    }
+                }
+                if {$best eq ""} continue
+                field_set $buffer [lindex $best 1] $buffer_y
+                if {[catch {set geometry [field_geometry $cells]}]} continue
+
+                set shapes [field_shapes $geometry {0 0 0 0 0 0}]
+                set boxes [concat [field_boxes $shapes M3] [field_boxes $shapes M4] [field_boxes $shapes M5]]
+                set x1 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+                set x2 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+                if {$x1 < $band_low || $x2 > $band_high} continue
+                set clash 0
+                foreach inst [list $high $low $buffer] {
+                    if {![field_in_row $inst] || [field_overlaps $inst [concat $fixed $placed]]} { set clash 1 }
+                }
+                if {$clash} continue
+                set balance [expr {abs(($x1 - $band_low) - ($band_high - $x2))}]
+                if {$chosen eq "" || $balance < [lindex $chosen 0]} {
+                    set chosen [list $balance $x [lindex $best 1] $tie_y]
                 }
             }
-            if {$best eq ""} continue
-            field_set $buffer [lindex $best 1] $buffer_y
-            if {[catch {set geometry [field_geometry $cells]}]} continue
-            set shapes [field_shapes $geometry {0 0 0 0 0 0}]
-            set boxes [concat [field_boxes $shapes M3] [field_boxes $shapes M4] [field_boxes $shapes M5]]
-            set x1 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
-            set x2 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
-            if {$x1 < $band_low || $x2 > $band_high} continue
-            set clash 0
-            foreach inst [list $high $low $buffer] {
-                if {![field_in_row $inst] || [field_overlaps $inst [concat $fixed $placed]]} { set clash 1 }
-            }
-            if {$clash} continue
-            set balance [expr {abs(($x1 - $band_low) - ($band_high - $x2))}]
-            if {$chosen eq "" || $balance < [lindex $chosen 0]} {
-                set chosen [list $balance $x [lindex $best 1] $tie_y]
-            }
-        }
         }
         if {$chosen eq ""} {
             error "revision field bit $bit fits no place in the strap gap at [expr {double($band_low) / $dbu}] um"
@@ -594,7 +621,9 @@ proc place_revision_field {} {
         # the ladder's area is closed to other wires on M2 to M7, and its rows to other cells
         lassign [field_area $shapes] x1 y1 x2 y2
         foreach layer $::field_layers {
-            foreach box [field_free [list $x1 $y1 $x2 $y2] [field_boxes $shapes $layer] [field_dbu [dict get $::field_obstruction_space $layer]]] {
+            set boxes [field_boxes $shapes $layer]
+            set space [field_dbu [dict get $::field_obstruction_space $layer]]
+            foreach box [concat [field_free [list $x1 $y1 $x2 $y2] $boxes $space] [field_corridors [list $x1 $y1 $x2 $y2] $boxes $layer]] {
                 odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
             }
         }
