@@ -1356,47 +1356,50 @@ reset is one term of the AND), so it is known after every reset.
 Revision field
 --------------
 
-Release 1.4 has no cell that holds its identification: synthesis folded the
-constant into the read multiplexer of ``ID``, so the revision's new value took
-spares and a decode of the read index. The next base release keeps
-``ID[3:0]`` as a revision field that a change of any one signal layer of the
+``ID[3:0]`` is a revision field that a change of any one signal layer of the
 top (M2 to M7) can alter, without spares. M1 holds the cells' pins, and M8
-and M9 hold only the power mesh.
+and M9 hold only the power mesh. Release 1.4 had no such cell: synthesis
+folded the constant into the read multiplexer of ``ID``, so release 1.5's new
+value took spares and a decode of the read index.
 
-Each bit has its own pair of tie cells, a ``TIEHIx1`` and a ``TIELOx1`` side
-by side. Each is one row high and three sites wide (0.162 x 0.27 um) with its
-output on M1, so a bit takes 0.087 um\ :sup:`2` of cells. The pair is
-instantiated in a wrapper that synthesis keeps, as the clock gates are, so the
-read multiplexer takes the bit as a data input, never as a constant. The four
-pairs are placed as fixed cells beside the read data registers of
+Each bit has its own ``TIEHIx1`` and ``TIELOx1`` side by side and a
+``BUFx2`` whose input is one of the two tie nets. The three cells are
+instantiated in a wrapper that synthesis keeps, as the clock gates are, so
+the read multiplexer takes the buffer's output as a data input, never as a
+constant. The floorplan places the twelve cells as fixed cells beside the
+register interface, where placement gathers the read data registers of
 ``ID[3:0]``.
 
 A via stack that brings only the bit's net up to every layer does not give
 this. The bit's net touches one tie's net at one layer, and a change of
-another layer cannot undo that contact, so both constants must be carried
-up together and the choice made again on every layer. Both tie outputs
-therefore run up through M2 to M7 in a ladder that crosses them, or not, on
-each layer. On a layer the two constants run on two parallel tracks in the
-layer's preferred direction. On the layer above, one constant's track crosses
-both of them near one end and the other's near the other end, and each of the
-four crossings keeps a via and a landing pad on the lower layer. Each track
-runs from where its constant arrives to the pad at one end, the two tracks to
-opposite ends, so redrawing both tracks of one layer to their other ends
-swaps the constants above it. The vias and the other layers stay as they are,
-and every shape keeps to its layer's preferred direction. Each layer's tracks
-lie outside those of the layer two below, so the ladder grows by two tracks
-every second layer, to eight tracks each way on M6 and M7, under 1 um on a
-side with the pads. On M7 the crossing leads down instead, to two M6 tracks outside the
-ladder, and the multiplexer's input is taken from one of them through a stack
-beside the ladder. No other net may cross a ladder's area on M2 to M7.
+another layer cannot undo that contact, so both constants are carried up
+together and the choice is made again on every layer. Both tie outputs run up
+through M2 to M7 in a ladder of special wires. On each layer the two
+constants run on two parallel tracks in the layer's preferred direction. A
+track's middle covers its two crossings with the layer below, and the track
+runs on to one of the two tracks of the layer above, the other constant's
+track to the other one. Each crossing keeps its via and a pad on the lower
+layer, so redrawing both tracks of one layer to their other ends swaps the
+constants above it, while the vias and the other layers stay as they are.
+Each layer's tracks lie outside those of the layer two below. Above M7 the
+constants come down onto two output tracks on M6, and the lower one feeds
+the buffer's input through a stack on M5 to M2 in the rows under the ladder.
+The floorplan orders each pair so that the base's drawing, with every layer
+straight, gives the RTL's value. A ladder is under 1 um on a side.
 
-In the netlist a swap only moves the multiplexer's input from one tie's net
-to the other's. The metal-only stage draws the ladder's tracks on the chosen
-layer as fixed wires of the two nets, and the revision's proof and LVS cover
-the rest. A change of a via layer alone cannot alter the field, nor can a
-change of M1, M8 or M9. The next base must show, on a copy of its routed top,
-that redrawing each layer of each bit alone flips that bit in LVS and in a
-gate-level read of ``ID``.
+No other net may cross a ladder's area on M2 to M7. Obstructions on M2 to M7
+cover each area beyond the router's spacing to the ladder's shapes, strips
+close the one-track corridors between its tracks, and placement blockages
+keep other cells out of the rows beneath it until the rows are filled.
+
+In the netlist a swap only moves the buffer's input from one tie's net to the
+other's. The field's swap stage redraws the two tracks of the chosen layer on
+the routed top, gives the shapes above that layer to the other net and moves
+the buffer's input, and routes nothing. A change of a via layer alone cannot
+alter the field, nor can a change of M1, M8 or M9. Release 1.6 shows for
+each of M2 to M7, on a copy of its routed top, that redrawing that layer of
+one bit flips the bit in the proof against the RTL and in LVS, and reads the
+swapped ``ID`` on one case's routed netlist.
 
 Testbench figures
 =================
