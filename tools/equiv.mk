@@ -28,3 +28,6 @@ endef
 
 # true when the proof in FOLDER ended with a counterexample, not with no answer: $(call eco_refuted,FOLDER)
 eco_refuted = grep -h "Verdict: NOT-EQUIVALENT" $(1)/equiv.log
+
+# the outcome of the proof in FOLDER as one word (EQUIVALENT, NOT-EQUIVALENT, ...): $(call eco_outcome,FOLDER)
+eco_outcome = sed -n 's/.*Verdict: *\([A-Z-]*\).*/\1/p' $(1)/equiv.log
