@@ -1,4 +1,4 @@
-.PHONY: field field-checks field-signoff field-swap-selftest field-ladder-check field-ladder-check-selftest field-picture
+.PHONY: field-layers-selftest field field-checks field-signoff field-swap-selftest field-ladder-check field-ladder-check-selftest field-picture
 
 # the field is placed and drawn in the floorplan, and its rows take fill before detailed routing
 $(TOP_DIR)/1_floorplan.stamp $(TOP_DIR)/9_detail_route.stamp: flow/zcull/revision_field.tcl
@@ -46,6 +46,24 @@ FIELD_ID_3 = 5A43_000B
 field_id = $(FIELD_ID_$(FIELD_BIT_$(1)))
 field_rtl = $(addprefix $(FIELD_DIR)/$(1)/src/,$(RTL))
 
+# mask layers of a swap case against the base's stream, which may differ in metal and via layers alone
+LAYER_COMPARE = $(PYTHON) checks/layer_compare.py --tech $(KIT)/KLayout/asap7.lyt --top zcull --base $(TOP_DIR)/final.gds
+
+# the named case's stream with one square of active area added must fail on that layer alone, and a
+# stream that can't be read must fail
+LAYERS_FAULT_DIR = build/checks/field_layers
+field-layers-selftest: $(FIELD_DIR)/$(FIELD_NAMED)/final.gds $(TOP_DIR)/final.gds
+	@rm -rf $(LAYERS_FAULT_DIR) && mkdir -p $(LAYERS_FAULT_DIR)
+	@$(PYTHON) tests/cases/layers_fault.py $(FIELD_DIR)/$(FIELD_NAMED)/final.gds $(LAYERS_FAULT_DIR)/faulty.gds
+	@if $(LAYER_COMPARE) --revision $(LAYERS_FAULT_DIR)/faulty.gds --output $(LAYERS_FAULT_DIR)/faulty.txt \
+	  > $(LAYERS_FAULT_DIR)/faulty.log 2>&1; then echo "the layer comparison passed active area in a metal change"; exit 1; fi
+	@grep -qxE "FAIL base layers differ: 11/0 Active[^,]*" $(LAYERS_FAULT_DIR)/faulty.txt \
+	  || { tail -3 $(LAYERS_FAULT_DIR)/faulty.log; echo "the layer comparison did not name the active layer alone"; exit 1; }
+	@if $(LAYER_COMPARE) --revision $(LAYERS_FAULT_DIR)/missing.gds --output $(LAYERS_FAULT_DIR)/missing.txt \
+	  > $(LAYERS_FAULT_DIR)/missing.log 2>&1; then echo "the layer comparison passed a stream it could not read"; exit 1; fi
+	@grep -q "^FAIL can't read" $(LAYERS_FAULT_DIR)/missing.txt || { echo "the unreadable stream failed for another cause"; exit 1; }
+	@echo "the layer comparison fails on active area added to a swap case and on a missing stream, as it should"
+
 define field_case
 $(FIELD_DIR)/$(1)/src/applied: $(RTL)
 	@rm -rf $$(@D) && mkdir -p $$(@D)
@@ -73,7 +91,7 @@ $(FIELD_DIR)/$(1)/final.gds: $(FIELD_DIR)/$(1)/final.odb $(SLICE_DIR)/final.gds 
 # the swapped netlist against the RTL with the swapped ID
 $(FIELD_DIR)/$(1)/proof/verdict: $(FIELD_DIR)/$(1)/final.v $(FIELD_DIR)/$(1)/src/applied
 	$$(call eco_proof,$(FIELD_DIR)/$(1)/final.v,$(FIELD_DIR)/$(1)/proof,$(call field_rtl,$(1)),$(TOP_DIR)/stages,)
-	@grep -h "Verdict" $(FIELD_DIR)/$(1)/proof/equiv.log > $$@
+	@$$(call eco_outcome,$(FIELD_DIR)/$(1)/proof) > $$@
 
 # exactly the case's own metal layer differs from the base's stream
 $(FIELD_DIR)/$(1)/reports/layers.txt: $(FIELD_DIR)/$(1)/final.gds $(TOP_DIR)/final.gds checks/layer_compare.py
@@ -102,7 +120,7 @@ field-swap-selftest: $(FIELD_NAMED_DIR)/final.v
 	@echo "the swapped netlist is refuted against the unswapped ID, as it should be"
 $(FIELD_NAMED_DIR)/refuted/verdict: $(FIELD_NAMED_DIR)/final.v $(RTL)
 	$(call eco_proof,$(FIELD_NAMED_DIR)/final.v,$(FIELD_NAMED_DIR)/refuted,$(RTL),$(TOP_DIR)/stages,)
-	@grep -h "Verdict" $(FIELD_NAMED_DIR)/refuted/equiv.log > $@
+	@$(call eco_outcome,$(FIELD_NAMED_DIR)/refuted) > $@
 
 # every case through its proof, its layers and sign-off's frozen, DRC and LVS checks, with a table
 field-checks: field
@@ -113,7 +131,7 @@ field-checks: field
 	for case in $(FIELD_CASES); do \
 	  dir=$(FIELD_DIR)/$$case; \
 	  mask=$$(grep " differs" $$dir/reports/layers.txt 2>/dev/null | awk '{ printf "%s%s", sep, $$2; sep = "," }'); \
-	  proof=$$(sed 's/.*Verdict: *//' $$dir/proof/verdict 2>/dev/null); \
+	  proof=$$(cat $$dir/proof/verdict 2>/dev/null); \
 	  checks=$$($(PYTHON) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
 	    print(" ".join(checks.get(name, {}).get("status", "none") for name in ("frozen", "drc", "lvs")))' $$dir/signoff/report.json 2>/dev/null); \
 	  printf '%-6s %-4s %-10s %-16s %s\n' $$case $$(grep -h "^field swap" $$dir/logs/swap.log | awk '{ print $$4 }') \
