@@ -38,6 +38,7 @@ puts "antenna violations [check_antennas -report_file $reports/antennas.txt]"
 
 source $::env(FLOW)/zcull/revision_field.tcl
 release_revision_field
+field_make_regular
 filler_placement $filler_cells
 global_connect
 check_placement

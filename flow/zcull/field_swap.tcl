@@ -13,19 +13,11 @@ if {$index < 0 || $bit < 0 || $bit >= $field_bits} {
     error "no ladder layer $layer or field bit $bit"
 }
 
-# the shapes as the database holds them, net by net, and as the base draws them
+# the shapes as the database's fixed wiring holds them, net by net, and as the base draws them
 proc held {nets} {
     set shapes {}
     foreach net $nets {
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia]} {
-                    lappend shapes [list [$net getName] [[$box getTechVia] getName] {*}[$box getViaXY]]
-                } else {
-                    lappend shapes [list [$net getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
+        lappend shapes {*}[field_regular_shapes $net]
     }
     return [lsort $shapes]
 }
@@ -57,6 +49,10 @@ set swapped [field_shapes $geometry $flips]
 set input [field_pin [dict get $geometry buffer] A]
 set before [[$input getNet] getName]
 field_draw $geometry $swapped
+field_make_regular $nets
+if {[held $nets] ne [named $swapped]} {
+    error "bit $bit's swapped ladder did not come out as drawn"
+}
 foreach net $nets { $net setDoNotTouch 0 }
 field_connect $geometry $swapped
 foreach net $nets { $net setDoNotTouch 1 }

@@ -700,3 +700,89 @@ proc release_revision_field {} {
             [expr {double(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / $dbu}]]
     }
 }
+
+# Once the top is routed, each ladder becomes fixed regular wiring of its two nets, because the
+# extraction reads no special wiring and the tie net on the buffer's input must carry parasitics. The
+# router keeps fixed wiring as it is. Wires become paths along their tracks, with the extension that
+# gives the drawn ends, and each via a path of its own.
+proc field_encode {net shapes} {
+    set tech [ord::get_db_tech]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach shape $shapes {
+        if {[llength $shape] == 6} {
+            lassign $shape name layer x1 y1 x2 y2
+            set tech_layer [$tech findLayer $layer]
+            $encoder newPath $tech_layer FIXED
+            if {$x2 - $x1 >= $y2 - $y1} {
+                set y [expr {($y1 + $y2) / 2}]
+                set extension [expr {min(($y2 - $y1) / 2, ($x2 - $x1) / 2 - 1)}]
+                $encoder addPoint [expr {$x1 + $extension}] $y $extension
+                $encoder addPoint [expr {$x2 - $extension}] $y $extension
+            } else {
+                set x [expr {($x1 + $x2) / 2}]
+                set extension [expr {min(($x2 - $x1) / 2, ($y2 - $y1) / 2 - 1)}]
+                $encoder addPoint $x [expr {$y1 + $extension}] $extension
+                $encoder addPoint $x [expr {$y2 - $extension}] $extension
+            }
+        } else {
+            lassign $shape name via x y
+            set tech_via [$tech findVia $via]
+            $encoder newPath [$tech_via getBottomLayer] FIXED
+            $encoder addPoint $x $y
+            $encoder addTechVia $tech_via
+        }
+    }
+    $encoder end
+}
+
+proc field_make_regular {{nets {}}} {
+    if {$nets eq ""} {
+        for {set bit 0} {$bit < $::field_bits} {incr bit} {
+            lappend nets {*}[dict get [field_geometry [field_cells $bit]] nets]
+        }
+    }
+    foreach net $nets {
+        set shapes {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    lappend shapes [list [$net getName] [[$box getTechVia] getName] {*}[$box getViaXY]]
+                } else {
+                    lappend shapes [list [$net getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        if {$shapes eq ""} {
+            error "revision field: [$net getName] has no ladder to make regular"
+        }
+        $net destroySWires
+        $net clearSpecial
+        field_encode $net $shapes
+        $net setWireType FIXED
+    }
+}
+
+# the ladder's shapes as a net's regular wiring holds them, in the form that field_shapes gives
+proc field_regular_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            lappend shapes [list [$net getName] [[$shape getTechVia] getName] {*}[$shape getViaXY]]
+        } else {
+            lappend shapes [list [$net getName] [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}

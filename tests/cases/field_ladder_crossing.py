@@ -7,9 +7,8 @@ source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
 nets = text[text.index("\nNETS"):text.index("\nEND NETS")]
 ties = re.findall(r"\n    - (\S+) [^;]*\( u_registers\.u_revision_field\.g_bit\\\[2\\\]\.u_(?:high H|low L) \)", nets)
-special = text[text.index("\nSPECIALNETS"):text.index("\nEND SPECIALNETS")]
 xs, ys = [], []
-for statement in special.split("\n    - ")[1:]:
+for statement in nets.split("\n    - ")[1:]:
     if statement.split()[0] not in ties:
         continue
     for x, y in re.findall(r"\( (-?\d+) (-?\d+)", statement):
