@@ -42,7 +42,9 @@
       "+test=resets +id=5A430007",
       "+test=review +id=5A430007",
       "+test=review2 +id=5A430007",
-      "+test=short_resets +id=5A430007"
+      "+test=short_resets +id=5A430007",
+      "+test=idle +id=5A430007",
+      "+test=revision +id=5A430007"
     ]
   },
   "spec": "doc/specification.rst",
