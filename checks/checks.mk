@@ -200,13 +200,32 @@ own-checks:
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	exit $$status
 
+# Everything that make builds comes first, one make at a time, since stages judge their inputs by
+# stamps that two makes would rewrite together. The sign-off runs then go in the background, the slice
+# first because the top and the field's named case read its report, and the own checks run beside
+# them. SIGNOFF_FLAGS may add --release or --record to the three whole runs.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS = $(CHECKS_DIR)/signoff
 signoff:
+	@$(MAKE) --no-print-directory $(SLICE_VIEW_TARGETS) $(TOP_DIR)/final.gds $(TOP_DIR)/final.spef field-inputs
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory slice-signoff || status=1; \
-	$(MAKE) --no-print-directory top-signoff || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory handoff-spares-check || status=1; \
+	{ signoff run signoff/zcull_slice.toml --out $(SLICE_DIR)/signoff -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/zcull_slice.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/zcull_slice.status; \
+	  signoff run signoff/zcull.toml --out $(TOP_DIR)/signoff -j 6 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/zcull.log 2>&1 & top=$$!; \
+	  signoff run signoff/zcull_field.toml -D case=$(FIELD_NAMED) --out $(FIELD_NAMED_DIR)/signoff_whole -j 3 $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/zcull_field.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/zcull_field.status; \
+	  wait $$top; echo $$? > $(SIGNOFF_LOGS)/zcull.status; } & \
+	for case in $(FIELD_OTHERS); do \
+	  signoff run signoff/zcull_field.toml -D case=$$case --only drc,lvs,frozen --out $(FIELD_DIR)/$$case/signoff -j 1 \
+	    > $(FIELD_DIR)/$$case/logs/signoff.log 2>&1 & done; \
+	for target in own-checks handoff handoff-spares-check field-ladder-check field-ladder-check-selftest \
+	  field-swap-selftest field-layers-selftest; do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
+	wait; \
+	for level in zcull_slice zcull zcull_field; do \
+	  tail -1 $(SIGNOFF_LOGS)/$$level.log; [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || status=1; done; \
+	$(MAKE) --no-print-directory field-table || status=1; \
 	exit $$status
 
 # the layout pictures kept under runs/, made from the routed layouts

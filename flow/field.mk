@@ -1,4 +1,4 @@
-.PHONY: field-layers-selftest field field-checks field-signoff field-swap-selftest field-ladder-check field-ladder-check-selftest field-picture
+.PHONY: field-inputs field-table field-layers-selftest field field-checks field-signoff field-swap-selftest field-ladder-check field-ladder-check-selftest field-picture
 
 # the field is placed and drawn in the floorplan, and its rows take fill before detailed routing
 $(TOP_DIR)/1_floorplan.stamp $(TOP_DIR)/9_detail_route.stamp: flow/zcull/revision_field.tcl
@@ -122,18 +122,32 @@ $(FIELD_NAMED_DIR)/refuted/verdict: $(FIELD_NAMED_DIR)/final.v $(RTL)
 	$(call eco_proof,$(FIELD_NAMED_DIR)/final.v,$(FIELD_NAMED_DIR)/refuted,$(RTL),$(TOP_DIR)/stages,)
 	@$(call eco_outcome,$(FIELD_NAMED_DIR)/refuted) > $@
 
-# every case through its proof, its layers and sign-off's frozen, DRC and LVS checks, with a table
-field-checks: field
+# every case's layout, proof and layers, and the named case's synthesis, which the sign-off runs read
+FIELD_OTHERS = $(filter-out $(FIELD_NAMED),$(FIELD_CASES))
+field-inputs: field $(FIELD_NAMED_DIR)/synth.v
 	@status=0; for case in $(FIELD_CASES); do \
-	  $(MAKE) --no-print-directory $(FIELD_DIR)/$$case/proof/verdict $(FIELD_DIR)/$$case/reports/layers.txt \
-	    $(FIELD_DIR)/$$case/signoff/report.json || status=1; done; \
+	  $(MAKE) --no-print-directory $(FIELD_DIR)/$$case/proof/verdict $(FIELD_DIR)/$$case/reports/layers.txt || status=1; done; \
+	exit $$status
+
+# every case through its proof, its layers and sign-off's frozen, DRC and LVS checks, the other cases
+# side by side, with the table
+field-checks: field-inputs
+	@status=0; for case in $(FIELD_OTHERS); do \
+	  signoff run signoff/zcull_field.toml -D case=$$case --only drc,lvs,frozen --out $(FIELD_DIR)/$$case/signoff -j 1 \
+	    > $(FIELD_DIR)/$$case/logs/signoff.log 2>&1 & done; wait
+	@$(MAKE) --no-print-directory field-signoff
+	@$(MAKE) --no-print-directory field-table
+
+field-table:
+	@status=0; \
 	printf '%-6s %-4s %-10s %-16s %-8s %-8s %s\n' layer bit mask proof frozen drc lvs; \
 	for case in $(FIELD_CASES); do \
 	  dir=$(FIELD_DIR)/$$case; \
+	  report=$$(if [ $$case = $(FIELD_NAMED) ]; then echo $(FIELD_NAMED_DIR)/signoff_whole; else echo $$dir/signoff; fi)/report.json; \
 	  mask=$$(grep " differs" $$dir/reports/layers.txt 2>/dev/null | awk '{ printf "%s%s", sep, $$2; sep = "," }'); \
 	  proof=$$(cat $$dir/proof/verdict 2>/dev/null); \
 	  checks=$$($(PYTHON) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
-	    print(" ".join(checks.get(name, {}).get("status", "none") for name in ("frozen", "drc", "lvs")))' $$dir/signoff/report.json 2>/dev/null); \
+	    print(" ".join(checks.get(name, {}).get("status", "none") for name in ("frozen", "drc", "lvs")))' $$report 2>/dev/null); \
 	  printf '%-6s %-4s %-10s %-16s %s\n' $$case $$(grep -h "^field swap" $$dir/logs/swap.log | awk '{ print $$4 }') \
 	    "$${mask:-none}" "$${proof:-none}" "$${checks:-none none none}"; \
 	  [ "$$proof" = EQUIVALENT ] && [ "$$mask" = $$case ] && [ "$$checks" = "pass pass pass" ] || status=1; \
@@ -145,7 +159,7 @@ $(FIELD_NAMED_DIR)/%: export MACRO_LEFS = $(MACRO_LEF) $(SLICE_VIEWS)/zcull_slic
 $(FIELD_NAMED_DIR)/%: export MACRO_LIBS = $(MACRO_LIB) $(SLICE_VIEWS)/zcull_slice_slow.lib
 $(eval $(call synthesis,zcull,$(FIELD_NAMED_DIR),zcull_slice,$(SLICE_VIEW_FILES),$(call field_rtl,$(FIELD_NAMED))))
 field-signoff: $(FIELD_NAMED_DIR)/final.gds $(FIELD_NAMED_DIR)/synth.v
-	signoff run signoff/zcull_field.toml -D case=$(FIELD_NAMED) --out $(FIELD_NAMED_DIR)/signoff_whole -j 4
+	signoff run signoff/zcull_field.toml -D case=$(FIELD_NAMED) --out $(FIELD_NAMED_DIR)/signoff_whole -j 4 $(SIGNOFF_FLAGS)
 
 # the four ladders of the routed top, one colour for each layer from M1 to M7
 field-picture: $(TOP_DIR)/final.gds flow/field_picture.py field-ladder-check
