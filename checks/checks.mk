@@ -190,13 +190,20 @@ SLICE_VIEW_TARGETS = $(SLICE_DIR)/final.gds slice-views
 slice-signoff: $(SLICE_VIEW_TARGETS)
 	signoff run signoff/zcull_slice.toml --out $(SLICE_DIR)/signoff -j 8
 
+# flat timing and the view comparison read the netlists and parasitics of the sign-off runs, so the
+# sign-off target runs them after those runs (OWN_AFTER_SIGNOFF)
+OWN_CHECKS = cell-mix-check scan-shift-check reset-x-check reset-x-netlist-check reset-x-netlist-selftest \
+  request-rule-selftest idle-assert-check idle-assert-selftest top-taps top-check flat-timing top-ports \
+  slice-view-compare eco-selftest metal-eco-selftest spares-check spares-selftest top-hold-classes
+OWN_AFTER_SIGNOFF = flat-timing slice-view-compare
+OWN_SKIP ?=
 own-checks:
 	@status=0; \
 	$(FLOORPLAN_CHECK) --level zcull_slice --stage legal --def $(SLICE_FINAL_DEF) \
 	  --settings flow/zcull_slice/settings.tcl --lef $(FLOORPLAN_LEFS) || status=1; \
 	$(FLOORPLAN_CHECK) --level zcull --stage legal --def $(TOP_FINAL_DEF) \
 	  --settings flow/zcull/settings.tcl --lef $(FLOORPLAN_LEFS) $(SLICE_VIEWS)/zcull_slice.lef || status=1; \
-	for target in cell-mix-check scan-shift-check reset-x-check reset-x-netlist-check reset-x-netlist-selftest request-rule-selftest idle-assert-check idle-assert-selftest top-taps top-check flat-timing top-ports slice-view-compare eco-selftest metal-eco-selftest spares-check spares-selftest top-hold-classes; do \
+	for target in $(filter-out $(OWN_SKIP),$(OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	exit $$status
 
@@ -219,10 +226,13 @@ signoff:
 	for case in $(FIELD_OTHERS); do \
 	  signoff run signoff/zcull_field.toml -D case=$$case --only drc,lvs,frozen --out $(FIELD_DIR)/$$case/signoff -j 1 \
 	    > $(FIELD_DIR)/$$case/logs/signoff.log 2>&1 & done; \
-	for target in own-checks handoff handoff-spares-check field-ladder-check field-ladder-check-selftest \
+	$(MAKE) --no-print-directory own-checks OWN_SKIP="$(OWN_AFTER_SIGNOFF)" || status=1; \
+	for target in handoff handoff-spares-check field-ladder-check field-ladder-check-selftest \
 	  field-swap-selftest field-layers-selftest; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	wait; \
+	for target in $(OWN_AFTER_SIGNOFF); do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	for level in zcull_slice zcull zcull_field; do \
 	  tail -1 $(SIGNOFF_LOGS)/$$level.log; [ "$$(cat $(SIGNOFF_LOGS)/$$level.status)" = 0 ] || status=1; done; \
 	$(MAKE) --no-print-directory field-table || status=1; \
