@@ -1,6 +1,8 @@
-# a slow delay cell in front of a near-critical register input; it keeps the function but adds some
-# 70 to 100 ps at the slow corner, past the path's slack, so that the stage's repair must mend it
-set delay_cells {HB3xp67_ASAP7_75t_R}
+# two slow delay cells in front of a near-critical register input; they keep the function but add
+# some 150 ps at the slow corner, past the slack of any input that the query below can choose (50 to
+# 100 ps), so that the stage's repair must mend it. One cell added 66 ps, which left the chosen input
+# at +11.0 ps on release 1.6's top, and the repair had nothing to do.
+set delay_cells {HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 
 # registers whose output reaches shader launch, so that a wrong change at their input shows at a
 # port soon in any traffic; elsewhere the proof may find no trace in its runs and not decide it
