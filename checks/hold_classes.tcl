@@ -256,6 +256,32 @@ lappend lines [format "%-28s %8d %10.1f %7.2f%% %10d" "all hold buffers" $sum_bu
     [expr {100 * $sum_area / $total_area}] [dict size $endpoints]]
 lappend lines [format "%-28s %8d" unclassified [llength $unclassified]]
 
+# what the memory response data inputs keep: each bit's worst setup slack at SS and hold slack at FF
+proc port_slacks {pattern delay scene} {
+    set slacks {}
+    foreach port [get_ports $pattern] {
+        set path_end [lindex [find_timing_paths -from $port -path_delay $delay -scene $scene -group_path_count 1] 0]
+        if {$path_end ne ""} { lappend slacks [expr {[$path_end slack] * 1e12}] }
+    }
+    return $slacks
+}
+proc spread {slacks} {
+    set sorted [lsort -real $slacks]
+    set sum 0.0
+    foreach slack $sorted { set sum [expr {$sum + $slack}] }
+    return [format "%+.1f / %+.1f / %+.1f ps over %d bits" [lindex $sorted 0] [expr {$sum / [llength $sorted]}] \
+        [lindex $sorted end] [llength $sorted]]
+}
+set response_lines {}
+foreach {label delay scene} {"setup at SS" max slow "hold at FF" min fast} {
+    set slacks [port_slacks mem_rsp_data* $delay $scene]
+    if {[llength $slacks] != [llength [get_ports mem_rsp_data*]]} {
+        puts "FAIL hold classes: [llength $slacks] of [llength [get_ports mem_rsp_data*]] memory response data inputs timed for $label"
+        exit 1
+    }
+    lappend response_lines "memory response data, $label, least / mean / most: [spread $slacks]"
+}
+
 set file [open $::env(OUTPUT) w]
 puts $file "Hold buffers of $::env(INPUT) by the class of the worst FF hold path that each one pads."
 puts $file "Area share is of the standard cells' area ([format %.1f $total_area] um2). Capture lag is the mean of"
@@ -263,6 +289,11 @@ puts $file "the capture clock's late arrival less the launch clock's early arriv
 puts $file "class's endpoints that a register launches."
 puts $file ""
 foreach line $lines {
+    puts $file $line
+    puts "hold classes $line"
+}
+puts $file ""
+foreach line $response_lines {
     puts $file $line
     puts "hold classes $line"
 }
