@@ -53,6 +53,29 @@ field_make_regular $nets
 if {[held $nets] ne [named $swapped]} {
     error "bit $bit's swapped ladder did not come out as drawn"
 }
+
+# the router's keep-out on that layer follows the new drawing: the base's obstructions of this bit on
+# the layer go, found by their exact boxes, and those of the swapped drawing take their place
+set tech_layer [[ord::get_db_tech] findLayer $layer]
+set base_boxes [field_obstructions $base $layer]
+set removed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $tech_layer} continue
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $base_boxes} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+}
+if {$removed != [llength $base_boxes]} {
+    error "found $removed of bit $bit's [llength $base_boxes] obstructions on $layer"
+}
+set swapped_boxes [field_obstructions $swapped $layer]
+foreach box $swapped_boxes {
+    odb::dbObstruction_create $block $tech_layer {*}$box
+}
+puts "field obstructions of bit $bit on $layer: $removed of the base's drawing replaced by [llength $swapped_boxes] of the new one"
+
 foreach net $nets { $net setDoNotTouch 0 }
 field_connect $geometry $swapped
 foreach net $nets { $net setDoNotTouch 1 }

@@ -360,6 +360,16 @@ proc field_free {area boxes space} {
     return $rectangles
 }
 
+# The obstructions of one layer that close a bit's ladder area to other wires: the area less the
+# layer's own shapes widened by the obstruction space, and a strip on each one-track corridor. The
+# swap stage replaces the swapped layer's set with that of its new drawing.
+proc field_obstructions {shapes layer} {
+    set area [field_area $shapes]
+    set boxes [field_boxes $shapes $layer]
+    set space [field_dbu [dict get $::field_obstruction_space $layer]]
+    return [concat [field_free $area $boxes $space] [field_corridors $area $boxes $layer]]
+}
+
 # A track with the ladder's own tracks on both sides one pitch away is left open by the rectangles
 # above, and a wire could run along it across the whole area; each such track gets a strip of its
 # own, carried past the area by the end space so that its ends stay clear of the ladder's line ends.
@@ -621,9 +631,7 @@ proc place_revision_field {} {
         # the ladder's area is closed to other wires on M2 to M7, and its rows to other cells
         lassign [field_area $shapes] x1 y1 x2 y2
         foreach layer $::field_layers {
-            set boxes [field_boxes $shapes $layer]
-            set space [field_dbu [dict get $::field_obstruction_space $layer]]
-            foreach box [concat [field_free [list $x1 $y1 $x2 $y2] $boxes $space] [field_corridors [list $x1 $y1 $x2 $y2] $boxes $layer]] {
+            foreach box [field_obstructions $shapes $layer] {
                 odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
             }
         }
