@@ -224,7 +224,7 @@ signoff:
 	    > $(SIGNOFF_LOGS)/zcull_field.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/zcull_field.status; \
 	  wait $$top; echo $$? > $(SIGNOFF_LOGS)/zcull.status; } & \
 	for case in $(FIELD_OTHERS); do \
-	  signoff run signoff/zcull_field.toml -D case=$$case --only drc,lvs,frozen --out $(FIELD_DIR)/$$case/signoff -j 1 \
+	  signoff run signoff/zcull_field.toml -D case=$$case --only drc,lvs,frozen,routing --out $(FIELD_DIR)/$$case/signoff -j 1 \
 	    > $(FIELD_DIR)/$$case/logs/signoff.log 2>&1 & done; \
 	$(MAKE) --no-print-directory own-checks OWN_SKIP="$(OWN_AFTER_SIGNOFF)" || status=1; \
 	for target in handoff handoff-spares-check field-ladder-check field-ladder-check-selftest \

@@ -105,7 +105,7 @@ $(FIELD_DIR)/$(1)/reports/layers.txt: $(FIELD_DIR)/$(1)/final.gds $(TOP_DIR)/fin
 # frozen layers against the base, DRC and LVS, each case in its own folder; the table below judges
 # the report, which stays when a check fails
 $(FIELD_DIR)/$(1)/signoff/report.json: $(FIELD_DIR)/$(1)/final.gds signoff/zcull_field.toml
-	@signoff run signoff/zcull_field.toml -D case=$(1) --only drc,lvs,frozen --out $(FIELD_DIR)/$(1)/signoff -j 4 \
+	@signoff run signoff/zcull_field.toml -D case=$(1) --only drc,lvs,frozen,routing --out $(FIELD_DIR)/$(1)/signoff -j 4 \
 	  > $(FIELD_DIR)/$(1)/logs/signoff.log 2>&1; tail -1 $(FIELD_DIR)/$(1)/logs/signoff.log
 endef
 $(foreach case,$(FIELD_CASES),$(eval $(call field_case,$(case))))
@@ -133,24 +133,24 @@ field-inputs: field $(FIELD_NAMED_DIR)/synth.v
 # side by side, with the table
 field-checks: field-inputs
 	@status=0; for case in $(FIELD_OTHERS); do \
-	  signoff run signoff/zcull_field.toml -D case=$$case --only drc,lvs,frozen --out $(FIELD_DIR)/$$case/signoff -j 1 \
+	  signoff run signoff/zcull_field.toml -D case=$$case --only drc,lvs,frozen,routing --out $(FIELD_DIR)/$$case/signoff -j 1 \
 	    > $(FIELD_DIR)/$$case/logs/signoff.log 2>&1 & done; wait
 	@$(MAKE) --no-print-directory field-signoff
 	@$(MAKE) --no-print-directory field-table
 
 field-table:
 	@status=0; \
-	printf '%-6s %-4s %-10s %-16s %-8s %-8s %s\n' layer bit mask proof frozen drc lvs; \
+	printf '%-6s %-4s %-10s %-16s %-8s %-8s %-8s %s\n' layer bit mask proof frozen drc lvs routing; \
 	for case in $(FIELD_CASES); do \
 	  dir=$(FIELD_DIR)/$$case; \
 	  report=$$(if [ $$case = $(FIELD_NAMED) ]; then echo $(FIELD_NAMED_DIR)/signoff_whole; else echo $$dir/signoff; fi)/report.json; \
 	  mask=$$(grep " differs" $$dir/reports/layers.txt 2>/dev/null | awk '{ printf "%s%s", sep, $$2; sep = "," }'); \
 	  proof=$$(cat $$dir/proof/verdict 2>/dev/null); \
 	  checks=$$($(PYTHON) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
-	    print(" ".join(checks.get(name, {}).get("status", "none") for name in ("frozen", "drc", "lvs")))' $$report 2>/dev/null); \
+	    print(" ".join(checks.get(name, {}).get("status", "none") for name in ("frozen", "drc", "lvs", "routing")))' $$report 2>/dev/null); \
 	  printf '%-6s %-4s %-10s %-16s %s\n' $$case $$(grep -h "^field swap" $$dir/logs/swap.log | awk '{ print $$4 }') \
-	    "$${mask:-none}" "$${proof:-none}" "$${checks:-none none none}"; \
-	  [ "$$proof" = EQUIVALENT ] && [ "$$mask" = $$case ] && [ "$$checks" = "pass pass pass" ] || status=1; \
+	    "$${mask:-none}" "$${proof:-none}" "$${checks:-none none none none}"; \
+	  [ "$$proof" = EQUIVALENT ] && [ "$$mask" = $$case ] && [ "$$checks" = "pass pass pass pass" ] || status=1; \
 	done; exit $$status
 
 # the named case whole, against the base's routed top, from its own synthesis of the swapped RTL
