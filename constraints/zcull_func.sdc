@@ -47,12 +47,14 @@ set_false_path -hold -from [get_ports axi_rst_n]
 # rasterizer
 set ras_in [get_ports {ras_valid ras_data*}]
 set_input_delay {*}$core -max 400 $ras_in
+# minimum 0 (limit): the rasterizer's flip-flops change no earlier than the reference arrival
 set_input_delay {*}$core -min 0 $ras_in
 set_output_delay {*}$core -max 400 [get_ports ras_ready]
 set_output_delay {*}$core -min 0 [get_ports ras_ready]
 
 # shader launch
 set_input_delay {*}$core -max 445 [get_ports shd_ready]
+# minimum 0 (limit): shader launch's ready flip-flop changes no earlier than the reference arrival
 set_input_delay {*}$core -min 0 [get_ports shd_ready]
 set shd_out [get_ports {shd_valid shd_data*}]
 set_output_delay {*}$core -max 445 $shd_out
@@ -61,6 +63,7 @@ set_output_delay {*}$core -min 0 $shd_out
 # memory stream
 set mem_in [get_ports {mem_req_ready mem_rsp_valid mem_rsp_data*}]
 set_input_delay {*}$core -max 485 $mem_in
+# minimum 0 (limit): the fabric's flip-flops change no earlier than the reference arrival
 set_input_delay {*}$core -min 0 $mem_in
 set mem_out [get_ports {mem_req_valid mem_req_write mem_req_addr* mem_req_len* mem_req_data* mem_rsp_ready}]
 set_output_delay {*}$core -max 485 $mem_out
@@ -69,6 +72,7 @@ set_output_delay {*}$core -min 0 $mem_out
 # register interface
 set axi_in [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set_input_delay {*}$axi -max 710 $axi_in
+# minimum 0 (limit): the register master's flip-flops change no earlier than the reference arrival
 set_input_delay {*}$axi -min 0 $axi_in
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
 set_output_delay {*}$axi -max 710 $axi_out
@@ -76,6 +80,7 @@ set_output_delay {*}$axi -min 0 $axi_out
 
 # scan chain ends
 set_input_delay {*}$core -max 400 [get_ports scan_in*]
+# minimum 0 (limit): a scan input may come from a pad, with no bound above 0
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 400 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -36,6 +36,8 @@ set axi [at_mean_arrival axi_clk]
 # tester on the core clock
 set core_in [get_ports {rst_n scan_in* ras_valid ras_data* shd_ready mem_req_ready mem_rsp_valid mem_rsp_data*}]
 set_input_delay {*}$core -max $budget $core_in
+# minimum 0 (the specification's limit): the tester and the neighbouring units change an input no
+# earlier than the reference register's clock arrival; a kit flip-flop would give 21 ps more, not counted on
 set_input_delay {*}$core -min 0 $core_in
 set core_out [get_ports {scan_out* ras_ready shd_valid shd_data* mem_req_valid mem_req_write mem_req_addr* mem_req_len* mem_req_data* mem_rsp_ready}]
 set_output_delay {*}$core -max $budget $core_out
@@ -44,6 +46,7 @@ set_output_delay {*}$core -min 0 $core_out
 # tester on the register interface clock
 set axi_in [get_ports {axi_rst_n axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]
 set_input_delay {*}$axi -max $budget $axi_in
+# minimum 0 (the specification's limit), as for the core clock's inputs
 set_input_delay {*}$axi -min 0 $axi_in
 set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
 set_output_delay {*}$axi -max $budget $axi_out
