@@ -557,7 +557,8 @@ Review of release 1.4
 
 A reading of release 1.4 against its reports and its metal-only stage found
 the cases below. Release 1.5, a metal revision of release 1.4, answers R16 to
-R18. R19 lies in the base layers and stays open.
+R18. R19 lies in the base layers; release 1.6 answers R18 with the revision
+field and R19 in part, and R19 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -604,9 +605,14 @@ R18. R19 lies in the base layers and stays open.
        Metal revision. For the next base, a revision field built from tie
        cells that a change of any one signal layer can alter (specification,
        section Metal revision of release 1.5, Revision field for the next
-       base).
+       base). Release 1.6 builds it: four tie pairs with a buffer each, kept
+       by synthesis, with both constants carried up M2 to M7 in a ladder.
      - The bench's revision run reads 0x5A430002 on the revision's RTL and
-       routed netlist, and fails on release 1.4.
+       routed netlist, and fails on release 1.4. Release 1.6: six swap
+       cases, one for each of M2 to M7, each proven EQUIVALENT to the RTL
+       with the swapped ``ID``, one mask changed, sign-off's frozen, DRC,
+       LVS and routing checks passing; M4 signed off whole, its bench
+       reading 0x5A430007 on its routed netlist (run record Next base).
    * - R19
      - The largest class of the top's hold buffers, 968 (2.07% of its cell
        area), pads the 256 memory response data inputs. A minimum input
@@ -622,4 +628,73 @@ R18. R19 lies in the base layers and stays open.
        input delay taken from the far side's real minimum clock-to-output
        and its clock, stated in the interface. At 42.5 ps no bit needs a
        buffer for the 10 ps margin, which saves all 968 (89.0 um\ :sup:`2`).
-     - ``make top-hold-classes``; run record Memory response hold.
+       Release 1.6: still open. The minimum delay of 21 ps that a kit
+       register gives failed sign-off's sdc check, since the specification's
+       port limits set every input's minimum delay at most 0; an earlier
+       tap within the skew limit took the class to 725, and one above it
+       broke the skew limit. Repairing hold once at global route and on
+       the routed top took the class to 830 and the top to 1,529 buffers
+       (2.99%), and gave the response inputs 27 ps of setup back.
+     - ``make top-hold-classes``; run records Memory response hold, Input
+       hold and Next base; ``signoff/pending``.
+
+
+Review of release 1.5
+=====================
+
+A reading of release 1.5 against its run records and pictures found the
+cases below. Release 1.6, the next full-layer base, answers them. What it did
+about R18 and R19 stands in their rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R20
+     - The committed picture of release 1.5's revision did not match its
+       record: it labelled groups g21 and g23 with 2 and 3 spares, where the
+       record lists g09 with 1 and g23 with 5. It had been drawn from a
+       working layout made before the ``ID`` decode was moved.
+     - low
+     - The revision's picture was drawn again from release 1.5's release
+       layout; its nine groups and counts equal the record's table. Every
+       picture of release 1.6 under ``runs/`` is drawn from the release
+       run's layouts by ``make run-pictures field-picture`` in the release
+       clone, and the labels of the spare pictures (group counts) were
+       compared with the spare stage's report of the same run.
+     - The pictures' commits name the release run; run record Next base,
+       section Pictures.
+   * - R21
+     - Two terms of the idle condition, the input queue's read pending and
+       stored count, cannot be seen at the ports. Their redundancy rested
+       on an argument from the RTL alone, and mutants that drop them were
+       left out of the revision's mutant run.
+     - low
+     - The terms are kept (specification, Idle and identification, with
+       the reason). The implication that makes them unobservable, a packet
+       in the queue's macros only while the head is valid or the
+       distributor counts a packet, is a testbench assertion bound into
+       the top at RTL and checked at every ``clk`` edge after the first
+       core reset of every run.
+     - ``make idle-assert-check`` (every bench run at RTL with the
+       assertion); ``make idle-assert-selftest`` fires it on a queue whose
+       reads never reach its head (``tests/cases/input_queue_read_lost.sed``).
+   * - R22
+     - Hold repair padded the memory response inputs about 26 ps more than
+       the routed top needed, with the cause untraced.
+     - medium
+     - Traced on release 1.5's placed top (run record Input hold, section
+       Hold repair): whole-buffer steps, a repair at both the clock-tree
+       stage and global route against estimates that differ, a second
+       repair call for the reset ports, and global route's estimate giving
+       the clock nets 16 to 20% more capacitance than the extraction. Hold
+       is now repaired once, at global route, with the reset ports in the
+       same call; a routed hold stage repairs what routing leaves, on the
+       routed extraction with every placed cell locked.
+     - ``make top-hold-classes`` before and after; sign-off's timing of the
+       top; run records Input hold and Next base.
