@@ -1137,12 +1137,12 @@ widest first.
 Level       Tile (um)  Reach (um) Groups  Spare cells   Share of area
 =========== ========== ========== ======= ============= ===============
 slice       20         20         13      273           1.76%
-top         24         24         29      609           1.72%
+top         24         24         28      588           1.66%
 =========== ========== ========== ======= ============= ===============
 
-On the release 1.4 build the farthest logic cell lay 19.9 um from its nearest
-group in the slice and 24.0 um at the top, and half of all logic cells lay
-within 9.2 um. In the slice the groups lie among the logic around and between
+On the release 1.6 build the farthest logic cell lay 19.9 um from its nearest
+group in the slice and 23.6 um at the top, and half of all logic cells lay
+within 9.1 um (release 1.4: 29 groups and 609 spares at the top, 24.0 um). In the slice the groups lie among the logic around and between
 the four macros. At the top they cover the spine, on both sides of the queue macros,
 and the south strip, which is where all of the top's rows lie. The share is
 that of the standard-cell area at the stage, with the groups' own tie cells.
@@ -1196,15 +1196,15 @@ Flat timing with extracted parasitics across both levels must close. The tap
 spread, insertion, skew, utilization, channel widths, SLVT share, hold-buffer
 area and scan chains are measured by the project's scripts, since the
 sign-off command judges one level at a time. The cell-mix check gave the
-following shares on the release 1.4 build, SLVT as a share of cells and hold
+following shares on the release 1.6 build, SLVT as a share of cells and hold
 buffers as a share of cell area, the spares counted among the cells.
 
 =============================== ============ ==============
 Level                           SLVT         Hold buffers
 =============================== ============ ==============
 slice                           21.4%        3.33%
-top                             5.2%         3.62%
-whole design, 4 slices and top  16.6%        3.43%
+top                             7.4%         2.99%
+whole design, 4 slices and top  17.3%        3.21%
 =============================== ============ ==============
 
 The top's hold repair keeps a margin of 10 ps, since scan links between
@@ -1212,7 +1212,12 @@ registers whose clocks differ by 24 to 33 ps at FF lost 3 to 6.5 ps of a 5 ps
 margin to routing and extraction (run record Speed grade, section Margins).
 Since release 1.4 the top's chains are stitched again by clock gate and leaf
 after the tree, so few scan links need padding (run record Spare cells, section
-Hold buffers).
+Hold buffers). Since release 1.6 hold is repaired once at global route, with the
+reset ports in the same call, and the clock-tree stage repairs design rules and
+setup only. A routed hold stage then repairs what routing leaves, with buffers
+alone on the routed extraction, every placed cell locked and a margin of 5 ps,
+since that extraction leaves only its difference from sign-off's to cover (run
+record Input hold).
 
 Port budgets
 ------------
