@@ -1399,8 +1399,9 @@ keep other cells out of the rows beneath it until the rows are filled.
 
 In the netlist a swap only moves the buffer's input from one tie's net to the
 other's. The field's swap stage redraws the two tracks of the chosen layer on
-the routed top, gives the shapes above that layer to the other net and moves
-the buffer's input, and routes nothing. A change of a via layer alone cannot
+the routed top, gives the shapes above that layer to the other net, moves
+the buffer's input and replaces that layer's obstructions over the ladder with
+those of the new drawing, and routes nothing. A change of a via layer alone cannot
 alter the field, nor can a change of M1, M8 or M9. Release 1.6 shows for
 each of M2 to M7, on a copy of its routed top, that redrawing that layer of
 one bit flips the bit in the proof against the RTL and in LVS, and reads the
