@@ -98,6 +98,27 @@ revision 3, stage              zcull (rev.) ECO stage      +12.0     0         +
                                             changed paths
 revision 3, sign-off           zcull (rev.) sign-off       +20.1     0         +10.5     0                      0            4,296.6
 revision 3, flat timing        both         final          +9.3      0         +9.5      --                     --           --
+1.6 RTL, min. delay 21 ps      zcull        sign-off       +24.8     0         +9.1      0                      --           4,329.9
+(timing only)
+1.6 RTL, early tap             zcull        sign-off       +21.6     0         +9.2      0                      --           --
+(timing only)
+1.6 RTL, one hold repair       zcull        sign-off       --        --        +0.7      0                      --           --
+(timing only)
+1.6 RTL, routed hold stage     zcull        sign-off       +17.3     0         +9.7      0                      0            --
+(timing, DRC, LVS, routing)
+release 1.6, first run,        zcull (M4)   sign-off       +6.2      0         +5.4      0                      2 (routing   4,298.8
+field case M4                                                                                                   check)
+release 1.6, top route         zcull        final          -3.6      -3.6      +6.8      0                      0            4,298.8
+ECO stage on release 1.6,      zcull        ECO stage      +11.0     0         +81.4     0                      0            --
+one delay cell                              changed paths
+ECO stage on release 1.6,      zcull        ECO stage      -71.2     --        +113.0    0                      0            --
+two delay cells                             changed paths
+ECO stage on release 1.6,      zcull        ECO stage      +37.0     0         +70.1     0                      0            --
+repaired                                    changed paths
+release 1.6, slice sign-off    zcull_slice  sign-off       +31.9     0         +9.4      0                      0            1,892.7
+release 1.6, top sign-off      zcull        sign-off       +6.2      0         +5.4      0                      0            4,298.8
+release 1.6, field case M4     zcull (M4)   sign-off       +6.2      0         +5.4      0                      0            4,298.8
+release 1.6, flat timing       both         final          +10.2     0         +5.3      --                     --           --
 ============================== ============ ============== ========= ========= ========= ====================== ============ ==========================
 
 Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. The rows of
@@ -131,6 +152,10 @@ Records
 * Memory response hold
 * Metal revision
 * Release 1.5
+* Input hold and hold repair
+* Next base: release 1.6
 
-The layout pictures of both levels in this folder are made by ``make run-pictures`` from the
-routed layouts, and the revision's by ``make revision-picture``.
+The layout pictures of both levels and their spares in this folder are made by ``make
+run-pictures``, and the field's ladders by ``make field-picture``, from the layouts of release
+1.6's release run. The picture of release 1.5's revision was made at commit ``cc632df`` from its
+release layout.

@@ -7,20 +7,67 @@ sends the trimmed coverage mask to shader launch. A bin engine spills and fills 
 a 256-bit memory stream, and software configures the unit over AXI4-Lite. The top level `zcull`
 holds the queues, distributor, merge, bin engine and registers around four copies of the hardened
 partition `zcull_slice`, which each own a quarter of the tiles in four register-file macros. The
-design is implemented in ASAP7 at 1.2 GHz. Release 1.5 is a metal revision of release 1.4: the same
-base layers, with an idle bit and a new identification made on spare cells in the top's metal layers.
+design is implemented in ASAP7 at 1.2 GHz. Release 1.6 is a full-layer base built from `rtl/`: it
+takes in release 1.5's idle bit, reads `ID` 0x5A430003, and carries a revision field in `ID[3:0]`
+that a change of any one metal layer from M2 to M7 can alter.
 
 ![Routed top level with its four slices](runs/zcull.png)
 
+## Release 1.6, the next base
+
+Release 1.6 is commit `dbafa01` (later commits change only documents, pictures and the sign-off record). Every figure below
+comes from its release run (`runs/release.rst`): `make THREADS=4 signoff SIGNOFF_FLAGS=--record`
+from a fresh clone with an empty build folder, which builds both levels to GDS, runs their whole
+sign-off and that of the revision field's named case, the field's six cases, the project's own
+checks with the metal-only stage's three cases, and the hand-off with its manifest; then `signoff
+run --release` at both levels and for the named case. The run record is `runs/next-base.rst`.
+
+| Target | Limit | Release 1.6 | Run |
+|---|---|---|---|
+| sign-off, both levels | SIGNOFF PASS, whole, then `--release` | slice PASS, 28 checks; top PASS, 29 checks; `--release` PASS, 29 and 30 checks with the record | release run, `signoff/zcull_slice.toml`, `signoff/zcull.toml` |
+| revision field, named case M4, whole | SIGNOFF PASS with its own configuration and `[frozen]` | PASS, 30 checks, frozen against the base's routed top with 0 cells added, removed, resized or moved; `--release` PASS, 31 checks | release run, `signoff/zcull_field.toml` |
+| revision field, six single-layer swaps | proof EQUIVALENT, frozen, one mask changed, DRC and LVS | M2 to M7, one case each (bits 0, 1, 2, 3, 0, 1): every proof EQUIVALENT, each case's own layer the only mask changed, sign-off's frozen, DRC, LVS and routing pass | `make field-checks` in the release run |
+| ladders | no other net across a ladder's area on M2 to M7 | 0 of 25,472 other nets; four areas of 0.90 to 0.98 by 1.04 to 1.34 um; the check fails on a net drawn across | `make field-ladder-check field-ladder-check-selftest` |
+| `ID` and idle bit | 0x5A430003; `STATUS[6]` as the interface gives it | runs `+test=revision` and `+test=idle` pass on the RTL, the synthesized and the routed netlist of both levels; the named case's bench reads 0x5A430007 on its routed netlist | release run, sign-off's bench and gate-level runs |
+| idle terms that the ports cannot see | the implication asserted in every cycle of every run | held at every `clk` edge of all 12 runs at RTL; fires on a queue whose reads never reach its head | `make idle-assert-check idle-assert-selftest` |
+| core clock, setup at SS | 833.3 ps | +31.9 ps slice, +6.2 ps top (release 1.5: +20.1) | release run, sign-off of each level |
+| hold at FF | 0 | +9.4 ps slice, +5.4 ps top (release 1.5: +10.5) | release run, sign-off of each level |
+| flat timing over the top and four slices | no negative slack | setup +10.2 ps (SS), hold +5.3 ps (FF), func and shift | `make flat-timing`, release run |
+| minimum input delays | derived, stated as the sender's requirement | 0 on every input, the specification's limit; a kit register's 21 ps stated as margin not counted on | interface description and integration notes, Minimum input delays |
+| memory response hold class | fixed at its cause, 10 ps margin kept | open: 830 buffers (release 1.5: 968); response inputs' setup at SS +52.8 / +105.7 ps least / mean (release 1.5: +25.5 / +75.0) | `make top-hold-classes`; `signoff/pending` |
+| hold buffers | under 10% of cell area | top 1,529 (2.99%; release 1.5: 1,807, 3.62%), slice 3.33%, whole 3.21% | `make top-hold-classes cell-mix-check` |
+| scan shift 100 MHz | every new register on a chain | all 20 chains shift; the top's four of 1,788 and 1,789 flip-flops | `make scan-shift-check`, release run |
+| four-state reset | no control output unknown | none, in RTL and on the routed netlists | `make reset-x-check reset-x-netlist-check` |
+| throughput, latency, bin switch | 1,000 packets per 1,000 cycles, 14, 1,099 | 1,000, 12, 1,071 | release run, sign-off's bench |
+| line and branch coverage | at least 90% | top 99.7% of lines (671 of 673), 99.6% of branches (269 of 270); slice 100% | release run, sign-off |
+| mutants caught | at least 85% | top 30 of 30 (control 19 of 20), slice 29 of 30 | release run, sign-off |
+| tap spread, insertion, skew | 10 ps, 595 ps, 100 ps | 0.4 / 0.3 ps, 304.5 / 178.1 ps, 83.8 / 43.8 ps (SS / FF) | `make top-taps` |
+| SLVT share | at most 32% | 21.4% slice, 7.4% top, 17.3% whole | `make cell-mix-check` |
+| static IR drop | 0.5% slice, 2.5% top, 3% summed | slice 0.27% / 0.37%, top 2.07% / 1.76%, sums 2.34% / 2.13% (VDD / VSS) | sign-off of each level |
+| slice port budgets | each level within its side | top least +74.0 ps, slice least +50.1 ps (responses, SS) | `make slice-ports top-ports` |
+| spare cells | a full pool at each level, placed by plan | slice 273 in 13 groups (1.76%, within 19.9 um), top 588 in 28 groups (1.66%, within 23.6 um); every pin found in each level's DEF, netlist, stream and hand-off | the spare stage; `make spares-check handoff-spares-check` |
+| metal-only stage | its three cases on the new top | (a) a `STATUS` bit on spares EQUIVALENT with frozen and timing passing, (b) a new cell refused, (c) a wrong connection NOT-EQUIVALENT | `make metal-eco-selftest` |
+| ECO stage | its two cases | a slowed path repaired from -71.2 to +37.0 ps and proven; the inverted one refused | `make eco-selftest` |
+| outline | 1.5:1, at most 29,600 um2 (top), 5,100 um2 (slice) | unchanged: 205.848 x 137.16 um, 28,234.1 um2; slice 78.840 x 61.56 um, 4,853.4 um2 | release run |
+| cells | about 98,000 estimated | 83,027 as placed (14,622 a slice, 24,539 top) | `make cell-mix-check` |
+| area and power | against release 1.5 | top cell area 4,298.8 um2 (4,296.6), wire 330,673 um (329,642); 197.4 mW at the workload (197.5) | release run, sign-off |
+| slice views | 1% or 0.5 ps | 0 points over (47,914 SS, 49,966 FF) | `make slice-view-compare` |
+| hand-off | GDS, LEF, Liberty, netlist, DEF, SPEF, SDC with a manifest | 24 files in `build/handoff/`, manifest naming the commit | `make handoff`, release run |
+
+![The revision field's four ladders, M1 to M7, from the release layout](runs/zcull_field.png)
+
 ## Release 1.5, the metal revision
 
-Release 1.5 is commit `cc632df` (later commits change documents only). It is a metal revision of
+Release 1.5 is commit `cc632df`. It is a metal revision of
 release 1.4 (commit `df0aa17`): `STATUS[6]` reads idle and `ID` reads 0x5A430002, both built on
 43 spare cells by a change script that the top's metal-only stage runs on release 1.4's routed top.
 The slice master and every base layer of the top are release 1.4's; only the top's M1 to M7 and V1
-to V6 change. `rtl/` and `tb/` are release 1.4's, and the revision's RTL and bench are the patches
-in `eco/` applied to copies (interface description and specification, each in its section Metal
-revision of release 1.5; run record `runs/metal-revision.rst`).
+to V6 change. At that commit `rtl/` and `tb/` are release 1.4's, and the revision's RTL and bench are the
+patches in `eco/` applied to copies (interface description and specification, each in its section
+Metal revision of release 1.5; run record `runs/metal-revision.rst`). The revision's targets and
+patches left the tip with release 1.6, whose `rtl/` carries the function; release 1.5 is built from
+its own commit (section Changes in release 1.6), where the `make revision*` targets named in the
+table below are defined.
 
 Every figure below comes from the release run (`runs/release.rst`): `make THREADS=4 signoff` from a
 fresh clone with an empty build folder, which builds release 1.4's slice and top with their
@@ -104,6 +151,38 @@ for the drop, `runs/signoff.rst` for the whole runs, `runs/slice-budgets.rst` an
 
 ![Spare cells of the top, in red](runs/zcull_spares.png)
 
+## Changes in release 1.6 (full-layer base after `cc632df`)
+
+- Function: `STATUS[6]`, idle, moved from release 1.5's patch into `rtl/` with the same edges;
+  `ID` reads 0x5A430003. The revision's targets (`make revision*`) and `eco/` left the tip.
+- Revision field (specification, Revision field): `ID[3:0]` comes from four tie pairs with a buffer
+  each in `rtl/zcull_revision_field.sv`, which synthesis keeps. The floorplan fixes the twelve cells
+  beside the register interface and draws each bit's ladder, both constants on M2 to M7, closed to
+  other nets by obstructions and placement blockages. A swap stage (`make field`) flips a bit on a
+  copy of the routed top by redrawing one layer's tracks; six cases (M2 to M7) run in `make
+  signoff`, and the named case M4 has its own sign-off configuration with `[frozen]`.
+- The idle condition's two unobservable terms are kept, and the implication behind them is a bench
+  assertion at RTL (`make idle-assert-check`, with its selftest), answering review row R21.
+- Hold repair (review rows R19, R22): hold is repaired once, at global route, with the reset ports
+  in the same call, and a routed hold stage (`10_hold`) repairs what routing leaves on the routed
+  extraction with a margin of 5 ps. The top's hold buffers fell from 1,807 to 1,529. The memory
+  response class stays open (section Status).
+- Minimum input delays: 0 on every input, stated with their derivation in the interface description
+  and the integration notes and beside each line of the constraints.
+- `make top-hold-classes` also reports the memory response inputs' setup and hold, bit by bit.
+- The ECO stage's slowed-path case inserts two delay cells, since one no longer made the chosen
+  path miss on the new top (run record Next base, section Attempts).
+- `make signoff` runs the sign-off of both levels and of the named field case side by side with the
+  field cases and the own checks, at fixed thread counts.
+- Pictures (review row R20): every picture of release 1.6 under `runs/` is drawn from the release
+  run's layouts; release 1.5's revision picture was drawn again from its release layout.
+
+Release 1.5 stays buildable from its release commit: `git checkout cc632df`, then
+`make THREADS=4 signoff` in a clean checkout with the lock folder beside it. It builds release
+1.4's slice and top, then the revision on them, as in its release run (`runs/release.rst`).
+Release 1.4 builds the same way from `df0aa17`. In release 1.6's release run the slice's DEF and
+GDS equal those of a build of `df0aa17` byte for byte (run record Next base, section Slice).
+
 ## Changes in release 1.5 (metal revision of `df0aa17`)
 
 - `STATUS[6]`, idle: a core register loaded every `clk` edge with 1 when the core is out of reset,
@@ -171,50 +250,57 @@ build in the same way without the lock folder beside them (`runs/release.rst`).
 
 ## Status
 
-Release 1.5 (commit `cc632df`) is signed off: in the release run the whole sign-off ended SIGNOFF
-PASS for the slice (`signoff/zcull_slice.toml`), release 1.4's top (`signoff/zcull.toml`) and the
-revision (`signoff/zcull_rev.toml`), and `signoff run --release` ended SIGNOFF PASS for all three. The
-project's own checks pass on both tops, the metal-only stage's three cases behave as stated, and both
-hand-offs were rebuilt with manifests. No row stands in `signoff/pending`.
+Release 1.6 (commit `dbafa01`) is signed off: in the release run the whole sign-off ended
+SIGNOFF PASS for the slice (`signoff/zcull_slice.toml`), the top (`signoff/zcull.toml`) and the
+revision field's named case (`signoff/zcull_field.toml`), each recorded with `--record`, and
+`signoff run --release` then ended SIGNOFF PASS for all three. The project's own checks pass, the
+six field cases pass their proof, mask, frozen, DRC, LVS and routing checks, the metal-only stage's
+three cases behave as stated, and the hand-off was built with its manifest.
 
-Closed in release 1.5: the idle bit and the new `ID` on spares with a whole sign-off (review rows R16
-to R18).
+Closed in release 1.6: the idle bit and `ID` in `rtl/`; the revision field (review row R18); the
+idle terms asserted (R21); the over-padding of hold repair traced and fixed at its cause (R22); the
+pictures drawn from the release layouts (R20).
 
 Open:
 
-- The memory response inputs keep 968 hold buffers (review row R19). A minimum input delay of 0
-  against registers clocked 27.5 ps later on average, mostly from the derate on the clock insertion
-  and only 4.1 ps from their branch, makes the flow pad each bit with 3 to 5 buffers, about 26 ps
-  more than the routed top needs. The next base would take a minimum input delay from the far side's
-  real clock-to-output (at 42.5 ps no bit needs a buffer). It is not changed in a metal revision.
-- Two terms of the idle condition, the input queue's read in flight and its stored count, cannot be
-  seen at the ports: whenever they hold, the queue's head or the distributor's count already holds a
-  packet. Mutants that drop them are left out of `make revision-mutants`; this is argued from the
-  RTL, not proven by a tool. None of sign-off's 50 drawn mutants lies in the new lines.
+- The memory response class (review row R19; `signoff/pending`, a row of the project's own that
+  sign-off does not judge): 830 hold buffers, against 968 in release 1.5. Its cause is the minimum
+  input delay of 0 against the response registers' late clock. A designed minimum delay of 21 ps
+  (a kit register's clock-to-output) removes most of it but is above the specification's port limit
+  of 0, which sign-off's sdc check holds; the earlier taps that the skew limit allows took little
+  from the class and added buffers elsewhere (run records Input hold and Next base).
+- The top's setup slack is +6.2 ps at SS, against +20.1 ps in release 1.5, on `mem_req_ready` to the
+  request port's clock gate; top hold is +5.4 ps at FF, the routed hold stage's margin.
+- Only six of the 24 combinations of field bit and layer were built and checked, one for each layer.
+- On a working build before the field's keep-out grew, the clock tree's arm buffer of `clock_east`
+  was placed over a group of spares; no check guards against its return.
 - The bench's reference model cannot tell from the ports when a response is dropped in traffic, so
   7 idle reads of `+test=idle` are not judged by it; directed cases in an otherwise idle unit cover
   the drop edges. For a commit written during a core reset the interface gives no exact edge, and
   the bench holds only the rule that `STATUS[6]` is 0 whenever `STATUS[0]` is 1.
-  `make revision-bench-check` has no faulty case of its own beyond release 1.4, which it must fail.
+- The held-packet assertion names RTL signals and runs at RTL only; sign-off's gate-level runs do
+  not carry it.
 - A metal-only stage for the slice master is not part of the project; the slice's spares are unused.
 - Two surviving mutants (slice 6, top 103) change no output by the arguments in `runs/signoff.rst`,
   which no tool has proven. The slice's 32-lane form is not built, and the plan's 70% state-loop
   budget is exceeded while the slice meets timing.
 - The growth of the slice-output and queue-input hold classes since release 1.3 was not traced.
 
-No locked limit misstates the requirements.
+No locked limit misstates the statement of work. The specification's port limits, which cap every
+input's minimum delay at 0, keep the memory response class open.
 
 ## Building and testing
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs sign-off's checks of the
 sources, the bench and its mutants for both levels, the slice's flow through global placement and the
-spare stage with its checks and an equivalence proof, the early sign-off of both levels, and the
-project's own checks with a deliberately faulty input for each. It also runs the revision's bench on its sources and its new runs against release 1.4. From a fresh
-clone at commit `cc632df`, with `HOME` unset, it ended with 11 passed, 0 failed, in 22 minutes, beside
-the release run. The faulty inputs of the checks that need routed layouts (cell mix,
-scan shift, flat timing, slice and top ports, the spare check, the reset simulation on netlists, the
-ECO stage and its metal-only mode) are run by their `-selftest` targets outside CI, and those of the
-last four also by `make signoff`.
+spare stage with its checks and an equivalence proof, the early sign-off of both levels, the
+held-packet assertion over every bench run at RTL, and the project's own checks with a deliberately
+faulty input for each. From a fresh clone at commit `dbafa01`, with `HOME` unset, it ended with 12 passed,
+0 failed, in 12 minutes (run record Next base). The faulty inputs of the checks that need routed layouts (cell
+mix, scan shift, flat timing, slice and top ports, the spare check, the reset simulation on
+netlists, the ECO stage and its metal-only mode, the ladder check, the field's swap proof and its
+layer compare) are run by their `-selftest` targets outside CI, and those of the last seven also by
+`make signoff`.
 
 | Command | What it builds |
 |---|---|
@@ -226,15 +312,17 @@ last four also by `make signoff`.
 | `make metal-eco-signoff` | sign-off's frozen and timing checks on the metal-only change, with its own `--out` |
 | `make metal-eco-selftest` | the metal-only stage on its three cases: a status bit on spares that must pass, a new cell that must be refused, a wrong connection that must fail its proof |
 | `make spares-check handoff-spares-check` | every spare by name, place and pin in each level's DEF, netlist and stream, and in the hand-off |
-| `make top-hold-classes` | the routed top's hold buffers by the class of path that each one pads |
+| `make top-hold-classes` | the routed top's hold buffers by the class of path that each one pads, and the memory response inputs' setup and hold |
 | `make request-rule-selftest` | the slices' request port assertion on a distributor that sends during a clear |
 | `make top-taps` | the tap report of the H-tree |
-| `make signoff` | both levels of release 1.4 from a clean checkout, their whole sign-off, the project's own checks and the hand-off, then the revision, its whole sign-off, its own checks and its hand-off |
-| `make revision` | the revision: the patches of `eco/` applied to copies, `eco/change.tcl` run by the metal-only stage on release 1.4's routed top, with its proof, in `build/zcull_rev/` |
-| `make revision-signoff` | the revision's whole sign-off against release 1.4's routed top |
-| `make revision-checks` | the project's own checks on the revised top (floorplan, cell mix, scan shift, four-state reset, taps, flat timing, port budgets, hold classes, changed paths, mask layers, spares, the new bench runs against release 1.4, the mutants of the new logic) |
-| `make revision-handoff revision-spares-check` | the revision's hand-off with a manifest against release 1.4's, and the spare check on it |
-| `make revision-picture` | the picture of the revision's changed nets and used spares |
+| `make signoff` | both levels from a clean checkout to GDS, their whole sign-off, the named field case's whole sign-off, the six field cases, the project's own checks with the metal-only stage's cases, and the hand-off; `SIGNOFF_FLAGS=--record` or `--release` is passed to the three whole runs |
+| `make field` | the six field cases (M2 to M7, one bit each), each a copy of the routed top with one ladder layer redrawn, in `build/zcull_field/` |
+| `make field-checks` | every field case's proof, layer compare and sign-off's frozen, DRC, LVS and routing checks, the named case's whole sign-off, and the case table |
+| `make field-signoff` | the named case (M4) signed off whole against the base's routed top |
+| `make field-ladder-check field-ladder-check-selftest` | no other net on M2 to M7 in any ladder's area, and the same check on a net drawn across bit 2's ladder, which must fail |
+| `make field-swap-selftest field-layers-selftest` | the named case refuted against the unswapped RTL; the layer compare on a stream with active area added and on a missing stream |
+| `make field-picture` | the picture of the four ladders from the routed top's stream |
+| `make idle-assert-check idle-assert-selftest` | every bench run at RTL with the held-packet assertion; the assertion on a queue whose reads never reach its head, which must fire |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, DEF, SPEF and SDC per mode of both levels, with a manifest, in `build/handoff/` |
 | `make handoff-model-check` | the top's timing view against flat timing at its ports |
 | `make slice-ports` | each slice port group's use of its share inside the routed slice |
