@@ -102,7 +102,7 @@ the slice reset register the synchronizer's output alone. The stage then:
   synthesis of the patched RTL.
 
 The stage takes about a minute and a half at four threads and the proof
-seconds (``Verdict: EQUIVALENT``).
+seconds (outcome EQUIVALENT).
 ``make eco-selftest`` runs the stage on a change whose hold leaves the copy
 out (``tests/cases/eco_unheld_port_reset.sed``); the proof ends
 ``NOT-EQUIVALENT`` and the stage leaves no layout.

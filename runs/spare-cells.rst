@@ -142,7 +142,7 @@ The worst setup path runs from ``skid_valid`` to ``shd_data[38]`` and the
 worst hold path from ``u_registers.commit_ack`` to
 ``u_distributor.switch_bin[9]``, both existing paths through nets that gained
 a load. Paths into the flag flip-flop hold by +48.5 ps at FF. No delay cell
-was needed. The proof against the patched RTL ended ``Verdict: EQUIVALENT``.
+was needed. The proof against the patched RTL ended EQUIVALENT.
 
 Sign-off of the changed top, ``--only frozen,timing``, with ``[frozen]``
 start ``build/zcull/9_detail_route.def`` and keep ``base_layers``, ``pins``
