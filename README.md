@@ -26,7 +26,7 @@ run --release` at both levels and for the named case. The run record is `runs/ne
 |---|---|---|---|
 | sign-off, both levels | SIGNOFF PASS, whole, then `--release` | slice PASS, 28 checks; top PASS, 29 checks; `--release` PASS, 29 and 30 checks with the record | release run, `signoff/zcull_slice.toml`, `signoff/zcull.toml` |
 | revision field, named case M4, whole | SIGNOFF PASS with its own configuration and `[frozen]` | PASS, 30 checks, frozen against the base's routed top with 0 cells added, removed, resized or moved; `--release` PASS, 31 checks | release run, `signoff/zcull_field.toml` |
-| revision field, six single-layer swaps | proof EQUIVALENT, frozen, one mask changed, DRC and LVS | M2 to M7, one case each (bits 0, 1, 2, 3, 0, 1): every proof EQUIVALENT, each case's own layer the only mask changed, sign-off's frozen, DRC, LVS and routing pass | `make field-checks` in the release run |
+| revision field, six single-layer swaps | proof EQUIVALENT, frozen, one mask changed, DRC and LVS | M2 to M7, one case each (bits 0, 1, 2, 3, 0, 1): every proof EQUIVALENT, each case's own layer the only mask changed, sign-off's frozen, DRC, LVS and routing pass | release run (`make signoff`, which runs them as `make field-checks` does) |
 | ladders | no other net across a ladder's area on M2 to M7 | 0 of 25,472 other nets; four areas of 0.90 to 0.98 by 1.04 to 1.34 um; the check fails on a net drawn across | `make field-ladder-check field-ladder-check-selftest` |
 | `ID` and idle bit | 0x5A430003; `STATUS[6]` as the interface gives it | runs `+test=revision` and `+test=idle` pass on the RTL, the synthesized and the routed netlist of both levels; the named case's bench reads 0x5A430007 on its routed netlist | release run, sign-off's bench and gate-level runs |
 | idle terms that the ports cannot see | the implication asserted in every cycle of every run | held at every `clk` edge of all 12 runs at RTL; fires on a queue whose reads never reach its head | `make idle-assert-check idle-assert-selftest` |
