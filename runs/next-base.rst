@@ -280,6 +280,22 @@ Earlier starts, each from a fresh clone with an empty build folder:
 * ``b896392``: stopped after 4 minutes to put each minimum input delay's derivation beside its line
   in the constraints, which changed no layout.
 
+Release 1.5 rebuilt
+===================
+
+Release 1.5 was built again as the README says: ``make THREADS=4 signoff`` from a fresh clone of
+``cc632df`` with an empty build folder and the lock folder beside it, beside nothing else after the
+release runs. It ended with exit status 0 after 50 minutes (17:14 to 18:04 UTC), with release 1.4's
+slice and top and the revision signed off whole::
+
+    SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS zcull_rev: 31 passed; not applicable: antenna, rebuilt, faults
+
+The revision's figures equal its record at that commit (setup +20.1 ps, hold +10.5 ps, 197.47 mW).
+Its slice's GDS equals release 1.6's byte for byte. Release 1.4, the first half of that run, was
+not built on its own from ``df0aa17`` beyond its slice (section Slice).
+
 Pictures
 ========
 

@@ -180,8 +180,10 @@ for the drop, `runs/signoff.rst` for the whole runs, `runs/slice-budgets.rst` an
 Release 1.5 stays buildable from its release commit: `git checkout cc632df`, then
 `make THREADS=4 signoff` in a clean checkout with the lock folder beside it. It builds release
 1.4's slice and top, then the revision on them, as in its release run (`runs/release.rst`).
-Release 1.4 builds the same way from `df0aa17`. In release 1.6's release run the slice's DEF and
-GDS equal those of a build of `df0aa17` byte for byte (run record Next base, section Slice).
+Release 1.4 builds the same way from `df0aa17`. Release 1.5 was built so from a fresh clone of
+`cc632df` after release 1.6's release run: exit 0 after 50 minutes, SIGNOFF PASS for release 1.4's
+slice and top and for the revision (run record Next base, section Release 1.5 rebuilt). In release
+1.6's release run the slice's DEF and GDS equal those of a build of `df0aa17` byte for byte.
 
 ## Changes in release 1.5 (metal revision of `df0aa17`)
 
