@@ -284,7 +284,7 @@ Release 1.5 rebuilt
 ===================
 
 Release 1.5 was built again as the README says: ``make THREADS=4 signoff`` from a fresh clone of
-``cc632df`` with an empty build folder and the lock folder beside it, beside nothing else after the
+``cc632df`` with an empty build folder and the lock folder beside it, with no other run beside it, after the
 release runs. It ended with exit status 0 after 50 minutes (17:14 to 18:04 UTC), with release 1.4's
 slice and top and the revision signed off whole::
 
