@@ -83,6 +83,11 @@ module zcull (
 
   assign core_reset_n = synced_reset_n && (test_mode || slice_reset_n && slice_port_reset_n);
 
+  // Handshake outputs are gated by the synchronized reset, which falls one edge before the registers
+  // behind them clear. No transfer then completes at that edge, and in test mode the pin gates them.
+  assign ras_ready = ras_ready_reg && synced_reset_n;
+  assign shd_valid = shd_valid_reg && synced_reset_n;
+
   // slice connections
   logic [3:0]       slice_req_ready;
   logic [3:0]       slice_busy;
@@ -116,6 +121,7 @@ module zcull (
   // unit connections
   logic         in_valid;
   logic [127:0] in_data;
+  logic         ras_ready_reg;
   logic         input_almost_full;
   logic         input_empty;
   logic         distributor_empty;
@@ -135,6 +141,7 @@ module zcull (
   logic         output_head_valid;
   logic [111:0] output_head_data;
   logic         output_pop;
+  logic         shd_valid_reg;
   logic         skid_valid;
   logic [111:0] skid_data;
   logic         switch_start;
@@ -156,18 +163,18 @@ module zcull (
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       in_valid <= 1'b0;
-      ras_ready <= 1'b0;
+      ras_ready_reg <= 1'b0;
       core_ready <= 1'b0;
     end else begin
-      in_valid <= ras_valid && ras_ready;
-      ras_ready <= core_ready && busy_copy == 4'd0 && !input_almost_full;
+      in_valid <= ras_valid && ras_ready_reg;
+      ras_ready_reg <= core_ready && busy_copy == 4'd0 && !input_almost_full;
       core_ready <= core_ready || slice_req_ready == 4'hF;
     end
   end
 
   // data registers load without the other side's valid or ready, which only qualify them
   always_ff @(posedge clk) begin
-    if (ras_ready) begin
+    if (ras_ready_reg) begin
       in_data <= ras_data;
     end
   end
@@ -442,10 +449,10 @@ module zcull (
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      shd_valid <= 1'b0;
+      shd_valid_reg <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (!shd_valid || shd_ready) begin
-      shd_valid <= skid_valid || output_pop;
+    end else if (!shd_valid_reg || shd_ready) begin
+      shd_valid_reg <= skid_valid || output_pop;
       skid_valid <= 1'b0;
     end else if (output_pop) begin
       skid_valid <= 1'b1;
@@ -453,7 +460,7 @@ module zcull (
   end
 
   always_ff @(posedge clk) begin
-    if (!shd_valid || shd_ready) begin
+    if (!shd_valid_reg || shd_ready) begin
       if (skid_valid) begin
         shd_data <= skid_data;
       end else if (output_pop) begin
@@ -472,6 +479,7 @@ module zcull (
   zcull_bin_engine u_bin_engine (
     .clk(clk),
     .reset_n(core_reset_n),
+    .port_reset_n(synced_reset_n),
     .test_mode(test_mode),
     .start(switch_start),
     .start_bin(switch_bin),
@@ -543,7 +551,7 @@ module zcull (
     .held_bin(held_bin),
     .tile_accepted(in_valid && in_data[IN_KIND_LSB +: 2] != KIND_BIN),
     .tiles_culled(dropped),
-    .unit_empty(!in_valid && input_empty && distributor_empty && !shd_valid)
+    .unit_empty(!in_valid && input_empty && distributor_empty && !shd_valid_reg)
   );
 
 endmodule

@@ -1,6 +1,7 @@
 module zcull_bin_engine (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             port_reset_n,
   input  logic             test_mode,
 
   // switch command
@@ -246,13 +247,15 @@ module zcull_bin_engine (
   end
 
   // Request slice: the port register and a skid register behind it. The port is driven from the
-  // port register alone. mem_req_ready reaches only the two registers' clock gate enables and the
-  // valid registers, so the wide registers and the request logic's counters load on registered state
-  // (a free skid register). A request loaded while the port register is free or being taken goes to
-  // the port register, so it reaches the port at the next edge, and one loaded while the port waits
-  // goes to the skid register. The port register takes the skid register's request first.
+  // port register alone, gated by the synchronized reset. mem_req_ready reaches only the two
+  // registers' clock gate enables and the valid registers, so the wide registers and the request
+  // logic's counters load on registered state (a free skid register). A request loaded while the port
+  // register is free or being taken goes to the port register, so it reaches the port at the next
+  // edge, and one loaded while the port waits goes to the skid register. The port register takes the
+  // skid register's request first.
   localparam int REQUEST_BITS = 1 + 32 + 4 + 256;
 
+  logic                    mem_req_valid_reg;
   logic                    request_load;
   logic                    port_load;
   logic                    skid_load;
@@ -262,19 +265,20 @@ module zcull_bin_engine (
   logic                    port_clock;
   logic                    skid_clock;
 
+  assign mem_req_valid = mem_req_valid_reg && port_reset_n;
   assign request_load = load_read || load_write;
-  assign request_taken = mem_req_valid && mem_req_ready;
-  assign port_load = (!mem_req_valid || mem_req_ready) && (skid_valid || request_load);
-  assign skid_load = request_load && mem_req_valid && !mem_req_ready;
+  assign request_taken = mem_req_valid_reg && mem_req_ready;
+  assign port_load = (!mem_req_valid_reg || mem_req_ready) && (skid_valid || request_load);
+  assign skid_load = request_load && mem_req_valid_reg && !mem_req_ready;
   assign next_request = {load_write, load_read ? read_address : write_address, load_read ? 4'd15 : 4'd0, beat[beat_read]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      mem_req_valid <= 1'b0;
+      mem_req_valid_reg <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (!mem_req_valid || mem_req_ready) begin
-        mem_req_valid <= skid_valid || request_load;
+      if (!mem_req_valid_reg || mem_req_ready) begin
+        mem_req_valid_reg <= skid_valid || request_load;
       end
       if (skid_valid) begin
         skid_valid <= !mem_req_ready;
@@ -323,6 +327,7 @@ module zcull_bin_engine (
   end
 
   // fill beats, registered at the port, then one word a cycle into each slice
+  logic         mem_rsp_ready_reg;
   logic         response_valid;
   logic [255:0] response_data;
   logic         response_clock;
@@ -330,9 +335,11 @@ module zcull_bin_engine (
   logic [9:0]   filled;
   logic         fill_complete;
 
+  assign mem_rsp_ready = mem_rsp_ready_reg && port_reset_n;
+
   zcull_clock_gate u_response_gate (
     .clk(clk),
-    .enable(mem_rsp_ready),
+    .enable(mem_rsp_ready_reg),
     .test_enable(test_mode),
     .gated_clk(response_clock)
   );
@@ -343,19 +350,19 @@ module zcull_bin_engine (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      mem_rsp_ready <= 1'b0;
+      mem_rsp_ready_reg <= 1'b0;
       response_valid <= 1'b0;
       received <= '0;
       filled <= '0;
     end else if (begin_switch) begin
-      mem_rsp_ready <= do_fill;
+      mem_rsp_ready_reg <= do_fill;
       response_valid <= 1'b0;
       received <= '0;
       filled <= '0;
     end else begin
-      mem_rsp_ready <= mem_rsp_ready && !(mem_rsp_valid && received == TILES - 10'd1);
-      response_valid <= mem_rsp_valid && mem_rsp_ready;
-      if (mem_rsp_valid && mem_rsp_ready) begin
+      mem_rsp_ready_reg <= mem_rsp_ready_reg && !(mem_rsp_valid && received == TILES - 10'd1);
+      response_valid <= mem_rsp_valid && mem_rsp_ready_reg;
+      if (mem_rsp_valid && mem_rsp_ready_reg) begin
         received <= received + 10'd1;
       end
       if (response_valid) begin
@@ -477,7 +484,7 @@ module zcull_bin_engine (
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert ($onehot0(completes));
-      assert (!(skid_valid && !mem_req_valid));
+      assert (!(skid_valid && !mem_req_valid_reg));
       assert (!(completes != 4'd0 && beat_count == (SPILL_POINTER_BITS + 1)'(SPILL_DEPTH)));
     end
   end

@@ -67,6 +67,13 @@ module zcull_registers (
   logic [31:0] cull_count;
   logic        idle;
 
+  // handshake registers
+  logic        axi_awready_reg;
+  logic        axi_wready_reg;
+  logic        axi_bvalid_reg;
+  logic        axi_arready_reg;
+  logic        axi_rvalid_reg;
+
   // write channel
   logic        address_held;
   logic [9:0]  write_index;
@@ -81,9 +88,16 @@ module zcull_registers (
   logic [31:5] base_written;
   logic [31:0] clear_written;
 
-  assign address_taken = axi_awvalid && axi_awready;
-  assign data_taken = axi_wvalid && axi_wready;
-  assign write_now = address_held && data_held && !axi_bvalid;
+  // the handshake outputs fall with the synchronized reset, one edge before their registers clear
+  assign axi_awready = axi_awready_reg && axi_reset_n;
+  assign axi_wready = axi_wready_reg && axi_reset_n;
+  assign axi_bvalid = axi_bvalid_reg && axi_reset_n;
+  assign axi_arready = axi_arready_reg && axi_reset_n;
+  assign axi_rvalid = axi_rvalid_reg && axi_reset_n;
+
+  assign address_taken = axi_awvalid && axi_awready_reg;
+  assign data_taken = axi_wvalid && axi_wready_reg;
+  assign write_now = address_held && data_held && !axi_bvalid_reg;
   assign commit_write = write_now && write_index == ADDRESS_COMMIT && write_strobe[0] && write_data[0];
 
   always_comb begin
@@ -99,20 +113,20 @@ module zcull_registers (
     if (!axi_reset_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_bvalid <= 1'b0;
+      axi_awready_reg <= 1'b0;
+      axi_wready_reg <= 1'b0;
+      axi_bvalid_reg <= 1'b0;
       axi_bresp <= RESPONSE_OKAY;
     end else begin
       address_held <= (address_held || address_taken) && !write_now;
       data_held <= (data_held || data_taken) && !write_now;
-      axi_awready <= !((address_held || address_taken) && !write_now);
-      axi_wready <= !((data_held || data_taken) && !write_now);
+      axi_awready_reg <= !((address_held || address_taken) && !write_now);
+      axi_wready_reg <= !((data_held || data_taken) && !write_now);
       if (write_now) begin
-        axi_bvalid <= 1'b1;
+        axi_bvalid_reg <= 1'b1;
         axi_bresp <= write_index <= ADDRESS_CULL_COUNT ? RESPONSE_OKAY : RESPONSE_SLVERR;
       end else if (axi_bready) begin
-        axi_bvalid <= 1'b0;
+        axi_bvalid_reg <= 1'b0;
       end
     end
   end
@@ -185,7 +199,7 @@ module zcull_registers (
     .value(revision)
   );
 
-  assign read_now = read_held && !axi_rvalid;
+  assign read_now = read_held && !axi_rvalid_reg;
 
   always_comb begin
     read_value = 32'd0;
@@ -213,25 +227,25 @@ module zcull_registers (
   always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
       read_held <= 1'b0;
-      axi_arready <= 1'b0;
-      axi_rvalid <= 1'b0;
+      axi_arready_reg <= 1'b0;
+      axi_rvalid_reg <= 1'b0;
       axi_rresp <= RESPONSE_OKAY;
       axi_rdata <= 32'd0;
     end else begin
-      read_held <= (read_held || (axi_arvalid && axi_arready)) && !read_now;
-      axi_arready <= !((read_held || (axi_arvalid && axi_arready)) && !read_now);
+      read_held <= (read_held || (axi_arvalid && axi_arready_reg)) && !read_now;
+      axi_arready_reg <= !((read_held || (axi_arvalid && axi_arready_reg)) && !read_now);
       if (read_now) begin
-        axi_rvalid <= 1'b1;
+        axi_rvalid_reg <= 1'b1;
         axi_rdata <= read_value;
         axi_rresp <= read_index <= ADDRESS_CULL_COUNT ? RESPONSE_OKAY : RESPONSE_SLVERR;
       end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+        axi_rvalid_reg <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge axi_clk) begin
-    if (axi_arvalid && axi_arready) begin
+    if (axi_arvalid && axi_arready_reg) begin
       read_index <= axi_araddr[11:2];
     end
   end

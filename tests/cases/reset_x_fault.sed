@@ -1,1 +1,1 @@
-s/^\( *\)shd_valid <= 1.b0;/\1shd_valid <= shd_data[0];/
+s/^\( *\)shd_valid_reg <= 1.b0;/\1shd_valid_reg <= shd_data[0];/
