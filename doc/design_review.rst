@@ -302,8 +302,10 @@ cases below.
      - low
      - The figure now runs from the bin packet's transfer on ``ras`` to the
        transfer of the first tile behind it on a slice's request port. The
-       bench keeps to the top's ports and takes that transfer from the
-       tile's output transfer, eight edges later. The worst switch, with
+       bench keeps to the top's ports and takes that transfer as the tile's
+       output transfer less eight cycles. The output transfer comes nine edges
+       after the slice samples the tile, so the figure ends one cycle late,
+       on the safe side. The worst switch, with
        spill and fill and 8 reads outstanding, takes 1,070 cycles against
        the limit of 1,099, and 1,059 by the earlier measure.
      - ``+test=bin_switch`` prints ``bin_switch_cycles`` and the earlier

@@ -166,7 +166,11 @@ flip-flop is reset synchronously. Both clocks must therefore run while either
 reset is asserted and released. A reset takes effect at the second edge of its
 domain's clock after the pin falls and ends at the second edge after it rises,
 except that the core stays in reset two cycles longer, as below. The two
-resets may be asserted independently.
+resets may be asserted independently, but at power-up ``rst_n`` must rise no
+earlier than ``axi_rst_n``. Until its reset has acted, the AXI domain's state
+is unknown, and a core that left reset first could take a commit request from
+it, with ``STATUS[1]`` reading 1 before any commit and the next switch using
+random register contents.
 
 Core reset:
 

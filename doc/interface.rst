@@ -244,7 +244,9 @@ Rasterizer
 
 ``ras_ready`` is low while the core is in reset, while any slice is clearing
 its tiles (after a core reset and during a switch with a clear), and while the
-input queue is nearly full. Each packet accepted on ``ras`` gives one
+input queue is nearly full, that is while more than 124 of its 128 entries are
+stored. With ``shd_ready`` low, the unit takes 259 kept tile packets before
+``ras_ready`` stays low. Each packet accepted on ``ras`` gives one
 output packet, unless it is a tile packet whose trimmed mask is empty or a core
 reset comes first.
 
@@ -417,7 +419,8 @@ All registers are 32 bits wide on ``axi_clk``.
      - A bin switch is running.
    * - [4]
      - held valid
-     - The held identity is valid.
+     - The held identity is valid. During a switch, [4] and [27:16] show the
+       identity that the switch sets.
    * - [6]
      - idle
      - No accepted packet is in the unit and no commit is pending (section
@@ -435,7 +438,10 @@ read-only register is ignored and answered with OKAY. In a read-write register
 only the bytes whose ``axi_wstrb`` bit is 1 are written.
 
 The counters are kept in the core domain and are cleared by a core reset. A
-read made while packets are in flight may lag the ports by a few cycles. Once
+read whose ``axi_rvalid`` rises at ``clk`` edge *n* counts the tile packets
+accepted on ``ras``, and the responses that the merge dropped, at edges up to
+*n* - 2. The merge takes a response at edge 8 of the table in the
+specification's section Pipeline and latency. Once
 all accepted packets have left or been dropped, ``TILE_COUNT`` minus
 ``CULL_COUNT`` equals the tile responses sent on ``shd``.
 
@@ -444,6 +450,14 @@ configuration as they stand when the core takes it, and the working
 configuration applies from the next bin switch that starts after that. The
 handshake behind ``COMMIT`` is described in the specification, section Clocks,
 resets and modes.
+
+In an otherwise idle unit, the switch of a bin packet accepted at edge *a*
+starts at edge *a* + 3, so ``STATUS[3]``, ``[4]`` and ``[27:16]`` change in
+reads at edge *a* + 4 and later (a read at edge *n* as defined in section Idle
+bit). A switch ends four edges before its marker's transfer with ``shd_ready``
+high, so ``STATUS[3]`` reads 0 from three edges before that transfer. A
+remembered commit is issued at the next ``axi_clk`` edge after the running
+request falls, and the core takes it one ``clk`` edge later.
 
 Identification
 --------------
@@ -751,7 +765,8 @@ of ``clk`` or more, and ``axi_rst_n`` must be held low for at least two
      - During and after an AXI reset
    * - ``ras``
      - ``ras_ready`` is low during the reset and until all slices have cleared
-       their tiles.
+       their tiles. It rises at the 134th ``clk`` edge after ``rst_n`` rises,
+       the second edge after the slices' last clear write.
      - Not affected.
    * - ``shd``
      - ``shd_valid`` is low. Packets in flight at the reset are lost.
@@ -762,8 +777,9 @@ of ``clk`` or more, and ``axi_rst_n`` must be held low for at least two
        after it.
      - Not affected.
    * - AXI4-Lite
-     - Not affected. ``STATUS[27:1]`` and the counters read 0 while the core
-       is in reset, and ``STATUS[0]`` keeps a pending commit.
+     - Not affected. ``STATUS[27:1]`` and the counters read 0 in reads at the
+       third ``clk`` edge after ``rst_n`` is first sampled low and later, while
+       the core is in reset, and ``STATUS[0]`` keeps a pending commit.
      - The readies and valids driven by the unit are low. A transaction in
        progress is lost.
    * - Slice ports
@@ -819,6 +835,12 @@ Where requests meet
      - The commit is taken without waiting. The running switch keeps the
        configuration that it started with, and the new one applies from the
        next switch.
+   * - A commit taken while a bin packet waits in the unit.
+     - It may or may not apply to that packet's switch. A switch uses *W* as
+       it stood before the edge at which it starts.
+   * - A commit taken by the core in the cycles just before a core reset.
+     - Lost with *W*.valid. Its request may or may not be taken again after
+       the reset, depending on the phase of ``axi_clk``.
    * - An AXI reset while a commit is pending.
      - The request is cleared. A copy that the core has already taken stands.
    * - A core reset during a bin switch.

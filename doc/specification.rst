@@ -347,8 +347,9 @@ A tile packet with kind *k*, coverage *c*, range ``[zmin, zmax]`` and function
    uncovered samples. The lowest unreferenced plane is then loaded with
    ``[zmin, zmax]``. If every plane is referenced, the plane whose union with
    ``[zmin, zmax]`` is narrowest becomes that union. The width of a union is
-   ``max(hi, zmax) - min(lo, zmin)`` on the planes after step 3, and a tie
-   goes to the lowest index. The movers' indices are set to the chosen plane.
+   the signed difference ``max(hi, zmax) - min(lo, zmin)`` on the planes
+   after step 3, so a negative width (an inverted clear range, a filled image
+   or ``zmin > zmax``) is the narrowest, and a tie goes to the lowest index. The movers' indices are set to the chosen plane.
 5. Killed, KEEP and uncovered samples keep their index. A plane that is
    neither widened nor chosen keeps its range.
 
@@ -459,10 +460,11 @@ in the core domain.
        clears valid.
    * - held identity *H*
      - valid, base[31:5], bin
-     - Set at the end of each switch as below. A core reset clears valid.
+     - Set when each switch starts, as below. The spill of that switch still
+       uses the *H* from before. A core reset clears valid.
 
-A switch uses *W* as it stands when the switch starts. A commit taken during a
-switch applies from the next switch on.
+A switch uses *W* as it stood before the edge at which it starts. A commit
+taken during a switch applies from the next switch on.
 
 Idle and identification
 -----------------------
@@ -470,7 +472,8 @@ Idle and identification
 ``STATUS[6]``, idle, is a core register. Its next value is 1 when the core
 is out of reset, the input register and the input queue hold no packet (no
 entry stored, none read from the macros and none at the head), the
-distributor counts no packet, ``shd_valid`` is low and no commit is pending
+distributor counts no packet, the output register's valid bit is low and no
+commit is pending
 (the commit request and the remembered commit both low); otherwise 0. The
 distributor's count of packets that will need a place in the output queue
 covers every packet from the head of the input queue to the output register,
@@ -510,7 +513,7 @@ do_fill        fill and W.valid and not keep
 do_clear       not keep and not do_fill
 clear range    [W.clear_lo, W.clear_hi] if W.valid, else [0x0000, 0xFFFF]
 cull enable    W.cull_enable if W.valid, else 0 (also when keep)
-H afterwards   unchanged if keep, {1, W.base, n} if W.valid, else invalid
+H after start  unchanged if keep, {1, W.base, n} if W.valid, else invalid
 ============== =============================================================
 
 A switch with fill whose target is the held identity keeps the state and makes
@@ -545,8 +548,9 @@ returning beat can then be written at once, so ``mem_rsp_ready`` stays high
 through the fill, and the switch cannot deadlock against a far side that
 limits its outstanding reads. A fill write to a tile therefore always follows
 that tile's spill. With a clear, the slices clear after the last spill read of
-their macros. The switch ends when the last fill beat is written or the clear
-is finished. The bin marker then enters the merge.
+their macros. The switch ends when every spill write has been taken and the
+last fill beat is written or the clear is finished. The bin marker then enters
+the merge.
 
 Each slice moves state over a 64-bit spill port and a 64-bit fill port, one
 macro word per cycle. Consecutive tiles belong to different slices, so the four
@@ -569,7 +573,7 @@ writes, so a read that the far side holds back also holds back the writes
 behind it. With a limit of *R* reads outstanding, read
 *k* cannot be issued before read *k* - *R* has returned its last beat,
 *L* + 16 cycles after it was issued. The testbench memory has *L* = 200 and
-*R* = 8, which allows at most 8 x 16 beats every 216 cycles, or 0.59 beats a
+*R* = 8, and lowers ``mem_req_ready`` while *R* reads are outstanding, which allows at most 8 x 16 beats every 216 cycles, or 0.59 beats a
 cycle. Reads 0 to 7 go out with the spill by cycle 136, and each later group of eight
 waits about 216 cycles for the one before, so the last read is issued at about
 136 + 3 x 216 = 784 cycles and the switch ends at about
@@ -580,9 +584,10 @@ The limit of 1,099 cycles is met with little margin. With 8 reads
 outstanding each further cycle of read latency adds about four cycles to the
 switch.
 
-A switch with a clear and no spill takes the 128 cycles of the clear, which
-the four slices run in parallel, and a few cycles more. A spill followed by a
-clear takes about 512 + 128 cycles and the fixed stages.
+With a far side that is always ready, and counted as ``bin_switch_cycles`` is,
+a switch with a clear and no spill takes 141 cycles: the 128 cycles of the
+clear, which the four slices run in parallel, and the fixed stages. A spill
+followed by a clear takes 660 cycles.
 
 
 Clocks, resets and modes
@@ -1435,6 +1440,8 @@ The testbench prints three figures, and the top's limits hold them.
        fill against the testbench memory (*L* = 200, at most 8 reads
        outstanding) in an otherwise idle unit. The testbench keeps to the
        ports, so it takes that slice transfer as the tile's output transfer
-       less the eight cycles from a slice's request port to ``shd``, with
-       ``shd_ready`` high.
+       less eight cycles, with ``shd_ready`` high. The slice samples a request
+       at edge 3 of the table in section Pipeline and latency and the output
+       transfer is at edge 12, so the figure ends one cycle after the slice
+       samples the tile, on the safe side.
      - at most 1,099
