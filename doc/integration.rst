@@ -219,9 +219,10 @@ AXI reset:
        working configuration, and the rasterizer, shader-launch and memory
        ports are not affected.
 
-No port accepts a transfer while the logic behind it is in reset, and a
-transfer presented in the first cycle after a reset ends completes once the
-ready of its link is high. In ``test_mode`` the reset pins act directly. The
+No port accepts a transfer while the logic behind it is in reset: the
+handshake outputs of a domain are low from the second edge after its pin falls,
+so nothing is transferred from the third edge on. A transfer presented in the
+first cycle after a reset ends completes once the ready of its link is high. In ``test_mode`` the reset pins act directly. The
 specification, section Clocks, resets and modes, and the interface
 description, section Resets at the ports, give the full rules.
 

@@ -197,7 +197,11 @@ Top ports
      - Scan chain outputs, numbered as ``scan_in``.
 
 Outputs are driven from flip-flops, and inputs are registered at the port,
-except where a valid/ready handshake needs otherwise.
+except where a valid/ready handshake needs otherwise. The handshake outputs
+(``ras_ready``, ``shd_valid``, ``mem_req_valid``, ``mem_rsp_ready`` and the
+readies and valids of the AXI4-Lite port) pass one AND gate after their
+flip-flop, with the domain's synchronized reset, so that they are low from the
+edge at which the domain enters reset (section Resets at the ports).
 
 Minimum input delays
 --------------------
@@ -749,7 +753,13 @@ Resets at the ports
 ===================
 
 A domain is in reset from the edge at which its synchronized reset takes effect,
-the second edge after the pin falls, to the edge at which it ends. The AXI
+the second edge after the pin falls, to the edge at which it ends. The
+handshake outputs of its ports are low in every cycle from that edge, so no
+transfer completes while the domain is in reset: with ``rst_n`` first sampled
+low at ``clk`` edge *F*, ``ras_ready``, ``shd_valid``, ``mem_req_valid`` and
+``mem_rsp_ready`` are low after edge *F* + 1, and nothing is transferred at
+*F* + 2. The AXI readies and valids behave the same on ``axi_clk``. In
+``test_mode`` they are low while the pin is low. The AXI
 domain leaves reset at the second ``axi_clk`` edge after ``axi_rst_n`` rises,
 and the core at the fourth ``clk`` edge after ``rst_n`` rises, when the slices
 leave it too. ``rst_n`` resets the whole core if it is low at one rising edge

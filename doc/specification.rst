@@ -635,7 +635,15 @@ therefore holds the top in reset for *n* + 2 cycles and each slice for *n*
 cycles two cycles later, and both leave reset at the same edge. A response
 that a slice sent before its own reset took effect reaches the top while the
 top is still in reset and is dropped with the rest of the traffic in flight.
-No port accepts a transfer while the logic behind it is in reset.
+
+No port accepts a transfer while the logic behind it is in reset. The
+flip-flops behind a port clear at the first edge after the synchronizer output
+falls, one edge after the domain has entered reset, so each handshake output
+(``ras_ready``, ``shd_valid``, ``mem_req_valid``, ``mem_rsp_ready`` and the
+AXI readies and valids) is its flip-flop ANDed with the synchronizer output of
+its domain. It is then low from the edge at which the domain enters reset, and
+in ``test_mode`` while the pin is low. The edges at which a domain leaves reset
+are not changed by the gate, since the flip-flops stay clear until then.
 
 A pulse on ``rst_n`` is caught when ``rst_n`` is low at a rising edge of
 ``clk``, so one cycle is the shortest pulse that is sure to reset the unit. A
