@@ -175,7 +175,7 @@ flat-timing:
 	  grep -h "^flat \|^FAULT" $(CHECKS_DIR)/flat_$${mode}_$$corner.log || { echo "flat timing did not run in $$mode at $$corner"; status=1; }; \
 	  done; done; exit $$status
 
-# a setup uncertainty of 300 ps must fail
+# a setup uncertainty of 300 ps must fail, and so must slice parasitics whose names match nothing
 flat-timing-selftest:
 	@mkdir -p $(CHECKS_DIR)
 	@if LIBS="$(call flat_libs,SS)" $(FLAT_ENV) TOP_SPEF=$(SIGNOFF_TOP)/parasitics/SS.spef SLICE_SPEF=$(SIGNOFF_SLICE)/parasitics/SS.spef \
@@ -183,6 +183,14 @@ flat-timing-selftest:
 	  echo "flat timing passed a layout that misses setup by far"; exit 1; fi
 	@grep -q "^flat func SS setup: worst -" $(CHECKS_DIR)/flat_tight.log
 	@echo "flat timing fails under a 300 ps uncertainty, as it should"
+	sed -f tests/cases/slice_spef_renamed.sed $(SIGNOFF_SLICE)/parasitics/SS.spef > $(CHECKS_DIR)/flat_renamed.spef
+	@! cmp -s $(SIGNOFF_SLICE)/parasitics/SS.spef $(CHECKS_DIR)/flat_renamed.spef || { echo "the renaming matched nothing"; exit 1; }
+	@if LIBS="$(call flat_libs,SS)" $(FLAT_ENV) TOP_SPEF=$(SIGNOFF_TOP)/parasitics/SS.spef SLICE_SPEF=$(CHECKS_DIR)/flat_renamed.spef \
+	  SDC=constraints/zcull_func.sdc MODE=func CORNER=SS $(PNR) checks/flat_timing.tcl > $(CHECKS_DIR)/flat_renamed.log 2>&1; then \
+	  echo "flat timing passed with slice parasitics that name none of the slice's nets"; exit 1; fi
+	@grep -m 1 "^FAULT flat: unannotated driver" $(CHECKS_DIR)/flat_renamed.log
+	@grep "^flat annotation:" $(CHECKS_DIR)/flat_renamed.log
+	@echo "flat timing fails on slice parasitics whose names do not match, as it should"
 
 # the whole sign-off of both levels, then the project's own checks on the same layouts
 SLICE_VIEW_TARGETS = $(SLICE_DIR)/final.gds slice-views
@@ -193,9 +201,9 @@ slice-signoff: $(SLICE_VIEW_TARGETS)
 # flat timing and the view comparison read the netlists and parasitics of the sign-off runs, so the
 # sign-off target runs them after those runs (OWN_AFTER_SIGNOFF)
 OWN_CHECKS = cell-mix-check scan-shift-check reset-x-check reset-x-netlist-check reset-x-netlist-selftest \
-  request-rule-selftest idle-assert-check idle-assert-selftest top-taps top-check flat-timing top-ports \
-  slice-view-compare eco-selftest metal-eco-selftest spares-check spares-selftest top-hold-classes
-OWN_AFTER_SIGNOFF = flat-timing slice-view-compare
+  request-rule-selftest idle-assert-check idle-assert-selftest top-taps top-check flat-timing flat-timing-selftest \
+  top-ports slice-view-compare eco-selftest metal-eco-selftest spares-check spares-selftest top-hold-classes
+OWN_AFTER_SIGNOFF = flat-timing flat-timing-selftest slice-view-compare
 OWN_SKIP ?=
 own-checks:
 	@status=0; \
@@ -227,7 +235,7 @@ signoff:
 	  signoff run signoff/zcull_field.toml -D case=$$case --only drc,lvs,frozen,routing --out $(FIELD_DIR)/$$case/signoff -j 1 \
 	    > $(FIELD_DIR)/$$case/logs/signoff.log 2>&1 & done; \
 	$(MAKE) --no-print-directory own-checks OWN_SKIP="$(OWN_AFTER_SIGNOFF)" || status=1; \
-	for target in handoff handoff-spares-check field-ladder-check field-ladder-check-selftest \
+	for target in handoff handoff-spares-check handoff-model-check field-ladder-check field-ladder-check-selftest \
 	  field-swap-selftest field-layers-selftest; do \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; done; \
 	wait; \

@@ -20,13 +20,12 @@ foreach slice $slices {
 
 # the trees are built, so port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # every loaded net must carry parasitics
-report_parasitic_annotation -report_unannotated
-
-set faults 0
+source [file join [file dirname [info script]] annotation.tcl]
+set faults [annotation_faults flat]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 foreach {kind delay} {setup max hold min} {

@@ -46,7 +46,10 @@ if {$view eq "flat"} {
     foreach slice [get_cells -filter "ref_name == zcull_slice" *] {
         read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
     }
-    report_parasitic_annotation
+    source [file join [file dirname [info script]] annotation.tcl]
+    if {[annotation_faults "model ports"] > 0} {
+        exit 1
+    }
 }
 
 # interfaces by port prefix, without the register clock and reset
