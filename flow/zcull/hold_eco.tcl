@@ -31,8 +31,19 @@ foreach inst [$block getInsts] {
     }
 }
 remove_fillers
+source $::env(FLOW)/zcull/revision_field.tcl
+set field_blockages [block_revision_field]
 open_edits
+
+# Slew is repaired here too, since the global route's estimate can price a long scan enable net
+# below the extracted one. Both repairs see scan_en free, so that its tree is buffered.
 unset_case_analysis [get_ports $scan_enable]
+repair_design
+set slew_added 0
+foreach inst [$block getInsts] {
+    if {![physical_only [[$inst getMaster] getName]] && [$inst getName] ni $start} { incr slew_added }
+}
+puts "slew buffers added $slew_added"
 repair_timing -hold -hold_margin $routed_hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
 foreach inst $held { $inst setDoNotTouch 0 }
@@ -42,7 +53,7 @@ foreach inst [$block getInsts] {
     if {[physical_only [[$inst getMaster] getName]]} continue
     if {[$inst getName] ni $start} { lappend added [$inst getName] }
 }
-puts "hold buffers added [llength $added]"
+puts "hold buffers added [expr {[llength $added] - $slew_added}]"
 
 # the new buffers find legal places beside their nets while the routed cells stay locked, so that
 # only fillers give way, then the changed nets are routed again in detail
@@ -59,6 +70,9 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 puts "hold route [dict get $edits violations] violations, overflow [dict get $edits overflow]"
 global_route -end_incremental
 
+foreach blockage $field_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $filler_cells
 global_connect
 check_placement
@@ -72,4 +86,7 @@ write_verilog -remove_cells [concat $filler_cells $tap_cell] [file rootname $::e
 
 extract_parasitics -ext_model_file $::env(RC_RULES) -for_timing
 report_slack hold_eco
+unset_case_analysis [get_ports $scan_enable]
+puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+set_case_analysis 0 [get_ports $scan_enable]
 report_thresholds

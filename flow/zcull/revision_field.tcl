@@ -709,6 +709,30 @@ proc release_revision_field {} {
     }
 }
 
+# An edit of the routed top places its new cells once the fill is out, so the rows under each ladder
+# are blocked again as they were for placement, and the blockages are returned for removal before the
+# fill goes back. A cell placed there has no pin access through the ladder's obstructions.
+proc block_revision_field {} {
+    set block [ord::get_db_block]
+    set before [$block getBlockages]
+    for {set bit 0} {$bit < $::field_bits} {incr bit} {
+        set cells [field_cells $bit]
+        set shapes {}
+        foreach net [dict get [field_geometry $cells] nets] {
+            lappend shapes {*}[field_regular_shapes $net]
+        }
+        if {$shapes eq ""} {
+            error "revision field bit $bit has no ladder"
+        }
+        lassign [field_area $shapes] x1 y1 x2 y2
+        set box [[dict get $cells buffer] getBBox]
+        field_block [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] $y2]
+    }
+    set added [lmap blockage [$block getBlockages] { expr {$blockage in $before ? [continue] : $blockage} }]
+    puts "field [llength $added] placement blockages for the edit"
+    return $added
+}
+
 # Once the top is routed, each ladder becomes fixed regular wiring of its two nets, because the
 # extraction reads no special wiring and the tie net on the buffer's input must carry parasitics. The
 # router keeps fixed wiring as it is. Wires become paths along their tracks, with the extension that

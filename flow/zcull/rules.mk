@@ -31,7 +31,7 @@ $(foreach stage,7_cts 8_global_route 9_detail_route,$(TOP_DIR)/$(stage).stamp): 
 $(TOP_DIR)/8_global_route.stamp: flow/path_classes.tcl flow/zcull/path_classes.tcl
 $(TOP_DIR)/%: export EDIT_TOOL_SCRIPT = tools/edits.tcl
 $(eval $(call stage,zcull,$(TOP_DIR),10_hold,flow/zcull/hold_eco.tcl,9_detail_route,9_detail_route.odb))
-$(TOP_DIR)/10_hold.stamp: flow/report.tcl flow/zcull/open.tcl flow/zcull/clock.tcl flow/zcull/port_budgets.tcl \
+$(TOP_DIR)/10_hold.stamp: flow/report.tcl flow/zcull/open.tcl flow/zcull/clock.tcl flow/zcull/port_budgets.tcl flow/zcull/revision_field.tcl \
   constraints/zcull_slice_func.sdc tools/layout.tcl tools/edits.tcl
 $(TOP_DIR)/final.odb: $(TOP_DIR)/10_hold.odb
 	@cp $(TOP_DIR)/10_hold.def $(TOP_DIR)/final.def
