@@ -46,6 +46,7 @@ module zcull_axi_driver (
   // access can still complete in the cycles before the slave's reset takes effect.
   bit random_order;
   int reset_lag;
+  bit responses_held;
 
   // channels and results
   request_t write_requests[$];
@@ -153,6 +154,7 @@ module zcull_axi_driver (
     early_address_done = 0;
     random_order = 0;
     reset_lag = 0;
+    responses_held = 0;
     reset_edges = 0;
     errors = 0;
   end
@@ -247,7 +249,7 @@ module zcull_axi_driver (
           end
           if (address_done && data_done) begin
             write_accepted = edge_count;
-            axi_bready <= !(random_order && $urandom_range(1) == 0);
+            axi_bready <= !responses_held && !(random_order && $urandom_range(1) == 0);
             write_state <= RESPONSE;
           end
         end
@@ -273,7 +275,7 @@ module zcull_axi_driver (
               write_state <= IDLE;
             end
           end else begin
-            axi_bready <= !(random_order && $urandom_range(early_active ? 3 : 2) != 1);
+            axi_bready <= !responses_held && !(random_order && $urandom_range(early_active ? 3 : 2) != 1);
             // the next write's address may go ahead while a response waits
             if (random_order && !early_active && write_requests.size() > 0 && $urandom_range(1) == 0) begin
               early = write_requests.pop_front();
@@ -300,7 +302,7 @@ module zcull_axi_driver (
             read_accepted = edge_count;
             axi_arvalid <= 0;
             axi_araddr <= 12'($urandom);
-            axi_rready <= !(random_order && $urandom_range(1) == 0);
+            axi_rready <= !responses_held && !(random_order && $urandom_range(1) == 0);
             read_state <= RESPONSE;
           end
         default:
@@ -309,7 +311,7 @@ module zcull_axi_driver (
             finish_read(axi_rdata, axi_rresp, 0);
             read_state <= IDLE;
           end else begin
-            axi_rready <= !(random_order && $urandom_range(2) == 0);
+            axi_rready <= !responses_held && !(random_order && $urandom_range(2) == 0);
           end
       endcase
     end

@@ -27,6 +27,11 @@ module zcull_memory (
   // knobs
   bit request_gaps;
   bit response_gaps;
+  bit requests_held;
+
+  // A far side behind its own reset synchronizer sees rst_n low reset_lag edges late, so it can
+  // still offer a transfer at the edges before the unit's reset takes effect.
+  int reset_lag;
   bit [31:0] window_lo[$];
   bit [31:0] window_hi[$];
 
@@ -41,6 +46,7 @@ module zcull_memory (
   longint writes_accepted;
   int errors;
   bit [1:0] reset_tail;
+  int reset_edges;
 
   function automatic bit [255:0] read_storage(bit [31:0] address);
     if (storage.exists(address[31:5]))
@@ -75,6 +81,9 @@ module zcull_memory (
     response_gaps = 0;
     errors = 0;
     reset_tail = 0;
+    requests_held = 0;
+    reset_lag = 0;
+    reset_edges = 0;
   end
 
   always @(posedge clk) begin
@@ -86,9 +95,10 @@ module zcull_memory (
     reads_next = reads_in_flight;
 
     // Reset with the core and held to the second edge after rst_n rises, as the unit's own reset
-    // is. Requests that the unit presents until its reset takes effect must not be taken.
+    // is. With no lag it takes nothing from the first edge that samples rst_n low.
     reset_tail <= {reset_tail[0], rst_n};
-    if (!rst_n || reset_tail != 2'b11) begin
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+    if (rst_n ? reset_tail != 2'b11 : reset_edges > reset_lag) begin
       beats.delete();
       beats_left.delete();
       reads_in_flight = 0;
@@ -135,7 +145,7 @@ module zcull_memory (
       if (reads_next > max_in_flight)
         max_in_flight = reads_next;
 
-      mem_req_ready <= reads_next < READS_OUTSTANDING && !(request_gaps && $urandom_range(3) == 0);
+      mem_req_ready <= reads_next < READS_OUTSTANDING && !requests_held && !(request_gaps && $urandom_range(3) == 0);
       if (mem_rsp_valid && !mem_rsp_ready) begin
         mem_rsp_valid <= 1;
       end else if (beats.size() > 0 && beats[0].due <= cycle + 1 && !(response_gaps && $urandom_range(2) == 0)) begin

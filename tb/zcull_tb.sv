@@ -175,6 +175,7 @@ module zcull_tb;
   zcull_model model;
   zcull_stimulus stimulus;
   string test_name;
+  string next_name;
   longint cycle;
   int errors;
   int checks;
@@ -222,6 +223,42 @@ module zcull_tb;
   bit settled;
   bit started;
 
+  // handshakes around each reset, as sampled at the edges that the ports are judged by
+  typedef struct packed {
+    logic ras_valid;
+    logic ras_ready;
+    logic shd_valid;
+    logic shd_ready;
+    logic mem_req_valid;
+    logic mem_req_ready;
+    logic mem_rsp_valid;
+    logic mem_rsp_ready;
+  } core_ports_t;
+
+  typedef struct packed {
+    logic awvalid;
+    logic awready;
+    logic wvalid;
+    logic wready;
+    logic arvalid;
+    logic arready;
+    logic bvalid;
+    logic bready;
+    logic rvalid;
+    logic rready;
+  } axi_ports_t;
+
+  core_ports_t core_at_fall;
+  core_ports_t core_at_third;
+  bit core_third_judged;
+  bit [3:0] core_reported;
+  longint core_edges_judged;
+  axi_ports_t axi_at_fall;
+  axi_ports_t axi_at_third;
+  bit axi_third_judged;
+  bit [4:0] axi_reported;
+  longint axi_edges_judged;
+
   // protocol state
   bit shd_waiting;
   bit [111:0] shd_waiting_data;
@@ -258,8 +295,47 @@ module zcull_tb;
   longint core_rise_edge;
   int idle_reads[string];
 
+  // Edges are counted from F, the first clk edge that samples rst_n low. The core is in reset from
+  // F+1 to the fourth edge after rst_n rises, so nothing may be transferred from F+2 on. In
+  // test_mode the reset is the pin itself. The power-up reset is judged only from F+6, because
+  // the outputs may be unknown until the reset has reached them.
+  function automatic int core_reset_edge();
+    return rst_n ? core_last_low + core_high_edges : core_low_edges;
+  endfunction
+
   function automatic bit core_in_reset();
-    return (!rst_n && core_low_edges >= 6) || (rst_n && core_high_edges < 2 && core_last_low >= 6);
+    if (test_mode === 1'b1)
+      return started && !rst_n;
+    if (!rst_n)
+      return core_low_edges >= (started ? 2 : 6);
+    return core_last_low > 0 && core_high_edges < 4 && core_reset_edge() >= (started ? 2 : 6);
+  endfunction
+
+  // the same for the AXI domain from A, which leaves reset at the second axi_clk edge after the rise
+  function automatic int axi_reset_edge();
+    return axi_rst_n ? axi_last_low + axi_high_edges : axi_low_edges;
+  endfunction
+
+  function automatic bit axi_in_reset();
+    if (test_mode === 1'b1)
+      return started && !axi_rst_n;
+    if (!axi_rst_n)
+      return axi_low_edges >= (started ? 2 : 4);
+    return axi_last_low > 0 && axi_high_edges < 2 && axi_reset_edge() >= (started ? 2 : 4);
+  endfunction
+
+  // a transfer, or else the port's own valid or ready not low; returns 1 once reported
+  function automatic bit port_fault(string port, string driven, logic valid, logic ready, logic level,
+                                    string edge_name);
+    if (valid === 1'b1 && ready === 1'b1) begin
+      fail($sformatf("%s transfer at %s", port, edge_name));
+      return 1;
+    end
+    if (level !== 1'b0) begin
+      fail($sformatf("%s %b just before %s", driven, level, edge_name));
+      return 1;
+    end
+    return 0;
   endfunction
 
   // core side driver and monitors
@@ -273,6 +349,8 @@ module zcull_tb;
     bit held;
     longint tiles_before;
     longint culls_before;
+    core_ports_t ports;
+    string edge_name;
 
     cycle <= cycle + 1;
     accepted = 0;
@@ -300,16 +378,30 @@ module zcull_tb;
     if (rst_n && started && core_high_edges == 300)
       settled <= 1;
 
-    // nothing accepted in reset
+    // nothing accepted in reset, one report for each port and reset
+    ports = {ras_valid, ras_ready, shd_valid, shd_ready, mem_req_valid, mem_req_ready, mem_rsp_valid, mem_rsp_ready};
+    if (!rst_n && core_low_edges == 0) begin
+      core_at_fall = ports;
+      core_third_judged = 0;
+      core_reported = 0;
+    end
     if (core_in_reset()) begin
-      if (ras_ready !== 1'b0)
-        fail("ras_ready not low in core reset");
-      if (shd_valid !== 1'b0)
-        fail("shd_valid not low in core reset");
-      if (mem_req_valid !== 1'b0)
-        fail("mem_req_valid not low in core reset");
-      if (mem_rsp_ready !== 1'b0)
-        fail("mem_rsp_ready not low in core reset");
+      edge_name = $sformatf("edge F+%0d of a core reset", core_reset_edge());
+      if (test_mode === 1'b1)
+        edge_name = {edge_name, " in test_mode"};
+      if (!core_reported[0])
+        core_reported[0] = port_fault("ras", "ras_ready", ras_valid, ras_ready, ras_ready, edge_name);
+      if (!core_reported[1])
+        core_reported[1] = port_fault("shd", "shd_valid", shd_valid, shd_ready, shd_valid, edge_name);
+      if (!core_reported[2])
+        core_reported[2] = port_fault("mem_req", "mem_req_valid", mem_req_valid, mem_req_ready, mem_req_valid, edge_name);
+      if (!core_reported[3])
+        core_reported[3] = port_fault("mem_rsp", "mem_rsp_ready", mem_rsp_valid, mem_rsp_ready, mem_rsp_ready, edge_name);
+      if (core_reset_edge() == 2) begin
+        core_at_third = ports;
+        core_third_judged = 1;
+      end
+      core_edges_judged++;
     end
     if (rst_n && core_high_edges < 100 && core_last_low >= 3 && ras_ready !== 1'b0)
       fail("ras_ready high before the slices can have cleared their tiles");
@@ -466,6 +558,9 @@ module zcull_tb;
 
   // AXI side monitor
   always @(posedge axi_clk) begin
+    axi_ports_t ports;
+    string edge_name;
+
     if (!axi_rst_n) begin
       axi_low_edges <= axi_low_edges + 1;
       axi_last_low <= axi_low_edges + 1;
@@ -475,10 +570,35 @@ module zcull_tb;
       if (axi_high_edges < 1000000)
         axi_high_edges <= axi_high_edges + 1;
     end
-    if ((!axi_rst_n && axi_low_edges >= 4) || (axi_rst_n && axi_high_edges < 2 && axi_last_low >= 4 && started))
-      if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
-        fail($sformatf("AXI ready or response not low in AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b, %0d edges after the pin %s",
-                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_rst_n ? axi_high_edges : axi_low_edges, axi_rst_n ? "rose" : "fell"));
+
+    // nothing accepted in reset
+    ports = {axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_arvalid, axi_arready, axi_bvalid, axi_bready,
+             axi_rvalid, axi_rready};
+    if (!axi_rst_n && axi_low_edges == 0) begin
+      axi_at_fall = ports;
+      axi_third_judged = 0;
+      axi_reported = 0;
+    end
+    if (axi_in_reset()) begin
+      edge_name = $sformatf("edge A+%0d of an AXI reset", axi_reset_edge());
+      if (test_mode === 1'b1)
+        edge_name = {edge_name, " in test_mode"};
+      if (!axi_reported[0])
+        axi_reported[0] = port_fault("AXI write address", "axi_awready", axi_awvalid, axi_awready, axi_awready, edge_name);
+      if (!axi_reported[1])
+        axi_reported[1] = port_fault("AXI write data", "axi_wready", axi_wvalid, axi_wready, axi_wready, edge_name);
+      if (!axi_reported[2])
+        axi_reported[2] = port_fault("AXI read address", "axi_arready", axi_arvalid, axi_arready, axi_arready, edge_name);
+      if (!axi_reported[3])
+        axi_reported[3] = port_fault("AXI write response", "axi_bvalid", axi_bvalid, axi_bready, axi_bvalid, edge_name);
+      if (!axi_reported[4])
+        axi_reported[4] = port_fault("AXI read data", "axi_rvalid", axi_rvalid, axi_rready, axi_rvalid, edge_name);
+      if (axi_reset_edge() == 2) begin
+        axi_at_third = ports;
+        axi_third_judged = 1;
+      end
+      axi_edges_judged++;
+    end
     if (settled && axi_rst_n && axi_high_edges > 4
         && $isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
       fail("unknown control output on the AXI side");
@@ -679,6 +799,12 @@ module zcull_tb;
     wait_cycles(12);
     rst_n = 1;
     axi_rst_n = 1;
+    model.core_reset();
+    model.image = u_memory.storage;
+    read_shown = 0;
+    shadow_config = 0;
+    shadow_base = 0;
+    shadow_clear = 32'hFFFF_FFFF;
     wait_ready();
     check_register(REG_ID, id_expected);
     check_register(REG_CONFIG, 32'h0);
@@ -2396,6 +2522,307 @@ module zcull_tb;
     spill_check(12'd9);
   endtask
 
+  // Each reset alone with its ports mid-handshake. The far sides see the reset two edges late, so
+  // they still offer transfers at edge F+2 or A+2, which the unit must refuse.
+  task automatic test_reset_ports();
+    power_up();
+    u_memory.reset_lag = 2;
+    u_axi.reset_lag = 2;
+    configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
+    send_bin(12'd1, 0, 0);
+    wait_idle();
+
+    ports_flowing();
+    ports_request_waiting();
+    ports_fill_beats();
+    ports_axi_requests();
+    ports_axi_responses();
+    ports_test_mode();
+
+    u_memory.reset_lag = 0;
+    u_axi.reset_lag = 0;
+    configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
+    send_bin(12'd9, 0, 0);
+    send_stream(200, 0);
+    spill_check(12'd10);
+  endtask
+
+  function automatic void require_setup(string name, string missing, bit reached);
+    checks++;
+    if (!reached)
+      fail($sformatf("%s: %s, so the case was not set up", name, missing));
+  endfunction
+
+  // end of a core reset that began at the last negedge before F, then the recovery
+  task automatic ports_core_reset_end(string name, longint judged_before);
+    wait_cycles(8);
+    rst_n = 1;
+    model.core_reset();
+    model.image = u_memory.storage;
+    read_shown = 0;
+    wait_ready();
+    checks++;
+    if (!core_third_judged || core_edges_judged - judged_before < 11)
+      fail($sformatf("%s: %0d edges of the core reset judged, edge F+2 %s", name, core_edges_judged - judged_before,
+                     core_third_judged ? "among them" : "not among them"));
+    check_register_file();
+    check_status();
+  endtask
+
+  task automatic ports_axi_reset_end(string name, longint judged_before);
+    wait_cycles(4);
+    axi_rst_n = 1;
+    shadow_config = 0;
+    shadow_base = 0;
+    shadow_clear = 32'hFFFF_FFFF;
+    check_register_file();
+    checks++;
+    if (!axi_third_judged || axi_edges_judged - judged_before < 5)
+      fail($sformatf("%s: %0d edges of the AXI reset judged, edge A+2 %s", name, axi_edges_judged - judged_before,
+                     axi_third_judged ? "among them" : "not among them"));
+  endtask
+
+  // input flowing and a packet waiting on shd, whose ready rises at edge F+2
+  task automatic ports_flowing();
+    string name;
+    longint judged;
+    int waited;
+    name = "core reset with input flowing and a packet waiting on shd";
+    shd_mode = 1;
+    send_stream(600, 0);
+    waited = 0;
+    while (!(shd_valid === 1'b1 && ras_valid && ras_ready === 1'b1) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+
+    judged = core_edges_judged;
+    rst_n = 0;
+    @(negedge clk);
+    shd_mode = 0;
+    ports_core_reset_end(name, judged);
+
+    require_setup(name, "no ras transfer at edge F", core_at_fall.ras_valid === 1'b1 && core_at_fall.ras_ready === 1'b1);
+    require_setup(name, "no packet waiting on shd at edge F",
+                  core_at_fall.shd_valid === 1'b1 && core_at_fall.shd_ready === 1'b0);
+    require_setup(name, "ras_valid low at edge F+2", core_at_third.ras_valid === 1'b1);
+    require_setup(name, "shd_ready low at edge F+2", core_at_third.shd_ready === 1'b1);
+    wait_idle();
+  endtask
+
+  // a spill write held at mem_req by the far side, which is ready again at edge F+2
+  task automatic ports_request_waiting();
+    string name;
+    longint judged;
+    int waited;
+    name = "core reset with a spill write waiting on mem_req";
+    configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
+    send_bin(12'd2, 0, 0);
+    send_stream(400, 0);
+    send_bin(12'd3, 1, 1);
+    send_stream(100, 0);
+    wait_memory_writes(8);
+    u_memory.requests_held = 1;
+    waited = 0;
+    while (!(mem_req_valid === 1'b1 && mem_req_ready === 1'b0) && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(2);
+
+    judged = core_edges_judged;
+    rst_n = 0;
+    @(negedge clk);
+    u_memory.requests_held = 0;
+    ports_core_reset_end(name, judged);
+
+    require_setup(name, "no request waiting on mem_req at edge F",
+                  core_at_fall.mem_req_valid === 1'b1 && core_at_fall.mem_req_ready === 1'b0);
+    require_setup(name, "mem_req_ready low at edge F+2", core_at_third.mem_req_ready === 1'b1);
+    wait_idle();
+  endtask
+
+  // fill beats taken back to back, with the third one after the fall offered at edge F+2
+  task automatic ports_fill_beats();
+    string name;
+    longint judged;
+    int waited;
+    name = "core reset with fill beats being taken";
+    configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
+    send_bin(12'd4, 0, 0);
+    send_stream(400, 0);
+    send_bin(12'd5, 1, 1);
+    send_stream(100, 0);
+    waited = 0;
+    while (!(mem_rsp_valid === 1'b1 && mem_rsp_ready === 1'b1 && u_memory.beats.size() >= 3
+             && u_memory.beats[2].due <= u_memory.cycle + 2) && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    judged = core_edges_judged;
+    rst_n = 0;
+    @(negedge clk);
+    ports_core_reset_end(name, judged);
+
+    require_setup(name, "no fill beat taken at edge F",
+                  core_at_fall.mem_rsp_valid === 1'b1 && core_at_fall.mem_rsp_ready === 1'b1);
+    require_setup(name, "no fill beat offered at edge F+2", core_at_third.mem_rsp_valid === 1'b1);
+    wait_idle();
+  endtask
+
+  // a write and a read issued after edge A, so that the master presents them at edge A+2
+  task automatic ports_axi_requests();
+    string name;
+    longint judged;
+    bit [31:0] data;
+    name = "AXI reset with a write and a read presented";
+    configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
+    send_stream(300, 0);
+    @(posedge axi_clk);
+    @(negedge clk);
+
+    judged = axi_edges_judged;
+    axi_rst_n = 0;
+    @(posedge axi_clk);
+    @(negedge clk);
+    fork
+      axi_write(REG_CLEAR, 32'h5555_4444, 4'hF, OKAY, 1);
+      axi_read(REG_BASE, data, OKAY, 1);
+    join
+    ports_axi_reset_end(name, judged);
+
+    require_setup(name, "write address or data not presented at edge A+2",
+                  axi_at_third.awvalid === 1'b1 && axi_at_third.wvalid === 1'b1);
+    require_setup(name, "read address not presented at edge A+2", axi_at_third.arvalid === 1'b1);
+    wait_idle();
+  endtask
+
+  // a write response and read data held by the master, which is ready for them at edge A+2
+  task automatic ports_axi_responses();
+    string name;
+    longint judged;
+    int waited;
+    bit [31:0] data;
+    name = "AXI reset with a write response and read data pending";
+    send_stream(300, 0);
+    u_axi.responses_held = 1;
+    fork
+      axi_write(REG_CLEAR, 32'h6666_7777, 4'hF, OKAY, 1);
+      axi_read(REG_ID, data, OKAY, 1);
+      begin
+        waited = 0;
+        while (!(axi_bvalid === 1'b1 && axi_rvalid === 1'b1) && waited < 50) begin
+          @(negedge clk);
+          waited++;
+        end
+        wait_cycles(4);
+        @(posedge axi_clk);
+        @(negedge clk);
+        judged = axi_edges_judged;
+        axi_rst_n = 0;
+        @(posedge axi_clk);
+        @(negedge clk);
+        u_axi.responses_held = 0;
+      end
+    join
+    ports_axi_reset_end(name, judged);
+
+    require_setup(name, "no write response pending at edge A",
+                  axi_at_fall.bvalid === 1'b1 && axi_at_fall.bready === 1'b0);
+    require_setup(name, "no read data pending at edge A", axi_at_fall.rvalid === 1'b1 && axi_at_fall.rready === 1'b0);
+    require_setup(name, "axi_bready or axi_rready low at edge A+2",
+                  axi_at_third.bready === 1'b1 && axi_at_third.rready === 1'b1);
+    wait_idle();
+  endtask
+
+  // In test_mode the reset is the pin itself, so the ports are judged from edges F and A. Both pins
+  // fall in the cycle in which a packet is offered on shd with shd_ready high, input flows, and the
+  // master has just presented a write and a read. test_mode falls only once both synchronizers
+  // have seen their pins high again, so that it starts no second reset.
+  task automatic ports_test_mode();
+    string name;
+    longint judged;
+    int waited;
+    bit [31:0] data;
+    bit flowing;
+    bit leaving;
+    name = "core and AXI reset in test_mode";
+    configure(BASE_A, 16'hFFFF, 16'hFFFF, 1);
+    wait_idle();
+    test_mode = 1;
+    shd_mode = 1;
+    send_stream(600, 0);
+    waited = 0;
+    while (!(shd_valid === 1'b1 && ras_valid && ras_ready === 1'b1) && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+
+    @(posedge axi_clk);
+    @(negedge clk);
+    fork
+      axi_write(REG_CLEAR, 32'h3333_2222, 4'hF, OKAY, 1);
+      axi_read(REG_BASE, data, OKAY, 1);
+      begin
+        @(negedge clk);
+        shd_mode = 0;
+        @(negedge clk);
+        flowing = ras_valid && ras_ready === 1'b1;
+        leaving = shd_valid === 1'b1 && shd_ready === 1'b1;
+        judged = core_edges_judged;
+        rst_n = 0;
+        axi_rst_n = 0;
+      end
+    join
+    wait_cycles(6);
+    rst_n = 1;
+    axi_rst_n = 1;
+    wait_cycles(6);
+    test_mode = 0;
+    model.core_reset();
+    model.image = u_memory.storage;
+    read_shown = 0;
+    shadow_config = 0;
+    shadow_base = 0;
+    shadow_clear = 32'hFFFF_FFFF;
+    wait_ready();
+    check_register_file();
+    check_status();
+
+    checks++;
+    if (core_edges_judged - judged < 8)
+      fail($sformatf("%s: %0d edges of the core reset judged", name, core_edges_judged - judged));
+    require_setup(name, "no ras transfer about to take place when rst_n fell", flowing);
+    require_setup(name, "no packet about to leave on shd when rst_n fell", leaving);
+    require_setup(name, "ras_valid or shd_ready low at edge F",
+                  core_at_fall.ras_valid === 1'b1 && core_at_fall.shd_ready === 1'b1);
+    require_setup(name, "write or read not presented at edge A",
+                  axi_at_fall.awvalid === 1'b1 && axi_at_fall.wvalid === 1'b1 && axi_at_fall.arvalid === 1'b1);
+    wait_idle();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "bin_switch": test_bin_switch();
+      "functions": test_functions();
+      "forward": test_forward();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "short_resets": test_short_resets();
+      "review": test_review();
+      "review2": test_review2();
+      "idle": test_idle();
+      "revision": test_revision();
+      "reset_ports": test_reset_ports();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // the design's own assertions hold once the first reset has reached every register
   initial begin
     $assertoff(0, dut);
@@ -2416,6 +2843,12 @@ module zcull_tb;
     axi_low_edges = 0;
     axi_high_edges = 0;
     axi_last_low = 0;
+    core_reported = 0;
+    core_third_judged = 0;
+    core_edges_judged = 0;
+    axi_reported = 0;
+    axi_third_judged = 0;
+    axi_edges_judged = 0;
     settled = 0;
     started = 0;
     shd_waiting = 0;
@@ -2467,21 +2900,14 @@ module zcull_tb;
     if (failures != 0)
       fail($sformatf("reference model fails %0d of its own hand-worked cases", failures));
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "bin_switch": test_bin_switch();
-      "functions": test_functions();
-      "forward": test_forward();
-      "backpressure": test_backpressure();
-      "resets": test_resets();
-      "short_resets": test_short_resets();
-      "review": test_review();
-      "review2": test_review2();
-      "idle": test_idle();
-      "revision": test_revision();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+
+    // a second test in the same run, from a power-up of its own
+    if ($value$plusargs("then=%s", next_name)) begin
+      wait_idle();
+      run_test(next_name);
+      test_name = {test_name, " then ", next_name};
+    end
 
     wait_idle();
     check_status();
