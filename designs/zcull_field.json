@@ -39,7 +39,7 @@
       "+test=functions +id=5A430007",
       "+test=forward +id=5A430007",
       "+test=backpressure +id=5A430007",
-      "+test=resets +id=5A430007",
+      "+test=reset_ports +then=resets +id=5A430007",
       "+test=review +id=5A430007",
       "+test=review2 +id=5A430007",
       "+test=short_resets +id=5A430007",

@@ -44,7 +44,7 @@
       "+test=functions",
       "+test=forward",
       "+test=backpressure",
-      "+test=resets",
+      "+test=reset_ports +then=resets",
       "+test=review",
       "+test=review2",
       "+test=short_resets",
