@@ -218,7 +218,9 @@ own-checks:
 # Everything that make builds comes first, one make at a time, since stages judge their inputs by
 # stamps that two makes would rewrite together. The sign-off runs then go in the background, the slice
 # first because the top and the field's named case read its report, and the own checks run beside
-# them. SIGNOFF_FLAGS may add --release or --record to the three whole runs.
+# them. The other field cases follow the whole runs, two at a time: each bench build of sign-off takes
+# about 6 GB, and with every run started at once the out-of-memory killer stopped bench builds and
+# routing checks. SIGNOFF_FLAGS may add --release or --record to the three whole runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = $(CHECKS_DIR)/signoff
 signoff:
@@ -227,13 +229,12 @@ signoff:
 	@status=0; \
 	{ signoff run signoff/zcull_slice.toml --out $(SLICE_DIR)/signoff -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/zcull_slice.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/zcull_slice.status; \
-	  signoff run signoff/zcull.toml --out $(TOP_DIR)/signoff -j 6 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/zcull.log 2>&1 & top=$$!; \
-	  signoff run signoff/zcull_field.toml -D case=$(FIELD_NAMED) --out $(FIELD_NAMED_DIR)/signoff_whole -j 3 $(SIGNOFF_FLAGS) \
+	  signoff run signoff/zcull.toml --out $(TOP_DIR)/signoff -j 4 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/zcull.log 2>&1 & top=$$!; \
+	  signoff run signoff/zcull_field.toml -D case=$(FIELD_NAMED) --out $(FIELD_NAMED_DIR)/signoff_whole -j 2 $(SIGNOFF_FLAGS) \
 	    > $(SIGNOFF_LOGS)/zcull_field.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/zcull_field.status; \
-	  wait $$top; echo $$? > $(SIGNOFF_LOGS)/zcull.status; } & \
-	for case in $(FIELD_OTHERS); do \
-	  signoff run signoff/zcull_field.toml -D case=$$case --only drc,lvs,frozen,routing --out $(FIELD_DIR)/$$case/signoff -j 1 \
-	    > $(FIELD_DIR)/$$case/logs/signoff.log 2>&1 & done; \
+	  wait $$top; echo $$? > $(SIGNOFF_LOGS)/zcull.status; \
+	  printf '%s\n' $(FIELD_OTHERS) | xargs -P 2 -I CASE sh -c 'signoff run signoff/zcull_field.toml -D case=CASE \
+	    --only drc,lvs,frozen,routing --out $(FIELD_DIR)/CASE/signoff -j 1 > $(FIELD_DIR)/CASE/logs/signoff.log 2>&1' || true; } & \
 	$(MAKE) --no-print-directory own-checks OWN_SKIP="$(OWN_AFTER_SIGNOFF)" || status=1; \
 	for target in handoff handoff-spares-check handoff-model-check field-ladder-check field-ladder-check-selftest \
 	  field-swap-selftest field-layers-selftest; do \
