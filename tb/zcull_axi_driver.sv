@@ -38,7 +38,8 @@ module zcull_axi_driver (
   typedef enum int {
     IDLE,
     REQUEST,
-    RESPONSE
+    RESPONSE,
+    DATA_FIRST
   } state_t;
 
   // knobs
@@ -47,6 +48,10 @@ module zcull_axi_driver (
   bit random_order;
   int reset_lag;
   bit responses_held;
+
+  // With address_lag above 0, each write's data goes first, the next write's data follows as soon
+  // as the slave takes it, and each address goes address_lag edges after its data was taken.
+  int address_lag;
 
   // channels and results
   request_t write_requests[$];
@@ -71,6 +76,18 @@ module zcull_axi_driver (
   longint read_accepted;
   int reset_edges;
   int errors;
+
+  // writes with data first
+  bit data_shown;
+  request_t data_request;
+  request_t addresses_due[$];
+  longint address_edges[$];
+  int responses_due;
+  int data_taken;
+  int responses_taken;
+  int stalled_edges;
+  bit data_waited;
+  int data_waits;
 
   function automatic void report(string text);
     errors++;
@@ -117,6 +134,16 @@ module zcull_axi_driver (
     writes_completed++;
   endfunction
 
+  // every data-first write that has left the queue, in issue order
+  function automatic void drop_data_first(bit [1:0] response, bit aborted);
+    repeat (responses_due + addresses_due.size() + int'(data_shown))
+      finish_write(response, aborted);
+    responses_due = 0;
+    addresses_due.delete();
+    address_edges.delete();
+    data_shown = 0;
+  endfunction
+
   function automatic void finish_read(bit [31:0] data, bit [1:0] response, bit aborted);
     result_t result;
     result.data = data;
@@ -155,6 +182,14 @@ module zcull_axi_driver (
     random_order = 0;
     reset_lag = 0;
     responses_held = 0;
+    address_lag = 0;
+    data_shown = 0;
+    responses_due = 0;
+    data_taken = 0;
+    responses_taken = 0;
+    stalled_edges = 0;
+    data_waited = 0;
+    data_waits = 0;
     reset_edges = 0;
     errors = 0;
   end
@@ -169,7 +204,9 @@ module zcull_axi_driver (
 
     // reset drops every access
     if (!axi_rst_n && reset_edges > reset_lag) begin
-      if (write_state != IDLE)
+      if (write_state == DATA_FIRST)
+        drop_data_first(2'b11, 1);
+      else if (write_state != IDLE)
         finish_write(2'b11, 1);
       if (early_active)
         finish_write(2'b11, 1);
@@ -194,7 +231,7 @@ module zcull_axi_driver (
     end else begin
 
       // unrequested responses
-      if (axi_bvalid && write_state != RESPONSE)
+      if (axi_bvalid && write_state != RESPONSE && !(write_state == DATA_FIRST && responses_due > 0))
         report("write response without a write");
       if (axi_rvalid && read_state != RESPONSE)
         report("read data without a read");
@@ -202,7 +239,12 @@ module zcull_axi_driver (
       // write channel
       case (write_state)
         IDLE:
-          if (write_requests.size() > 0) begin
+          if (write_requests.size() > 0 && address_lag > 0) begin
+            data_taken = 0;
+            responses_taken = 0;
+            stalled_edges = 0;
+            write_state <= DATA_FIRST;
+          end else if (write_requests.size() > 0) begin
             request = write_requests.pop_front();
             address_wait = 0;
             data_wait = 0;
@@ -251,6 +293,71 @@ module zcull_axi_driver (
             write_accepted = edge_count;
             axi_bready <= !responses_held && !(random_order && $urandom_range(1) == 0);
             write_state <= RESPONSE;
+          end
+        end
+        DATA_FIRST: begin
+          stalled_edges++;
+
+          // data, one write held in the slave at a time
+          if (axi_wvalid && data_taken > responses_taken + int'(axi_bvalid)) begin
+            data_waited = 1;
+            if (axi_wready)
+              report($sformatf("write data %h taken while the data of an earlier write is held", axi_wdata));
+          end
+          if (axi_wvalid && axi_wready) begin
+            data_waits += int'(data_waited);
+            data_waited = 0;
+            data_taken++;
+            addresses_due.push_back(data_request);
+            address_edges.push_back(edge_count + address_lag);
+            data_shown = 0;
+            stalled_edges = 0;
+            axi_wvalid <= 0;
+            axi_wdata <= $urandom;
+            axi_wstrb <= 4'($urandom);
+          end
+          if (!data_shown && write_requests.size() > 0) begin
+            data_request = write_requests.pop_front();
+            data_shown = 1;
+            axi_wvalid <= 1;
+            axi_wdata <= data_request.data;
+            axi_wstrb <= data_request.strobe;
+          end
+
+          // addresses, each address_lag edges behind its data
+          if (axi_awvalid && axi_awready) begin
+            void'(addresses_due.pop_front());
+            void'(address_edges.pop_front());
+            responses_due++;
+            write_accepted = edge_count;
+            stalled_edges = 0;
+            axi_awvalid <= 0;
+            axi_awaddr <= 12'($urandom);
+          end else if (!axi_awvalid && addresses_due.size() > 0 && address_edges[0] <= edge_count) begin
+            axi_awvalid <= 1;
+            axi_awaddr <= addresses_due[0].address;
+          end
+
+          // responses
+          if (axi_bvalid && axi_bready) begin
+            responses_due--;
+            responses_taken++;
+            stalled_edges = 0;
+            finish_write(axi_bresp, 0);
+          end
+          axi_bready <= !responses_held;
+
+          if (stalled_edges > 64) begin
+            report($sformatf("%0d data-first writes unanswered after 64 cycles",
+                             responses_due + addresses_due.size() + int'(data_shown)));
+            drop_data_first(2'b11, 0);
+            axi_awvalid <= 0;
+            axi_wvalid <= 0;
+            axi_bready <= 0;
+            write_state <= IDLE;
+          end else if (!data_shown && addresses_due.size() == 0 && responses_due == 0) begin
+            axi_bready <= 0;
+            write_state <= IDLE;
           end
         end
         default: begin

@@ -1954,6 +1954,28 @@ module zcull_tb;
     wait_idle();
     expect_mask(probe, '0);
     spill_check(12'd14);
+
+    writes_data_first();
+  endtask
+
+  // The master sends each write's address four edges after its data is taken, and the next write's
+  // data at once. The slave acts on one write at a time, so that data must wait until the write is done.
+  task automatic writes_data_first();
+    int waits_before;
+    waits_before = u_axi.data_waits;
+    u_axi.address_lag = 4;
+    fork
+      axi_write(REG_BASE, 32'h3C5A_96E0);
+      axi_write(REG_CLEAR, 32'h7788_1122, 4'b1001);
+      axi_write(12'h020, 32'h0000_0001, 4'hF, SLVERR);
+      axi_write(REG_CONFIG, 32'hFFFF_FFFE);
+      axi_write(REG_CLEAR, 32'h4433_6655, 4'b0110);
+    join
+    u_axi.address_lag = 0;
+    require_setup("writes with data first",
+                  $sformatf("the data of %0d of the last 4 writes waited behind a held write", u_axi.data_waits - waits_before),
+                  u_axi.data_waits - waits_before == 4);
+    check_register_file();
   endtask
 
   // idle bit against events at the ports
