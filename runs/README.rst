@@ -115,10 +115,18 @@ ECO stage on release 1.6,      zcull        ECO stage      -71.2     --        +
 two delay cells                             changed paths
 ECO stage on release 1.6,      zcull        ECO stage      +37.0     0         +70.1     0                      0            --
 repaired                                    changed paths
-release 1.6, slice sign-off    zcull_slice  sign-off       +31.9     0         +9.4      0                      0            1,892.7
-release 1.6, top sign-off      zcull        sign-off       +6.2      0         +5.4      0                      0            4,298.8
-release 1.6, field case M4     zcull (M4)   sign-off       +6.2      0         +5.4      0                      0            4,298.8
-release 1.6, flat timing       both         final          +10.2     0         +5.3      --                     --           --
+1.6 at dbafa01, slice sign-off zcull_slice  sign-off       +31.9     0         +9.4      0                      0            1,892.7
+1.6 at dbafa01, top sign-off   zcull        sign-off       +6.2      0         +5.4      0                      0            4,298.8
+1.6 at dbafa01, field case M4  zcull (M4)   sign-off       +6.2      0         +5.4      0                      0            4,298.8
+1.6 at dbafa01, flat timing    both         final          +10.2     0         +5.3      --                     --           --
+reset ports, top route 1       zcull        final          +27.5     0         +6.8      0                      5, hold st.  --
+reset ports, top route 2       zcull        final          +27.4     0         +6.8      0                      4, hold st.  --
+reset ports, top route 3       zcull        final          +27.4     0         +6.8      0                      0            --
+release 1.6 at 7978c60,        zcull_slice  sign-off       +31.9     0         +9.4      0                      0            1,892.7
+slice
+release 1.6 at 7978c60, top    zcull        sign-off       +34.5     0         +6.3      0                      0            4,321.0
+release 1.6 at 7978c60, M4     zcull (M4)   sign-off       +34.5     0         +6.3      0                      0            4,321.0
+release 1.6 at 7978c60, flat   both         final          +25.1     0         +6.3      --                     --           --
 ============================== ============ ============== ========= ========= ========= ====================== ============ ==========================
 
 Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. The rows of
@@ -154,8 +162,9 @@ Records
 * Release 1.5
 * Input hold and hold repair
 * Next base: release 1.6
+* Reset ports and flat annotation: release 1.6
 
 The layout pictures of both levels and their spares in this folder are made by ``make
 run-pictures``, and the field's ladders by ``make field-picture``, from the layouts of release
-1.6's release run. The picture of release 1.5's revision was made at commit ``cc632df`` from its
+1.6's release run at ``7978c60``. The picture of release 1.5's revision was made at commit ``cc632df`` from its
 release layout.

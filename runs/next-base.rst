@@ -9,7 +9,9 @@ the routed top, and keeps every limit and target. The slice's RTL and scripts di
 its layout is release 1.4's byte for byte (section Slice).
 
 Every figure below comes from the release run (section Release run) unless its row names another
-run.
+run. That release, at ``dbafa01``, was replaced by a new layout of the top at ``7978c60``, with the
+handshake ports in reset and the flat timing check mended (run record Reset ports and flat
+annotation); the figures here are those of ``dbafa01``.
 
 Function
 ========

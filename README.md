@@ -15,42 +15,47 @@ that a change of any one metal layer from M2 to M7 can alter.
 
 ## Release 1.6, the next base
 
-Release 1.6 is commit `dbafa01` (later commits change only documents, pictures and the sign-off record). Every figure below
-comes from its release run (`runs/release.rst`): `make THREADS=4 signoff SIGNOFF_FLAGS=--record`
-from a fresh clone with an empty build folder, which builds both levels to GDS, runs their whole
-sign-off and that of the revision field's named case, the field's six cases, the project's own
-checks with the metal-only stage's three cases, and the hand-off with its manifest; then `signoff
-run --release` at both levels and for the named case. The run record is `runs/next-base.rst`.
+Release 1.6 is commit `7978c60` (later commits change only documents, pictures and the sign-off
+record). It replaces the first release of 1.6 at `dbafa01`, whose handshake ports still completed a
+transfer at the third edge after their reset pin fell and whose flat timing check did not judge
+the parasitics' annotation; the top was laid out again with both mended. Every figure below comes
+from its release run (`runs/release.rst`): `make THREADS=4 signoff SIGNOFF_FLAGS=--record` from a
+fresh clone with an empty build folder, which builds both levels to GDS, runs their whole sign-off
+and that of the revision field's named case, the field's six cases, the project's own checks with
+the metal-only stage's three cases, and the hand-off with its manifest; then `signoff run
+--release` at both levels and for the named case. The run records are `runs/next-base.rst` and,
+for the mends and the new top, `runs/reset-ports.rst`.
 
 | Target | Limit | Release 1.6 | Run |
 |---|---|---|---|
 | sign-off, both levels | SIGNOFF PASS, whole, then `--release` | slice PASS, 28 checks; top PASS, 29 checks; `--release` PASS, 29 and 30 checks with the record | release run, `signoff/zcull_slice.toml`, `signoff/zcull.toml` |
 | revision field, named case M4, whole | SIGNOFF PASS with its own configuration and `[frozen]` | PASS, 30 checks, frozen against the base's routed top with 0 cells added, removed, resized or moved; `--release` PASS, 31 checks | release run, `signoff/zcull_field.toml` |
 | revision field, six single-layer swaps | proof EQUIVALENT, frozen, one mask changed, DRC and LVS | M2 to M7, one case each (bits 0, 1, 2, 3, 0, 1): every proof EQUIVALENT, each case's own layer the only mask changed, sign-off's frozen, DRC, LVS and routing pass | release run (`make signoff`, which runs them as `make field-checks` does) |
-| ladders | no other net across a ladder's area on M2 to M7 | 0 of 25,472 other nets; four areas of 0.90 to 0.98 by 1.04 to 1.34 um; the check fails on a net drawn across | `make field-ladder-check field-ladder-check-selftest` |
+| ladders | no other net across a ladder's area on M2 to M7 | 0 of 25,548 other nets; four areas of 0.90 to 0.98 by 1.04 to 1.34 um; the check fails on a net drawn across | `make field-ladder-check field-ladder-check-selftest` |
 | `ID` and idle bit | 0x5A430003; `STATUS[6]` as the interface gives it | runs `+test=revision` and `+test=idle` pass on the RTL, the synthesized and the routed netlist of both levels; the named case's bench reads 0x5A430007 on its routed netlist | release run, sign-off's bench and gate-level runs |
+| handshake ports in reset | no port accepts a transfer while the logic behind it is in reset | every handshake output low from the edge at which its domain enters reset; `+test=reset_ports` (each reset alone with every port mid-handshake, and in `test_mode`) passes on the RTL and the synthesized and routed netlists, and fails with 21 errors on the RTL of `dbafa01` | release run, sign-off's bench and gate-level runs |
 | idle terms that the ports cannot see | the implication asserted in every cycle of every run | held at every `clk` edge of all 12 runs at RTL; fires on a queue whose reads never reach its head | `make idle-assert-check idle-assert-selftest` |
-| core clock, setup at SS | 833.3 ps | +31.9 ps slice, +6.2 ps top (release 1.5: +20.1) | release run, sign-off of each level |
-| hold at FF | 0 | +9.4 ps slice, +5.4 ps top (release 1.5: +10.5) | release run, sign-off of each level |
-| flat timing over the top and four slices | no negative slack | setup +10.2 ps (SS), hold +5.3 ps (FF), func and shift | `make flat-timing`, release run |
+| core clock, setup at SS | 833.3 ps | +31.9 ps slice, +34.5 ps top (`dbafa01`: +6.2; release 1.5: +20.1) | release run, sign-off of each level |
+| hold at FF | 0 | +9.4 ps slice, +6.3 ps top (`dbafa01`: +5.4; release 1.5: +10.5) | release run, sign-off of each level |
+| flat timing over the top and four slices | no negative slack, every loaded net with parasitics | setup +25.1 ps (SS), hold +6.3 ps (FF), func and shift; every driver with a load annotated (1,710 without loads counted); fails on a slice SPEF whose names match nothing | `make flat-timing flat-timing-selftest`, release run |
 | minimum input delays | derived, stated as the sender's requirement | 0 on every input, the specification's limit; a kit register's 21 ps stated as margin not counted on | interface description and integration notes, Minimum input delays |
-| memory response hold class | fixed at its cause, 10 ps margin kept | open: 830 buffers (release 1.5: 968); response inputs' setup at SS +52.8 / +105.7 ps least / mean (release 1.5: +25.5 / +75.0) | `make top-hold-classes`; `signoff/pending` |
-| hold buffers | under 10% of cell area | top 1,529 (2.99%; release 1.5: 1,807, 3.62%), slice 3.33%, whole 3.21% | `make top-hold-classes cell-mix-check` |
+| memory response hold class | fixed at its cause, 10 ps margin kept | open: 1,000 buffers (`dbafa01`: 830; release 1.5: 968); response inputs' setup at SS +37.7 / +95.4 ps least / mean (`dbafa01`: +52.8 / +105.7; release 1.5: +25.5 / +75.0) | `make top-hold-classes`; `signoff/pending` |
+| hold buffers | under 10% of cell area | top 1,807 (3.38%; `dbafa01`: 1,529, 2.99%; release 1.5: 1,807, 3.62%), slice 3.33%, whole 3.34% | `make top-hold-classes cell-mix-check` |
 | scan shift 100 MHz | every new register on a chain | all 20 chains shift; the top's four of 1,788 and 1,789 flip-flops | `make scan-shift-check`, release run |
 | four-state reset | no control output unknown | none, in RTL and on the routed netlists | `make reset-x-check reset-x-netlist-check` |
 | throughput, latency, bin switch | 1,000 packets per 1,000 cycles, 14, 1,099 | 1,000, 12, 1,071 | release run, sign-off's bench |
 | line and branch coverage | at least 90% | top 99.7% of lines (671 of 673), 99.6% of branches (269 of 270); slice 100% | release run, sign-off |
-| mutants caught | at least 85% | top 30 of 30 (control 19 of 20), slice 29 of 30 | release run, sign-off |
-| tap spread, insertion, skew | 10 ps, 595 ps, 100 ps | 0.4 / 0.3 ps, 304.5 / 178.1 ps, 83.8 / 43.8 ps (SS / FF) | `make top-taps` |
-| SLVT share | at most 32% | 21.4% slice, 7.4% top, 17.3% whole | `make cell-mix-check` |
+| mutants caught | at least 85% | top 30 of 30 (control 18 of 20), slice 29 of 30 (control 20 of 20) | release run, sign-off |
+| tap spread, insertion, skew | 10 ps, 595 ps, 100 ps | 0.3 / 0.3 ps, 293.7 / 175.0 ps, 76.4 / 48.5 ps (SS / FF) | `make top-taps` |
+| SLVT share | at most 32% | 21.4% slice, 9.4% top, 17.8% whole | `make cell-mix-check` |
 | static IR drop | 0.5% slice, 2.5% top, 3% summed | slice 0.27% / 0.37%, top 2.07% / 1.76%, sums 2.34% / 2.13% (VDD / VSS) | sign-off of each level |
-| slice port budgets | each level within its side | top least +74.0 ps, slice least +50.1 ps (responses, SS) | `make slice-ports top-ports` |
-| spare cells | a full pool at each level, placed by plan | slice 273 in 13 groups (1.76%, within 19.9 um), top 588 in 28 groups (1.66%, within 23.6 um); every pin found in each level's DEF, netlist, stream and hand-off | the spare stage; `make spares-check handoff-spares-check` |
+| slice port budgets | each level within its side | top least +69.6 ps (spill data), slice least +50.1 ps (responses, SS) | `make slice-ports top-ports` |
+| spare cells | a full pool at each level, placed by plan | slice 273 in 13 groups (1.76%, within 19.9 um), top 588 in 28 groups (1.66%, within 23.5 um); every pin found in each level's DEF, netlist, stream and hand-off | the spare stage; `make spares-check handoff-spares-check` |
 | metal-only stage | its three cases on the new top | (a) a `STATUS` bit on spares EQUIVALENT with frozen and timing passing, (b) a new cell refused, (c) a wrong connection NOT-EQUIVALENT | `make metal-eco-selftest` |
-| ECO stage | its two cases | a slowed path repaired from -71.2 to +37.0 ps and proven; the inverted one refused | `make eco-selftest` |
+| ECO stage | its two cases | a slowed path repaired from -88.6 to +23.1 ps and proven; the inverted one refused | `make eco-selftest` |
 | outline | 1.5:1, at most 29,600 um2 (top), 5,100 um2 (slice) | unchanged: 205.848 x 137.16 um, 28,234.1 um2; slice 78.840 x 61.56 um, 4,853.4 um2 | release run |
-| cells | about 98,000 estimated | 83,027 as placed (14,622 a slice, 24,539 top) | `make cell-mix-check` |
-| area and power | against release 1.5 | top cell area 4,298.8 um2 (4,296.6), wire 330,673 um (329,642); 197.4 mW at the workload (197.5) | release run, sign-off |
+| cells | about 98,000 estimated | 83,101 as placed (14,622 a slice, 24,613 top) | `make cell-mix-check` |
+| area and power | against `dbafa01` and release 1.5 | top cell area 4,321.0 um2 (4,298.8; 4,296.6), wire 344,924 um (330,673; 329,642); 197.7 mW at the workload (197.4; 197.5) | release run, sign-off |
 | slice views | 1% or 0.5 ps | 0 points over (47,914 SS, 49,966 FF) | `make slice-view-compare` |
 | hand-off | GDS, LEF, Liberty, netlist, DEF, SPEF, SDC with a manifest | 24 files in `build/handoff/`, manifest naming the commit | `make handoff`, release run |
 
@@ -153,6 +158,28 @@ for the drop, `runs/signoff.rst` for the whole runs, `runs/slice-budgets.rst` an
 
 ## Changes in release 1.6 (full-layer base after `cc632df`)
 
+Since the first release of 1.6 at `dbafa01` (run record Reset ports and flat annotation):
+
+- Function: each handshake output (`ras_ready`, `shd_valid`, `mem_req_valid`, `mem_rsp_ready`
+  and the AXI readies and valids) is its register ANDed with the domain's synchronized reset, so
+  it is low from the edge at which the domain enters reset and no transfer completes at the third
+  edge after the pin falls. The edges of leaving reset are unchanged. The bench's
+  `+test=reset_ports` asserts each reset alone with every port mid-handshake, and the in-reset
+  monitors of every run judge each reset from that edge.
+- Flat timing (`checks/flat_timing.tcl`) and the flat view of `checks/model_ports.tcl` fail on any
+  driver with a load that the parasitics leave unannotated, and propagate the clocks after the
+  constraints; `make flat-timing-selftest` adds a slice SPEF whose names match nothing.
+- The routed hold stage also repairs slew on the routed extraction, and blocks the rows under the
+  field's ladders while it places its buffers.
+- `make signoff` runs the other field cases after the whole runs, two at a time, and the top and
+  the named case with fewer checks at once, since sign-off's bench builds take about 6 GB each.
+- Documents: the gaps and false statements of the interface description, the specification and
+  the integration notes that a reader had to guess at (edges of switches, commits and counters,
+  the input queue's threshold, the short switches' times, the held identity during a switch, the
+  end of a switch, the power-up order of the resets, and others).
+
+Since release 1.5:
+
 - Function: `STATUS[6]`, idle, moved from release 1.5's patch into `rtl/` with the same edges;
   `ID` reads 0x5A430003. The revision's targets (`make revision*`) and `eco/` left the tip.
 - Revision field (specification, Revision field): `ID[3:0]` comes from four tie pairs with a buffer
@@ -180,7 +207,7 @@ for the drop, `runs/signoff.rst` for the whole runs, `runs/slice-budgets.rst` an
 Release 1.5 stays buildable from its release commit: `git checkout cc632df`, then
 `make THREADS=4 signoff` in a clean checkout with the lock folder beside it. It builds release
 1.4's slice and top, then the revision on them, as in its release run (`runs/release.rst`).
-Release 1.4 builds the same way from `df0aa17`. Release 1.5 was built so from a fresh clone of
+Release 1.4 builds the same way from `df0aa17`, and the first release of 1.6 from `dbafa01`. Release 1.5 was built so from a fresh clone of
 `cc632df` after release 1.6's release run: exit 0 after 50 minutes, SIGNOFF PASS for release 1.4's
 slice and top and for the revision (run record Next base, section Release 1.5 rebuilt). In release
 1.6's release run the slice's DEF and GDS equal those of a build of `df0aa17` byte for byte.
@@ -252,27 +279,43 @@ build in the same way without the lock folder beside them (`runs/release.rst`).
 
 ## Status
 
-Release 1.6 (commit `dbafa01`) is signed off: in the release run the whole sign-off ended
-SIGNOFF PASS for the slice (`signoff/zcull_slice.toml`), the top (`signoff/zcull.toml`) and the
-revision field's named case (`signoff/zcull_field.toml`), each recorded with `--record`, and
-`signoff run --release` then ended SIGNOFF PASS for all three. The project's own checks pass, the
-six field cases pass their proof, mask, frozen, DRC, LVS and routing checks, the metal-only stage's
-three cases behave as stated, and the hand-off was built with its manifest.
+Release 1.6 (commit `7978c60`) is signed off: in its release run the whole sign-off ended SIGNOFF
+PASS for the slice (`signoff/zcull_slice.toml`), the top (`signoff/zcull.toml`) and the revision
+field's named case (`signoff/zcull_field.toml`), each recorded with `--record`, and `signoff run
+--release` then ended SIGNOFF PASS for all three. The project's own checks pass, the six field cases
+pass their proof, mask, frozen, DRC, LVS and routing checks, the metal-only stage's three cases
+behave as stated, and the hand-off was built with its manifest. It replaces the first release of
+1.6 at `dbafa01`, whose layout of the top is not kept.
 
 Closed in release 1.6: the idle bit and `ID` in `rtl/`; the revision field (review row R18); the
 idle terms asserted (R21); the over-padding of hold repair traced and fixed at its cause (R22); the
-pictures drawn from the release layouts (R20).
+pictures drawn from the release layouts (R20); the handshake ports' transfer at the third edge of a
+reset, and flat timing without a judgement of its parasitics' annotation (run record Reset ports
+and flat annotation); the documents' gaps and false statements on edges, thresholds and switch
+times.
+
+After the release commit, the bench's `+test=review2` also writes with data ahead of the address
+(commit `b48183b`), which catches the top's control mutant 106 that survived the release run. A
+sign-off run of its design, bench, coverage and mutant checks on that bench passed: 30 of 30
+mutants, 19 of 20 in control logic, coverage unchanged. Its gate-level runs and the rest of
+sign-off were not run on it.
 
 Open:
 
 - The memory response class (review row R19; `signoff/pending`, a row of the project's own that
-  sign-off does not judge): 830 hold buffers, against 968 in release 1.5. Its cause is the minimum
+  sign-off does not judge): 1,000 hold buffers, against 830 in the first layout of release 1.6 and
+  968 in release 1.5; the rise with the new layout was not traced. Its cause is the minimum
   input delay of 0 against the response registers' late clock. A designed minimum delay of 21 ps
   (a kit register's clock-to-output) removes most of it but is above the specification's port limit
   of 0, which sign-off's sdc check holds; the earlier taps that the skew limit allows took little
   from the class and added buffers elsewhere (run records Input hold and Next base).
-- The top's setup slack is +6.2 ps at SS, against +20.1 ps in release 1.5, on `mem_req_ready` to the
-  request port's clock gate; top hold is +5.4 ps at FF, the routed hold stage's margin.
+- The top's hold is +6.3 ps at FF, near the routed hold stage's margin of 5 ps, and its hold
+  buffers rose from 1,529 to 1,807 with the new layout.
+- The documents' new figures on the edges of switches, commits and counters, `ras_ready` after a
+  core reset, the short switches' times and the input queue's threshold were taken from an analysis
+  of the design and were not measured by a new bench run.
+- The bench's far sides see a reset two edges late by the bench's choice, and in `test_mode` the
+  bench judges the ports only while the pin is low, not how the top leaves reset there.
 - Only six of the 24 combinations of field bit and layer were built and checked, one for each layer.
 - On a working build before the field's keep-out grew, the clock tree's arm buffer of `clock_east`
   was placed over a group of spares; no check guards against its return.
@@ -283,8 +326,8 @@ Open:
 - The held-packet assertion names RTL signals and runs at RTL only; sign-off's gate-level runs do
   not carry it.
 - A metal-only stage for the slice master is not part of the project; the slice's spares are unused.
-- Two surviving mutants (slice 6, top 103) change no output by the arguments in `runs/signoff.rst`,
-  which no tool has proven. The slice's 32-lane form is not built, and the plan's 70% state-loop
+- Two surviving mutants of the release run (slice 6, top 102, a merge entry's clock gate held open)
+  change no output by the arguments in `runs/signoff.rst`, which no tool has proven. The slice's 32-lane form is not built, and the plan's 70% state-loop
   budget is exceeded while the slice meets timing.
 - The growth of the slice-output and queue-input hold classes since release 1.3 was not traced.
 
@@ -297,8 +340,9 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs sign-o
 sources, the bench and its mutants for both levels, the slice's flow through global placement and the
 spare stage with its checks and an equivalence proof, the early sign-off of both levels, the
 held-packet assertion over every bench run at RTL, and the project's own checks with a deliberately
-faulty input for each. From a fresh clone at commit `dbafa01`, with `HOME` unset, it ended with 12 passed,
-0 failed, in 12 minutes (run record Next base). The faulty inputs of the checks that need routed layouts (cell
+faulty input for each. From a fresh clone at commit `7978c60`, with `HOME` unset, it ended with 12
+passed, 0 failed, in 21 minutes beside the release run's sign-off (run record Reset ports and flat
+annotation). The faulty inputs of the checks that need routed layouts (cell
 mix, scan shift, flat timing, slice and top ports, the spare check, the reset simulation on
 netlists, the ECO stage and its metal-only mode, the ladder check, the field's swap proof and its
 layer compare) are run by their `-selftest` targets outside CI, and those of the last seven also by
@@ -326,7 +370,8 @@ layer compare) are run by their `-selftest` targets outside CI, and those of the
 | `make field-picture` | the picture of the four ladders from the routed top's stream |
 | `make idle-assert-check idle-assert-selftest` | every bench run at RTL with the held-packet assertion; the assertion on a queue whose reads never reach its head, which must fire |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, DEF, SPEF and SDC per mode of both levels, with a manifest, in `build/handoff/` |
-| `make handoff-model-check` | the top's timing view against flat timing at its ports |
+| `make handoff-model-check` | the top's timing view against flat timing at its ports, failing on unannotated drivers |
+| `make flat-timing flat-timing-selftest` | flat timing of the top with four slices at SS and FF in both modes, failing on a negative slack or an unannotated driver with a load; the same on a 300 ps uncertainty and on a slice SPEF whose names match nothing, which must fail |
 | `make slice-ports` | each slice port group's use of its share inside the routed slice |
 | `make top-ports` | the top's use of its side of each slice port group, beside the slice's, against its budget and the period |
 | `make slice-global-route top-global-route` | each level through global route, with the worst path of each path class in `reports/global_route_classes.txt` |
