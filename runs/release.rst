@@ -1,17 +1,20 @@
 Release 1.6
 ===========
 
-The release run of release 1.6, commit ``dbafa01``, is recorded in the run record Next base,
-section Release run: ``make THREADS=4 signoff SIGNOFF_FLAGS=--record`` from a fresh clone with an
-empty build folder and the lock folder beside the clone, exit status 0 after 59 minutes, then
-``signoff run --release`` for the slice, the top and the field's named case in the same clone, with
-the record that the first runs wrote committed::
+The release run of release 1.6, commit ``7978c60``, is recorded in the run record Reset ports and
+flat annotation, section Release run: ``make THREADS=4 signoff SIGNOFF_FLAGS=--record`` from a
+fresh clone with an empty build folder and the lock folder beside the clone, exit status 0 after
+201 minutes, then ``signoff run --release`` for the slice, the top and the field's named
+case in the same clone, with the record that the first runs wrote committed::
 
     SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS zcull_field: 31 passed; not applicable: antenna, rebuilt, faults
 
-Three earlier starts, listed there, were stopped or failed.
+It replaces the first release of 1.6 at commit ``dbafa01`` (run record Next base, section Release
+run), whose handshake ports completed a transfer at the third edge after their reset pin fell and
+whose flat timing check did not judge the parasitics' annotation. A first release run of
+``028b5c4`` built both levels but lost sign-off's bench builds to the out-of-memory killer.
 
 Release 1.5
 ===========
