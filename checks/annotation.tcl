@@ -1,13 +1,16 @@
-# Drivers that the parasitics leave unannotated, from the timer's annotation report. A driver whose
-# net has no load (a spare's open output, an unused adder output) has no wire to extract and is only
-# counted. Every other unannotated driver, and any line of the report that is not read, is a fault.
+# drivers that the parasitics leave unannotated, from the timer's annotation report
+#
+# A driver whose flat net has no load (a spare's open output, an unused adder output) has no wire
+# to extract and is only counted. Every other listed driver, and any line of the report that is not
+# read, is a fault. Loads are counted on the flat net, since a driver inside a slice whose net leaves
+# by an output port has its loads at the top.
 proc driver_loads {name} {
     set port [get_ports -quiet $name]
     set pin [get_pins -quiet $name]
     if {$port ne ""} {
         set net [get_nets -quiet -of_objects $port]
     } elseif {$pin ne ""} {
-        set net [get_nets -quiet -of_objects $pin]
+        set net [$pin net]
     } else {
         return -1
     }
@@ -15,19 +18,24 @@ proc driver_loads {name} {
         return 0
     }
 
-    # every other pin of the net counts, hierarchical ones too, since the load may lie beyond them
-    set others 0
+    # load pins and output ports of the flat net
+    set loads 0
+    set flat [$net connected_pin_iterator]
+    while {[$flat has_next]} {
+        set other [$flat next]
+        if {[get_full_name $other] ne $name && [$other is_load]} {
+            incr loads
+        }
+    }
+    $flat finish
+
+    # pins of the local net that lead to another level
     foreach other [get_pins -quiet -of_objects $net] {
-        if {[get_full_name $other] ne $name} {
-            incr others
+        if {[get_full_name $other] ne $name && [$other is_hierarchical]} {
+            incr loads
         }
     }
-    foreach other [get_ports -quiet -of_objects $net] {
-        if {[get_full_name $other] ne $name} {
-            incr others
-        }
-    }
-    return $others
+    return $loads
 }
 
 proc annotation_faults {label} {
@@ -74,5 +82,171 @@ proc annotation_faults {label} {
         }
     }
     puts "$label annotation: $faults unannotated drivers with loads, $open without loads (not judged)"
+    return $faults
+}
+
+# connections of each net in a SPEF, without escapes
+proc spef_connections {spef} {
+    global spef_connections_read
+    if {[info exists spef_connections_read($spef)]} {
+        return $spef_connections_read($spef)
+    }
+    set file [open $spef]
+    set text [read $file]
+    close $file
+
+    set names [dict create]
+    set start [string first "\n*NAME_MAP" $text]
+    set end [string first "\n*D_NET" $text]
+    if {$start >= 0 && $start < $end} {
+        foreach {line index name} [regexp -all -inline -line {^(\*[0-9]+) (\S+)$} \
+            [string range $text $start $end]] {
+            dict set names $index $name
+        }
+    }
+
+    set nets [dict create]
+    set net ""
+    set listing 0
+    foreach line [split $text \n] {
+        if {[string match {\*D_NET *} $line]} {
+            set net [spef_name $names [lindex [split $line] 1]]
+            dict set nets $net {}
+            set listing 0
+        } elseif {$line eq "*CONN"} {
+            set listing 1
+        } elseif {$listing && [string match {\*[IP] *} $line]} {
+            set item [lindex [split $line] 1]
+            set colon [string last : $item]
+            if {[string index $line 1] eq "I" && $colon > 0} {
+                set item "[spef_name $names [string range $item 0 [expr {$colon - 1}]]]/[string range $item [expr {$colon + 1}] end]"
+            } else {
+                set item [spef_name $names $item]
+            }
+            dict lappend nets $net [string map {\\ {}} $item]
+        } elseif {[string index $line 0] eq "*"} {
+            set listing 0
+        }
+    }
+    set spef_connections_read($spef) $nets
+    return $nets
+}
+
+proc spef_name {names token} {
+    if {[dict exists $names $token]} {
+        set token [dict get $names $token]
+    }
+    return [string map {\\ {}} $token]
+}
+
+# The annotation report judges a net whose parasitics come from several SPEFs only where the last
+# SPEF read reached it. With the slices' output nets left out of the top's SPEF of the release
+# layouts, it lists the outputs of the slice read last and none of the other three. So every net of
+# a level that joins two or more pins or ports there, and whose flat net has a driver and a load,
+# must also be in that level's SPEF with exactly those pins and ports. The scope is "" for the top,
+# or a slice instance.
+proc parasitics_coverage_faults {label spef scope} {
+    set given [spef_connections $spef]
+    if {$scope eq ""} {
+        set nets [get_nets -quiet *]
+        set where top
+        set prefix ""
+    } else {
+        set nets [get_nets -quiet $scope/*]
+        set where $scope
+        set prefix $scope/
+    }
+
+    set wired 0
+    set faults 0
+    foreach net $nets {
+        set joins {}
+        set pins [$net pin_iterator]
+        while {[$pins has_next]} {
+            lappend joins [get_full_name [$pins next]]
+        }
+        $pins finish
+        set terms [$net term_iterator]
+        while {[$terms has_next]} {
+            lappend joins [get_full_name [[$terms next] pin]]
+        }
+        $terms finish
+        if {$scope eq ""} {
+            foreach port [get_ports -quiet -of_objects $net] {
+                lappend joins [get_full_name $port]
+            }
+        }
+        if {[llength $joins] < 2} {
+            continue
+        }
+
+        set drivers 0
+        set loads 0
+        set flat [$net connected_pin_iterator]
+        while {[$flat has_next]} {
+            set pin [$flat next]
+            if {[$pin is_driver]} {
+                incr drivers
+            }
+            if {[$pin is_load]} {
+                incr loads
+            }
+        }
+        $flat finish
+        if {$drivers == 0 || $loads == 0} {
+            continue
+        }
+        incr wired
+
+        set name [string map {\\ {}} [get_name $net]]
+        set problem ""
+        if {![dict exists $given $name]} {
+            set problem "has a wire and no parasitics in [file tail $spef]"
+        } else {
+            set listed [lsort -unique [dict get $given $name]]
+            set wanted {}
+            foreach join $joins {
+                set join [string map {\\ {}} $join]
+                if {$prefix ne "" && [string first $prefix $join] == 0} {
+                    set join [string range $join [string length $prefix] end]
+                }
+                lappend wanted $join
+            }
+            set wanted [lsort -unique $wanted]
+            set missing {}
+            foreach join $wanted {
+                if {$join ni $listed} {
+                    lappend missing $join
+                }
+            }
+            set unknown {}
+            foreach join $listed {
+                if {$join ni $wanted} {
+                    lappend unknown $join
+                }
+            }
+            set wrong {}
+            if {$missing ne ""} {
+                lappend wrong "leave out [join $missing {, }]"
+            }
+            if {$unknown ne ""} {
+                lappend wrong "name [join $unknown {, }], which it does not join"
+            }
+            if {$wrong ne ""} {
+                set problem "has parasitics in [file tail $spef] that [join $wrong { and }]"
+            }
+        }
+        if {$problem ne ""} {
+            if {$faults < 20} {
+                puts "FAULT $label: $where net [get_full_name $net] $problem"
+            }
+            incr faults
+        }
+    }
+    if {$wired == 0} {
+        puts "FAULT $label: no net with a wire found in $where"
+        incr faults
+    }
+    puts "$label parasitics in $where: $wired nets with a wire, $faults without their parasitics"
     return $faults
 }

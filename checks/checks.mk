@@ -175,7 +175,8 @@ flat-timing:
 	  grep -h "^flat \|^FAULT" $(CHECKS_DIR)/flat_$${mode}_$$corner.log || { echo "flat timing did not run in $$mode at $$corner"; status=1; }; \
 	  done; done; exit $$status
 
-# a setup uncertainty of 300 ps must fail, and so must slice parasitics whose names match nothing
+# a setup uncertainty of 300 ps must fail, and so must slice parasitics whose names match nothing and
+# top parasitics that leave out, or misname at the slice pins, every net that a slice output drives
 flat-timing-selftest:
 	@mkdir -p $(CHECKS_DIR)
 	@if LIBS="$(call flat_libs,SS)" $(FLAT_ENV) TOP_SPEF=$(SIGNOFF_TOP)/parasitics/SS.spef SLICE_SPEF=$(SIGNOFF_SLICE)/parasitics/SS.spef \
@@ -191,6 +192,22 @@ flat-timing-selftest:
 	@grep -m 1 "^FAULT flat: unannotated driver" $(CHECKS_DIR)/flat_renamed.log
 	@grep "^flat annotation:" $(CHECKS_DIR)/flat_renamed.log
 	@echo "flat timing fails on slice parasitics whose names do not match, as it should"
+	@for change in cut misnamed; do \
+	  awk -v misname=$$([ $$change = misnamed ] && echo 1 || echo 0) -f tests/cases/top_spef_slice_outputs_cut.awk \
+	    $(SIGNOFF_TOP)/parasitics/SS.spef > $(CHECKS_DIR)/flat_$$change.spef 2> $(CHECKS_DIR)/flat_$$change.txt \
+	    || { cat $(CHECKS_DIR)/flat_$$change.txt; exit 1; }; \
+	  cat $(CHECKS_DIR)/flat_$$change.txt; \
+	  if LIBS="$(call flat_libs,SS)" $(FLAT_ENV) TOP_SPEF=$(CHECKS_DIR)/flat_$$change.spef \
+	    SLICE_SPEF=$(SIGNOFF_SLICE)/parasitics/SS.spef SDC=constraints/zcull_func.sdc MODE=func CORNER=SS \
+	    $(PNR) checks/flat_timing.tcl > $(CHECKS_DIR)/flat_$$change.log 2>&1; then \
+	    echo "flat timing passed with the slices' output nets $$change in the top's parasitics"; exit 1; fi; \
+	  count=$$(sed -n 's/^top_spef_slice_outputs_cut: \([0-9]*\) nets .*/\1/p' $(CHECKS_DIR)/flat_$$change.txt); \
+	  grep "^flat parasitics in top: [0-9]* nets with a wire, $$count without their parasitics$$" $(CHECKS_DIR)/flat_$$change.log \
+	    || { echo "flat timing did not find the $$count nets changed"; exit 1; }; \
+	  grep -m 1 "^FAULT flat: top net" $(CHECKS_DIR)/flat_$$change.log || exit 1; \
+	  grep "^flat annotation:" $(CHECKS_DIR)/flat_$$change.log; \
+	  echo "flat timing fails on top parasitics with the slices' output nets $$change, as it should"; \
+	done
 
 # the whole sign-off of both levels, then the project's own checks on the same layouts
 SLICE_VIEW_TARGETS = $(SLICE_DIR)/final.gds slice-views

@@ -26,6 +26,10 @@ set_propagated_clock [all_clocks]
 # every loaded net must carry parasitics
 source [file join [file dirname [info script]] annotation.tcl]
 set faults [annotation_faults flat]
+incr faults [parasitics_coverage_faults flat $::env(TOP_SPEF) ""]
+foreach slice $slices {
+    incr faults [parasitics_coverage_faults flat $::env(SLICE_SPEF) $slice]
+}
 set mode $::env(MODE)
 set corner $::env(CORNER)
 foreach {kind delay} {setup max hold min} {

@@ -43,11 +43,17 @@ set_propagated_clock [all_clocks]
 # parasitics after the port loads, which a later set_load would leave timed wrongly
 if {$view eq "flat"} {
     read_spef $::env(TOP_SPEF)
-    foreach slice [get_cells -filter "ref_name == zcull_slice" *] {
-        read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+    set slices [lmap cell [get_cells -filter "ref_name == zcull_slice" *] { get_full_name $cell }]
+    foreach slice $slices {
+        read_spef -path $slice $::env(SLICE_SPEF)
     }
     source [file join [file dirname [info script]] annotation.tcl]
-    if {[annotation_faults "model ports"] > 0} {
+    set faults [annotation_faults "model ports"]
+    incr faults [parasitics_coverage_faults "model ports" $::env(TOP_SPEF) ""]
+    foreach slice $slices {
+        incr faults [parasitics_coverage_faults "model ports" $::env(SLICE_SPEF) $slice]
+    }
+    if {$faults > 0} {
         exit 1
     }
 }

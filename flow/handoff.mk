@@ -86,13 +86,13 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 MODEL_CHECK_DIR = $(HANDOFF_SCRATCH)/model_check
 MODEL_CHECK_CORNERS = slow fast
 TCLSH ?= tclsh
-$(MODEL_CHECK_DIR)/model_%.txt: $(HANDOFF_DIR)/zcull_%.lib $(HANDOFF_DIR)/zcull.v constraints/zcull_func.sdc checks/model_ports.tcl
+$(MODEL_CHECK_DIR)/model_%.txt: $(HANDOFF_DIR)/zcull_%.lib $(HANDOFF_DIR)/zcull.v constraints/zcull_func.sdc checks/model_ports.tcl checks/annotation.tcl
 	@mkdir -p $(@D)
 	@VIEW=model CORNER=$* LIBS="$(CORNER_LIBS_$*) $(MACRO_LIB)" MODEL_LIB=$< TOP_NETLIST=$(HANDOFF_DIR)/zcull.v \
 	  SDC=constraints/zcull_func.sdc OUTPUT=$@ \
 	  $(PNR) checks/model_ports.tcl > $(MODEL_CHECK_DIR)/model_$*.log 2>&1 || { tail -20 $(MODEL_CHECK_DIR)/model_$*.log; exit 1; }
 $(MODEL_CHECK_DIR)/flat_%.txt: $(HANDOFF_DIR)/zcull.v $(HANDOFF_DIR)/zcull_slice.v $(HANDOFF_DIR)/zcull_%.spef \
-  $(HANDOFF_DIR)/zcull_slice_%.spef constraints/zcull_func.sdc checks/model_ports.tcl
+  $(HANDOFF_DIR)/zcull_slice_%.spef constraints/zcull_func.sdc checks/model_ports.tcl checks/annotation.tcl
 	@mkdir -p $(@D)
 	@VIEW=flat CORNER=$* LIBS="$(CORNER_LIBS_$*) $(MACRO_LIB)" TOP_NETLIST=$(HANDOFF_DIR)/zcull.v \
 	  SLICE_NETLIST=$(HANDOFF_DIR)/zcull_slice.v TOP_SPEF=$(HANDOFF_DIR)/zcull_$*.spef \
