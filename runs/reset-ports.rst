@@ -75,8 +75,10 @@ constraints are read.
 
 The check before the mend, run by hand on the same case, printed no fault for the annotation. It
 ended with status 1 only because the missing wires made hold miss by 14.2 ps, which a different
-layout need not do. On the release run's layouts the flat check finds every loaded driver
-annotated, with 1,710 drivers without loads.
+layout need not do. On the release run's layouts this check found no loaded driver unannotated,
+with 1,710 drivers without loads. It took a driver's loads from the driver's own net, so it did not
+judge the drivers of the slices' output nets; the run record Flat timing across the slice boundary
+gives that fault and its mend.
 
 Routed hold stage
 =================

@@ -15,16 +15,18 @@ that a change of any one metal layer from M2 to M7 can alter.
 
 ## Release 1.6, the next base
 
-Release 1.6 is commit `7978c60` (later commits change only documents, pictures and the sign-off
-record). It replaces the first release of 1.6 at `dbafa01`, whose handshake ports still completed a
-transfer at the third edge after their reset pin fell and whose flat timing check did not judge
-the parasitics' annotation; the top was laid out again with both mended. Every figure below comes
-from its release run (`runs/release.rst`): `make THREADS=4 signoff SIGNOFF_FLAGS=--record` from a
-fresh clone with an empty build folder, which builds both levels to GDS, runs their whole sign-off
-and that of the revision field's named case, the field's six cases, the project's own checks with
-the metal-only stage's three cases, and the hand-off with its manifest; then `signoff run
---release` at both levels and for the named case. The run records are `runs/next-base.rst` and,
-for the mends and the new top, `runs/reset-ports.rst`.
+Release 1.6 is commit `7978c60`. Later commits change documents, pictures, the sign-off record,
+one bench case and the flat timing check, and no layout. It replaces the first release of 1.6 at
+`dbafa01`, whose handshake ports still completed a transfer at the third edge after their reset pin
+fell and whose flat timing check did not judge the parasitics' annotation; the top was laid out
+again with both mended. Every figure below comes from its release run (`runs/release.rst`) unless
+its row names another: `make THREADS=4 signoff SIGNOFF_FLAGS=--record` from a fresh clone with an
+empty build folder, which builds both levels to GDS, runs their whole sign-off and that of the
+revision field's named case, the field's six cases, the project's own checks with the metal-only
+stage's three cases, and the hand-off with its manifest; then `signoff run --release` at both
+levels and for the named case. The run records are `runs/next-base.rst`, `runs/reset-ports.rst`
+for the mends and the new top, and `runs/flat-boundary.rst` for the flat check's nets across the
+slice boundary, mended in commit `610b0de`.
 
 | Target | Limit | Release 1.6 | Run |
 |---|---|---|---|
@@ -37,7 +39,7 @@ for the mends and the new top, `runs/reset-ports.rst`.
 | idle terms that the ports cannot see | the implication asserted in every cycle of every run | held at every `clk` edge of all 12 runs at RTL; fires on a queue whose reads never reach its head | `make idle-assert-check idle-assert-selftest` |
 | core clock, setup at SS | 833.3 ps | +31.9 ps slice, +34.5 ps top (`dbafa01`: +6.2; release 1.5: +20.1) | release run, sign-off of each level |
 | hold at FF | 0 | +9.4 ps slice, +6.3 ps top (`dbafa01`: +5.4; release 1.5: +10.5) | release run, sign-off of each level |
-| flat timing over the top and four slices | no negative slack, every loaded net with parasitics | setup +25.1 ps (SS), hold +6.3 ps (FF), func and shift; every driver with a load annotated (1,710 without loads counted); fails on a slice SPEF whose names match nothing | `make flat-timing flat-timing-selftest`, release run |
+| flat timing over the top and four slices | no negative slack, every loaded net with parasitics | setup +25.1 ps (SS), hold +6.3 ps (FF), func and shift; every net with a wire in its level's SPEF with exactly its pins (25,524 top, 14,910 in each slice) and every driver with a load annotated, loads counted across the hierarchy; 1,710 drivers without loads, all spare or unused outputs; fails on a slice SPEF whose names match nothing and on a top SPEF that leaves out or misnames the slice outputs' nets | `make flat-timing flat-timing-selftest` at `610b0de` on the release layouts (run record Flat timing across the slice boundary) |
 | minimum input delays | derived, stated as the sender's requirement | 0 on every input, the specification's limit; a kit register's 21 ps stated as margin not counted on | interface description and integration notes, Minimum input delays |
 | memory response hold class | fixed at its cause, 10 ps margin kept | open: 1,000 buffers (`dbafa01`: 830; release 1.5: 968); response inputs' setup at SS +37.7 / +95.4 ps least / mean (`dbafa01`: +52.8 / +105.7; release 1.5: +25.5 / +75.0) | `make top-hold-classes`; `signoff/pending` |
 | hold buffers | under 10% of cell area | top 1,807 (3.38%; `dbafa01`: 1,529, 2.99%; release 1.5: 1,807, 3.62%), slice 3.33%, whole 3.34% | `make top-hold-classes cell-mix-check` |
@@ -167,8 +169,10 @@ Since the first release of 1.6 at `dbafa01` (run record Reset ports and flat ann
   `+test=reset_ports` asserts each reset alone with every port mid-handshake, and the in-reset
   monitors of every run judge each reset from that edge.
 - Flat timing (`checks/flat_timing.tcl`) and the flat view of `checks/model_ports.tcl` fail on any
-  driver with a load that the parasitics leave unannotated, and propagate the clocks after the
-  constraints; `make flat-timing-selftest` adds a slice SPEF whose names match nothing.
+  driver with a load that the parasitics leave unannotated, with its loads counted on the flat net,
+  and on any net with a wire that its level's SPEF leaves out or gives other pins. They propagate
+  the clocks after the constraints. `make flat-timing-selftest` adds a slice SPEF whose names match
+  nothing, and top SPEFs that leave out or misname the nets of the slices' outputs.
 - The routed hold stage also repairs slew on the routed extraction, and blocks the rows under the
   field's ladders while it places its buffers.
 - `make signoff` runs the other field cases after the whole runs, two at a time, and the top and
@@ -291,7 +295,8 @@ Closed in release 1.6: the idle bit and `ID` in `rtl/`; the revision field (revi
 idle terms asserted (R21); the over-padding of hold repair traced and fixed at its cause (R22); the
 pictures drawn from the release layouts (R20); the handshake ports' transfer at the third edge of a
 reset, and flat timing without a judgement of its parasitics' annotation (run record Reset ports
-and flat annotation); the documents' gaps and false statements on edges, thresholds and switch
+and flat annotation) or of the nets from the slices' outputs (run record Flat timing across the
+slice boundary); the documents' gaps and false statements on edges, thresholds and switch
 times.
 
 After the release commit, the bench's `+test=review2` also writes with data ahead of the address
@@ -300,8 +305,19 @@ sign-off run of its design, bench, coverage and mutant checks on that bench pass
 mutants, 19 of 20 in control logic, coverage unchanged. Its gate-level runs and the rest of
 sign-off were not run on it.
 
+After the release commit, the flat timing check was mended (commit `610b0de`). It took the loads
+of a driver inside a slice from the slice's own net, so a driver whose net leaves the slice by an
+output port had no load and was not judged, and it passed with every net from the slices' outputs
+left out of the top's parasitics. It now counts loads on the flat net and matches each level's
+nets against that level's own SPEF. On the release layouts every loaded driver and every net with a
+wire has its parasitics, and the flat slack is unchanged.
+
 Open:
 
+- The flat check judges that each level's nets were extracted and joined to their pins, not the
+  values in the parasitics. A net whose SPEF lists every pin but joins some of them by no resistor
+  is caught only by the timer's annotation report, which judges a net only where the last SPEF read
+  reached it.
 - The memory response class (review row R19; `signoff/pending`, a row of the project's own that
   sign-off does not judge): 1,000 hold buffers, against 830 in the first layout of release 1.6 and
   968 in release 1.5; the rise with the new layout was not traced. Its cause is the minimum
