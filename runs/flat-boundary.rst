@@ -125,6 +125,22 @@ FF       +157.4 func, +1,733.4 shift +6.3 func and shift
 The flat view of ``make handoff-model-check`` on release 1.6's hand-off found the same: 0 faults,
 1,710 drivers without loads, 25,524 and 14,910 nets matched, at the slow and fast corners.
 
+Run of make signoff
+===================
+
+``make THREADS=4 signoff`` from a fresh clone of ``610b0de``, with an empty build folder and the
+lock folder beside the clone, ended with exit status 0 after 178 minutes (07:35 to 10:33 UTC). It
+rebuilt the routed DEF and GDS of both levels byte for byte equal to release 1.6's release run::
+
+    SIGNOFF PASS zcull_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS zcull: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS zcull_field: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its flat timing gave the figures above at both corners and in both modes, its selftest failed each
+of the four faulty inputs with the counts in the table, and the six field cases, the hand-off model
+check and the view comparison passed. A CI run of ``make test`` from another fresh clone of
+``610b0de``, with ``HOME`` unset, ended with 12 passed, 0 failed, in 16 minutes.
+
 Not checked
 ===========
 

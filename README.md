@@ -39,7 +39,7 @@ slice boundary, mended in commit `610b0de`.
 | idle terms that the ports cannot see | the implication asserted in every cycle of every run | held at every `clk` edge of all 12 runs at RTL; fires on a queue whose reads never reach its head | `make idle-assert-check idle-assert-selftest` |
 | core clock, setup at SS | 833.3 ps | +31.9 ps slice, +34.5 ps top (`dbafa01`: +6.2; release 1.5: +20.1) | release run, sign-off of each level |
 | hold at FF | 0 | +9.4 ps slice, +6.3 ps top (`dbafa01`: +5.4; release 1.5: +10.5) | release run, sign-off of each level |
-| flat timing over the top and four slices | no negative slack, every loaded net with parasitics | setup +25.1 ps (SS), hold +6.3 ps (FF), func and shift; every net with a wire in its level's SPEF with exactly its pins (25,524 top, 14,910 in each slice) and every driver with a load annotated, loads counted across the hierarchy; 1,710 drivers without loads, all spare or unused outputs; fails on a slice SPEF whose names match nothing and on a top SPEF that leaves out or misnames the slice outputs' nets | `make flat-timing flat-timing-selftest` at `610b0de` on the release layouts (run record Flat timing across the slice boundary) |
+| flat timing over the top and four slices | no negative slack, every loaded net with parasitics | setup +25.1 ps (SS), hold +6.3 ps (FF), func and shift; every net with a wire in its level's SPEF with exactly its pins (25,524 top, 14,910 in each slice) and every driver with a load annotated, loads counted across the hierarchy; 1,710 drivers without loads, all spare or unused outputs; fails on a slice SPEF whose names match nothing and on a top SPEF that leaves out or misnames the slice outputs' nets | `make flat-timing flat-timing-selftest` in `make signoff` from a fresh clone of `610b0de`, same layouts byte for byte (run record Flat timing across the slice boundary) |
 | minimum input delays | derived, stated as the sender's requirement | 0 on every input, the specification's limit; a kit register's 21 ps stated as margin not counted on | interface description and integration notes, Minimum input delays |
 | memory response hold class | fixed at its cause, 10 ps margin kept | open: 1,000 buffers (`dbafa01`: 830; release 1.5: 968); response inputs' setup at SS +37.7 / +95.4 ps least / mean (`dbafa01`: +52.8 / +105.7; release 1.5: +25.5 / +75.0) | `make top-hold-classes`; `signoff/pending` |
 | hold buffers | under 10% of cell area | top 1,807 (3.38%; `dbafa01`: 1,529, 2.99%; release 1.5: 1,807, 3.62%), slice 3.33%, whole 3.34% | `make top-hold-classes cell-mix-check` |
@@ -310,7 +310,10 @@ of a driver inside a slice from the slice's own net, so a driver whose net leave
 output port had no load and was not judged, and it passed with every net from the slices' outputs
 left out of the top's parasitics. It now counts loads on the flat net and matches each level's
 nets against that level's own SPEF. On the release layouts every loaded driver and every net with a
-wire has its parasitics, and the flat slack is unchanged.
+wire has its parasitics, and the flat slack is unchanged. `make THREADS=4 signoff` from a fresh
+clone of `610b0de` rebuilt both levels' DEF and GDS byte for byte, ended SIGNOFF PASS for the
+slice (29 checks), the top (30) and the named field case (31), and passed every own check and
+field case; CI from a fresh clone of the same commit ended with 12 passed, 0 failed.
 
 Open:
 
