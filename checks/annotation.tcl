@@ -85,11 +85,12 @@ proc annotation_faults {label} {
     return $faults
 }
 
-# connections of each net in a SPEF, without escapes
-proc spef_connections {spef} {
-    global spef_connections_read
-    if {[info exists spef_connections_read($spef)]} {
-        return $spef_connections_read($spef)
+# each net of a SPEF: the pins and ports that its *CONN lists, without escapes, and those of them that
+# its *RES lines do not join by resistors to the one holding most of the others
+proc spef_nets {spef} {
+    global spef_nets_read
+    if {[info exists spef_nets_read($spef)]} {
+        return $spef_nets_read($spef)
     }
     set file [open $spef]
     set text [read $file]
@@ -107,29 +108,106 @@ proc spef_connections {spef} {
 
     set nets [dict create]
     set net ""
-    set listing 0
+    set section ""
+    set listed {}
+    set resistors {}
     foreach line [split $text \n] {
         if {[string match {\*D_NET *} $line]} {
             set net [spef_name $names [lindex [split $line] 1]]
-            dict set nets $net {}
-            set listing 0
-        } elseif {$line eq "*CONN"} {
-            set listing 1
-        } elseif {$listing && [string match {\*[IP] *} $line]} {
-            set item [lindex [split $line] 1]
-            set colon [string last : $item]
-            if {[string index $line 1] eq "I" && $colon > 0} {
-                set item "[spef_name $names [string range $item 0 [expr {$colon - 1}]]]/[string range $item [expr {$colon + 1}] end]"
-            } else {
-                set item [spef_name $names $item]
-            }
-            dict lappend nets $net [string map {\\ {}} $item]
+            set section ""
+            set listed {}
+            set resistors {}
+        } elseif {[string trim $line] eq ""} {
+            continue
+        } elseif {$net ne "" && $line eq "*END"} {
+            dict set nets $net [list $listed [spef_unjoined $listed $resistors]]
+            set net ""
+            set section ""
         } elseif {[string index $line 0] eq "*"} {
-            set listing 0
+            set section [lindex [split $line] 0]
+            if {$section eq "*I" || $section eq "*P"} {
+                set section *CONN
+                set fields [split $line]
+                lappend listed [spef_node $names [lindex $fields 1]]
+            }
+        } elseif {$section eq "*RES"} {
+            set fields [split [string trim $line]]
+            if {[llength $fields] < 4} {
+                error "[file tail $spef]: resistor line not read in net $net: $line"
+            }
+            lappend resistors [spef_node $names [lindex $fields 1]] [spef_node $names [lindex $fields 2]]
         }
     }
-    set spef_connections_read($spef) $nets
+    if {$net ne ""} {
+        error "[file tail $spef]: net $net has no *END"
+    }
+    set spef_nets_read($spef) $nets
     return $nets
+}
+
+# a node of a net: a port, an instance's pin as instance/pin, or the net's own node as net/number
+proc spef_node {names token} {
+    set colon [string last : $token]
+    if {$colon > 0} {
+        return "[spef_name $names [string range $token 0 [expr {$colon - 1}]]]/[string range $token [expr {$colon + 1}] end]"
+    }
+    return [spef_name $names $token]
+}
+
+# the listed nodes that resistors do not join to the group holding most listed nodes
+proc spef_unjoined {listed resistors} {
+    set group [dict create]
+    set members [dict create]
+    set next 0
+    foreach {from to} $resistors {
+        foreach node [list $from $to] {
+            if {![dict exists $group $node]} {
+                dict set group $node $next
+                dict set members $next [list $node]
+                incr next
+            }
+        }
+        set a [dict get $group $from]
+        set b [dict get $group $to]
+        if {$a == $b} {
+            continue
+        }
+        if {[llength [dict get $members $a]] < [llength [dict get $members $b]]} {
+            lassign [list $b $a] a b
+        }
+        foreach node [dict get $members $b] {
+            dict set group $node $a
+        }
+        dict set members $a [concat [dict get $members $a] [dict get $members $b]]
+        dict unset members $b
+    }
+
+    # a node that no resistor reaches is a group of its own
+    set count [dict create]
+    foreach node [lsort -unique $listed] {
+        if {[dict exists $group $node]} {
+            set id [dict get $group $node]
+        } else {
+            set id "alone $node"
+        }
+        dict lappend count $id $node
+    }
+    if {[dict size $count] < 2} {
+        return {}
+    }
+    set most ""
+    foreach id [dict keys $count] {
+        if {$most eq "" || [llength [dict get $count $id]] > [llength [dict get $count $most]]} {
+            set most $id
+        }
+    }
+    set unjoined {}
+    foreach id [dict keys $count] {
+        if {$id ne $most} {
+            lappend unjoined {*}[dict get $count $id]
+        }
+    }
+    return [lsort $unjoined]
 }
 
 proc spef_name {names token} {
@@ -141,12 +219,17 @@ proc spef_name {names token} {
 
 # The annotation report judges a net whose parasitics come from several SPEFs only where the last
 # SPEF read reached it. With the slices' output nets left out of the top's SPEF of the release
-# layouts, it lists the outputs of the slice read last and none of the other three. So every net of
-# a level that joins two or more pins or ports there, and whose flat net has a driver and a load,
-# must also be in that level's SPEF with exactly those pins and ports. The scope is "" for the top,
-# or a slice instance.
+# layouts, it lists the outputs of the slice read last and none of the other three, and a top net
+# that lists a slice's pin with no resistor to it passes it whatever the order. So every net of a
+# level that joins two or more pins or ports there, and whose flat net has a driver and a load, must
+# also be in that level's SPEF with exactly those pins and ports, and its resistors there must join
+# each of them to the others. The scope is "" for the top, or a slice instance.
 proc parasitics_coverage_faults {label spef scope} {
-    set given [spef_connections $spef]
+    if {[catch {spef_nets $spef} given]} {
+        puts "FAULT $label: $given"
+        puts "$label parasitics in [expr {$scope eq "" ? "top" : $scope}]: not read"
+        return 1
+    }
     if {$scope eq ""} {
         set nets [get_nets -quiet *]
         set where top
@@ -159,6 +242,8 @@ proc parasitics_coverage_faults {label spef scope} {
 
     set wired 0
     set faults 0
+    set absent 0
+    set open 0
     foreach net $nets {
         set joins {}
         set pins [$net pin_iterator]
@@ -202,8 +287,10 @@ proc parasitics_coverage_faults {label spef scope} {
         set problem ""
         if {![dict exists $given $name]} {
             set problem "has a wire and no parasitics in [file tail $spef]"
+            incr absent
         } else {
-            set listed [lsort -unique [dict get $given $name]]
+            lassign [dict get $given $name] listed unjoined
+            set listed [lsort -unique $listed]
             set wanted {}
             foreach join $joins {
                 set join [string map {\\ {}} $join]
@@ -234,6 +321,11 @@ proc parasitics_coverage_faults {label spef scope} {
             }
             if {$wrong ne ""} {
                 set problem "has parasitics in [file tail $spef] that [join $wrong { and }]"
+                incr absent
+            } elseif {$unjoined ne ""} {
+                set problem "has parasitics in [file tail $spef] whose resistors do not join\
+                    [join $unjoined {, }] to the rest of the net"
+                incr open
             }
         }
         if {$problem ne ""} {
@@ -247,6 +339,7 @@ proc parasitics_coverage_faults {label spef scope} {
         puts "FAULT $label: no net with a wire found in $where"
         incr faults
     }
-    puts "$label parasitics in $where: $wired nets with a wire, $faults without their parasitics"
+    puts "$label parasitics in $where: $wired nets with a wire, $absent without their parasitics,\
+        $open with a pin or port that no resistor joins"
     return $faults
 }

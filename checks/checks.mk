@@ -175,8 +175,10 @@ flat-timing:
 	  grep -h "^flat \|^FAULT" $(CHECKS_DIR)/flat_$${mode}_$$corner.log || { echo "flat timing did not run in $$mode at $$corner"; status=1; }; \
 	  done; done; exit $$status
 
-# a setup uncertainty of 300 ps must fail, and so must slice parasitics whose names match nothing and
-# top parasitics that leave out, or misname at the slice pins, every net that a slice output drives
+# a setup uncertainty of 300 ps must fail, and so must slice parasitics whose names match nothing, top
+# parasitics that leave out, or misname at the slice pins, every net that a slice output drives, and
+# parasitics that keep every net but no resistor to a slice input: at the top for every slice, or for
+# the slice read first alone, and in the slice's own parasitics at its input ports
 flat-timing-selftest:
 	@mkdir -p $(CHECKS_DIR)
 	@if LIBS="$(call flat_libs,SS)" $(FLAT_ENV) TOP_SPEF=$(SIGNOFF_TOP)/parasitics/SS.spef SLICE_SPEF=$(SIGNOFF_SLICE)/parasitics/SS.spef \
@@ -202,12 +204,44 @@ flat-timing-selftest:
 	    $(PNR) checks/flat_timing.tcl > $(CHECKS_DIR)/flat_$$change.log 2>&1; then \
 	    echo "flat timing passed with the slices' output nets $$change in the top's parasitics"; exit 1; fi; \
 	  count=$$(sed -n 's/^top_spef_slice_outputs_cut: \([0-9]*\) nets .*/\1/p' $(CHECKS_DIR)/flat_$$change.txt); \
-	  grep "^flat parasitics in top: [0-9]* nets with a wire, $$count without their parasitics$$" $(CHECKS_DIR)/flat_$$change.log \
+	  grep "^flat parasitics in top: [0-9]* nets with a wire, $$count without their parasitics, 0 with a pin or port that no resistor joins$$" \
+	    $(CHECKS_DIR)/flat_$$change.log \
 	    || { echo "flat timing did not find the $$count nets changed"; exit 1; }; \
 	  grep -m 1 "^FAULT flat: top net" $(CHECKS_DIR)/flat_$$change.log || exit 1; \
 	  grep "^flat annotation:" $(CHECKS_DIR)/flat_$$change.log; \
 	  echo "flat timing fails on top parasitics with the slices' output nets $$change, as it should"; \
 	done
+	@for only in all u_slice0; do \
+	  awk -v only=$$([ $$only = all ] || echo $$only) -f tests/cases/top_spef_slice_inputs_unjoined.awk \
+	    $(SIGNOFF_TOP)/parasitics/SS.spef > $(CHECKS_DIR)/flat_unjoined_$$only.spef 2> $(CHECKS_DIR)/flat_unjoined_$$only.txt \
+	    || { cat $(CHECKS_DIR)/flat_unjoined_$$only.txt; exit 1; }; \
+	  cat $(CHECKS_DIR)/flat_unjoined_$$only.txt; \
+	  if LIBS="$(call flat_libs,SS)" $(FLAT_ENV) TOP_SPEF=$(CHECKS_DIR)/flat_unjoined_$$only.spef \
+	    SLICE_SPEF=$(SIGNOFF_SLICE)/parasitics/SS.spef SDC=constraints/zcull_func.sdc MODE=func CORNER=SS \
+	    $(PNR) checks/flat_timing.tcl > $(CHECKS_DIR)/flat_unjoined_$$only.log 2>&1; then \
+	    echo "flat timing passed with no resistor to the slice inputs ($$only) in the top's parasitics"; exit 1; fi; \
+	  count=$$(sed -n 's/^top_spef_slice_inputs_unjoined: \([0-9]*\) nets .*/\1/p' $(CHECKS_DIR)/flat_unjoined_$$only.txt); \
+	  grep "^flat parasitics in top: [0-9]* nets with a wire, 0 without their parasitics, $$count with a pin or port that no resistor joins$$" \
+	    $(CHECKS_DIR)/flat_unjoined_$$only.log || { echo "flat timing did not find the $$count nets changed"; exit 1; }; \
+	  grep -m 1 "^FAULT flat: top net" $(CHECKS_DIR)/flat_unjoined_$$only.log || exit 1; \
+	  grep "^flat annotation:" $(CHECKS_DIR)/flat_unjoined_$$only.log; \
+	  echo "flat timing fails on top parasitics with no resistor to the slice inputs ($$only), as it should"; \
+	done
+	awk -f tests/cases/slice_spef_inputs_unjoined.awk $(SIGNOFF_SLICE)/parasitics/SS.spef > $(CHECKS_DIR)/flat_slice_unjoined.spef \
+	  2> $(CHECKS_DIR)/flat_slice_unjoined.txt || { cat $(CHECKS_DIR)/flat_slice_unjoined.txt; exit 1; }
+	@cat $(CHECKS_DIR)/flat_slice_unjoined.txt
+	@if LIBS="$(call flat_libs,SS)" $(FLAT_ENV) TOP_SPEF=$(SIGNOFF_TOP)/parasitics/SS.spef \
+	  SLICE_SPEF=$(CHECKS_DIR)/flat_slice_unjoined.spef SDC=constraints/zcull_func.sdc MODE=func CORNER=SS \
+	  $(PNR) checks/flat_timing.tcl > $(CHECKS_DIR)/flat_slice_unjoined.log 2>&1; then \
+	  echo "flat timing passed with no resistor to the slice's input ports in the slice's parasitics"; exit 1; fi
+	@count=$$(sed -n 's/^slice_spef_inputs_unjoined: \([0-9]*\) nets .*/\1/p' $(CHECKS_DIR)/flat_slice_unjoined.txt); \
+	  for slice in u_slice0 u_slice1 u_slice2 u_slice3; do \
+	    grep "^flat parasitics in $$slice: [0-9]* nets with a wire, 0 without their parasitics, $$count with a pin or port that no resistor joins$$" \
+	      $(CHECKS_DIR)/flat_slice_unjoined.log || { echo "flat timing did not find the $$count nets changed in $$slice"; exit 1; }; \
+	  done
+	@grep -m 1 "^FAULT flat: u_slice0 net" $(CHECKS_DIR)/flat_slice_unjoined.log
+	@grep "^flat annotation:" $(CHECKS_DIR)/flat_slice_unjoined.log
+	@echo "flat timing fails on slice parasitics with no resistor to the slice's input ports, as it should"
 
 # the whole sign-off of both levels, then the project's own checks on the same layouts
 SLICE_VIEW_TARGETS = $(SLICE_DIR)/final.gds slice-views
