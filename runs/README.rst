@@ -128,6 +128,7 @@ release 1.6 at 7978c60, top    zcull        sign-off       +34.5     0         +
 release 1.6 at 7978c60, M4     zcull (M4)   sign-off       +34.5     0         +6.3      0                      0            4,321.0
 release 1.6 at 7978c60, flat   both         final          +25.1     0         +6.3      --                     --           --
 flat check at 610b0de          both         final          +25.1     0         +6.3      --                     --           --
+flat check at 61765f6          both         final          +25.1     0         +6.3      --                     --           --
 ============================== ============ ============== ========= ========= ========= ====================== ============ ==========================
 
 Synthesis slack is the synthesis estimate before any layout repair, with ideal clocks. The rows of
@@ -165,6 +166,7 @@ Records
 * Next base: release 1.6
 * Reset ports and flat annotation: release 1.6
 * Flat timing across the slice boundary
+* Flat timing: resistors to every listed pin
 
 The layout pictures of both levels and their spares in this folder are made by ``make
 run-pictures``, and the field's ladders by ``make field-picture``, from the layouts of release

@@ -144,9 +144,11 @@ check and the view comparison passed. A CI run of ``make test`` from another fre
 Not checked
 ===========
 
-* The check judges that each level's wires were extracted and joined to the right pins, not the
-  values in the SPEF. A net whose SPEF lists every pin but joins some of them by no resistor is
-  caught only by the timer's report, and only where the last SPEF read reached it.
+* The check of ``610b0de`` judged that each level's wires were extracted and listed with the right
+  pins, not that the resistors reach them; a net whose SPEF lists every pin but joins some of them
+  by no resistor was caught only where the timer's report reached it. Commit ``61765f6`` adds that
+  judgement (run record Flat timing: resistors to every listed pin). The values in the SPEF are not
+  judged.
 * Nets with a driver and no load, and nets that join a single pin or port at their level, need no
   parasitics and are not judged.
 * Why the timer's report depends on the order of the reads was not traced; the record gives only

@@ -25,8 +25,9 @@ empty build folder, which builds both levels to GDS, runs their whole sign-off a
 revision field's named case, the field's six cases, the project's own checks with the metal-only
 stage's three cases, and the hand-off with its manifest; then `signoff run --release` at both
 levels and for the named case. The run records are `runs/next-base.rst`, `runs/reset-ports.rst`
-for the mends and the new top, and `runs/flat-boundary.rst` for the flat check's nets across the
-slice boundary, mended in commit `610b0de`.
+for the mends and the new top, `runs/flat-boundary.rst` for the flat check's nets across the
+slice boundary, mended in commit `610b0de`, and `runs/flat-resistors.rst` for its judgement of the
+resistors to every listed pin, added in commit `61765f6`.
 
 | Target | Limit | Release 1.6 | Run |
 |---|---|---|---|
@@ -39,7 +40,7 @@ slice boundary, mended in commit `610b0de`.
 | idle terms that the ports cannot see | the implication asserted in every cycle of every run | held at every `clk` edge of all 12 runs at RTL; fires on a queue whose reads never reach its head | `make idle-assert-check idle-assert-selftest` |
 | core clock, setup at SS | 833.3 ps | +31.9 ps slice, +34.5 ps top (`dbafa01`: +6.2; release 1.5: +20.1) | release run, sign-off of each level |
 | hold at FF | 0 | +9.4 ps slice, +6.3 ps top (`dbafa01`: +5.4; release 1.5: +10.5) | release run, sign-off of each level |
-| flat timing over the top and four slices | no negative slack, every loaded net with parasitics | setup +25.1 ps (SS), hold +6.3 ps (FF), func and shift; every net with a wire in its level's SPEF with exactly its pins (25,524 top, 14,910 in each slice) and every driver with a load annotated, loads counted across the hierarchy; 1,710 drivers without loads, all spare or unused outputs; fails on a slice SPEF whose names match nothing and on a top SPEF that leaves out or misnames the slice outputs' nets | `make flat-timing flat-timing-selftest` in `make signoff` from a fresh clone of `610b0de`, same layouts byte for byte (run record Flat timing across the slice boundary) |
+| flat timing over the top and four slices | no negative slack, every loaded net with parasitics | setup +25.1 ps (SS), hold +6.3 ps (FF), func and shift; every net with a wire in its level's SPEF with exactly its pins, and joined to all of them by its resistors (25,524 top, 1,459 of them at a slice pin, and 14,910 in each slice); every driver with a load annotated, loads counted across the hierarchy; 1,710 drivers without loads, all spare or unused outputs; fails on a slice SPEF whose names match nothing, on a top SPEF that leaves out or misnames the slice outputs' nets, and on SPEFs with no resistor to the slice inputs, at the top (731 nets, or 253 for `u_slice0` alone) or in the slice (253 nets) | `make flat-timing flat-timing-selftest` in `make signoff` from a fresh clone of `61765f6`, same layouts byte for byte (run record Flat timing: resistors to every listed pin) |
 | minimum input delays | derived, stated as the sender's requirement | 0 on every input, the specification's limit; a kit register's 21 ps stated as margin not counted on | interface description and integration notes, Minimum input delays |
 | memory response hold class | fixed at its cause, 10 ps margin kept | open: 1,000 buffers (`dbafa01`: 830; release 1.5: 968); response inputs' setup at SS +37.7 / +95.4 ps least / mean (`dbafa01`: +52.8 / +105.7; release 1.5: +25.5 / +75.0) | `make top-hold-classes`; `signoff/pending` |
 | hold buffers | under 10% of cell area | top 1,807 (3.38%; `dbafa01`: 1,529, 2.99%; release 1.5: 1,807, 3.62%), slice 3.33%, whole 3.34% | `make top-hold-classes cell-mix-check` |
@@ -170,9 +171,11 @@ Since the first release of 1.6 at `dbafa01` (run record Reset ports and flat ann
   monitors of every run judge each reset from that edge.
 - Flat timing (`checks/flat_timing.tcl`) and the flat view of `checks/model_ports.tcl` fail on any
   driver with a load that the parasitics leave unannotated, with its loads counted on the flat net,
-  and on any net with a wire that its level's SPEF leaves out or gives other pins. They propagate
-  the clocks after the constraints. `make flat-timing-selftest` adds a slice SPEF whose names match
-  nothing, and top SPEFs that leave out or misname the nets of the slices' outputs.
+  and on any net with a wire that its level's SPEF leaves out, gives other pins, or does not join
+  to all of its pins and ports by resistors. They propagate the clocks after the constraints.
+  `make flat-timing-selftest` adds a slice SPEF whose names match nothing, top SPEFs that leave out
+  or misname the nets of the slices' outputs, and top and slice SPEFs with no resistor to the slice
+  inputs.
 - The routed hold stage also repairs slew on the routed extraction, and blocks the rows under the
   field's ladders while it places its buffers.
 - `make signoff` runs the other field cases after the whole runs, two at a time, and the top and
@@ -315,12 +318,21 @@ clone of `610b0de` rebuilt both levels' DEF and GDS byte for byte, ended SIGNOFF
 slice (29 checks), the top (30) and the named field case (31), and passed every own check and
 field case; CI from a fresh clone of the same commit ended with 12 passed, 0 failed.
 
+The flat check then judged the resistors (commit `61765f6`). It matched each net's listed pins but
+left it to the timer's annotation report whether the net's resistors reach them, and that report
+judges only the nets that reach the slice read last: with the resistors to `u_slice0`'s 253
+inputs taken out of the top's parasitics, it found 2 of those nets. The check now fails any net
+whose resistors do not join all of its listed pins and ports, whatever the read order; on the
+release layouts every net is joined and the flat slack is unchanged. `make THREADS=4 signoff` from a
+fresh clone of `61765f6` rebuilt both levels' DEF and GDS byte for byte, ended SIGNOFF PASS for the
+slice (29 checks), the top (30) and the named field case (31), and passed every own check and field
+case; CI from a fresh clone of the same commit ended with 12 passed, 0 failed.
+
 Open:
 
-- The flat check judges that each level's nets were extracted and joined to their pins, not the
-  values in the parasitics. A net whose SPEF lists every pin but joins some of them by no resistor
-  is caught only by the timer's annotation report, which judges a net only where the last SPEF read
-  reached it.
+- The flat check judges that each level's nets were extracted, listed with their pins and joined
+  to all of them by resistors, not the values of the resistors and capacitances. Why the timer's
+  annotation report judges only the nets of the slice read last was not traced.
 - The memory response class (review row R19; `signoff/pending`, a row of the project's own that
   sign-off does not judge): 1,000 hold buffers, against 830 in the first layout of release 1.6 and
   968 in release 1.5; the rise with the new layout was not traced. Its cause is the minimum
@@ -390,7 +402,7 @@ layer compare) are run by their `-selftest` targets outside CI, and those of the
 | `make idle-assert-check idle-assert-selftest` | every bench run at RTL with the held-packet assertion; the assertion on a queue whose reads never reach its head, which must fire |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, DEF, SPEF and SDC per mode of both levels, with a manifest, in `build/handoff/` |
 | `make handoff-model-check` | the top's timing view against flat timing at its ports, failing on unannotated drivers |
-| `make flat-timing flat-timing-selftest` | flat timing of the top with four slices at SS and FF in both modes, failing on a negative slack or an unannotated driver with a load; the same on a 300 ps uncertainty and on a slice SPEF whose names match nothing, which must fail |
+| `make flat-timing flat-timing-selftest` | flat timing of the top with four slices at SS and FF in both modes, failing on a negative slack, an unannotated driver with a load, or a net that its level's SPEF leaves out, gives other pins or does not join to every pin by resistors; the same on a 300 ps uncertainty, a slice SPEF whose names match nothing, top SPEFs that leave out or misname the slice outputs' nets, and SPEFs with no resistor to the slice inputs, which must fail |
 | `make slice-ports` | each slice port group's use of its share inside the routed slice |
 | `make top-ports` | the top's use of its side of each slice port group, beside the slice's, against its budget and the period |
 | `make slice-global-route top-global-route` | each level through global route, with the worst path of each path class in `reports/global_route_classes.txt` |
